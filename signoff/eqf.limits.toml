@@ -1,0 +1,76 @@
+# ------------------------------------------------------------------------
+# eqf.limits.toml  Specification limits of the flat block
+# ------------------------------------------------------------------------
+
+kind = "block"
+kit = "asap7"
+
+# Ceiling: twice the planned 52,000 placed cells
+cells = 104000
+
+[limits]
+ir_drop_pct = 3
+
+# Signals on M1 to M7, power alone on M8 and M9
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# Each SRAM is taken at 3 mW for the static drop
+[power]
+macro_mw.fakeram_256x64 = 3.0
+
+# Clocks in functional mode
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["func"]
+period_ns = 2.5
+uncertainty_ns = [0.008, 0.075]
+
+# Clocks in scan shift
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.075]
+
+# Pixel stream inputs
+[[timing.port]]
+name = "s_axis_*"
+modes = ["func"]
+input_ns = [0.0, 0.425]
+
+# Coefficient outputs
+[[timing.port]]
+name = "coef_*"
+modes = ["func"]
+output_ns = [0.0, 0.375]
+
+# AHB-Lite
+[[timing.port]]
+name = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hreadyout", "hresp", "hrdata*"]
+modes = ["func"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+# Sustained throughput: one pixel pair per lane every cycle, at two lanes
+[[goal]]
+figure = "bench_pixel_pairs_per_cycle"
+min = 2.0
+
+# New coefficients within 4,000 cycles of a swath's last pixel
+[[goal]]
+figure = "bench_coef_latency_cycles"
+max = 4000
