@@ -1,0 +1,92 @@
+# ----------------------------------------------------------------------------
+# Makefile  Build targets of the equalization fitter block
+# ----------------------------------------------------------------------------
+
+SHELL      := /bin/bash
+SYNTH_DIR  ?= build/synth
+CLEAN_DIRS := $(SYNTH_DIR)
+
+.DEFAULT_GOAL := detail
+.DELETE_ON_ERROR:
+
+include $(sort $(wildcard tools/*.mk))
+
+.PHONY: floorplan place scan detail cts route eco gds final picture picture-routed check-floorplan clean
+
+# ============================================================================
+# Layout through placement
+# ============================================================================
+
+floorplan: $(PNR_DIR)/3_pdn.odb
+place:     $(PNR_DIR)/4_place.odb
+scan:      $(PNR_DIR)/5_scan_stitch.odb
+detail:    $(PNR_DIR)/6_detail.odb
+
+# ============================================================================
+# Clock tree, routing and ECO
+# ============================================================================
+
+cts:       $(PNR_DIR)/7_cts.odb
+route:     $(PNR_DIR)/8_route.odb
+eco:       $(PNR_DIR)/9_eco.odb
+final:     gds
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_FILE  := $(PNR_DIR)/eqf.gds
+GDS_LEFS  := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(ASAP7_DIR)/lef/fakeram_256x64.lef
+GDS_CELLS := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(GDS_FILE)
+
+# The platform has no layout of the SRAM, which stays an empty cell with its
+# pins drawn from the DEF, as in the stock flow
+$(GDS_FILE): scripts/def_to_gds.py $(PNR_DIR)/9_eco.def
+	@mkdir -p $(PNR_DIR)/logs
+	klayout -zz -r scripts/def_to_gds.py \
+	    -rd def_file=$(PNR_DIR)/9_eco.def -rd gds_file=$@ -rd top=eqf_top \
+	    -rd tech_file=$(ASAP7_DIR)/KLayout/asap7.lyt \
+	    -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" \
+	    -rd allow_empty=fakeram_256x64 > $(PNR_DIR)/logs/gds.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/logs/gds.log; exit 1; }
+	@grep '^gds:' $(PNR_DIR)/logs/gds.log
+
+# ============================================================================
+# Picture and floorplan check
+# ============================================================================
+
+picture: $(PNR_DIR)/layout_placed.png
+
+# The picture is drawn large enough for the tool to show each cell, then
+# scaled down and reduced to a few colours.
+$(PNR_DIR)/layout_placed.png: flow/picture.tcl flow/config.tcl $(PNR_DIR)/6_detail.def
+	BUILD_DIR=$(PNR_DIR) DEF=$(PNR_DIR)/6_detail.def IMAGE=$(abspath $(PNR_DIR))/layout_full.png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/logs/picture.log; exit 1; }
+	magick $(PNR_DIR)/layout_full.png -resize 600x -colors 32 $@
+	test -s $@
+
+picture-routed: $(PNR_DIR)/layout_routed.png
+
+# Signal wires are drawn over the cells, and the supply grid is left out
+$(PNR_DIR)/layout_routed.png: flow/picture.tcl flow/config.tcl $(PNR_DIR)/9_eco.def
+	BUILD_DIR=$(PNR_DIR) DEF=$(PNR_DIR)/9_eco.def IMAGE=$(abspath $(PNR_DIR))/layout_routed_full.png WIRES=1 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/picture_routed.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/logs/picture_routed.log; exit 1; }
+	magick $(PNR_DIR)/layout_routed_full.png -resize 600x -colors 64 $@
+	test -s $@
+
+check-floorplan: scripts/check_floorplan.py flow/config.tcl $(PNR_DIR)/3_pdn.def $(PNR_DIR)/6_detail.def
+	python3 scripts/check_floorplan.py --start $(PNR_DIR)/3_pdn.def --placed $(PNR_DIR)/6_detail.def
+
+# ============================================================================
+# Cleaning
+# ============================================================================
+
+clean:
+	rm -rf $(CLEAN_DIRS)

@@ -1,0 +1,186 @@
+# ----------------------------------------------------------------------------
+# config.tcl  Layout flow settings by stage
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Design and kit
+# ============================================================================
+
+set top_module             eqf_top
+set platform_dir           $::env(FLOW_HOME)/platforms/asap7
+set lef_dir                $platform_dir/lef
+set lib_dir                $platform_dir/lib/NLDM
+
+set build_dir              [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/pnr"}]
+set netlist_file           [expr {[info exists ::env(NETLIST)]   ? $::env(NETLIST)   : "build/synth/eqf.v"}]
+set sdc_file               [expr {[info exists ::env(SDC)]       ? $::env(SDC)       : "constraints/eqf_func.sdc"}]
+set shift_sdc_file         [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/eqf_shift.sdc"}]
+
+set thread_count           4
+
+set tech_lef               $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set sram_master            fakeram_256x64
+set sram_lef               $lef_dir/$sram_master.lef
+
+# Slow corner (SS, 0.63 V, 100 C) up to placement. From the clock tree on,
+# the fast corner (FF) joins it for hold.
+set corner_tag             SS
+set timing_corners         {SS FF}
+set vt_flavours            {RVT LVT SLVT}
+set corner_liberty [dict create]
+foreach tag $timing_corners {
+  set files {}
+  foreach vt $vt_flavours {
+    lappend files \
+      $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  # The SRAM model is typical only, so both corners take it and the SDC
+  # derates it
+  lappend files $lib_dir/$sram_master.lib
+  dict set corner_liberty $tag $files
+}
+set liberty_files          [dict get $corner_liberty $corner_tag]
+
+# Fractional drive strengths crowd the pins
+set dont_use_cells         {*x1p*_ASAP7* *xp*_ASAP7*}
+
+set rc_script              $platform_dir/setRC.tcl
+set tracks_script          $platform_dir/openRoad/make_tracks.tcl
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set target_utilization     0.56
+set target_aspect          1.4
+set core_margin            1.08
+set site_name              asap7sc7p5t
+set row_height             0.270
+set site_width             0.054
+
+# SRAM groups against the north and south edges
+set sram_orientation       MY
+set sram_pin_layer         M4
+set sram_band_width        75.0
+set sram_channel           8.0
+set sram_halo              1.0
+set channel_mouth_depth    4.0
+
+set tap_master             TAPCELL_ASAP7_75t_R
+set tap_distance           25.0
+
+# Pins on M4 at the west and east edges, on M5 at the south edge
+set pin_layer_horizontal   M4
+set pin_layer_vertical     M5
+set pin_corner_keepout     4.0
+
+# Share of the core width east of the SRAM group where the correlation array
+# ends, and where the fabric-clock pins start
+set array_east_share       0.45
+set fabric_pins_share      0.78
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set power_net              VDD
+set ground_net             VSS
+set rail_width             0.018
+set strap_m5               {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
+set strap_m6               {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
+set strap_m7               {width 0.544 spacing 0.128 pitch 10.800 offset 2.000}
+set strap_m8               {width 1.600 spacing 1.000 pitch 10.800 offset 2.000}
+set strap_m9               {width 1.600 spacing 1.000 pitch 10.800 offset 2.000}
+set sram_strap_m5          {width 0.120 spacing 0.072 pitch 2.160 offset 0.500}
+set cut_pitch_m6_m7        {0.078 0.078}
+set cut_pitch_m8_m9        {0.114 0.114}
+# M8 and M9 carry no resistance in the platform's RC values
+set m8_resistance          8.4e-3
+set m9_resistance          8.9e-3
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# Plain flop masters and their scan twins. A flop with Q only gets an
+# inverter behind its twin.
+set scan_twins {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFHQx4  SDFHx4
+}
+set scan_inverter          INVx1
+set reset_sync_pattern     *reset*sync*
+set scan_chain_count       8
+set scan_balance_limit     0.10
+set lockup_master          DLLx1_ASAP7_75t_R
+set scan_buffer_master     BUFx4_ASAP7_75t_R
+set scan_port_buffer       BUFx2_ASAP7_75t_R
+set scan_enable_fanout     24
+set scan_column_width      10.0
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set signal_layers          M1-M7
+set clock_layers           M4-M7
+set power_layers           {M8 M9}
+set place_density          0.62
+set place_seed             1
+set port_buffer            BUFx2_ASAP7_75t_R
+set setup_margin           0.0
+set max_slew_margin        10
+set max_cap_margin         10
+set max_displacement       {40 10}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M5
+# and above, which has 19.
+set clock_wire_layer       M5
+set clock_root_buffer      BUFx12f_ASAP7_75t_R
+set clock_buffers          {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_max_skew         25
+set clock_max_slew         60
+set sram_clock_pin         clk
+set sram_gate_offset       0.5
+set cts_setup_margin       10
+set hold_margin            10
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# M1 holds the cell pins and the rails, so signal routing starts on M2
+set route_signal_layers    M2-M7
+set route_adjustment       0.25
+set route_seed             0
+# Each Vt's implant needs fillers of its own
+set filler_masters {
+  FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+set rcx_rules              $platform_dir/rcx_patterns.rules
+set route_setup_margin     5
+set route_entry_slack      -20
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# Slack that the routed layout must keep, below which the ECO repairs
+set eco_setup_margin       0
+set eco_hold_margin        0

@@ -1,0 +1,114 @@
+# ----------------------------------------------------------------------------
+# cts.tcl  Clock trees, then setup and hold repair
+# ----------------------------------------------------------------------------
+
+source flow/config.tcl
+source flow/common.tcl
+
+open_stage $build_dir/6_detail.odb $timing_corners
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+# SRAM clock gates
+# Each SRAM has a clock gate of its own, and its clock pin is a large load.
+# The gate is moved beside that pin, so that the tree builder sizes it for a
+# short wire and balances it as a leaf gate of the register tree. Taking the
+# pins off the gates while the tree is built, as for SRAMs on a clock net,
+# left the gates without loads, and the builder then clocked the SRAMs 60 to
+# 120 ps after the registers.
+set gate_offset [expr {int(round($sram_gate_offset * $dbu))}]
+set row_height_dbu [expr {int(round($row_height * $dbu))}]
+set sram_gates  0
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm  [$inst findITerm $sram_clock_pin]
+  set driver [driver_iterm [$iterm getNet]]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    flow_fail "SRAM [$inst getName] is not clocked by a clock gate of its own"
+  }
+  set gate [$driver getInst]
+  lappend sram_clocks $iterm
+  if {[llength [[$iterm getNet] getITerms]] != 2} {
+    flow_fail "clock gate [$gate getName] drives more than SRAM [$inst getName]"
+  }
+  set pin_box [$iterm getBBox]
+  set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $gate setLocation [expr {[$pin_box xMax] + $gate_offset}] [expr {$pin_y - $row_height_dbu / 2}]
+  incr sram_gates
+}
+detailed_placement -max_displacement $max_displacement
+estimate_parasitics -placement
+puts "cts: $sram_gates SRAM clock gates moved beside their clock pins"
+
+# Clock slew is held to sign-off's limit at the typical corner, here at the
+# slow one
+set_max_transition $clock_max_slew -clock_path [all_clocks]
+
+clock_tree_synthesis \
+  -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers \
+  -max_skew $clock_max_skew
+
+# ============================================================================
+# Timing behind the tree
+# ============================================================================
+
+# The constraints are read again so that the port budgets follow the tree
+estimate_parasitics -placement
+read_clocked_constraints
+
+file mkdir $build_dir/reports
+report_clock_skew -digits 1 > $build_dir/reports/7_cts_skew.rpt
+foreach corner $timing_corners {
+  report_clock_latency -corner $corner -digits 1 >> $build_dir/reports/7_cts_skew.rpt
+}
+
+# SRAM clock arrival beside the registers' mean, which the port budgets use
+set file [open $build_dir/reports/7_cts_sram_clock.rpt w]
+foreach corner $timing_corners {
+  puts $file [format "%s register mean %.1f" $corner [mean_clock_arrival core_clk $corner]]
+  foreach iterm $sram_clocks {
+    with_output_to_variable arrival {report_arrival -scene $corner -digits 1 [[$iterm getInst] getName]/$sram_clock_pin}
+    puts $file [string trim $arrival]
+  }
+}
+close $file
+
+report_paths 7_cts_built
+report_stage 7_cts_built [clocked_scenes]
+
+# Electrical repair
+repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
+
+# Setup, then hold at both corners
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement -max_displacement $max_displacement
+optimize_mirroring
+estimate_parasitics -placement
+
+# ============================================================================
+# Checks, reports and checkpoint
+# ============================================================================
+
+if {[catch {check_placement -verbose} message]} {
+  flow_fail "placement is not legal: $message"
+}
+check_stage placed
+
+report_clock_skew -digits 1 >> $build_dir/reports/7_cts_skew.rpt
+report_paths 7_cts
+report_cell_usage -verbose > $build_dir/reports/7_cts_cells.rpt
+report_stage 7_cts [clocked_scenes]
+write_db      $build_dir/7_cts.odb
+write_def     $build_dir/7_cts.def
+write_verilog $build_dir/7_cts.v

@@ -1,0 +1,5 @@
+run,commit,date,stage,lanes,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,note
+sizing-lanes1,b6f6318,2026-12-22,synthesis,1,31351,9336.5,0,0,,,,slack by the synthesis estimate (met with 0 ps); placed estimate 36200
+sizing-lanes2,b6f6318,2026-12-22,synthesis,2,35803,9990.8,0,0,,,,slack by the synthesis estimate (met with 23 ps); placed estimate 41000; chosen
+pnr-1,b6f6318,2026-12-22,detail,2,37578,,0.0,0.0,,,,outline 165.186 x 117.990 um; starting utilization 0.5599
+pnr-2,b6f6318,2026-12-22,detail,2,37473,6770.3,0.0,0.0,27.9,0.0999,,worst setup +31.1 ps with ideal clocks; hold not repaired

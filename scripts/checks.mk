@@ -1,0 +1,86 @@
+# ----------------------------------------------------------------------------
+# checks.mk  Vt mix, utilization and clock reports
+# ----------------------------------------------------------------------------
+
+# The simulation rules include this file too, so it guards itself
+ifndef checks_mk_included
+checks_mk_included := 1
+
+CHECK_DIR     ?= build/checks
+PNR_DIR       ?= build/pnr
+SYNTH_NETLIST ?= build/synth/eqf.v
+FLOORPLAN_DEF ?= $(PNR_DIR)/3_pdn.def
+CHECK_SDC     ?= constraints/eqf_func.sdc
+CLOCK_CORNERS ?= SS TT FF
+
+# The layout stages are numbered, so the last DEF is the newest stage. The
+# final netlist is written beside it. A SPEF, where given, is read for every
+# corner, because ASAP7 has one set of extraction rules.
+FINAL_DEF     ?= $(lastword $(sort $(wildcard $(PNR_DIR)/[0-9]_*.def)))
+FINAL_NETLIST ?= $(FINAL_DEF:.def=.v)
+FINAL_SPEF    ?=
+
+CELL_MODELS   ?= $(CHECK_DIR)/cell_models.v
+
+OPENROAD_RUN  := openroad -no_init -no_splash -threads 4 -exit
+
+.PHONY: vt-report utilization clock-report cell-models
+
+# ============================================================================
+# Vt mix and leakage
+# ============================================================================
+
+vt-report:
+	@test -n "$(FINAL_DEF)" || { echo "vt-report: no layout DEF in $(PNR_DIR)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	@DEF=$(FINAL_DEF) REPORT=$(CHECK_DIR)/vt_report.txt \
+	  $(OPENROAD_RUN) scripts/vt_report.tcl > $(CHECK_DIR)/vt_report.log 2>&1 \
+	  || { grep -v '^\[INFO' $(CHECK_DIR)/vt_report.log | tail -25; exit 1; }
+	@cat $(CHECK_DIR)/vt_report.txt
+
+# ============================================================================
+# Utilization
+# ============================================================================
+
+utilization:
+	@test -n "$(FINAL_DEF)" || { echo "utilization: no layout DEF in $(PNR_DIR)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	@NETLIST=$(SYNTH_NETLIST) FLOORPLAN=$(FLOORPLAN_DEF) DEF=$(FINAL_DEF) \
+	  REPORT=$(CHECK_DIR)/utilization.txt \
+	  $(OPENROAD_RUN) scripts/utilization.tcl > $(CHECK_DIR)/utilization.log 2>&1 \
+	  || { grep -v '^\[INFO' $(CHECK_DIR)/utilization.log | tail -25; exit 1; }
+	@cat $(CHECK_DIR)/utilization.txt
+
+# ============================================================================
+# Clock insertion delay and skew
+# ============================================================================
+
+clock-report:
+	@test -n "$(FINAL_DEF)" || { echo "clock-report: no layout DEF in $(PNR_DIR)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	@for corner in $(CLOCK_CORNERS); do \
+	  DEF=$(FINAL_DEF) SDC=$(CHECK_SDC) SPEF=$(FINAL_SPEF) CORNER=$$corner \
+	    REPORT=$(CHECK_DIR)/clock_$$corner.txt \
+	    $(OPENROAD_RUN) scripts/clock_report.tcl > $(CHECK_DIR)/clock_$$corner.log 2>&1 \
+	    || { grep -v '^\[INFO' $(CHECK_DIR)/clock_$$corner.log | tail -25; exit 1; }; \
+	  cat $(CHECK_DIR)/clock_$$corner.txt; \
+	  echo; \
+	done
+
+# ============================================================================
+# Cell models for the netlist simulations
+# ============================================================================
+
+CELL_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,AO_211120 OA_211120 SIMPLE_211120 INVBUF_220122 SEQ_220123, \
+                  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(subst _,_$(vt)_TT_nldm_,$(group)).lib*)))
+CELL_LEFS    := $(foreach vt,R L SL,$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef))
+
+cell-models: $(CELL_MODELS)
+
+$(CELL_MODELS): scripts/cell_models.py
+	@test $(words $(CELL_LIBERTY)) -eq 15 || { echo "cell-models: ASAP7 Liberty not found under FLOW_HOME"; exit 1; }
+	@mkdir -p $(@D)
+	@echo "cell-models: $@"
+	@python3 scripts/cell_models.py $@ $(CELL_LIBERTY) $(addprefix --lef ,$(CELL_LEFS))
+
+endif
