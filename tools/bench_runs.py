@@ -2,14 +2,7 @@
 # ----------------------------------------------------------------------------
 # bench_runs.py  Testbench runs of design.json, side by side
 # ----------------------------------------------------------------------------
-"""Runs each plusargs entry of the bench in design.json with one simulator
-command, from the repository root, and judges its verdict.
-
-    bench_runs.py --logs DIR [--jobs N] [--period NS] [--only NAME] -- COMMAND...
-
-A run passes when the command exits 0, prints no BENCH FAIL and no error,
-and its last line, simulator trailers and FIGURE lines aside, is BENCH PASS.
-"""
+"""Runs the bench's plusargs entries with one simulator command and judges them."""
 
 import argparse
 import concurrent.futures
@@ -25,6 +18,8 @@ TRAILER = re.compile(r"^(FIGURE |- |\S+: \$finish|\$finish|Simulation |poppy: |\
 TROUBLE = re.compile(r"%(Error|Fatal)|\*\*\* ?(Error|Fatal)|^(ERROR|FATAL)\b", re.M)
 
 
+# A run passes when the command exits 0, prints no BENCH FAIL and no error,
+# and its last line, trailers and FIGURE lines aside, is BENCH PASS.
 def verdict(output, code):
     """None for a pass, else the reason."""
     if "BENCH FAIL" in output:
