@@ -880,22 +880,39 @@ module eqf_tb;
       note_config_capture();
   endfunction
 
-  // OKAY with no wait state, except just after hresetn rises
+  // Edge after the last hresetn release at which an address phase was
+  // sampled, counting from 1; 0 where the edge lies too close to call
+  function automatic int edge_after_reset(input real accepted);
+    real since;
+    real phase;
+    since = accepted - hresetn_release_time;
+    if (since <= 0.0)
+      return 0;
+    phase = since - HCLK_PERIOD_NS * $floor(since / HCLK_PERIOD_NS);
+    if (phase < 0.05 || phase > HCLK_PERIOD_NS - 0.05)
+      return 0;
+    return 1 + int'($floor(since / HCLK_PERIOD_NS));
+  endfunction
+
+  // OKAY with no wait state; one more in a transfer sampled at the first or
+  // second hclk edge after hresetn rises
   function automatic void check_transfer(input int index, input bit expect_error, input string what);
-    bit after_reset;
-    after_reset = transfer_accepted[index] - hresetn_release_time < 8.0 * HCLK_PERIOD_NS;
+    int edge_number;
+    int extra;
+    edge_number = edge_after_reset(transfer_accepted[index]);
+    extra = (edge_number == 1 || edge_number == 2) ? AHB_RESET_WAITS : 0;
     if (!transfer_done[index])
       fail({what, ": transfer did not complete"});
     if (expect_error) begin
       if (!transfer_error[index])
         fail({what, ": OKAY where ERROR was expected"});
-      if (transfer_waits[index] != 1 && !after_reset)
-        fail($sformatf("%s: ERROR response with %0d wait cycles", what, transfer_waits[index]));
+      if (edge_number != 0 && transfer_waits[index] != 1 + extra)
+        fail($sformatf("%s: ERROR response with %0d wait cycles at edge %0d after hresetn", what, transfer_waits[index], edge_number));
     end else begin
       if (transfer_error[index])
         fail({what, ": ERROR response"});
-      if (transfer_waits[index] != 0 && !after_reset)
-        fail($sformatf("%s: OKAY after %0d wait states", what, transfer_waits[index]));
+      if (edge_number != 0 && transfer_waits[index] != extra)
+        fail($sformatf("%s: OKAY after %0d wait states at edge %0d after hresetn", what, transfer_waits[index], edge_number));
       if (!transfer_write[index] && $isunknown(transfer_rdata[index]))
         fail({what, ": unknown hrdata"});
     end
@@ -1239,9 +1256,19 @@ module eqf_tb;
   // First-cycle reads after a fabric reset. The status copies read 0 until
   // the core sends them again, and the shadow set reads 0 until RESULT_COUNT
   // is read.
+  bit first_reads_late = 1'b0;
+
   task automatic fabric_first_reads(output logic [31:0] ctrl_value);
     bit          aborted;
     logic [31:0] value;
+
+    // Every other pulse starts at the second edge, still inside the reset
+    first_reads_late = !first_reads_late;
+    if (first_reads_late) begin
+      @(posedge hclk);
+      #(DRIVE_NS);
+    end
+
     transfer_clear();
     transfer_add_read(ADDR_CTRL);
     transfer_add_read(ADDR_CONFIG_COUNT);
@@ -1254,7 +1281,8 @@ module eqf_tb;
       fail("first-cycle reads after hresetn were cut");
     check_list("first-cycle reads after hresetn");
     if (transfer_waits[0] != AHB_RESET_WAITS)
-      fail($sformatf("first-cycle read after hresetn took %0d wait states, not %0d", transfer_waits[0], AHB_RESET_WAITS));
+      fail($sformatf("read at edge %0d after hresetn took %0d wait states, not %0d",
+                     first_reads_late ? 2 : 1, transfer_waits[0], AHB_RESET_WAITS));
     ctrl_value = transfer_rdata[0];
     value = transfer_rdata[1];
     if (value != 0 && config_count_before >= 0 && int'(value) != config_count_before)
