@@ -11,7 +11,7 @@ CLEAN_DIRS := $(SYNTH_DIR)
 
 include $(sort $(wildcard tools/*.mk))
 
-.PHONY: floorplan place scan detail cts route eco gds final picture picture-routed check-floorplan clean
+.PHONY: floorplan place scan detail cts route eco gds final picture picture-routed check-floorplan ci clean
 
 # ============================================================================
 # Layout through placement
@@ -36,7 +36,7 @@ final:     gds
 # ============================================================================
 
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
-GDS_FILE  := $(PNR_DIR)/eqf.gds
+GDS_FILE  := $(PNR_DIR)/final.gds
 GDS_LEFS  := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(ASAP7_DIR)/lef/fakeram_256x64.lef
@@ -45,8 +45,10 @@ GDS_CELLS := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.g
 gds: $(GDS_FILE)
 
 # The platform has no layout of the SRAM, which stays an empty cell with its
-# pins drawn from the DEF, as in the stock flow
-$(GDS_FILE): scripts/def_to_gds.py $(PNR_DIR)/9_eco.def
+# pins drawn from the DEF, as in the stock flow. The rule names the database
+# beside the DEF, because make does not look at the date of a file that a
+# rule without a recipe makes again.
+$(GDS_FILE): scripts/def_to_gds.py $(PNR_DIR)/9_eco.odb $(PNR_DIR)/9_eco.def
 	@mkdir -p $(PNR_DIR)/logs
 	klayout -zz -r scripts/def_to_gds.py \
 	    -rd def_file=$(PNR_DIR)/9_eco.def -rd gds_file=$@ -rd top=eqf_top \
@@ -74,7 +76,7 @@ $(PNR_DIR)/layout_placed.png: flow/picture.tcl flow/config.tcl $(PNR_DIR)/6_deta
 picture-routed: $(PNR_DIR)/layout_routed.png
 
 # Signal wires are drawn over the cells, and the supply grid is left out
-$(PNR_DIR)/layout_routed.png: flow/picture.tcl flow/config.tcl $(PNR_DIR)/9_eco.def
+$(PNR_DIR)/layout_routed.png: flow/picture.tcl flow/config.tcl $(PNR_DIR)/9_eco.odb $(PNR_DIR)/9_eco.def
 	BUILD_DIR=$(PNR_DIR) DEF=$(PNR_DIR)/9_eco.def IMAGE=$(abspath $(PNR_DIR))/layout_routed_full.png WIRES=1 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/picture_routed.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/logs/picture_routed.log; exit 1; }
@@ -83,6 +85,13 @@ $(PNR_DIR)/layout_routed.png: flow/picture.tcl flow/config.tcl $(PNR_DIR)/9_eco.
 
 check-floorplan: scripts/check_floorplan.py flow/config.tcl $(PNR_DIR)/3_pdn.def $(PNR_DIR)/6_detail.def
 	python3 scripts/check_floorplan.py --start $(PNR_DIR)/3_pdn.def --placed $(PNR_DIR)/6_detail.def
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+ci:
+	bash scripts/ci_steps.sh
 
 # ============================================================================
 # Cleaning

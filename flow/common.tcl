@@ -93,6 +93,7 @@ proc open_clocked_stage {odb_file {spef_file ""}} {
     flow_fail "checkpoint $odb_file not found"
   }
   read_db $odb_file
+  define_clocked_scenes
   set_dont_use $dont_use_cells
   set_wire_values
   if {$spef_file eq ""} {
@@ -107,24 +108,33 @@ proc open_clocked_stage {odb_file {spef_file ""}} {
 
 # Both modes are timed behind the tree, each at both corners, so that hold
 # repair also covers the shift mode, in which the two clocks are related.
-# The scan enable is left free in both, so that no clock gate stops its
-# clock and the shift paths into SI are timed in either mode. Sign-off's
-# modes hold it by case analysis.
-proc read_clocked_constraints {} {
-  global sdc_file shift_sdc_file timing_corners corner_liberty
-  set ::clock_tree_built 1
-  set_mode func
-  read_sdc_checked $sdc_file
-  free_scan_enable
+# Wire values and parasitics reach only the scenes that exist, so these come
+# first. The func mode takes the place of the first session's mode, and with
+# it the constraints read so far.
+proc define_clocked_scenes {} {
+  global timing_corners corner_liberty
 
   # A mode with two scenes warns on each command that names none, and the
   # SDC's commands are meant for both
   suppress_message STA 1556
+  set_mode func
   set_mode shift
   foreach corner $timing_corners {
     define_scene shift_$corner -mode shift -liberty [dict get $corner_liberty $corner]
   }
+  set_mode func
+}
+
+# The scan enable is left free in both modes, so that no clock gate stops
+# its clock and the shift paths into SI are timed in either. Sign-off's modes
+# hold it by case analysis.
+proc read_clocked_constraints {} {
+  global sdc_file shift_sdc_file
+  set ::clock_tree_built 1
+  read_sdc_checked $sdc_file func
+  free_scan_enable
   read_sdc_checked $shift_sdc_file shift
+  set_mode shift
   free_scan_enable
   set_mode func
 }

@@ -167,15 +167,19 @@ set hold_margin            10
 set route_signal_layers    M2-M7
 set route_adjustment       0.25
 set route_seed             0
+set route_setup_margin     5
+set rcx_rules              $platform_dir/rcx_patterns.rules
+
+# Setup slack on the global routes below which the stage ends before the
+# detailed route
+set route_entry_slack      -20
+
 # Each Vt's implant needs fillers of its own
 set filler_masters {
   FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 }
-set rcx_rules              $platform_dir/rcx_patterns.rules
-set route_setup_margin     5
-set route_entry_slack      -20
 
 # ============================================================================
 # ECO

@@ -62,6 +62,8 @@ clock_tree_synthesis \
 # ============================================================================
 
 # The constraints are read again so that the port budgets follow the tree
+define_clocked_scenes
+set_wire_values
 estimate_parasitics -placement
 read_clocked_constraints
 
@@ -88,7 +90,7 @@ report_stage 7_cts_built [clocked_scenes]
 # Electrical repair
 repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
 
-# Setup, then hold at both corners
+# Setup, then hold in both modes at both corners
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

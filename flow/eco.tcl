@@ -107,7 +107,7 @@ if {$mend} {
 # Extraction drops the router's patches, so the layout is written first
 write_db      $build_dir/9_eco.odb.new
 write_def     $build_dir/9_eco.def
-write_verilog $build_dir/9_eco.v
+write_verilog -remove_cells $filler_masters $build_dir/9_eco.v
 
 if {$mend} {
   define_process_corner -ext_model_index 0 X

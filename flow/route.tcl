@@ -38,8 +38,8 @@ estimate_parasitics -global_routing
 report_paths 8_route_repaired
 report_stage 8_route_repaired [clocked_scenes]
 
-# Detailed routing takes most of the stage, so a layout that is still far
-# from timing ends here
+# A layout still far from timing on the global routes ends here, before the
+# detailed route
 set setup_slack [worst_slack -max]
 if {$setup_slack < $route_entry_slack} {
   flow_fail [format "setup slack %.1f ps on the global routes is below %.1f ps" $setup_slack $route_entry_slack]
@@ -112,10 +112,11 @@ puts "route: every signal net is wired"
 # ============================================================================
 
 # Extraction drops the router's patches, so the layout is written first. The
-# database keeps a temporary name until every check has passed.
+# database keeps a temporary name until every check has passed. The netlist
+# leaves out the fillers, which have no pins but their supplies.
 write_db      $build_dir/8_route.odb.new
 write_def     $build_dir/8_route.def
-write_verilog $build_dir/8_route.v
+write_verilog -remove_cells $filler_masters $build_dir/8_route.v
 
 if {$drc_count > 0} {
   flow_fail "$drc_count router violations left, listed in $build_dir/reports/8_route_drc.rpt"

@@ -3,3 +3,6 @@ sizing-lanes1,b6f6318,2026-12-22,synthesis,1,31351,9336.5,0,0,,,,slack by the sy
 sizing-lanes2,b6f6318,2026-12-22,synthesis,2,35803,9990.8,0,0,,,,slack by the synthesis estimate (met with 23 ps); placed estimate 41000; chosen
 pnr-1,b6f6318,2026-12-22,detail,2,37578,,0.0,0.0,,,,outline 165.186 x 117.990 um; starting utilization 0.5599
 pnr-2,b6f6318,2026-12-22,detail,2,37473,6770.3,0.0,0.0,27.9,0.0999,,worst setup +31.1 ps with ideal clocks; hold not repaired
+pnr-3,b6f6318,2026-12-22,cts,2,39663,7073.8,0.0,0.0,7.3,,,SRAM clock gates beside their pins; scan_en setup untimed in the flow; func mode only
+pnr-4,b6f6318,2026-12-22,route,2,41823,,0.0,0.0,8.7,0,0,SRAM pins off the M4 tracks mended; sign-off hold in shift -48.3 ps on 40 crossings
+pnr-5,b6f6318,2026-12-22,route,2,41810,7211.0,0.0,0.0,9.0,0,0,both modes in hold repair; sign-off slack and electrical pass (setup +32.7 ps; hold +8.6 ps)
