@@ -69,14 +69,20 @@ set scan_inputs [get_ports {scan_en scan_in*}]
 
 set_input_delay  {*}$core_outside -max 470 $scan_inputs
 set_input_delay  {*}$core_outside -min   0 $scan_inputs
-set_output_delay {*}$core_outside -max 470 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min   0 [get_ports scan_out*]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+
+set_output_delay {*}$core_outside -max 470 $core_scan_outputs
+set_output_delay {*}$core_outside -min   0 $core_scan_outputs
 
 # ============================================================================
 # hclk interfaces
 # ============================================================================
 
 set fabric_outside [at_mean_arrival hclk]
+
+# The last scan chain ends in the fabric domain, behind its lockup latch
+set_output_delay {*}$fabric_outside -max 470 [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric_outside -min   0 [get_ports {scan_out[7]}]
 
 # AHB-Lite
 set ahb_inputs  [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]
