@@ -1,0 +1,188 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Faults found in the design and their fixes
+.. ----------------------------------------------------------------------------
+
+===========================
+Steppe-EQF design review
+===========================
+
+
+1 Findings
+==========
+
+The design was reviewed twice before its RTL was written, each time by working
+concrete cases through it. DR-1 to DR-10 come from the first review and DR-11
+to DR-16 from the second. Every fix is part of the Steppe-EQF specification or
+the interface specification. The findings are listed in the next table. Bench
+runs are named by their ``test=`` value, and model tests are in
+``model/test_eqf_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Lags summed over complete windows only count a different set of pixels
+       for each lag. A 3-line swath of 64 pixels with lines at 200, 100 and 200
+       gives A(0,3) = 2 A(0,0) and a pivot of about -1.86 M.
+     - high
+     - The reference lags are the zero-padded autocorrelation of the swath,
+       so the normal matrix is a Gram matrix.
+     - Model test ``SemidefiniteTest`` (positive semi-definite on random and
+       structured swaths). Bench run ``test=workload`` (textured minimum
+       swaths, zero load, no fault).
+   * - DR-2
+     - At W = 64 a product of beat 78 needed a pixel of beat 79. One idle cycle
+       between them corrupted ten lags, and a stream that stopped after TLAST
+       left the last product unfinished, so no coefficients came.
+     - high
+     - Every product uses only the current beat and earlier pixels. The
+       pipeline advances on accepted beats with a valid bit, and the TLAST
+       beat reaches the accumulators a fixed number of cycles later.
+     - ``test=gaps`` (random TVALID gaps, and a stop after TLAST with
+       coefficients due within 4,000 cycles).
+   * - DR-3
+     - With back-to-back minimum swaths, one more cycle of solve time changes
+       which swaths a solve covers, and the first swath to use a new
+       configuration depends on the clock phase. A solve could also start on
+       a partly updated lag store.
+     - high
+     - Updates are atomic. Each solve reports the count of the last swath it
+       covers, each configuration the first swath that used it, and the
+       solve cycle count is fixed.
+     - ``test=workload`` (every ``coef_valid`` checked against the model at
+       the reported count). Every bench run (exact solve cycle count).
+   * - DR-4
+     - A gate-level start from all ones left the clock gates of the lag store,
+       the outputs and the register file closed during reset. The lags stayed
+       at 2^48 - 1, the load read as a NaN, and ``coef_fault`` stayed high.
+     - high
+     - Every clock gate enable includes its domain's reset, and the lag store
+       gate also its clear.
+     - Sign-off check gatesim (netlist from all ones and from random states).
+       ``make reset-sim`` (four-state reset simulation, no unknown control
+       output).
+   * - DR-5
+     - Writing k and then the load in consecutive ``hclk`` cycles changed the
+       held value inside the core's capture window. A torn load of +Inf gave
+       all-zero coefficients without a fault for a whole swath.
+     - high
+     - A transfer register holds still until the acknowledge, a write during
+       a transfer is kept pending, and capture is gated by the other domain's
+       reset copy.
+     - ``test=cdc`` (back-to-back writes in every phase of the two clocks).
+       ``test=reset_sweep`` (resets in each cycle of the handshake).
+   * - DR-6
+     - The cell estimates were about 46,100 at two lanes and 55,000 at three,
+       so the nearest-count rule chose three lanes. Three lanes cannot carry a
+       4,096-pixel line, straddle the SRAM word, and make the minimum swath
+       shorter than the snapshot hold.
+     - high
+     - LANES is 1 or 2, chosen by the first synthesis. Three is excluded.
+     - First synthesis at one and two lanes, recorded in
+       ``runs/sizing.rst``.
+   * - DR-7
+     - A valid snapshot waits up to 90 cycles. A malformed one-line swath of 8
+       beats that ended meanwhile loaded its sum over it, and the valid
+       swath's lags were lost.
+     - medium
+     - Only a swath that passed the framing and overflow checks loads the
+       snapshot.
+     - ``test=framing`` (short malformed swath right after a valid one).
+   * - DR-8
+     - A halfword read answered with ``hreadyout`` and ``hresp`` high in one
+       cycle let the pipelined write behind it execute.
+     - medium
+     - ERROR is the two-cycle response, OKAY keeps zero wait states, and a
+       refused write changes nothing.
+     - ``test=ahb`` (protocol assertions, every ``hsize``, an ERROR followed by
+       a pipelined transfer).
+   * - DR-9
+     - After a core reset alone the configuration returned 10 to 16 core
+       cycles after ``s_axis_tready`` rose, so a swath started at once ran on
+       reset values.
+     - medium
+     - ``s_axis_tready`` stays low until the configuration is captured again,
+       and the time to ready is specified.
+     - ``test=reset_core`` (core reset in mid-traffic, pixels from the first ready
+       cycle).
+   * - DR-10
+     - At two lanes W = 100 is a legal stream of 50 beats, but a rule that W
+       be a multiple of 8 discarded every swath.
+     - medium
+     - W is any multiple of LANES from 64 to 4,096, and a partial last word is
+       written whole.
+     - ``test=gaps`` (W = 100 and 4,096).
+   * - DR-11
+     - Cross lags and test energy summed only where the neighbourhood lies
+       inside the swath count other pixels than the zero-padded reference
+       lags. Identical images then do not give the identity filter.
+     - high
+     - Cross lags and test energy are summed over the whole zero-padded
+       swath.
+     - Model test ``IdenticalImagesTest`` and bench run ``test=fault``
+       (identical images give c4 = 16,384 and 0 elsewhere).
+   * - DR-12
+     - At two lanes with W = 66, 68 or 70 the last word lasts one to three
+       beats. Its write, the write before it and the reads for the next line
+       fall on one single-port SRAM within fewer than four cycles, and an
+       access is lost when the stream has no gap.
+     - high
+     - Word 0 of each line is also kept in registers, so a line start needs no
+       SRAM read, and writes queue past a short last word.
+     - ``test=gaps`` (W = 66, 68 and 70 without gaps).
+   * - DR-13
+     - A clear or a load change that acts on arrival can meet an update or a
+       solve part-way, so the result depends on the clock phase and the model
+       cannot predict it.
+     - medium
+     - The clear and the load travel with a swath. The clear acts at the
+       update of the first valid swath started after it, and a solve uses the
+       load of the last swath it covers.
+     - ``test=config`` (clear during an update and mid-swath, load change
+       during a solve).
+   * - DR-14
+     - When ``core_rst_n`` was released before ``hresetn``, the core's request
+       for its configuration could meet a fabric half still in reset and be lost,
+       so ``s_axis_tready`` stayed low. After ``hresetn`` alone, the registers
+       read values that the core did not use.
+     - high
+     - The fabric half of the configuration crossing leaves reset with a
+       transfer pending, so the configuration is sent after either release.
+     - ``test=reset_core`` and ``test=reset_fabric`` (``core_rst_n`` released before ``hresetn`` with no new
+       writes, and ``hresetn`` alone, each checking the values in use).
+   * - DR-15
+     - The address phase registers were held in reset until the synchronized
+       fabric reset ended, so a NONSEQ write in the first cycle after
+       ``hresetn`` rose could be answered OKAY and lost.
+     - medium
+     - The address phase is captured in every ``hready`` cycle, and
+       ``hreadyout`` stays low in a data phase until the internal reset ends.
+     - ``test=reset_fabric`` (NONSEQ write in the first cycle after reset, read back).
+   * - DR-16
+     - The result count, fault, coefficients and residual are separate words.
+       A status transfer that lands between two reads returns a set mixed from
+       two solves.
+     - medium
+     - A read of RESULT_COUNT copies the whole result set into shadow
+       registers, which the other reads return.
+     - ``test=ahb`` (status transfer between the reads, every word from one
+       solve).
+
+
+2 Minor points
+==============
+
+The following points were noted without a failing case, and each is settled in
+the specification:
+
+* The sign-off IR-drop check adds 3 mW to the SRAM view's own clock power, so
+  its figure is conservative.
+* The OVERFLOW flag is sticky but does not block later swaths.
+* K_MINUS_1 holds only k = 1 to 8.
+* A stitched scan chain must not end on the first stage of a synchronizer.

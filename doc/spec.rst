@@ -1,0 +1,812 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst  Steppe-EQF specification
+.. ----------------------------------------------------------------------------
+
+=========================
+Steppe-EQF specification
+=========================
+
+
+1 Design
+========
+
+Steppe-EQF fits a 3x3 two-dimensional FIR filter by least squares, so that the
+image of the reference die predicts the image of the neighbouring test die
+while focus and illumination drift. The image processor carries eight of these
+fitters, one for each sensor tap.
+
+The block takes LANES pixel pairs in every ``core_clk`` cycle from an
+AXI4-Stream slave and never stalls. Each pair is an 8-bit unsigned reference
+pixel and an 8-bit unsigned test pixel, already aligned between the dies. For
+every pixel the block forms 23 correlation products, and it sums them over a
+swath. At the end of each valid swath it folds the sums into a leaky lag store,
+builds the 9x9 normal equations, solves them by Cholesky factorization in FP32
+and drives nine signed Q2.14 coefficients on a 144-bit bus. Control and status
+use a 32-bit AHB-Lite slave on the fabric clock ``hclk``. The ports and
+registers are given in the interface specification.
+
+The block is one level (``eqf``, top module ``eqf_top``), hardened flat on the
+ASAP7 7.5-track library. Setup is met at SS (0.63 V, 100 C) and hold at SS and
+FF (0.77 V, 0 C), with 5% OCV.
+
+LANES is a parameter of ``eqf_top``. The first synthesis counted
+31,351 cells at one lane and 35,803 at two, and the value
+nearer 52,000 placed cells was kept, so the block is built with LANES =
+2. Three lanes are excluded. A 4,096-pixel line is not a whole number
+of 3-pixel beats (the stream has no TKEEP), a 3-pixel beat straddles the 8-pixel
+SRAM word, and a minimum swath of 66 beats would end sooner after the swath
+before it than the 90-cycle snapshot hold allows (section 18.5).
+
+The throughput follows from the lane count, as the next table shows.
+
+=====  ==============  ===================
+LANES  Bits of TDATA   Throughput
+=====  ==============  ===================
+1      16              1.0625 Gpixel/s
+2      32              2.125 Gpixel/s
+=====  ==============  ===================
+
+
+2 Units and pipeline
+====================
+
+Each unit is one module in one file. The cell and flop counts in the next table
+are estimates at two lanes, and the first synthesis replaces them. The units sum
+to about 46,000 cells. Buffers, the clock tree, hold repair and the inverters
+behind the QN outputs of the scan flops are expected to bring the block to about
+52,000 placed cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 54 10 10
+
+   * - Unit
+     - Function
+     - Cells
+     - Flops
+   * - ``eqf_pixel_in``
+     - Input registers, column and row counters, window validity, framing
+       checks
+     - 600
+     - 150
+   * - ``eqf_line_buffer``
+     - Two reference lines and one test line in six SRAMs, word pack and
+       unpack
+     - 2,500
+     - 700
+   * - ``eqf_window``
+     - Reference neighbourhood (3 rows, LANES + 4 columns) and test pixels
+     - 900
+     - 200
+   * - ``eqf_corr_array``
+     - 23 x LANES products of 8 x 8 bits, lane sum for each lag
+     - 17,000
+     - 1,150
+   * - ``eqf_accumulators``
+     - 23 accumulators of 40 bits, swath snapshot
+     - 5,000
+     - 1,850
+   * - ``eqf_swath_update``
+     - 23 x 48-bit lag store, one lag per step
+     - 3,500
+     - 1,150
+   * - ``eqf_solver``
+     - Sequencer, matrix and vector store, INT48 to FP32, Q2.14 conversion
+     - 8,000
+     - 2,300
+   * - ``eqf_fp_fma``
+     - FP32 fused multiply-add, four pipeline stages
+     - 4,000
+     - 300
+   * - ``eqf_fp_divsqrt``
+     - Iterative FP32 divide and square root, radix 4
+     - 1,500
+     - 120
+   * - ``eqf_coef_out``
+     - Output registers, hold on fault
+     - 800
+     - 300
+   * - ``eqf_ahb_regs``, ``eqf_cdc``
+     - Register file in the fabric domain, crossings
+     - 2,500
+     - 700
+   * - ``eqf_sram_256x64``, ``eqf_clock_gate``, ``eqf_sync``,
+       ``eqf_reset_sync``
+     - Wrappers around the SRAM, the clock gate cell and the synchronizers
+     -
+     -
+
+The pixel path has five stages: input register, neighbourhood registers,
+product register, lane-sum register and accumulator. It advances only on
+accepted beats, and a valid bit travels with every beat, so gaps in
+``s_axis_tvalid`` change no result and idle cycles add nothing. Every product of
+a beat uses only the pixels of that beat, earlier pixels of the same row and the
+two older rows from the line buffer, which are read two columns ahead. No
+product waits for a later beat. The beat with ``s_axis_tlast`` therefore
+reaches the accumulators exactly 5 cycles after it is accepted,
+even when the stream stops after it.
+
+
+3 Correlation lags
+==================
+
+3.1 Reference lags
+------------------
+
+Within a swath, r(y, x) is the reference pixel and t(y, x) the test pixel of
+row y (0 for the first line of the swath) and column x (0 to W - 1). Every
+pixel outside the swath (x < 0, x >= W, y < 0, or past the last line) reads
+as zero.
+
+The 13 reference lags are the zero-padded autocorrelation of the swath,
+R(dy, dx) = sum of r(y, x) r(y - dy, x - dx) over the swath, with R(dy, dx) =
+R(-dy, -dx). The displacements kept are dy = 0 with dx = 0 to 2, and dy = 1
+and 2 with dx = -2 to 2. Each pair of pixels at one of these displacements is
+counted once, when its later pixel arrives. The normal matrix built from
+these lags is a Gram matrix, so it is positive semi-definite for every image.
+
+3.2 Cross lags and test energy
+------------------------------
+
+The 9 cross lags C(dy, dx) = sum of t(y, x) r(y + dy, x + dx), for dy and dx
+from -1 to 1, and the test energy E = sum of t(y, x)^2 are summed over the
+whole zero-padded swath, like the reference lags. The products of all lanes of
+a beat are added before accumulation, so each lag has one accumulator.
+
+The 23 lags are kept in the index order of the next table. The snapshot, the
+lag store, the solver and the model all use this order.
+
+=========  ===========  ==================================================
+Index      Lag          Product summed over every pixel (y, x) of the swath
+=========  ===========  ==================================================
+0 to 2     R(0, dx)     r(y, x) r(y, x - dx), dx = 0, 1, 2
+3 to 7     R(1, dx)     r(y, x) r(y - 1, x - dx), dx = -2 to 2
+8 to 12    R(2, dx)     r(y, x) r(y - 2, x - dx), dx = -2 to 2
+13 to 21   C(dy, dx)    t(y, x) r(y + dy, x + dx), index 13 + 3 (dy + 1) + (dx + 1)
+22         E            t(y, x)^2
+=========  ===========  ==================================================
+
+3.3 Products formed for each pixel
+----------------------------------
+
+Each lane forms its 23 products when its pixel (y, x) arrives, from that pixel
+and earlier ones only. The cross lags with dy = +1 and the one with (dy, dx) =
+(0, +1) are formed from the later reference pixel, as the next table shows.
+
+==================  ====================================
+Lag                 Product formed at pixel (y, x)
+==================  ====================================
+R(0, dx)            r(y, x) r(y, x - dx)
+R(1, dx), R(2, dx)  r(y, x) r(y - dy, x - dx)
+C(-1, dx)           t(y, x) r(y - 1, x + dx)
+C(0, -1)            t(y, x) r(y, x - 1)
+C(0, 0)             t(y, x) r(y, x)
+C(0, +1)            t(y, x - 1) r(y, x)
+C(+1, dx)           t(y - 1, x - dx) r(y, x)
+E                   t(y, x)^2
+==================  ====================================
+
+A lane therefore reads r(y, x - 2 to x), r(y - 1, x - 2 to x + 2),
+r(y - 2, x - 2 to x + 2), t(y, x), t(y, x - 1) and t(y - 1, x - 1 to x + 1).
+
+3.4 Normal equations
+--------------------
+
+Coefficient i belongs to window position p(i) = (i / 3, i mod 3), row 0 being
+the oldest line. The prediction is t'(y, x) = sum over i of
+h(i) r(y + i / 3 - 1, x + (i mod 3) - 1). The normal matrix is A(i, j) =
+R(p(j) - p(i)) and the right side is b(i) = C(i / 3 - 1, (i mod 3) - 1), which
+is lag 13 + i. The next table gives the lag index of every entry of A.
+
+=====  ==  ==  ==  ==  ==  ==  ==  ==  ==
+i, j   0   1   2   3   4   5   6   7   8
+=====  ==  ==  ==  ==  ==  ==  ==  ==  ==
+0      0   1   2   5   6   7   10  11  12
+1      1   0   1   4   5   6   9   10  11
+2      2   1   0   3   4   5   8   9   10
+3      5   4   3   0   1   2   5   6   7
+4      6   5   4   1   0   1   4   5   6
+5      7   6   5   2   1   0   3   4   5
+6      10  9   8   5   4   3   0   1   2
+7      11  10  9   6   5   4   1   0   1
+8      12  11  10  7   6   5   2   1   0
+=====  ==  ==  ==  ==  ==  ==  ==  ==  ==
+
+When the test image equals the reference image, b is column 4 of A, and with a
+zero load the coefficients are 16,384 for c4 and 0 for the others.
+
+
+4 Number formats
+================
+
+The formats along the data path are listed in the next table.
+
+=====================  ===================================================
+Quantity               Format
+=====================  ===================================================
+Pixel                  8-bit unsigned
+Product                16-bit unsigned, at most 65,025
+Lane sum               17-bit unsigned at two lanes (at most 130,050)
+Accumulator, snapshot  40-bit unsigned
+Lag store              48-bit unsigned
+Solver                 IEEE binary32 (FP32), rules below
+Diagonal load          FP32 bit pattern, as written to the LOAD register
+Coefficient            Q2.14, 16-bit two's complement
+Residual               FP32
+=====================  ===================================================
+
+The model and the RTL follow the same FP32 rules, so their results are
+identical bit for bit:
+
+* A denormal input is taken as zero.
+* Every operation forms the exact result and rounds it once to nearest even,
+  with a 24-bit significand.
+* A rounded result below 2^-126 in magnitude is flushed to zero.
+* Every zero result is +0, whether exact or flushed.
+* Overflow gives an infinity of the right sign.
+* A NaN result is always 0x7FC00000. It arises from any NaN input, 0 x Inf,
+  Inf - Inf and the square root of a negative non-zero number.
+* recip(x) = 1 / x, with recip(+-0) = +-Inf and recip(+-Inf) = +0.
+  sqrt(+-0) = +0 and sqrt(+Inf) = +Inf.
+* fma(a, b, c) = a x b + c with one rounding. Negation flips the sign bit.
+* A lag converts from unsigned INT48 to FP32 with rounding to nearest even.
+
+A coefficient is v = h x 2^14 rounded to an integer, ties to even, and
+saturated to the range -32,768 to 32,767.
+
+
+5 Accumulation and the lag store
+================================
+
+Each of the 23 accumulators adds the lane sum of its lag in every cycle that
+carries a valid product. The product that ends a swath is added as usual, but
+the sum is written to the snapshot register and the accumulator is cleared in
+the same cycle. This 40-bit add and clear is the one loop that pipelining
+cannot cut.
+
+Only a swath that passed the framing checks (section 9) and did not overflow
+loads the snapshot. A discarded swath only clears the accumulators, so it never
+overwrites a snapshot that waits for its update. A carry out of bit 39 of any
+accumulator discards the swath and sets the sticky OVERFLOW flag, and later
+swaths run normally.
+
+The swath update reads the snapshot one lag per step and writes the lag store,
+in at most 26 cycles for all 23 lags. For lag i it computes
+the following in 48 bits.
+
+::
+
+    R[i] = R[i] - (R[i] >> k) + A[i]
+
+A[i] is the snapshot, and k (1 to 8) is the value that the swath started
+with. A swath that carries the clear (section 8) computes R[i] = A[i]
+instead. Core reset clears the lag store to zero.
+
+The lag store is never written while the solver converts it. A snapshot that
+arrives meanwhile waits, and the update follows when the conversion ends.
+
+
+6 Solver
+========
+
+6.1 Start
+---------
+
+A solve starts when an update ends and the solver is idle. When the solver is
+busy, one solve is queued, and it starts with the newest lags when the running
+solve ends. A solve starts only between updates, so it never reads a partly
+updated store. At its start the solver latches the swath count and the diagonal
+load of the last swath folded into the store.
+
+6.2 Operation order
+-------------------
+
+The solver converts the 23 lags to FP32 (F[0] to F[22], in index order), adds
+the load to the diagonal, factors A = L L^T column by column and solves by
+forward and back substitution with the same reciprocals. Every sum runs over k
+in ascending order with one FMA per term, in the order listed below. Here
+cvt is the conversion from INT48 to FP32, and load is the diagonal load
+latched at the start.
+
+::
+
+    F[i] = cvt(lag[i])                            i = 0 .. 22
+
+    for j in 0 .. 8
+        acc = fma(load, 1.0, F[0])
+        for k in 0 .. j-1
+            acc = fma(-L[j][k], L[j][k], acc)
+        d = acc                                   fault unless d > +0
+        L[j][j] = sqrt(d)
+        r[j] = recip(L[j][j])
+        for i in j+1 .. 8
+            acc = A(i, j)                         F of the lag in section 3.4
+            for k in 0 .. j-1
+                acc = fma(-L[i][k], L[j][k], acc)
+            L[i][j] = fma(acc, r[j], +0)
+
+    for i in 0 .. 8
+        acc = F[13 + i]
+        for k in 0 .. i-1
+            acc = fma(-L[i][k], y[k], acc)
+        y[i] = fma(acc, r[i], +0)
+
+    for i in 8 .. 0
+        acc = y[i]
+        for k in i+1 .. 8
+            acc = fma(-L[k][i], h[k], acc)
+        h[i] = fma(acc, r[i], +0)
+
+    acc = F[22]
+    for k in 0 .. 8
+        acc = fma(-h[k], F[13 + k], acc)
+    residual = acc
+
+The solve takes 264 FMAs (9 for the load, 156 for the factor, 90 for the
+substitutions and 9 for the residual), 9 square roots and 9 reciprocals. The
+FMA has four pipeline stages and its operations are not interleaved. The
+divide and square root unit is iterative, radix 4.
+
+6.3 Cycle count
+---------------
+
+Every solve runs to its end, whatever the data, and takes exactly
+1,332 core cycles from its start to its result. Of these, the
+conversion of the 23 lags takes 24 cycles, during which the lag
+store is held.
+
+6.4 Results and faults
+----------------------
+
+A solve faults when a pivot d is not above +0 (a NaN included), or when any
+conversion, FMA, square root, reciprocal or the residual gives an infinity or a
+NaN. The coefficients are c[i] = q214(h[i]), and ``coef_data[16i+15:16i]``
+carries c[i]. ``coef_valid`` pulses for one cycle at the end of every solve, and
+``coef_fault`` is updated in the same cycle, high after a faulted solve. After a
+fault the coefficient outputs and the reported residual keep their previous
+values. Core reset sets ``coef_data``, ``coef_valid`` and ``coef_fault`` to 0.
+
+
+7 Latency
+=========
+
+New coefficients are due within 4,000 cycles of the last beat of a swath. The
+terms of the delay are listed in the next table.
+
+======  ====================================================  =================
+Symbol  Interval                                              Cycles
+======  ====================================================  =================
+D       ``s_axis_tlast`` beat accepted to snapshot loaded     5
+C       conversion of the lag store by a solve                24
+U       swath update                                          26
+Ts      solver free to the start of the next solve            2
+S       solve, start to result                                1,332
+To      result to ``coef_valid``                              1
+======  ====================================================  =================
+
+When the solver is idle at the end of a swath, the coefficients arrive
+D + U + Ts + S + To = 1,366 cycles after the last beat.
+
+The worst case is a swath whose snapshot is loaded just after a solve has
+started. Its update waits for that solve's conversion and is folded in long
+before that solve ends. The queued solve then waits at most for the update of
+a later swath, and runs once more. The coefficients arrive at most
+D + S + U + Ts + S + To = 2,698 cycles after the last beat, against
+the 4,000 required. The requirement holds while S stays below
+(4,000 - D - U - Ts - To) / 2.
+
+The sustained workload (``test=workload``) measured 2,603
+cycles as its longest delay.
+
+
+8 Swath configuration and counts
+================================
+
+The core applies a new configuration only at the start of a swath. Every swath
+carries the enable, k, load and clear that were in force when its first beat
+was accepted, and its update and the solve that covers it use those values.
+
+* A swath that starts while ENABLE is 0 is accepted and dropped. It is not
+  accumulated, sets no flag, is not folded and is not counted.
+* CLEAR_LAGS sets a core-side CLEAR_PENDING bit when it is captured. A swath
+  that starts while CLEAR_PENDING is 1 carries the clear. The update of a valid
+  swath that carries the clear computes R = A and clears CLEAR_PENDING, unless
+  another CLEAR_LAGS was captured after that swath started. A discarded swath
+  leaves CLEAR_PENDING set.
+* CLEAR_FLAGS clears the sticky FRAMING_ERROR and OVERFLOW flags when it is
+  captured.
+
+The core counts the swaths folded into the store with a 32-bit swath count.
+Core reset sets it to 0, and the first folded swath has count 1. Three counts
+are reported, as the next table shows.
+
+=============  ====================================================================
+Count          Meaning
+=============  ====================================================================
+SWATH_COUNT    Count of the last swath folded into the store
+CONFIG_COUNT   Count of the first folded swath that started after the newest
+               configuration capture, 0 until such a swath is folded
+RESULT_COUNT   Count of the last swath that the newest solve covers
+=============  ====================================================================
+
+Which swaths a solve covers depends on timing, so the result count is reported
+with the coefficients, the residual and the fault. The model gives the expected
+results for any count and any history of configurations.
+
+
+9 Framing
+=========
+
+A swath starts at the first accepted beat after core reset or after a beat with
+``s_axis_tlast``. A line starts at a beat with ``s_axis_tuser``. The line width
+W is measured on the first line of the swath, from its ``s_axis_tuser`` beat up
+to the next one. W may be any multiple of LANES from 64 to 4,096 pixels, and a
+swath has at least 3 lines.
+
+``s_axis_tlast`` closes the swath in every case, and the next accepted beat
+starts a new one. The conditions in the next table set the sticky
+FRAMING_ERROR flag and discard the swath.
+
+============================  ===================================================
+Condition                     Detected
+============================  ===================================================
+Missing line start            The first beat of the swath has no ``s_axis_tuser``
+First line too short          The first line ends before 64 pixels
+First line too long           The first line reaches 4,096 pixels without a new
+                              ``s_axis_tuser``, and then continues
+Later line of another width   ``s_axis_tuser`` before column W, or none at
+                              column W, or ``s_axis_tlast`` not on the last beat
+                              of a full line
+Too few lines                 The swath ends before its third line is complete
+============================  ===================================================
+
+
+10 Line-delay buffer
+====================
+
+The line buffer holds the two previous reference lines and the previous test
+line, up to 4,096 pixels each. A line is 512 words of eight pixels, kept in two
+``eqf_sram_256x64`` SRAMs. Word w of a line lies in SRAM w[8] at address
+w[7:0], so only one SRAM of a pair is active at a time.
+
+Reference lines rotate. At row y, buffer P holds row y - 1 and buffer Q holds
+row y - 2, and row y overwrites Q word by word right after each word is read.
+The test buffer is read and rewritten in the same way. A word spans four beats
+at two lanes and eight at one, so each active SRAM needs one read and at most
+one write in four cycles. Reads are issued one word ahead and writes one word
+behind, through a write queue. Read data is registered beside the SRAM pins
+before it is unpacked.
+
+Word 0 of every stored line is also kept in registers. A new line therefore
+needs no SRAM read at its start, and the end of the first line of a swath can
+be learnt from the next ``s_axis_tuser``. A partial last word is written whole,
+and its unused pixels are never used. At two lanes a last word can last one to
+three beats (W = 66, 68 or 70), and the queued writes drain past it with no gap
+in the stream.
+
+``ce_in`` is low in idle cycles and in scan shift. The clock of each SRAM is
+gated off while that SRAM is idle.
+
+
+11 Clocks and resets
+====================
+
+11.1 Clocks
+-----------
+
+The block has two clocks, as the next table shows. They are asynchronous in the
+functional mode. In scan shift both run at 10 ns from their own ports and are
+timed as related.
+
+==========  ==========  ==========  =============================================
+Clock       Functional  Scan shift  Domain
+==========  ==========  ==========  =============================================
+core_clk    941 ps      10 ns       Pixel path, lag store, solver, outputs
+hclk        2.5 ns      10 ns       AHB-Lite slave, every programmable register
+==========  ==========  ==========  =============================================
+
+11.2 Resets
+-----------
+
+``core_rst_n`` and ``hresetn`` are active low. Each is asserted asynchronously
+and released through an ``eqf_reset_sync`` in its own domain, and also through
+an ``eqf_reset_sync`` in the other domain. The half of each crossing in the
+fabric domain is reset by ``hresetn`` or by the fabric copy of ``core_rst_n``.
+The half in the core domain is reset by ``core_rst_n`` or by the core copy of
+``hresetn``. Every other register has a synchronous reset.
+
+A reset of one domain alone has the effects listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * -
+     - ``core_rst_n`` low
+     - ``hresetn`` low
+   * - Core domain
+     - Pipeline, accumulators, snapshot, lag store, counts, sticky flags,
+       CLEAR_PENDING, solver and its queue are cleared. The configuration is
+       marked absent. ``coef_data``, ``coef_valid`` and ``coef_fault`` are 0.
+     - Only the core half of both crossings is reset, and no configuration is
+       captured. Pixels are accepted, swaths are folded and solved, and
+       coefficients are driven as before.
+   * - Fabric domain
+     - The fabric half of both crossings is reset. Registers keep their
+       values and AHB-Lite transfers complete normally, with
+       STATUS.CORE_RESET at 1.
+     - Every register returns to its reset value, and the copies of status
+       read 0. ``hreadyout`` is high.
+   * - After release
+     - The configuration in the registers is sent again. ``s_axis_tready``
+       rises when it has been captured. Status is sent again.
+     - The reset configuration (ENABLE 0, k = 4, load 0) is sent and applies
+       from the next swath that starts after its capture. Status is sent
+       again.
+   * - ``s_axis_tready``
+     - Low from assertion until the configuration is captured
+     - Unchanged
+
+Each reset must be held low for at least 10 ns while both clocks run. That is 4
+``hclk`` cycles and more than 10 ``core_clk`` cycles. The synchronizers assert
+at once, every clock gate is open during reset, and every synchronous reset
+needs one edge of its clock. The slowest to clear is the fabric half of a
+crossing behind the fabric copy of ``core_rst_n``, which needs at most two
+``hclk`` edges (5 ns), so 10 ns leaves a factor of two.
+
+``s_axis_tready`` rises at most 10.32 ns (three hclk cycles and three core cycles) after the later release of
+``core_rst_n`` and ``hresetn`` (when both were low). This covers the reset
+synchronizer of each domain and one full configuration handshake.
+
+
+12 Crossings
+============
+
+Every register sits in one of the two domains. Two handshakes cross between
+them, each with a toggle request through ``eqf_sync`` (two flops), an
+acknowledge back and a transfer register that stays unchanged until the
+acknowledge returns.
+
+The configuration handshake carries ENABLE, K_MINUS_1, the load, CLEAR_LAGS
+and CLEAR_FLAGS from the fabric to the core. A write during a transfer sets a
+pending bit, which raises the next request after the acknowledge. The core
+captures the transfer register on the synchronized request, and its capture
+enables are gated by the core copy of ``hresetn``, so it never captures changing
+data. The fabric half leaves reset with a transfer pending, so the
+configuration is sent again after the release of either reset.
+
+The status handshake carries the configured flag, the sticky flags,
+CLEAR_PENDING, the width, the swath and configuration counts, the result set
+and the solved flag from the core to the fabric. The core sends when any of them has changed and the
+handshake is idle. The core half leaves reset with a send pending.
+
+The timing constraints bound each crossing path with
+``set_max_delay -ignore_clock_latency`` of one ``core_clk`` period (941 ps) and
+``set_false_path -hold``, and bound the reset inputs in the same way. No clock
+groups are used.
+
+
+13 Scan and clock gating
+========================
+
+Every flop except the two of each ``eqf_reset_sync`` is a scan flop (``SDFH*``,
+whose QN output inverts the chain). Eight chains, stitched by location after
+the first global placement, are balanced to within 10% of each other
+(seven of 1,284 and one of 1,285 flops). The one chain that passes from the core domain
+to the fabric domain does so once, through a ``DLLx1`` lockup latch. No chain
+ends on the first stage of a synchronizer. ``scan_en`` drives the test enable of
+every clock gate and has its own buffer tree. ``scan_out`` is tied low in the
+RTL until the chains are stitched.
+
+``eqf_clock_gate`` wraps an ``ICGx1_ASAP7_75t_R``. The enable of every gate
+includes the reset of its domain, and the gate of the lag store also includes
+its clear, so the synchronous resets act while the logic is idle. Clock gates
+cover the following:
+
+* the window and correlation pipeline when no valid beat is present,
+* the pack and unpack registers of the line buffer and each SRAM,
+* the snapshot and the lag store,
+* the matrix and vector store of the solver, the FMA and the divider when idle,
+* the output registers and the AHB-Lite register file.
+
+
+14 Floorplan
+============
+
+The outline is a rectangle 1.4 times as wide as it is high, sized at 56%
+starting utilization (cell and SRAM area over core area) and fixed at RTL
+freeze. The floorplan follows the data flow from west to east, as drawn below.
+
+::
+
+          north
+         +-----------------------+------------------+---------------+-----------------+
+         | S0 |: | S1 |: | S2 |: |                  |               |                 |
+         |    |: |    |: |    |: |                  | accumulators, | solver,         |
+         |    |: |    |: |    |: |                  | snapshot,     | FMA, divide and |
+         +-----------------------+                  | lag store     | square root     |
+    west |                                          |               |                 | east
+  pixels -> input registers, window -> correlation  |               +-----------------+
+         |                            array (46     |               | output regs     -> coef_*
+         +-----------------------+    multipliers)  |               +-----------------+
+         | S3 |: | S4 |: | S5 |: |                  |               | AHB-Lite,       |
+         |    |: |    |: |    |: |                  |               | crossings       |
+         +-----------------------+------------------+---------------+-----------------+
+          south                     core_clk  core_rst_n  scan_*  hclk  hresetn  h*
+
+          ':' marks the pin side of each SRAM and its channel
+
+Three SRAMs stand against the north edge and three against the south edge, in
+the west 75 um of the core. They are placed in orientation MY, so that their M4
+pins face east. A channel of about 8 um on the pin side of each SRAM holds its
+interface registers and hold buffers, and soft placement blockages keep the
+mouths of the channels open. The band between the two groups carries the pixel
+input and the window registers.
+
+The correlation array fills the centre. The accumulators and the lag store lie
+east of it, the solver east of those, and the output registers against the east
+edge. The AHB-Lite block and the crossings sit near the south edge under the
+solver, beside their pins.
+
+The pins of each interface are placed on the edge given in the next table.
+
+======================================  =====  ================================
+Interface                               Edge   Placement
+======================================  =====  ================================
+Pixel stream                            west   Across the band between the SRAM
+                                               groups
+Coefficients and fault                  east   Along the edge, beside the
+                                               output registers
+AHB-Lite, clocks, resets, scan          south  East of the SRAM group,
+                                               ``core_clk`` near the centre of
+                                               the correlation array
+======================================  =====  ================================
+
+
+15 Power grid
+=============
+
+The grid uses the layers in the next table. Signals use M1 to M7 only.
+
+======  ==========  ====================================================
+Layer   Direction   Use
+======  ==========  ====================================================
+M1, M2  horizontal  Rails along the cell rows
+M5      vertical    Straps over the core, and over each SRAM
+M6      horizontal  Straps over the core
+M8      horizontal  Mesh
+M9      vertical    Mesh, whose straps are the supply pins VDD and VSS
+======  ==========  ====================================================
+
+Each SRAM has its supply pins on M4. A macro grid of M5 straps over each SRAM
+reaches them and joins the M6 straps above. The rails stop at the SRAM edges.
+
+Static IR drop is held to 3% of the supply on each rail, which is 18.9 mV at
+0.63 V, with each SRAM taken at 3 mW. One SRAM then draws 4.8 mA, so the path
+from the M9 pins to its M4 pins must stay well below 4 ohm to leave room for
+the cells around it. The sign-off power adds these 3 mW to the clock power of
+the SRAM view itself, so the figure is conservative. The idle clock gating of
+each SRAM keeps that overlap small.
+
+
+16 Clock tree
+=============
+
+The ``core_clk`` tree is built from the south pin near the centre of the
+correlation array, with skew bounded to 25 ps and clock wires
+estimated on M5. The SRAM clock pins hang on the register tree, behind their
+clock gates, not on a tree of their own. The ``hclk`` tree serves the AHB-Lite
+block and the fabric half of the crossings near the south edge. The registers
+on port paths are clocked within 30 ps of the mean clock arrival, from which
+the port budgets count.
+
+
+17 Vt mix
+=========
+
+Flops and clock buffers are RVT. Logic is mapped to RVT and LVT, and SLVT is
+used only where timing repair needs it, aiming at no more than 15% of cells
+at closure. After timing closure, leakage recovery swaps cells towards RVT until SLVT is
+at most 25% and RVT at least 35% of the cells, with setup and hold met at both
+corners. A script reports the mix by cell count and the TT leakage by Vt class
+on the signed-off database.
+
+
+18 Sizes and margins
+====================
+
+18.1 Area and outline
+---------------------
+
+The core size follows from the areas in the next table.
+
+==================================  ============  ===================
+Quantity                            Estimate      RTL freeze
+==================================  ============  ===================
+Placed cells                        52,000        41,820
+Cell area                           6,500 um^2    6,612 um^2
+SRAM area (6 x 16.72 x 42.0 um)     4,213 um^2    4,213 um^2
+Core area, (cells + SRAM) / 0.56    19,130 um^2   19,490 um^2
+Core height, sqrt(area / 1.4)       116.9 um      117.99 um
+Core width, 1.4 x height            163.7 um      165.19 um
+==================================  ============  ===================
+
+Rounded to the placement grid, the estimate gives a core of about 165 x 118 um.
+The two SRAM groups take 2 x 42.0 = 84 um of its height, which leaves a band of
+about 34 um for the pixel input and the window. Three SRAMs with their 8 um
+channels take 3 x (16.7 + 8) = 74 um of its width.
+
+18.2 Port budgets
+-----------------
+
+A port budget counts from the mean clock arrival at the port registers. The
+time left inside the block is the period less the external delay and the setup
+uncertainty, as the next table shows. Every minimum delay is 0.
+
+=================================  ======  ========  ===========  ======
+Path                               Period  External  Uncertainty  Inside
+=================================  ======  ========  ===========  ======
+``s_axis_t*`` in to register       941     425       28           488
+Register to ``s_axis_tready``      941     425       28           488
+Register to ``coef_*``             941     375       28           538
+AHB-Lite in to register            2,500   1,250     75           1,175
+Register to AHB-Lite out           2,500   1,250     75           1,175
+``scan_in`` to register (shift)    10,000  2,500     75           7,425
+Register to ``scan_out`` (shift)   10,000  2,500     75           7,425
+=================================  ======  ========  ===========  ======
+
+All figures are in ps. The scan rows take the larger uncertainty of the two
+clocks, because a scan port can serve a chain of either domain. The pixel and
+coefficient budgets leave no room for logic, so each input register stands
+within 20 um of its pin and the output registers stand against the east edge. Every port is driven by a
+``BUFx2_ASAP7_75t_R`` and loaded with 4 fF. ``scan_en`` is constant in each
+mode (0 in the functional mode, 1 in scan shift).
+
+18.3 Internal paths
+-------------------
+
+The paths that set the clock are budgeted as follows.
+
+* SRAM read. The access takes 218 ps, derated by 10% to 240 ps because the
+  SRAM has a typical view only. 941 - 28 - 240 = 673 ps remain, and OCV and
+  setup take about 70 ps of that, so about 600 ps are left for the wire to the
+  register beside the pins.
+* Accumulator. The lane sum and the 40-bit accumulator with its clear close in
+  one cycle with a parallel-prefix adder and no SLVT.
+* Product. Each 8 x 8 product takes one cycle from the window register. Each
+  window pixel fans out to about 15 multipliers.
+* FMA stages, INT48 to FP32 and Q2.14 conversion are pipelined to one cycle
+  each.
+
+Placed timing at SS, with scan flops, clock gates, OCV and uncertainty, must be
+within 5% of the period before routing starts.
+
+18.4 Accumulator and lag store bounds
+-------------------------------------
+
+A product is at most 255^2 = 65,025, and each lag takes at most one product
+per pixel. A 40-bit accumulator holds (2^40 - 1) / 65,025 = 16,909,060 such
+products, so a swath of up to 4,096 lines of 4,096 pixels (16,777,216 pixels)
+cannot overflow. A longer swath can, and the overflow check then discards it.
+
+The lag store stays below 2^48. With A <= 2^40 - 1 and any k from 1 to 8,
+R - (R >> k) does not decrease as R grows, so R <= 2^8 (2^40 - 1) before an
+update gives the following bound after it.
+
+::
+
+    R - (R >> k) + A  <=  2^8 (2^40 - 1) - 2^(8 - k) (2^40 - 1) + (2^40 - 1)
+                      <=  2^8 (2^40 - 1)  =  2^48 - 256
+
+Reset and the clear start the store at 0 and at A, both within the bound, so
+it holds for every sequence of k.
+
+18.5 Swath-end spacing
+----------------------
+
+A valid swath has at least 3 lines of 64 pixels, which is 96 beats at two lanes
+and 192 at one. A snapshot waits at most for one conversion and its own
+update, C + U = 24 + 26 cycles. C is held to
+at most 40 cycles and U to at most 50, so the hold is at most 90 cycles.
+Because 90 < 96, the snapshot is free before the next valid swath ends. A discarded swath may end sooner, but it only clears the
+accumulators.
