@@ -11,7 +11,7 @@ CLEAN_DIRS := $(SYNTH_DIR)
 
 include $(sort $(wildcard tools/*.mk))
 
-.PHONY: floorplan place scan detail cts route eco gds final picture picture-routed check-floorplan ci clean
+.PHONY: floorplan place scan detail cts route eco gds final picture picture-routed check-floorplan ci signoff clean
 
 # ============================================================================
 # Layout through placement
@@ -85,6 +85,23 @@ $(PNR_DIR)/layout_routed.png: flow/picture.tcl flow/config.tcl $(PNR_DIR)/9_eco.
 
 check-floorplan: scripts/check_floorplan.py flow/config.tcl $(PNR_DIR)/3_pdn.def $(PNR_DIR)/6_detail.def
 	python3 scripts/check_floorplan.py --start $(PNR_DIR)/3_pdn.def --placed $(PNR_DIR)/6_detail.def
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+SIGNOFF_OUT := build/signoff/eqf
+SIGNOFF_DEF := $(PNR_DIR)/9_eco.def
+
+# Sign-off's own verdict first, then the project's checks on the same layout.
+# Every step runs, and the target fails if any of them failed.
+signoff: final
+	status=0; \
+	signoff run signoff/eqf.toml --out $(SIGNOFF_OUT) || status=1; \
+	for check in scan-sim reset-sim vt-report utilization clock-report check-floorplan; do \
+	    $(MAKE) --no-print-directory $$check FINAL_DEF=$(SIGNOFF_DEF) || status=1; \
+	done; \
+	exit $$status
 
 # ============================================================================
 # Continuous integration
