@@ -732,6 +732,12 @@ Core width, 1.4 x height            163.7 um      165.19 um
 ==================================  ============  ===================
 
 Rounded to the placement grid, the estimate gives a core of about 165 x 118 um.
+
+The RTL is frozen, and the outline with it. The core is 165.186 x 117.990 um
+(19,490.3 um^2), sized from the scan-swapped netlist, the taps and the SRAMs
+at 56% utilization (0.5599 as placed) and an aspect ratio of 1.400. The die is
+167.346 x 120.150 um (20,106.6 um^2). A later change of the RTL needs a reason
+from a report, a review or a failing test.
 The two SRAM groups take 2 x 42.0 = 84 um of its height, which leaves a band of
 about 34 um for the pixel input and the window. Three SRAMs with their 8 um
 channels take 3 x (16.7 + 8) = 74 um of its width.

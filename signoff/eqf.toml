@@ -5,6 +5,9 @@
 include = "signoff/eqf.limits.toml"
 design  = "design.json"
 
+# The mutant analysis of a 40,000-cell block needs more than the stock time
+patience = 3
+
 # ------------------------------------------------------------------------
 # Built files
 # ------------------------------------------------------------------------
