@@ -48,10 +48,10 @@ gds: $(GDS_FILE)
 # pins drawn from the DEF, as in the stock flow. The rule names the database
 # beside the DEF, because make does not look at the date of a file that a
 # rule without a recipe makes again.
-$(GDS_FILE): scripts/def_to_gds.py $(PNR_DIR)/9_eco.odb $(PNR_DIR)/9_eco.def
+$(GDS_FILE): scripts/def_to_gds.py $(PNR_DIR)/$(PNR_FINAL_STAGE).odb $(PNR_DIR)/$(PNR_FINAL_STAGE).def
 	@mkdir -p $(PNR_DIR)/logs
 	klayout -zz -r scripts/def_to_gds.py \
-	    -rd def_file=$(PNR_DIR)/9_eco.def -rd gds_file=$@ -rd top=eqf_top \
+	    -rd def_file=$(PNR_DIR)/$(PNR_FINAL_STAGE).def -rd gds_file=$@ -rd top=eqf_top \
 	    -rd tech_file=$(ASAP7_DIR)/KLayout/asap7.lyt \
 	    -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" \
 	    -rd allow_empty=fakeram_256x64 > $(PNR_DIR)/logs/gds.log 2>&1 \
@@ -76,8 +76,8 @@ $(PNR_DIR)/layout_placed.png: flow/picture.tcl flow/config.tcl $(PNR_DIR)/6_deta
 picture-routed: $(PNR_DIR)/layout_routed.png
 
 # Signal wires are drawn over the cells, and the supply grid is left out
-$(PNR_DIR)/layout_routed.png: flow/picture.tcl flow/config.tcl $(PNR_DIR)/9_eco.odb $(PNR_DIR)/9_eco.def
-	BUILD_DIR=$(PNR_DIR) DEF=$(PNR_DIR)/9_eco.def IMAGE=$(abspath $(PNR_DIR))/layout_routed_full.png WIRES=1 \
+$(PNR_DIR)/layout_routed.png: flow/picture.tcl flow/config.tcl $(PNR_DIR)/$(PNR_FINAL_STAGE).odb $(PNR_DIR)/$(PNR_FINAL_STAGE).def
+	BUILD_DIR=$(PNR_DIR) DEF=$(PNR_DIR)/$(PNR_FINAL_STAGE).def IMAGE=$(abspath $(PNR_DIR))/layout_routed_full.png WIRES=1 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/picture_routed.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/logs/picture_routed.log; exit 1; }
 	magick $(PNR_DIR)/layout_routed_full.png -resize 600x -colors 64 $@
@@ -91,7 +91,7 @@ check-floorplan: scripts/check_floorplan.py flow/config.tcl $(PNR_DIR)/3_pdn.def
 # ============================================================================
 
 SIGNOFF_OUT := build/signoff/eqf
-SIGNOFF_DEF := $(PNR_DIR)/9_eco.def
+SIGNOFF_DEF := $(PNR_DIR)/$(PNR_FINAL_STAGE).def
 
 # Sign-off's own verdict first, then the project's checks on the same layout.
 # Every step runs, and the target fails if any of them failed.

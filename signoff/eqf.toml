@@ -14,7 +14,7 @@ patience = 3
 
 [files]
 synth = "build/synth/eqf.v"
-def   = "build/pnr/9_eco.def"
+def   = "build/pnr/10_leakage.def"
 gds   = "build/pnr/final.gds"
 
 # ------------------------------------------------------------------------
