@@ -13,11 +13,11 @@ PNR_SHARED    := flow/config.tcl flow/common.tcl
 PNR_ENV       := BUILD_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) SHIFT_SDC=$(PNR_SHIFT_SDC)
 
 # Lines of each stage's log that are shown after it
-PNR_EXCERPT   := ^metric |^(check|floorplan|scan_swap|scan_stitch|cts|route|eco):|FLOW-FAIL|^\[ERROR
+PNR_EXCERPT   := ^metric |^(check|floorplan|scan_swap|scan_stitch|cts|route|eco|leakage):|FLOW-FAIL|^\[ERROR
 
 CLEAN_DIRS    += $(PNR_DIR)
 
-.PHONY: FORCE
+.PHONY: FORCE leakage views
 
 # ============================================================================
 # Stages
@@ -52,6 +52,7 @@ $(eval $(call pnr_stage,6_detail,detail.tcl,$(PNR_DIR)/5_scan_stitch.odb))
 $(eval $(call pnr_stage,7_cts,cts.tcl,$(PNR_DIR)/6_detail.odb))
 $(eval $(call pnr_stage,8_route,route.tcl,$(PNR_DIR)/7_cts.odb))
 $(eval $(call pnr_stage,9_eco,eco.tcl,$(PNR_DIR)/8_route.odb))
+$(eval $(call pnr_stage,10_leakage,leakage.tcl,$(PNR_DIR)/9_eco.odb $(PNR_DIR)/9_eco.spef))
 
 # DEF and netlist files come with their stage's database
 $(PNR_DIR)/3_pdn.def: $(PNR_DIR)/3_pdn.odb
@@ -61,5 +62,70 @@ $(PNR_DIR)/6_detail.def $(PNR_DIR)/6_detail.v: $(PNR_DIR)/6_detail.odb
 $(PNR_DIR)/7_cts.def $(PNR_DIR)/7_cts.v: $(PNR_DIR)/7_cts.odb
 $(PNR_DIR)/8_route.def $(PNR_DIR)/8_route.v $(PNR_DIR)/8_route.spef: $(PNR_DIR)/8_route.odb
 $(PNR_DIR)/9_eco.def $(PNR_DIR)/9_eco.v $(PNR_DIR)/9_eco.spef: $(PNR_DIR)/9_eco.odb
+$(PNR_DIR)/10_leakage.def $(PNR_DIR)/10_leakage.v $(PNR_DIR)/10_leakage.spef: $(PNR_DIR)/10_leakage.odb
+
+leakage: $(PNR_DIR)/10_leakage.odb
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The stage whose layout is handed off. The GDS of the top Makefile must come
+# from the same stage.
+PNR_FINAL_STAGE ?= 10_leakage
+
+VIEWS_DIR     ?= build/views
+VIEWS_CORNERS := SS FF
+VIEWS_SOURCE  := $(PNR_DIR)/$(PNR_FINAL_STAGE)
+VIEWS_ENV     := $(PNR_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_STAGE=$(PNR_FINAL_STAGE)
+VIEWS_INPUTS  := flow/views.tcl $(PNR_SHARED) $(VIEWS_SOURCE).odb
+VIEW_FILES    := $(VIEWS_DIR)/eqf_top.lef $(VIEWS_DIR)/eqf_top.v \
+                 $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/eqf_top_$(corner).lib) \
+                 $(VIEWS_DIR)/eqf_top.spef $(VIEWS_DIR)/eqf_top.gds \
+                 $(VIEWS_DIR)/eqf_func.sdc $(VIEWS_DIR)/eqf_shift.sdc
+CHECK_RUN     := -no_init -no_splash -exit
+
+views: $(VIEWS_DIR)/views_check.txt
+
+$(VIEWS_DIR)/eqf_top.lef $(VIEWS_DIR)/eqf_top.v &: $(VIEWS_INPUTS)
+	@mkdir -p $(VIEWS_DIR)/logs
+	@$(VIEWS_ENV) VIEW=layout $(PNR_TOOL) -log $(VIEWS_DIR)/logs/layout.log flow/views.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/logs/layout.log; exit 1; }
+	@grep -E '^views:|FLOW-FAIL' $(VIEWS_DIR)/logs/layout.log
+	@test -s $(VIEWS_DIR)/eqf_top.lef && test -s $(VIEWS_DIR)/eqf_top.v
+
+# Each corner's model is written in a session of its own
+$(VIEWS_DIR)/eqf_top_%.lib: $(VIEWS_INPUTS) $(VIEWS_SOURCE).spef $(PNR_SDC)
+	@mkdir -p $(VIEWS_DIR)/logs
+	@$(VIEWS_ENV) VIEW=$* $(PNR_TOOL) -log $(VIEWS_DIR)/logs/model_$*.log flow/views.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/logs/model_$*.log; exit 1; }
+	@grep -E '^views:|FLOW-FAIL|LPN-0006' $(VIEWS_DIR)/logs/model_$*.log
+	@test -s $@
+
+$(VIEWS_DIR)/eqf_top.spef: $(VIEWS_SOURCE).spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/eqf_top.gds: $(PNR_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The abstract is read back by openroad, the models by OpenSTA
+$(VIEWS_DIR)/views_check.txt: scripts/check_views.tcl scripts/check_common.tcl $(VIEW_FILES) $(VIEWS_SOURCE).def
+	@VIEW_CHECK=abstract NETLIST=$(VIEWS_DIR)/eqf_top.v LEF=$(VIEWS_DIR)/eqf_top.lef DEF=$(VIEWS_SOURCE).def \
+	  REPORT=$(VIEWS_DIR)/logs/check_abstract.txt \
+	  openroad $(CHECK_RUN) scripts/check_views.tcl > $(VIEWS_DIR)/logs/check_abstract.log 2>&1 \
+	  || { grep -v '^\[INFO' $(VIEWS_DIR)/logs/check_abstract.log | tail -20; exit 1; }
+	@VIEW_CHECK=models NETLIST=$(VIEWS_DIR)/eqf_top.v \
+	  SS_LIB=$(VIEWS_DIR)/eqf_top_SS.lib FF_LIB=$(VIEWS_DIR)/eqf_top_FF.lib \
+	  REPORT=$(VIEWS_DIR)/logs/check_models.txt \
+	  sta $(CHECK_RUN) scripts/check_views.tcl > $(VIEWS_DIR)/logs/check_models.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/logs/check_models.log; exit 1; }
+	@cat $(VIEWS_DIR)/logs/check_abstract.txt $(VIEWS_DIR)/logs/check_models.txt > $@
+	@cat $@
 
 FORCE:
