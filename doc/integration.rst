@@ -12,7 +12,7 @@ Steppe-EQF integration notes
 
 Steppe-EQF is delivered as a hard macro on ASAP7, one of eight fitters on the
 image-processor die. It is one flat level (``eqf``, top module ``eqf_top``,
-LANES = 2) with 41,820 placed cells and six 256x64 SRAMs. The
+LANES = 2) with 41,611 placed cells and six 256x64 SRAMs. The
 die is 167.35 x 120.15 um (20,107 um^2), and its core of 165.19 x 117.99 um
 is 1.4 times as wide as it is high. Signals use M1 to M7, and M8 and M9 carry power. The function, ports and
 registers are given in the Steppe-EQF specification and the interface
@@ -90,7 +90,7 @@ the abstract LEF gives. There is no power ring.
 
 Static IR drop inside the macro is held to 3% of the supply on each rail,
 measured from its M9 pins with each SRAM taken at 3 mW. The routed block
-reached 0.48% on VDD and 0.48% on VSS in the full sign-off run of the routed
+reached 0.485% on VDD and 0.414% on VSS in sign-off run S1 of the routed
 layout, an estimate because the SRAM power is the 3 mW assumption. In a hierarchy the
 drops of the levels add, so the chip's limit is shared out between them. The
 drop of the chip grid up to the macro pins must therefore stay within the
@@ -190,8 +190,10 @@ the specification, section 18.2.
 8 Vt mix and leakage
 ====================
 
-The cells of the final database divide between the Vt classes as the next
-table shows. The leakage is at TT (0.70 V, 25 C) and leaves out the SRAMs.
+After leakage recovery, the cells of the final database (sign-off run S1)
+divide between the Vt classes as the next table shows. The leakage is at TT
+(0.70 V, 25 C), averaged over each cell's listed states, and leaves out the
+SRAMs. Recovery brought the cell leakage from 45.6 to 23.8 uW.
 
 .. list-table::
    :header-rows: 1
@@ -204,19 +206,19 @@ table shows. The leakage is at TT (0.70 V, 25 C) and leaves out the SRAMs.
      - TT leakage
    * - SLVT
      - at most 25%
-     - 1,985
-     - 4.7%
-     - 30.7 uW
+     - 424
+     - 1.0%
+     - 11.9 uW
    * - LVT
      - free
-     - 4,684
-     - 11.2%
-     - 7.0 uW
+     - 2,940
+     - 7.1%
+     - 4.9 uW
    * - RVT
      - at least 35%
-     - 35,151
-     - 84.1%
-     - 6.6 uW
+     - 38,247
+     - 91.9%
+     - 7.0 uW
 
 The same figures are written by ``make vt-report``, which reads the
 final database.

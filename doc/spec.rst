@@ -723,7 +723,7 @@ The core size follows from the areas in the next table.
 ==================================  ============  ===================
 Quantity                            Estimate      RTL freeze
 ==================================  ============  ===================
-Placed cells                        52,000        41,820
+Placed cells                        52,000        41,611
 Cell area                           6,500 um^2    6,612 um^2
 SRAM area (6 x 16.72 x 42.0 um)     4,213 um^2    4,213 um^2
 Core area, (cells + SRAM) / 0.56    19,130 um^2   19,490 um^2

@@ -7,3 +7,4 @@ pnr-3,b6f6318,2026-12-22,cts,2,39663,7073.8,0.0,0.0,7.3,,,SRAM clock gates besid
 pnr-4,b6f6318,2026-12-22,route,2,41823,,0.0,0.0,8.7,0,0,SRAM pins off the M4 tracks mended; sign-off hold in shift -48.3 ps on 40 crossings
 pnr-5,b6f6318,2026-12-22,route,2,41810,7211.0,0.0,0.0,9.0,0,0,both modes in hold repair; sign-off slack and electrical pass (setup +32.7 ps; hold +8.6 ps)
 pnr-6,fef413c,2026-12-23,leakage,2,41601,7211.7,0.0,0.0,8.2,,,Vt swaps on the routed layout; SLVT 1912 to 424 cells; TT cell leakage 45.6 to 23.8 uW; setup SS +10.0 ps (margin 10); flow figures only
+S1,b928cdc,2026-12-23,signoff,2,41611,7212.1,0.0,0.0,7.8,0,0,SIGNOFF PASS after leakage recovery; setup SS +13.8 ps; IR 0.485%; SLVT 1.0% RVT 91.9%

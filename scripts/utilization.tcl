@@ -44,6 +44,10 @@ proc block_areas {block source} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area   [box_area_um2 $block 0 0 [$master getWidth] [$master getHeight]]
+    # Filler only takes up the space left over
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     switch [cell_class $master] {
       macro    { dict set areas macros   [expr {[dict get $areas macros] + $area}] }
       physical { dict set areas physical [expr {[dict get $areas physical] + $area}] }

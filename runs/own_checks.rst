@@ -1,0 +1,67 @@
+.. ---------------------------------------------------------------------------
+.. own_checks.rst  The project's own checks on bad inputs
+.. ---------------------------------------------------------------------------
+
+==========================================
+Own checks: results and failures on purpose
+==========================================
+
+1 Checks
+========
+
+Sign-off does not measure a few of the specification's targets, and the
+project's own scripts cover them. Each was run on the real design and once on
+a deliberately broken copy under ``build/``, which it had to reject. The copies
+are not committed. The next table gives what each check read and how it
+failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Check (target)
+     - Real design
+     - Broken copy and result
+   * - Floorplan and scan (``make check-floorplan``)
+     - Placed DEF of run pnr-2: pass
+     - One SRAM turned to R0 and one scan link cut: 5 failures, exit 1
+   * - Flow stage checks (every stage)
+     - Every stage of runs pnr-2 to pnr-6: pass
+     - An SDC line naming ``coef_missing``, 146 endpoints left
+       unconstrained, an overlapping macro, a supply pin off its net: each
+       stopped its stage with ``FLOW-FAIL``
+   * - Scan shift (``make scan-sim``)
+     - Eight chains of the detailed placement: every bit after exactly the
+       chain length
+     - Scan input of one flop left open: 257 of 257 bits wrong. Scan input
+       joined past one flop: chain 3 one cycle short. Both exit 1
+   * - Four-state reset (``make reset-sim``)
+     - RTL, synthesized and placed netlists: no unknown control output
+       after each reset
+     - RTL with the reset of ``coef_fault`` removed: ``coef_fault`` unknown.
+       Netlist with the core reset synchronizer's clears tied off:
+       ``s_axis_tready``, ``coef_valid`` and ``coef_fault`` unknown
+   * - Vt mix and TT leakage (``make vt-report``)
+     - Routed DEF: pass
+     - One RVT cell in three made SLVT: SLVT 32.9% above 25%. 60% of RVT
+       made LVT: RVT 31.2% below 35%. A missing DEF: ``CHECK-FAIL``
+   * - Utilization and clock report
+     - Floorplan and routed DEF: figures written
+     - A missing netlist, SDC or DEF: ``CHECK-FAIL``, exit 2
+   * - Equivalence of a netlist (``make equiv-placed``)
+     - Synthesized and placed netlists: proved equal to the RTL
+     - One AND gate turned into an OR: not proved, make fails
+   * - Hand-off views (``make views``)
+     - Views of the leakage stage: pass
+     - A moved pin, a wrong pin direction, a missing pin, the SS and FF
+       views swapped, a netlist with fill: each rejected
+
+
+2 Not checked
+=============
+
+The clock report has no limit of its own, because sign-off's clocks check
+holds the skew at the port registers. The utilization at the start is taken
+from the synthesized netlist, which has no scan flops yet, so it reads 52.2%
+where the floorplan, sized after the scan swap with taps and SRAMs, reads
+55.99%.
