@@ -1,0 +1,67 @@
+.. ---------------------------------------------------------------------------
+.. mutants.rst  Surviving mutants and the run-to-run verdict
+.. ---------------------------------------------------------------------------
+
+==================================
+Mutants: survivors and their cause
+==================================
+
+1 Runs
+======
+
+Sign-off's mutants check was run seven times on the same RTL and bench, alone
+and inside whole runs. The general draw caught 24 of 30 before the bench
+checked the exact wait state after ``hresetn``, and 25 or 26 of 30 after it.
+The control draw caught 19 of 20 in every run.
+
+==============================  ========  ==============  ==================
+Run                             Patience  General draw    Mutant 30
+==============================  ========  ==============  ==================
+Bench bring-up                  1         24 of 30        survived
+Wait-state check added          1         25 of 30        survived
+Whole run, first layout         1         25 of 30        survived
+Clean clone, first              1         26 of 30        set aside
+Mutants alone                   3         26 of 30        set aside
+Whole run S1                    3         26 of 30        set aside
+Clean clone, second             3         25 of 30        survived
+==============================  ========  ==============  ==================
+
+Mutant 30 holds the write enable of coefficient register 0 on. The check sets
+it aside when a proof shows that it changes only the order of words. That
+proof ended after 11.9 s where it succeeded, and was stopped at its CPU limit
+of 14 s where it did not. The limit did not follow the configuration's
+patience. The verdict therefore depends on the run, and the row in
+``signoff/pending`` starts with 'tool:'.
+
+2 Survivors
+===========
+
+None of the survivors below was seen to change a port value, and each was
+reasoned through from the RTL as follows. Mutant 15 (the first stage of the
+fabric reset synchronizer never reset) survived until the specification fixed
+the wait state of a transfer sampled at the second edge after ``hresetn``
+rises, and the bench then caught it.
+
+==========  ===============================================================
+Mutant      Why no port value changes
+==========  ===============================================================
+5           The divider's exponent flop holds its value by feeding it back,
+            and the inverted output toggles it on every edge. Exactly 13
+            edges pass between its load and its use, so the value is right
+            when it is used. A random run of 200,000 reciprocals and square
+            roots gave identical results.
+12          The SRAM's clock gate stays open. The extra edges come with
+            ``ce_in`` low, and the read register samples only in the cycle
+            after a real access.
+19          The FMA takes a NaN operand for an infinity. The NaN check has its
+            own test, and a NaN result wins at the output, so the result is
+            0x7FC00000 either way.
+21          Bit 41 of R >> k counts only when the lag store reaches 2^42,
+            which needs about 68 million summed products since the last
+            clear, far beyond the bench's 40 s.
+30          Back substitution writes h(8) down to h(0), so register 0 ends on
+            h(0). The output stage copies the coefficients only at the end of
+            a solve.
+110         The overflow flag's change pulse matters only on an overflow,
+            which needs a swath of about 8.5 million beats.
+==========  ===============================================================
