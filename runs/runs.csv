@@ -8,3 +8,4 @@ pnr-4,b6f6318,2026-12-22,route,2,41823,,0.0,0.0,8.7,0,0,SRAM pins off the M4 tra
 pnr-5,b6f6318,2026-12-22,route,2,41810,7211.0,0.0,0.0,9.0,0,0,both modes in hold repair; sign-off slack and electrical pass (setup +32.7 ps; hold +8.6 ps)
 pnr-6,fef413c,2026-12-23,leakage,2,41601,7211.7,0.0,0.0,8.2,,,Vt swaps on the routed layout; SLVT 1912 to 424 cells; TT cell leakage 45.6 to 23.8 uW; setup SS +10.0 ps (margin 10); flow figures only
 S1,b928cdc,2026-12-23,signoff,2,41611,7212.1,0.0,0.0,7.8,0,0,SIGNOFF PASS after leakage recovery; setup SS +13.8 ps; IR 0.485%; SLVT 1.0% RVT 91.9%
+S2,270bde5,2026-12-23,signoff,2,41611,7212.1,0.0,0.0,7.8,0,0,make signoff from a clean clone: SIGNOFF PASS with the same figures as S1 and every own check passing

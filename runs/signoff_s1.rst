@@ -102,3 +102,15 @@ The leakage stage left setup at SS at +13.8 ps, against +40.5 ps before it
 (the earlier layout's run of the same checks), which is the margin that the
 stage keeps. The project's own checks were run on the same layout afterwards
 and passed (``runs/own_checks.rst``).
+
+4 Repeat from a clean checkout
+==============================
+
+make signoff was then run in a fresh clone of commit 270bde5 with an empty
+build folder (run S2). It rebuilt the layout from synthesis to GDS, gave
+SIGNOFF PASS with the same figures as S1 (setup +13.8 ps, hold +7.8 ps, the
+record check within 2% of runs/signoff.csv), and the project's scan shift,
+reset, Vt, utilization, clock and floorplan checks all passed on the new
+layout. The lock check had no copy of the locked files beside that clone and
+was not applicable there.
+
