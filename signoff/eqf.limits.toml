@@ -74,3 +74,10 @@ min = 2.0
 [[goal]]
 figure = "bench_coef_latency_cycles"
 max = 4000
+
+# Outline fixed at RTL freeze: a rectangle 1.4 times as wide as it is high at
+# 56% starting utilization gave a core of 165.186 x 117.990 um and a die of
+# 167.346 x 120.150 um (20,106.6 um^2). The block may not grow past it.
+[[goal]]
+figure = "die_area_um2"
+max = 20107
