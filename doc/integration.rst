@@ -175,12 +175,12 @@ minimum delay is 0.
      - 1,250 ps
    * - ``scan_in``, in scan shift
      - chain's clock
-     - 2,500 ps
+     - 5,000 ps
      -
    * - ``scan_out``, in scan shift
      - chain's clock
      -
-     - 2,500 ps
+     - 5,000 ps
 
 Each input is taken as driven by a ``BUFx2_ASAP7_75t_R`` and each output as
 loaded with 4 fF. The derivation of the time left inside the macro is given in

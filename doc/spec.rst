@@ -757,12 +757,15 @@ Register to ``s_axis_tready``      941     425       28           488
 Register to ``coef_*``             941     375       28           538
 AHB-Lite in to register            2,500   1,250     75           1,175
 Register to AHB-Lite out           2,500   1,250     75           1,175
-``scan_in`` to register (shift)    10,000  2,500     75           7,425
-Register to ``scan_out`` (shift)   10,000  2,500     75           7,425
+``scan_in`` to register (shift)    10,000  5,000     75           4,925
+Register to ``scan_out`` (shift)   10,000  5,000     75           4,925
 =================================  ======  ========  ===========  ======
 
 All figures are in ps. The scan rows take the larger uncertainty of the two
-clocks, because a scan port can serve a chain of either domain. The pixel and
+clocks, because a scan port can serve a chain of either domain. In scan shift
+the chip's test logic and its wires to the block get half of the 10 ns cycle,
+as the AHB-Lite ports get half of theirs, so each scan port has an external
+delay of 5,000 ps. The pixel and
 coefficient budgets leave no room for logic, so each input register stands
 within 20 um of its pin and the output registers stand against the east edge. Every port is driven by a
 ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF. ``scan_en`` is constant in each
