@@ -187,6 +187,26 @@ module eqf_swath_update (
     lag_value <= store[read_index];
   end
 
+  // Read index check
+  // The store has 23 entries behind a 5-bit index. Neither the fold's step
+  // nor the solver's lag counter may pass the last entry, because a read
+  // beyond it returns an undefined word. The check is armed by the first
+  // reset, since the state before it is unknown.
+`ifndef SYNTHESIS
+  logic read_check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      read_check_armed <= 1'b1;
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (read_check_armed && !rst)
+      assert (read_index < 5'(LAGS))
+        else $error("lag store read at index %0d, past its %0d entries", read_index, LAGS);
+  end
+`endif
+
   eqf_clock_gate u_sum_gate (
     .clk         (clk),
     .enable      (reading | rst),
