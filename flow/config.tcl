@@ -157,7 +157,7 @@ set clock_max_slew         60
 set sram_clock_pin         clk
 set sram_gate_offset       0.5
 set cts_setup_margin       10
-set hold_margin            10
+set hold_margin            15
 
 # ============================================================================
 # Routing

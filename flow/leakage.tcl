@@ -31,7 +31,7 @@ puts [format "leakage: before, SLVT %d, LVT %d, RVT %d cells, SS cell leakage %.
   [dict get $start_counts SL] [dict get $start_counts L] [dict get $start_counts R] $start_leakage]
 
 # Slack that every swap must leave, in ps
-set leakage_setup_margin 10
+set leakage_setup_margin 20
 set leakage_hold_margin  5
 
 set setup_start [worst_slack -max]
