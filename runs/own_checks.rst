@@ -45,9 +45,22 @@ failed.
      - Routed DEF: pass
      - One RVT cell in three made SLVT: SLVT 32.9% above 25%. 60% of RVT
        made LVT: RVT 31.2% below 35%. A missing DEF: ``CHECK-FAIL``
-   * - Utilization and clock report
-     - Floorplan and routed DEF: figures written
-     - A missing netlist, SDC or DEF: ``CHECK-FAIL``, exit 2
+   * - Starting utilization (``make utilization``)
+     - Floorplan DEF after the scan swap, with taps and SRAMs: 55.99%
+       against 56% within 0.14 points, pass
+     - The core cut by 21 rows: 58.82%, exit 1. Scan flops turned back into
+       plain flops: ``CHECK-FAIL``, not past the scan swap
+   * - Clock gating (``make clock-gating``)
+     - Final DEF: every clock pin traced to its port, 97.7% gated
+     - The driver of one leaf clock net removed: ``CHECK-FAIL``, no port
+       reached
+   * - Vt mix of the worst paths (``make vt-paths``)
+     - Final DEF with its SPEF: figures written
+     - A missing SPEF, and a DEF whose accumulator names do not match the
+       SPEF: ``CHECK-FAIL``
+   * - Clock report and clock tree (``make clock-report``, ``make clock-tree``)
+     - Final DEF with its SPEF: figures written
+     - A missing SDC or DEF: ``CHECK-FAIL``, exit 2
    * - Equivalence of a netlist (``make equiv-placed``)
      - Synthesized and placed netlists: proved equal to the RTL
      - One AND gate turned into an OR: not proved, make fails
@@ -60,8 +73,5 @@ failed.
 2 Not checked
 =============
 
-The clock report has no limit of its own, because sign-off's clocks check
-holds the skew at the port registers. The utilization at the start is taken
-from the synthesized netlist, which has no scan flops yet, so it reads 52.2%
-where the floorplan, sized after the scan swap with taps and SRAMs, reads
-55.99%.
+The clock report and the clock tree reading have no limit of their own,
+because sign-off's clocks check holds the skew at the port registers.

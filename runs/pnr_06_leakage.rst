@@ -114,10 +114,59 @@ The hand-off views written from ``10_leakage`` passed their read-back. The
 models give a clock-to-output of 289 to 772 ps at SS and 149 to 372 ps at
 FF.
 
-4 Not checked
+4 Vt mix on the critical paths
+==============================
+
+The specification expects leakage recovery to press on the accumulator adds
+and the lane sums. ``make vt-paths`` (``scripts/vt_paths.tcl``) times the
+final layout at SS with its SPEF and the functional constraints, takes the
+worst path to each of the 200 worst setup endpoints, and counts the Vt of
+the cells on them, each cell once. It counts the same for the fan-in cones
+of the data pins of the 920 accumulator registers and of the 391 lane-sum
+registers, back to the registers before them. Clocked cells (flops, clock
+gates and the lockup latch) are counted apart, because nearly all flops are
+RVT and would hide the mix of the logic.
+The paths were read on the layout that the flow now builds, in which the
+leakage stage keeps 20 ps of setup slack instead of 10 (43,825 cells, SLVT
+1.1%, LVT 7.1%, RVT 91.7%).
+
+The logic cells of each set by Vt, with the worst setup slack of the set,
+are given in the next table.
+
+==================  ===========  ============  =============  ==============  ===========
+Set                 Logic cells  SLVT          LVT            RVT             Slack (ps)
+==================  ===========  ============  =============  ==============  ===========
+Block               33,396       355 (1.1%)    2,822 (8.5%)   30,219 (90.5%)  +20.0
+Worst 200 paths     1,891        149 (7.9%)    896 (47.4%)    846 (44.7%)     +20.0
+Accumulator cone    3,726        119 (3.2%)    169 (4.5%)     3,438 (92.3%)   +20.7
+Lane-sum cone       860          17 (2.0%)     325 (37.8%)    518 (60.2%)     +20.2
+==================  ===========  ============  =============  ==============  ===========
+
+The clocked cells are 95.8% RVT in the block, 82.9% on the worst paths and
+95% in both cones. The worst 200 endpoints lie between +20.0 and +23.4 ps,
+the margin that the leakage stage keeps and little more. The report groups
+them by register, and its largest groups are the following (count and worst
+slack in ps).
+
+::
+
+    u_accumulators.accumulator                               14      20.7
+    u_corr_array.lane_sum                                    21      20.2
+    u_corr_array.product                                     51      20.1
+    u_swath_update.g_store[*].value                          65      20.0
+
+Most of the rest end in the solver's operand and FMA stage registers. The
+worst paths keep seven times the block's share of SLVT and over five times
+its share of LVT. The accumulator cone as a whole is as RVT as the block,
+and only 14 of its 920 registers are among the worst endpoints. The
+lane-sum cone keeps 38% LVT.
+
+5 Not checked
 =============
 
 Sign-off was not run on ``10_leakage.def``, so the figures above are the
 flow's and openroad's, not sign-off's. DRC of the new GDS was not run.
 Leakage rests on the kit's Liberty as given. Clock gates were not tried,
-and cells were not swapped to a smaller size.
+and cells were not swapped to a smaller size. The Vt mix on the critical
+paths was read at SS in the functional mode alone, with one path to each
+endpoint.

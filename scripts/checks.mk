@@ -13,10 +13,12 @@ FLOORPLAN_DEF ?= $(PNR_DIR)/3_pdn.def
 CHECK_SDC     ?= constraints/eqf_func.sdc
 CLOCK_CORNERS ?= SS TT FF
 
-# The layout stages are numbered, so the last DEF is the newest stage. The
+# The layout stages are numbered, so the last DEF is the newest stage. Make
+# sorts by text, so stages 10 and up are sorted apart and come last. The
 # final netlist is written beside it. A SPEF, where given, is read for every
 # corner, because ASAP7 has one set of extraction rules.
-FINAL_DEF     ?= $(lastword $(sort $(wildcard $(PNR_DIR)/[0-9]_*.def)))
+FINAL_DEF     ?= $(lastword $(sort $(wildcard $(PNR_DIR)/[0-9]_*.def)) \
+                            $(sort $(wildcard $(PNR_DIR)/[0-9][0-9]_*.def)))
 FINAL_NETLIST ?= $(FINAL_DEF:.def=.v)
 FINAL_SPEF    ?=
 
@@ -24,7 +26,7 @@ CELL_MODELS   ?= $(CHECK_DIR)/cell_models.v
 
 OPENROAD_RUN  := openroad -no_init -no_splash -threads 4 -exit
 
-.PHONY: vt-report utilization clock-report cell-models
+.PHONY: vt-report vt-paths utilization clock-report clock-tree clock-gating cell-models
 
 # ============================================================================
 # Vt mix and leakage
@@ -38,6 +40,19 @@ vt-report:
 	  || { grep -v '^\[INFO' $(CHECK_DIR)/vt_report.log | tail -25; exit 1; }
 	@cat $(CHECK_DIR)/vt_report.txt
 
+# The worst setup paths are timed at SS with the SPEF written beside the DEF
+PATHS_SPEF    ?= $(or $(FINAL_SPEF),$(FINAL_DEF:.def=.spef))
+PATH_COUNT    ?= 200
+
+vt-paths:
+	@test -n "$(FINAL_DEF)" || { echo "vt-paths: no layout DEF in $(PNR_DIR)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	@DEF=$(FINAL_DEF) SPEF=$(PATHS_SPEF) SDC=$(CHECK_SDC) PATH_COUNT=$(PATH_COUNT) \
+	  REPORT=$(CHECK_DIR)/vt_paths.txt \
+	  $(OPENROAD_RUN) scripts/vt_paths.tcl > $(CHECK_DIR)/vt_paths.log 2>&1 \
+	  || { grep -v '^\[INFO' $(CHECK_DIR)/vt_paths.log | tail -25; exit 1; }
+	@cat $(CHECK_DIR)/vt_paths.txt
+
 # ============================================================================
 # Utilization
 # ============================================================================
@@ -45,7 +60,7 @@ vt-report:
 utilization:
 	@test -n "$(FINAL_DEF)" || { echo "utilization: no layout DEF in $(PNR_DIR)"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
-	@NETLIST=$(SYNTH_NETLIST) FLOORPLAN=$(FLOORPLAN_DEF) DEF=$(FINAL_DEF) \
+	@FLOORPLAN=$(FLOORPLAN_DEF) DEF=$(FINAL_DEF) \
 	  REPORT=$(CHECK_DIR)/utilization.txt \
 	  $(OPENROAD_RUN) scripts/utilization.tcl > $(CHECK_DIR)/utilization.log 2>&1 \
 	  || { grep -v '^\[INFO' $(CHECK_DIR)/utilization.log | tail -25; exit 1; }
@@ -66,6 +81,28 @@ clock-report:
 	  cat $(CHECK_DIR)/clock_$$corner.txt; \
 	  echo; \
 	done
+
+# Levels of the trees at SS, with the SPEF beside the final DEF
+clock-tree:
+	@test -n "$(FINAL_DEF)" || { echo "clock-tree: no layout DEF in $(PNR_DIR)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	@DEF=$(FINAL_DEF) SDC=$(CHECK_SDC) SPEF=$(or $(FINAL_SPEF),$(FINAL_DEF:.def=.spef)) CORNER=SS \
+	  REPORT=$(CHECK_DIR)/clock_tree_SS.txt \
+	  $(OPENROAD_RUN) scripts/clock_tree.tcl > $(CHECK_DIR)/clock_tree_SS.log 2>&1 \
+	  || { grep -v '^\[INFO' $(CHECK_DIR)/clock_tree_SS.log | tail -25; exit 1; }
+	@cat $(CHECK_DIR)/clock_tree_SS.txt
+
+# ============================================================================
+# Clock gating
+# ============================================================================
+
+clock-gating:
+	@test -n "$(FINAL_DEF)" || { echo "clock-gating: no layout DEF in $(PNR_DIR)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	@DEF=$(FINAL_DEF) REPORT=$(CHECK_DIR)/clock_gating.txt \
+	  $(OPENROAD_RUN) scripts/clock_gating.tcl > $(CHECK_DIR)/clock_gating.log 2>&1 \
+	  || { grep -v '^\[INFO' $(CHECK_DIR)/clock_gating.log | tail -25; exit 1; }
+	@cat $(CHECK_DIR)/clock_gating.txt
 
 # ============================================================================
 # Cell models for the netlist simulations

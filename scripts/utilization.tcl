@@ -1,20 +1,21 @@
 # ----------------------------------------------------------------------------
-# utilization.tcl  Standard-cell utilization at start and end
+# utilization.tcl  Utilization at floorplan and end of flow
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] check_common.tcl]
 
-set netlist_file   [input_file NETLIST]
 set floorplan_file [input_file FLOORPLAN]
 set def_file       [input_file DEF]
 set report_file    [output_file REPORT]
-set top_module     [expr {[info exists ::env(TOP)] ? $::env(TOP) : "eqf_top"}]
+
+# Starting utilization of the specification
+set target_utilization 0.56
 
 # ============================================================================
 # Helpers
 # ============================================================================
 
-# Each DEF goes into a database of its own, beside the linked netlist
+# Each DEF goes into a database of its own
 proc load_def {file} {
   set db [odb::dbDatabase_create]
   foreach lef [kit_lefs] {
@@ -121,24 +122,54 @@ proc floorplan_areas {block source} {
 }
 
 # ============================================================================
-# Start: synthesized netlist over the floorplan
+# Start: floorplan after the scan swap
 # ============================================================================
 
-# A LEF master without Liberty is expected here, since no timing is read
-suppress_message ORD 2011
-
-read_kit_lefs
-if {[catch {read_verilog $netlist_file} message]} {
-  check_fail "reading $netlist_file: $message"
+# Starting utilization is the area of every cell in the floorplan after the
+# scan swap (scan flops, logic, tap and end cap cells, SRAMs) over the core
+# area, which is how the floorplan sizes the core.
+#
+# The scan swap stage writes no DEF. The power grid stage after it adds
+# shapes but no cell, so its DEF is taken, and it must show both the taps
+# and the swap.
+set start_block [load_def $floorplan_file]
+set plain_flops 0
+set scan_flops  0
+foreach inst [$start_block getInsts] {
+  set master [$inst getMaster]
+  if {[string match SDF* [$master getName]]} {
+    incr scan_flops
+  } elseif {[string match DFF* [$master getName]] &&
+            [$master findMTerm RESETN] eq "NULL" && [$master findMTerm SETN] eq "NULL"} {
+    incr plain_flops
+  }
 }
-if {[catch {link_design $top_module} message]} {
-  check_fail "linking $top_module of $netlist_file: $message"
+if {$scan_flops == 0 || $plain_flops > 0} {
+  check_fail "$floorplan_file is not past the scan swap ($scan_flops scan flops, $plain_flops plain flops)"
 }
-set start_cells [block_areas [ord::get_db_block] $netlist_file]
+set start_cells [block_areas $start_block $floorplan_file]
+set start_plan  [floorplan_areas $start_block $floorplan_file]
+set start_taps  [dict get $start_cells physical]
+if {$start_taps <= 0.0} {
+  check_fail "$floorplan_file holds no tap cells"
+}
 
-set floorplan_block [load_def $floorplan_file]
-set start_plan      [floorplan_areas $floorplan_block $floorplan_file]
-set start_taps      [dict get [block_areas $floorplan_block $floorplan_file] physical]
+# Tolerance from the rounding of the outline
+# The floorplan rounds the core height to whole rows, up to half a row, and
+# the width that follows from it by the aspect to whole sites, up to half a
+# site more. The height error thus counts twice in the area.
+set core_rows [$start_block getRows]
+if {[llength $core_rows] == 0} {
+  check_fail "$floorplan_file has no rows"
+}
+set site        [[lindex $core_rows 0] getSite]
+set dbu         [$start_block getDbUnitsPerMicron]
+set core        [$start_block getCoreArea]
+set row_height  [expr {double([$site getHeight]) / $dbu}]
+set site_width  [expr {double([$site getWidth]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
+set core_width  [expr {double([$core dx]) / $dbu}]
+set tolerance   [expr {$target_utilization * ($row_height / $core_height + $site_width / (2.0 * $core_width))}]
 
 # ============================================================================
 # End: placed or routed layout
@@ -185,9 +216,12 @@ set rows {
   whole    "cells, taps and macros over the core"    %.2f%%
 }
 
+set start_figure [dict get $start whole]
+set verdict [expr {abs($start_figure - $target_utilization) <= $tolerance ? "PASS" : "FAIL"}]
+
 set lines {}
-lappend lines "Utilization of $top_module"
-lappend lines "start  $netlist_file over $floorplan_file"
+lappend lines "Utilization of [$start_block getName]"
+lappend lines "start  $floorplan_file"
 lappend lines "end    $def_file"
 lappend lines ""
 lappend lines [format "%-40s %12s %12s" "" start end]
@@ -202,9 +236,13 @@ foreach {key label form} $rows {
   }
   lappend lines [format "%-40s %12s %12s" $label {*}$values]
 }
+lappend lines ""
+lappend lines [format "core %.3f x %.3f um, row %.3f um, site %.3f um" $core_width $core_height $row_height $site_width]
+lappend lines [format "utilization: %s, start %.2f%% against %.2f%% +- %.2f%%" $verdict \
+  [expr {100.0 * $start_figure}] [expr {100.0 * $target_utilization}] [expr {100.0 * $tolerance}]]
 
 set channel [open $report_file w]
 puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]
-exit 0
+exit [expr {$verdict eq "PASS" ? 0 : 1}]
