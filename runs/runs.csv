@@ -9,3 +9,10 @@ pnr-5,b6f6318,2026-12-22,route,2,41810,7211.0,0.0,0.0,9.0,0,0,both modes in hold
 pnr-6,fef413c,2026-12-23,leakage,2,41601,7211.7,0.0,0.0,8.2,,,Vt swaps on the routed layout; SLVT 1912 to 424 cells; TT cell leakage 45.6 to 23.8 uW; setup SS +10.0 ps (margin 10); flow figures only
 S1,b928cdc,2026-12-23,signoff,2,41611,7212.1,0.0,0.0,7.8,0,0,SIGNOFF PASS after leakage recovery; setup SS +13.8 ps; IR 0.485%; SLVT 1.0% RVT 91.9%
 S2,270bde5,2026-12-23,signoff,2,41611,7212.1,0.0,0.0,7.8,0,0,make signoff from a clean clone: SIGNOFF PASS with the same figures as S1 and every own check passing
+pnr-7a,942c52e,2026-12-23,leakage,2,,,0.0,0.0,8.7,,,tree with BUFx16f and BUFx24; before leakage recovery setup SS +29.8 ps (+40.4 as S1); not kept
+pnr-7b,942c52e,2026-12-23,leakage,2,,,0.0,0.0,8.5,,,BUFx16f and BUFx24 with skew limit 64 ps; setup SS +26.3 ps before leakage recovery; not kept
+pnr-7c,942c52e,2026-12-23,leakage,2,41601,7211.7,0.0,0.0,8.0,,,skew limit 64 ps: 446 clock buffers instead of 970; insertion 28 ps lower; setup SS +39.6 ps before leakage recovery; not kept
+pnr-7d,425778b,2026-12-23,leakage,2,42283,7236.3,0.0,0.0,11.8,,,skew limit 64 ps with margins 15 and 20 ps; final setup SS +20.0 ps; not kept
+pnr-7e,425778b,2026-12-23,leakage,2,,,0.0,0.0,12.9,,,clock gates copied beside their registers (468 copies) with margins 15 and 20 ps; setup SS +34.5 ps before leakage recovery (+37.1 with the S1 tree); not kept
+pnr-7,425778b,2026-12-23,leakage,2,43815,7387.5,0.0,0.0,13.0,0,0,S1 tree; hold repair margin 15 ps and leakage margin 20 ps; final setup SS +20.0 ps hold FF +13.0 ps; kept
+S3,425778b,2026-12-23,signoff,2,43825,7388.0,0.0,0.0,12.4,0,0,SIGNOFF OPEN (mutants on its tool row: 25 of 30); setup SS +24.4 ps; hold FF +12.4 ps; IR 0.490%; die-area goal met
