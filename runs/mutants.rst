@@ -66,3 +66,41 @@ Mutant      Why no port value changes
 110         The overflow flag's change pulse matters only on an overflow,
             which needs a swath of about 8.5 million beats.
 ==========  ===============================================================
+
+3 Overflow run
+==============
+
+The overflow run (``make overflow-sim``) takes about 10 minutes, outside the
+testbench runs of the design description, so sign-off's draw does not count
+it. It sends two swaths of 4,129 full-scale lines that overflow the
+accumulators, one 1,661 beats before its end and one in its last add only,
+and checks that both are discarded and that OVERFLOW is set, stays set and
+clears on CLEAR_FLAGS. It then folds five swaths of about 2^40 each with
+k = 8, which brings every lag to between 4.94 and 4.96 x 2^40 (0.0194 of
+2^48), and after one small swath folds a swath with k = 1. Every coefficient
+is compared with the model.
+
+Each survivor was reasoned through against this run, and the two that it
+reaches were applied to a copy of the RTL and run, as the next table shows.
+
+==========  ====================================================  ==========
+Mutant      Reached by the overflow run                           Result
+==========  ====================================================  ==========
+5           No. The flop is right when used, whatever the data.   Not run
+12          No. The extra edges still come with ``ce_in`` low.    Not run
+19          No. Every lag stays below 2^48, and no operand of     Not run
+            the solves is an infinity.
+21          Yes. With every lag above 2^42, bit 41 of R >> 1 is   Caught
+            set in the fold with k = 1 (count 13).
+30          No. The coefficient words still end in order.         Not run
+110         Yes. After the first overflow nothing else in the     Caught
+            status changes, so OVERFLOW is never sent.
+==========  ====================================================  ==========
+
+The two mutants failed the run with these lines.
+
+::
+
+    mutant 21:  BENCH FAIL test=overflow t=57599260.531 ns: coef_data for count 13 is
+                00f603b6fc77043f272a0fa8fc760f4cf80d, expected 00f603b6fc77043e272a0fabfc7a0f4bf80b
+    mutant 110: BENCH FAIL test=overflow t=7971891.800 ns: status after swath 2: STATUS.OVERFLOW is 0
