@@ -93,12 +93,16 @@ check-floorplan: scripts/check_floorplan.py flow/config.tcl $(PNR_DIR)/3_pdn.def
 SIGNOFF_OUT := build/signoff/eqf
 SIGNOFF_DEF := $(PNR_DIR)/$(PNR_FINAL_STAGE).def
 
-# Sign-off's own verdict first, then the project's checks on the same layout.
+# The views come first, since sign-off compares the committed ones with them.
+# Then sign-off's own verdict, and the project's checks on the same layout.
 # Every step runs, and the target fails if any of them failed.
-signoff: final
+OWN_CHECKS := scan-sim reset-sim vt-report vt-paths utilization clock-report clock-tree \
+              clock-gating check-floorplan overflow-sim
+
+signoff: final views
 	status=0; \
 	signoff run signoff/eqf.toml --out $(SIGNOFF_OUT) || status=1; \
-	for check in scan-sim reset-sim vt-report utilization clock-report check-floorplan; do \
+	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check FINAL_DEF=$(SIGNOFF_DEF) || status=1; \
 	done; \
 	exit $$status
