@@ -74,58 +74,142 @@ leakage: $(PNR_DIR)/10_leakage.odb
 # from the same stage.
 PNR_FINAL_STAGE ?= 10_leakage
 
-VIEWS_DIR     ?= build/views
-VIEWS_CORNERS := SS FF
-VIEWS_SOURCE  := $(PNR_DIR)/$(PNR_FINAL_STAGE)
-VIEWS_ENV     := $(PNR_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_STAGE=$(PNR_FINAL_STAGE)
-VIEWS_INPUTS  := flow/views.tcl $(PNR_SHARED) $(VIEWS_SOURCE).odb
-VIEW_FILES    := $(VIEWS_DIR)/eqf_top.lef $(VIEWS_DIR)/eqf_top.v \
-                 $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/eqf_top_$(corner).lib) \
-                 $(VIEWS_DIR)/eqf_top.spef $(VIEWS_DIR)/eqf_top.gds \
-                 $(VIEWS_DIR)/eqf_func.sdc $(VIEWS_DIR)/eqf_shift.sdc
-CHECK_RUN     := -no_init -no_splash -exit
+VIEWS_DIR       ?= build/views
+VIEWS_CORNERS   := SS FF
+VIEWS_MODES     := func shift
+VIEWS_SOURCE    := $(PNR_DIR)/$(PNR_FINAL_STAGE)
+VIEWS_ENV       := $(PNR_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_STAGE=$(PNR_FINAL_STAGE)
+VIEWS_INPUTS    := flow/views.tcl $(PNR_SHARED) $(VIEWS_SOURCE).odb
+VIEWS_RUN       := openroad -no_init -no_splash -exit -threads 2
+VIEWS_STA       := sta -no_init -no_splash -exit -threads 2
+
+VIEWS_LAYOUT    := $(addprefix $(VIEWS_DIR)/,eqf_top.lef eqf_top.v eqf_top_lvs.v eqf_top_chains.txt)
+VIEWS_MODELS    := $(foreach corner,$(VIEWS_CORNERS),eqf_top_$(corner).lib eqf_top_shift_$(corner).lib)
+VIEWS_SDCS      := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),eqf_$(mode)_$(corner).sdc))
+
+# Small text views that are committed in views/. The GDS, the netlists and
+# the SPEF are left to make views.
+VIEWS_COMMITTED := eqf_top.lef eqf_top_chains.txt $(VIEWS_MODELS) $(VIEWS_SDCS)
+
+# The checks read the views in VIEW_IN and write their reports to
+# VIEWS_CHECK_DIR, so that a copy of the views elsewhere can be checked alone.
+VIEW_IN         ?= $(VIEWS_DIR)
+VIEWS_CHECK_DIR ?= $(VIEWS_DIR)/logs
+VIEWS_CHECKS    := abstract models netlist lvs_netlist spef gds scan \
+                   $(foreach sdc,$(VIEWS_SDCS),sdc_$(basename $(sdc)))
+
+.PHONY: views views-update
 
 views: $(VIEWS_DIR)/views_check.txt
 
-$(VIEWS_DIR)/eqf_top.lef $(VIEWS_DIR)/eqf_top.v &: $(VIEWS_INPUTS)
+# Abstract, netlists and scan chains, from one session on the final database
+$(VIEWS_LAYOUT) &: $(VIEWS_INPUTS)
 	@mkdir -p $(VIEWS_DIR)/logs
 	@$(VIEWS_ENV) VIEW=layout $(PNR_TOOL) -log $(VIEWS_DIR)/logs/layout.log flow/views.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/logs/layout.log; exit 1; }
 	@grep -E '^views:|FLOW-FAIL' $(VIEWS_DIR)/logs/layout.log
-	@test -s $(VIEWS_DIR)/eqf_top.lef && test -s $(VIEWS_DIR)/eqf_top.v
+	@for view in $(VIEWS_LAYOUT); do test -s $$view || exit 1; done
 
-# Each corner's model is written in a session of its own
-$(VIEWS_DIR)/eqf_top_%.lib: $(VIEWS_INPUTS) $(VIEWS_SOURCE).spef $(PNR_SDC)
+# Each mode and corner's model is written in a session of its own. The stem
+# is the corner, or shift_ and the corner.
+$(VIEWS_DIR)/eqf_top_%.lib: $(VIEWS_INPUTS) $(VIEWS_SOURCE).spef $(PNR_SDC) $(PNR_SHIFT_SDC)
 	@mkdir -p $(VIEWS_DIR)/logs
-	@$(VIEWS_ENV) VIEW=$* $(PNR_TOOL) -log $(VIEWS_DIR)/logs/model_$*.log flow/views.tcl > /dev/null 2>&1 \
+	@$(VIEWS_ENV) VIEW=model MODE=$(if $(filter shift_%,$*),shift,func) CORNER=$(lastword $(subst _, ,$*)) \
+	    $(PNR_TOOL) -log $(VIEWS_DIR)/logs/model_$*.log flow/views.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/logs/model_$*.log; exit 1; }
 	@grep -E '^views:|FLOW-FAIL|LPN-0006' $(VIEWS_DIR)/logs/model_$*.log
 	@test -s $@
 
-$(VIEWS_DIR)/eqf_top.spef: $(VIEWS_SOURCE).spef
-	@mkdir -p $(@D)
-	cp $< $@
+# Hand-off constraints of one mode and corner (stem func_SS and so on), with
+# the helper's budgets written out as numbers
+$(VIEWS_DIR)/eqf_%.sdc: scripts/handoff_sdc.tcl scripts/check_common.tcl $(PNR_SDC) $(PNR_SHIFT_SDC) \
+                        $(VIEWS_SOURCE).def $(VIEWS_SOURCE).spef
+	@mkdir -p $(VIEWS_DIR)/logs
+	@MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
+	  SDC=constraints/eqf_$(firstword $(subst _, ,$*)).sdc DEF=$(VIEWS_SOURCE).def SPEF=$(VIEWS_SOURCE).spef OUTPUT=$@ \
+	  $(VIEWS_RUN) scripts/handoff_sdc.tcl > $(VIEWS_DIR)/logs/handoff_$*.log 2>&1 \
+	  || { grep -v '^\[INFO' $(VIEWS_DIR)/logs/handoff_$*.log | tail -20; exit 1; }
+	@grep -E '^handoff:' $(VIEWS_DIR)/logs/handoff_$*.log
 
-$(VIEWS_DIR)/eqf_top.gds: $(PNR_DIR)/final.gds
+# The copies follow their source's content, not its date, because a copy
+# from another layout can be newer than the source
+$(VIEWS_DIR)/eqf_top.spef: $(VIEWS_SOURCE).spef FORCE
 	@mkdir -p $(@D)
-	cp $< $@
+	@cmp -s $< $@ || cp $< $@
 
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+$(VIEWS_DIR)/eqf_top.gds: $(PNR_DIR)/final.gds FORCE
 	@mkdir -p $(@D)
-	cp $< $@
+	@cmp -s $< $@ || cp $< $@
 
-# The abstract is read back by openroad, the models by OpenSTA
-$(VIEWS_DIR)/views_check.txt: scripts/check_views.tcl scripts/check_common.tcl $(VIEW_FILES) $(VIEWS_SOURCE).def
-	@VIEW_CHECK=abstract NETLIST=$(VIEWS_DIR)/eqf_top.v LEF=$(VIEWS_DIR)/eqf_top.lef DEF=$(VIEWS_SOURCE).def \
-	  REPORT=$(VIEWS_DIR)/logs/check_abstract.txt \
-	  openroad $(CHECK_RUN) scripts/check_views.tcl > $(VIEWS_DIR)/logs/check_abstract.log 2>&1 \
-	  || { grep -v '^\[INFO' $(VIEWS_DIR)/logs/check_abstract.log | tail -20; exit 1; }
-	@VIEW_CHECK=models NETLIST=$(VIEWS_DIR)/eqf_top.v \
-	  SS_LIB=$(VIEWS_DIR)/eqf_top_SS.lib FF_LIB=$(VIEWS_DIR)/eqf_top_FF.lib \
-	  REPORT=$(VIEWS_DIR)/logs/check_models.txt \
-	  sta $(CHECK_RUN) scripts/check_views.tcl > $(VIEWS_DIR)/logs/check_models.log 2>&1 \
-	  || { tail -20 $(VIEWS_DIR)/logs/check_models.log; exit 1; }
-	@cat $(VIEWS_DIR)/logs/check_abstract.txt $(VIEWS_DIR)/logs/check_models.txt > $@
+# ----------------------------------------------------------------------------
+# Read-back checks
+# ----------------------------------------------------------------------------
+
+# $(1) report name, $(2) check, $(3) tool, $(4) environment
+define views_check
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@VIEW_CHECK=$(2) REPORT=$(VIEWS_CHECK_DIR)/check_$(1).txt $(4) \
+	  $(3) scripts/check_views.tcl > $(VIEWS_CHECK_DIR)/check_$(1).log 2>&1 \
+	  || { grep -v '^\[INFO\|STA-1212\|^Warning 1212' $(VIEWS_CHECK_DIR)/check_$(1).log | tail -20; exit 1; }
+endef
+
+VIEWS_CHECKED   := scripts/check_views.tcl scripts/check_common.tcl
+
+$(VIEWS_CHECK_DIR)/check_abstract.txt: $(VIEWS_CHECKED) $(VIEW_IN)/eqf_top.lef $(VIEW_IN)/eqf_top.v $(VIEWS_SOURCE).def
+	$(call views_check,abstract,abstract,$(VIEWS_RUN),NETLIST=$(VIEW_IN)/eqf_top.v LEF=$(VIEW_IN)/eqf_top.lef DEF=$(VIEWS_SOURCE).def)
+
+$(VIEWS_CHECK_DIR)/check_models.txt: $(VIEWS_CHECKED) $(addprefix $(VIEW_IN)/,$(VIEWS_MODELS)) $(VIEW_IN)/eqf_top.v
+	$(call views_check,models,models,$(VIEWS_STA),NETLIST=$(VIEW_IN)/eqf_top.v \
+	  SS_LIB=$(VIEW_IN)/eqf_top_SS.lib FF_LIB=$(VIEW_IN)/eqf_top_FF.lib \
+	  SHIFT_SS_LIB=$(VIEW_IN)/eqf_top_shift_SS.lib SHIFT_FF_LIB=$(VIEW_IN)/eqf_top_shift_FF.lib)
+
+$(VIEWS_CHECK_DIR)/check_netlist.txt: $(VIEWS_CHECKED) $(VIEW_IN)/eqf_top.v
+	$(call views_check,netlist,netlist,$(VIEWS_STA),NETLIST=$(VIEW_IN)/eqf_top.v)
+
+$(VIEWS_CHECK_DIR)/check_lvs_netlist.txt: $(VIEWS_CHECKED) $(VIEW_IN)/eqf_top_lvs.v $(VIEWS_SOURCE).def
+	$(call views_check,lvs_netlist,lvs_netlist,$(VIEWS_RUN),NETLIST=$(VIEW_IN)/eqf_top_lvs.v DEF=$(VIEWS_SOURCE).def)
+
+$(VIEWS_CHECK_DIR)/check_spef.txt: $(VIEWS_CHECKED) $(VIEW_IN)/eqf_top.spef $(VIEW_IN)/eqf_top.v
+	$(call views_check,spef,spef,$(VIEWS_STA),NETLIST=$(VIEW_IN)/eqf_top.v SPEF=$(VIEW_IN)/eqf_top.spef)
+
+$(VIEWS_CHECK_DIR)/check_gds.txt: scripts/check_gds.py $(VIEW_IN)/eqf_top.gds $(VIEWS_SOURCE).def
+	@mkdir -p $(@D)
+	@python3 scripts/check_gds.py $(VIEW_IN)/eqf_top.gds $(VIEWS_SOURCE).def eqf_top $@ > $(@:.txt=.log) 2>&1 \
+	  || { tail -5 $(@:.txt=.log); exit 1; }
+
+# The chain lengths are held against the stitch report as well
+$(VIEWS_CHECK_DIR)/check_scan.txt: $(VIEWS_CHECKED) scripts/scan_lengths.py $(VIEW_IN)/eqf_top_chains.txt \
+                                   $(VIEW_IN)/eqf_top.v $(PNR_DIR)/reports/5_scan_chains.rpt
+	@mkdir -p $(@D)
+	@python3 scripts/scan_lengths.py $(PNR_DIR)/reports/5_scan_chains.rpt $(VIEW_IN)/eqf_top.v $(VIEWS_CHECK_DIR)/chain_lengths.args
+	$(call views_check,scan,scan,$(VIEWS_STA),NETLIST=$(VIEW_IN)/eqf_top.v CHAINS=$(VIEW_IN)/eqf_top_chains.txt \
+	  LENGTHS=$(VIEWS_CHECK_DIR)/chain_lengths.args)
+
+# Port slacks of the sign-off constraints with the helper, the reference of
+# each hand-off file (stem func_SS and so on)
+$(VIEWS_CHECK_DIR)/slacks_signoff_%.tsv: $(VIEWS_CHECKED) $(PNR_SDC) $(PNR_SHIFT_SDC) $(VIEW_IN)/eqf_top.v $(VIEW_IN)/eqf_top.spef
+	$(call views_check,signoff_$*,port_slacks,$(VIEWS_STA),CORNER=$(lastword $(subst _, ,$*)) \
+	  NETLIST=$(VIEW_IN)/eqf_top.v SPEF=$(VIEW_IN)/eqf_top.spef SDC=constraints/eqf_$(firstword $(subst _, ,$*)).sdc SLACKS=$@)
+
+$(VIEWS_CHECK_DIR)/check_sdc_eqf_%.txt: $(VIEWS_CHECKED) $(VIEW_IN)/eqf_%.sdc $(VIEWS_CHECK_DIR)/slacks_signoff_%.tsv \
+                                        $(VIEW_IN)/eqf_top.v $(VIEW_IN)/eqf_top.spef
+	$(call views_check,sdc_eqf_$*,sdc,$(VIEWS_STA),CORNER=$(lastword $(subst _, ,$*)) \
+	  NETLIST=$(VIEW_IN)/eqf_top.v SPEF=$(VIEW_IN)/eqf_top.spef SDC=$(VIEW_IN)/eqf_$*.sdc \
+	  REFERENCE=$(VIEWS_CHECK_DIR)/slacks_signoff_$*.tsv SLACKS=$(VIEWS_CHECK_DIR)/slacks_handoff_$*.tsv)
+
+# The views and slack files are named here, so that make keeps them
+VIEW_FILES      := $(VIEWS_LAYOUT) $(addprefix $(VIEWS_DIR)/,$(VIEWS_MODELS) $(VIEWS_SDCS) eqf_top.spef eqf_top.gds)
+VIEWS_SLACKS    := $(foreach sdc,$(VIEWS_SDCS),$(VIEWS_CHECK_DIR)/slacks_signoff_$(sdc:eqf_%.sdc=%).tsv)
+
+$(VIEWS_DIR)/views_check.txt: $(foreach check,$(VIEWS_CHECKS),$(VIEWS_CHECK_DIR)/check_$(check).txt) \
+                              $(VIEW_FILES) $(VIEWS_SLACKS)
+	@cat $(foreach check,$(VIEWS_CHECKS),$(VIEWS_CHECK_DIR)/check_$(check).txt) > $@
 	@cat $@
+
+# Copies the checked text views into views/, byte for byte
+views-update: $(VIEWS_DIR)/views_check.txt
+	@mkdir -p views
+	@for view in $(VIEWS_COMMITTED); do cp $(VIEWS_DIR)/$$view views/$$view || exit 1; done
+	@echo "views-update: $(words $(VIEWS_COMMITTED)) views copied into views/"
 
 FORCE:
