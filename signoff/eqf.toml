@@ -127,3 +127,23 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into eight chains after placement"
+
+# ------------------------------------------------------------------------
+# Committed hand-off views, as make views builds them
+# ------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/eqf_top.lef"
+built     = "build/views/eqf_top.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/eqf_top_chains.txt"
+built     = "build/views/eqf_top_chains.txt"
