@@ -87,6 +87,18 @@ check-floorplan: scripts/check_floorplan.py flow/config.tcl $(PNR_DIR)/3_pdn.def
 	python3 scripts/check_floorplan.py --start $(PNR_DIR)/3_pdn.def --placed $(PNR_DIR)/6_detail.def
 
 # ============================================================================
+# Pin table of the integration notes
+# ============================================================================
+
+.PHONY: pin-table
+
+# Written from the committed abstract, so the notes follow the views
+pin-table: doc/pins.rst
+
+doc/pins.rst: scripts/pin_table.py views/eqf_top.lef
+	python3 scripts/pin_table.py views/eqf_top.lef $@ --source "the abstract LEF in views"
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
