@@ -11,137 +11,192 @@ Steppe-EQF integration notes
 ===========
 
 Steppe-EQF is delivered as a hard macro on ASAP7, one of eight fitters on the
-image-processor die. It is one flat level (``eqf``, top module ``eqf_top``,
-LANES = 2) with 41,611 placed cells and six 256x64 SRAMs. The
-die is 167.35 x 120.15 um (20,107 um^2), and its core of 165.19 x 117.99 um
-is 1.4 times as wide as it is high. Signals use M1 to M7, and M8 and M9 carry power. The function, ports and
-registers are given in the Steppe-EQF specification and the interface
-specification.
+image-processor die. It is one flat level (top module ``eqf_top``, LANES = 2)
+with 43,825 placed cells and six 256x64 SRAMs (run S3). The die is 167.346 x
+120.150 um (20,106.6 um^2), and its core of 165.186 x 117.990 um is 1.4 times
+as wide as it is high. Signals use M1 to M7, and M8 and M9 carry power. The
+function, ports and registers are given in the Steppe-EQF specification and
+the interface specification. This note gives what the chip team needs to
+place, connect and time the macro.
+
+Figures below name the run that gave them. Run S3 is the whole sign-off of
+the final layout, and its record lists every check. Figures on paths through
+the SRAMs, their power and so the IR drop rest on the SRAM's typical-only
+view and are estimates.
 
 
 2 Views
 =======
 
-``make views`` builds the hand-off views into ``build/views`` from
-the final routed database. The views are listed in the next table.
+``make views`` builds every view from the final database into
+``build/views`` and checks each of them. The small text views are also kept
+in ``views/``, where sign-off's rebuilt check holds them equal to the views
+of each new build. The GDS, the netlists and the SPEF are left to ``make
+views`` because of their size. The views are listed in the next table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 34 40
+   :widths: 28 26 46
 
    * - View
-     - Corners or modes
+     - Files
      - Use
    * - GDS
-     - none
-     - Layout, merged with the SRAM and cell layouts
+     - ``eqf_top.gds``
+     - Layout, merged with the standard cells. The SRAM cell is empty, as the
+       kit has no layout for it.
    * - Abstract LEF
-     - none
-     - Outline, pins, obstructions for placement and routing
-   * - Liberty
-     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
-     - Timing model of the functional mode
-   * - Final netlist
-     - none
-     - Gate-level Verilog with scan stitched, for flat timing, simulation
-       and LVS
+     - ``eqf_top.lef``
+     - Outline, signal pins on their edges, supply straps on M9 as pins,
+       every layer blocked inside the outline
+   * - Liberty, functional mode
+     - ``eqf_top_SS.lib``, ``eqf_top_FF.lib``
+     - Timing model at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+   * - Liberty, scan shift
+     - ``eqf_top_shift_SS.lib``, ``eqf_top_shift_FF.lib``
+     - Timing model with ``scan_en`` free, which carries the arcs of the
+       scan enable that the functional model holds at 0
+   * - Netlist for timing
+     - ``eqf_top.v``
+     - Final netlist without fill and tap cells, for flat timing and
+       simulation
+   * - Netlist for LVS
+     - ``eqf_top_lvs.v``
+     - Final netlist with every physical cell and its supply pins
    * - SPEF
-     - one set, for every corner
-     - Parasitics of the routed block (the kit has one RC set)
-   * - SDC
-     - ``func`` and ``shift``
-     - Constraints of the block in each mode
+     - ``eqf_top.spef``
+     - Parasitics of the routed block. The kit has one set of extraction
+       rules, which serves every corner.
+   * - Hand-off SDC
+     - ``eqf_func_SS.sdc``, ``eqf_func_FF.sdc``, ``eqf_shift_SS.sdc``,
+       ``eqf_shift_FF.sdc``
+     - Constraints of each mode at each corner, standing alone, with each port
+       budget given as a number (section 6)
+   * - Scan chains
+     - ``eqf_top_chains.txt``
+     - Order of each chain from ``scan_in[n]`` to ``scan_out[n]``, with the
+       inversion at each element, for the pattern generator (section 7)
 
-The Liberty views are written from constraints without the port driving cells,
-so that the top's own drivers are not counted twice. The SRAMs have a typical
-view only, derated by 10%, so every figure on a path through an SRAM is an
-estimate.
+The Liberty models are written one corner to a session, from constraints
+without the port driving cells, so that the chip's own drivers are not
+counted twice.
 
 
 3 Pins
 ======
 
-The pins stand on the edges in the next table. Their layers and positions are
-those of the abstract LEF.
+The pixel stream enters on the west edge, the coefficients leave on the east
+edge, and AHB-Lite, the clocks, the resets and scan sit on the south edge,
+east of the SRAM group. ``core_clk`` stands near the middle of the south edge.
+The die aligner should be placed to the west of the macro and the
+coefficient consumer to the east. Signal pins are 0.024 um wide and reach
+0.084 um into the outline.
 
-=====  =========================================================================
-Edge   Pins
-=====  =========================================================================
-west   ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tlast``,
-       ``s_axis_tready``
-east   ``coef_data``, ``coef_valid``, ``coef_fault``
-south  ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
-       ``hready``, ``hreadyout``, ``hresp``, ``hrdata``, ``core_clk``,
-       ``core_rst_n``, ``hclk``, ``hresetn``, ``scan_en``, ``scan_in``,
-       ``scan_out``
-=====  =========================================================================
-
-The south pins lie east of the SRAM group, with ``core_clk`` near the middle
-of the edge. The die aligner should be placed to the west of the macro and the
-coefficient consumer to the east.
+.. include:: pins.rst
 
 
 4 Power
 =======
 
-The supply pins VDD and VSS are the vertical M9 straps of the macro's M8 and M9
-mesh. The chip grid must land on every one of them on M9, at the positions that
-the abstract LEF gives. There is no power ring.
+4.1 Supply pins
+---------------
 
-Static IR drop inside the macro is held to 3% of the supply on each rail,
-measured from its M9 pins with each SRAM taken at 3 mW. The routed block
-reached 0.485% on VDD and 0.414% on VSS in sign-off run S1 of the routed
-layout, an estimate because the SRAM power is the 3 mW assumption. In a hierarchy the
-drops of the levels add, so the chip's limit is shared out between them. The
-drop of the chip grid up to the macro pins must therefore stay within the
-chip's limit less the macro's own figure.
+The supply pins VDD and VSS are the vertical M9 straps of the macro's grid.
+The grid has rails on M1 and M2, straps on M5 and M6 at a pitch of 5.4 um,
+and a mesh on M7, M8 and M9 at a pitch of 10.8 um. The chip grid must land on every strap of the
+table in section 3 with M9 or with vias from a chip layer above, along the
+whole height of the strap. The macro has no power ring, and the chip must
+keep its own M9 wires off the outline except where they join the straps.
+
+4.2 Power on the workload
+-------------------------
+
+The power of the final netlist on the sustained workload (bench run
+``test=workload``, two pixel pairs per cycle) at TT is given in the next
+table (run S3). The SRAMs are counted at 3 mW each, as the specification
+states, since their view has no power of its own.
+
+==========================  ========
+Part                        Power
+==========================  ========
+Internal                    10.61 mW
+Switching                   5.31 mW
+Leakage                     0.79 mW
+SRAMs                       21.40 mW
+Total                       34.72 mW
+==========================  ========
+
+The clock network takes 3.10 mW of the total. The leakage of the standard
+cells alone after recovery is given by Vt class in the next table (``make
+vt-report`` on the final database of run S3, TT, 0.70 V, 25 C).
+
+=====  ============  =======  ======  ===========
+Class  Limit         Cells    Share   TT leakage
+=====  ============  =======  ======  ===========
+SLVT   at most 25%   496      1.1%    12.9 uW
+LVT    free          3,120    7.1%    5.2 uW
+RVT    at least 35%  40,209   91.7%   7.3 uW
+Total                43,825           25.4 uW
+=====  ============  =======  ======  ===========
+
+4.3 IR drop
+-----------
+
+The static drop inside the macro, fed at its M9 straps with each SRAM at
+3 mW, is 0.490% of the supply on VDD (3.43 mV) and 0.417% on VSS (2.92 mV)
+in run S3. Against the specification's 3% per rail, the macro uses about a
+sixth of the limit. In a hierarchy the drops of the levels add, so the chip
+grid's own drop up to the straps must stay within 3% less 0.49% on VDD and
+less 0.42% on VSS, where the chip's limit is the same 3%.
 
 
 5 Clocks and resets
 ===================
 
-The clocks and their rules are as follows.
+5.1 Clocks
+----------
 
-* ``core_clk`` runs at 941 ps and ``hclk`` at 2.5 ns in the functional mode.
-  They are asynchronous, and every crossing between them is inside the macro.
-* In scan shift both clocks run at 10 ns from their own pins and are timed as
-  related.
+``core_clk`` runs at 941 ps and ``hclk`` at 2.5 ns in the functional mode.
+They are asynchronous, and every crossing between them is inside the macro.
+In scan shift both run at 10 ns from their own pins and are timed as
+related. The mean insertion delay from each clock pin to the registers is
+given in the next table (run S3, midway between early and late arrival).
+
+==========  ==========  ==========  =================================
+Clock       SS          FF          Registers within, at SS
+==========  ==========  ==========  =================================
+core_clk    291.3 ps    156.0 ps    8.5 ps of the mean at the ports
+hclk        207.2 ps    107.6 ps    5.5 ps of the mean at the ports
+==========  ==========  ==========  =================================
+
+The chip should balance its own registers that talk to the macro's ports
+to these latencies. The Liberty models carry them in their arcs. The clock
+slew at the registers is at most 30.5 ps at TT.
+
+5.2 Resets
+----------
+
 * ``core_rst_n`` and ``hresetn`` are active low and may be asserted at any
   time, asynchronously. Each is released inside the macro through its own
   synchronizers, so the chip need not time their release against either
-  clock.
+  clock. Each is bounded to 941 ps from its pin to the synchronizers.
 * Each reset must be held low for at least 10 ns while both clocks run. The
   resets may be asserted and released in any order, alone or together.
-* ``s_axis_tready`` rises at most 10.32 ns (three hclk cycles and three core cycles) after the later release.
+* ``s_axis_tready`` rises at most 10.32 ns (three ``hclk`` cycles and three
+  ``core_clk`` cycles) after the later release.
 * Both resets must be high during scan shift.
 
 The effect of each reset alone is given in the specification, section 11.2.
 
 
-6 Scan
-======
-
-The macro carries eight scan chains with lengths within 10% of each other
-(seven of 1,284 and one of 1,285 flops). Chain n runs from ``scan_in[n]`` to
-``scan_out[n]``. The scan flops are ``SDFH*`` cells, whose QN outputs invert
-the data along a chain, and the pattern generator must follow the inversions
-given by the final netlist. The one chain that passes from the ``core_clk``
-domain to the ``hclk`` domain does so through a ``DLLx1`` lockup latch.
-``scan_en`` is 1 in scan shift and 0 in the functional mode, and it drives the
-test enable of every clock gate through its own buffer tree. The SRAMs are
-disabled while ``scan_en`` is high. The reset synchronizers are not on the
-chains.
-
-
-7 Port timing
+6 Port timing
 =============
 
 The macro is constrained to the budgets in the next table, against the clock
-of each port.
-The budgets count from the mean clock arrival at the macro's port registers,
-which the Liberty views carry as the clock insertion delay. The chip must
-deliver its inputs and take the outputs within the external delays. Every
-minimum delay is 0.
+of each port. The budgets count from the mean clock arrival at the macro's
+port registers. Every minimum delay is 0. Each input is taken as driven by a
+``BUFx2_ASAP7_75t_R`` and each output as loaded with 4 fF. The derivation of
+the time left inside the macro is given in the specification, section 18.2.
 
 .. list-table::
    :header-rows: 1
@@ -173,62 +228,96 @@ minimum delay is 0.
      - ``hclk``
      -
      - 1,250 ps
-   * - ``scan_in``, in scan shift
+   * - ``scan_in``, ``scan_en``, in the functional mode
+     - ``core_clk``
+     - 470 ps
+     -
+   * - ``scan_out``, in the functional mode
      - chain's clock
+     -
+     - 470 ps
+   * - ``scan_in``, ``scan_en``, in scan shift
+     - ``core_clk``
      - 5,000 ps
      -
    * - ``scan_out``, in scan shift
-     - chain's clock
+     - ``core_clk``
      -
      - 5,000 ps
 
-Each input is taken as driven by a ``BUFx2_ASAP7_75t_R`` and each output as
-loaded with 4 fF. The derivation of the time left inside the macro is given in
-the specification, section 18.2.
+In the macro's own sign-off each budget counts from the clock arrival at the
+register nearest the mean arrival. The hand-off SDC of each mode and corner
+gives the same budgets as numbers against the clock pins: each input delay is
+the budget plus that register's late arrival (for -max) or early arrival (for
+-min), and each output delay is the budget less it. The arrivals differ by
+corner, so there is one file for each corner, and the comments of each file
+state the mean and both arrivals. Read with the final netlist and SPEF at
+each corner, the hand-off SDCs gave the port-path slacks of sign-off within
+1 ps (``runs/views_check.rst``).
 
 
-8 Vt mix and leakage
+7 Scan
+======
+
+The macro carries eight scan chains, seven of 1,284 flops and one of 1,285,
+within 10% of each other. Chain n runs from ``scan_in[n]`` to
+``scan_out[n]``. ``scan_en`` is 1 in scan shift and 0 in the functional mode,
+and it drives the test enable of every clock gate through its own buffer
+tree. The SRAMs are disabled while ``scan_en`` is high. The reset
+synchronizers are not on the chains, and both resets must be high in shift.
+
+The scan flops are ``SDFH*`` cells, which have only a QN output, so the data
+inverts at each flop, and the inverters that the layout added on a chain
+invert it again. The scan chain description gives, for every element of
+every chain, its instance, cell, clock, domain, capturing edge and the
+parity of inversions from ``scan_in[n]``, and the parity from the last
+element to ``scan_out[n]``. Chain 7 passes from the ``core_clk`` domain to
+the ``hclk`` domain through the ``DLLx1`` lockup latch ``scan_lockup_7``,
+which is open while ``core_clk`` is low. Every chain is simulated shifting
+through its full length in ``make scan-sim``.
+
+The shift budget is 5,000 ps at each scan port, half of the 10 ns shift
+cycle, as section 6 gives. Shift setup inside the macro has 886.7 ps of slack
+at SS (run S3).
+
+
+8 Timing at the chip
 ====================
 
-After leakage recovery, the cells of the final database (sign-off run S1)
-divide between the Vt classes as the next table shows. The leakage is at TT
-(0.70 V, 25 C), averaged over each cell's listed states, and leaves out the
-SRAMs. Recovery brought the cell leakage from 45.6 to 23.8 uW.
+The macro has no partitions, so its timing is flat. A flat timing run of the
+chip that reads ``eqf_top.v`` and ``eqf_top.spef`` (by instance path) times the
+same paths inside the macro as its own sign-off, which left the margins of
+the next table (run S3, 5% OCV, both modes).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 22 18 18 30
+==================  ============  ============
+Check               SS            FF
+==================  ============  ============
+Setup, functional   +24.4 ps      +278.5 ps
+Hold                +26.0 ps      +12.4 ps
+==================  ============  ============
 
-   * - Class
-     - Limit
-     - Cells
-     - Share
-     - TT leakage
-   * - SLVT
-     - at most 25%
-     - 424
-     - 1.0%
-     - 11.9 uW
-   * - LVT
-     - free
-     - 2,940
-     - 7.1%
-     - 4.9 uW
-   * - RVT
-     - at least 35%
-     - 38,247
-     - 91.9%
-     - 7.0 uW
-
-The same figures are written by ``make vt-report``, which reads the
-final database.
+Hold inside a macro can read a few ps worse in a flat chip run than alone,
+because the chip's clock source and its OCV differ. The chip run must keep
+hold slack at or above 0 inside the macro at FF, and the macro leaves it
+12.4 ps for that. A chip that times the macro from its Liberty models instead
+needs only the paths between the macro's pins and its own registers.
 
 
-9 Flat timing
-=============
+9 Known limits
+==============
 
-The macro has no partitions of its own, so its timing is flat. A flat timing
-run of the chip that reads the final netlist and the SPEF of this macro (the
-SPEF by instance path) therefore times the same paths inside it as the macro's
-own sign-off. The chip need only add the paths between the macro's pins and
-its own registers.
+The views carry the following limits:
+
+* The SRAM (``fakeram_256x64``) has a typical-only Liberty view. The
+  constraints derate its own delays by 10% either way, and every path
+  through it, its power and the IR drop are estimates.
+* The SRAM has no layout. The GDS holds an empty cell at its place, and DRC
+  and LVS take it as a black box at its LEF pins. The chip must merge the
+  SRAM's real layout before its own DRC and LVS.
+* ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no devices.
+* Sign-off's DRC ran the kit's deck on 45 of the die's 221 windows, drawn at
+  random, and judged no class of marker beyond those that stock blocks show
+  (32,884 markers in 15 such rules in run S3).
+* Glitch power is left out, because the workload's activity comes from a
+  run without cell delays.
