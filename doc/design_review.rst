@@ -12,7 +12,8 @@ Steppe-EQF design review
 
 The design was reviewed twice before its RTL was written, each time by working
 concrete cases through it. DR-1 to DR-10 come from the first review and DR-11
-to DR-16 from the second. Every fix is part of the Steppe-EQF specification or
+to DR-16 from the second. DR-17 to DR-25 come from a reading of the signed-off
+block at RTL freeze, against its views, documents and reports. Every fix is part of the Steppe-EQF specification or
 the interface specification. The findings are listed in the next table. Bench
 runs are named by their ``test=`` value, and model tests are in
 ``model/test_eqf_model.py``.
@@ -174,6 +175,77 @@ runs are named by their ``test=`` value, and model tests are in
      - ``test=ahb`` (status transfer between the reads, every word from one
        solve).
 
+   * - DR-17
+     - The SDC copies beside the timing models sourced a helper file by an
+       absolute path of the sign-off machine, so a chip team's timing
+       session stopped at their first port budget.
+     - medium
+     - A generator writes a stand-alone SDC for each mode and corner, with
+       each budget given as a number from the routed tree's mean clock
+       arrival at that corner.
+     - ``make views`` and its view check, which reads each hand-off SDC in a
+       plain timing session (``runs/views_check.rst``).
+   * - DR-18
+     - The integration notes and the specification gave the scan ports 2,500
+       ps in shift, while the shift SDC and the sign-off configuration used
+       5,000 ps.
+     - low
+     - The specification's budget table (section 18.2) gives 5,000 ps, half
+       of the shift cycle, with its derivation, and the notes follow it.
+     - Sign-off's sdc check of the shift mode (run S3).
+   * - DR-19
+     - The utilization report took its starting figure from the synthesized
+       netlist before the scan swap (52.2%), not from the floorplan that the
+       56% target names.
+     - low
+     - The figure is measured on the floorplan after the scan swap, with taps
+       and SRAMs, within 0.14 points of 56%.
+     - ``make utilization`` (55.99%), which fails on a core cut by 21 rows
+       (``runs/own_checks.rst``).
+   * - DR-20
+     - ``eqf_swath_update`` reads a 23-entry store with a 5-bit index, and
+       nothing showed that the index stays below 23, where the read gives X.
+     - low
+     - An assertion at the read port, armed by the first reset, checks the
+       index. Synthesis gives a byte-identical netlist with it.
+     - Every bench run, in both simulators, and the four-state reset runs.
+       With the solver's last lag set to 24 the workload run stops.
+   * - DR-21
+     - The overflow path (discard, sticky OVERFLOW flag, CLEAR_FLAGS) was not
+       reached by any test, because an overflowing swath needs more than
+       16,909,060 full-scale products.
+     - medium
+     - A long run of the project's own sends an overflowing swath of
+       4,096-pixel lines between valid swaths.
+     - ``make overflow-sim``, part of ``make signoff`` (``runs/mutants.rst``).
+   * - DR-22
+     - The ``core_clk`` tree has 290 ps of insertion at SS, 31% of the
+       period, and the derates on its uncommon part cost setup and hold.
+     - medium
+     - The tree was read level by level and four changes were tried. None
+       gained both setup and hold, so the tree stays. The hold and leakage
+       margins were widened instead.
+     - Run pnr-7 (``runs/pnr_07_clock_tree_reading.rst``) and run S3.
+   * - DR-23
+     - The README marked the size as met with 41,611 placed cells against
+       an estimate of 52,000, without saying that the estimate was high.
+     - low
+     - The README states the planned size of about 42,000 cells at two lanes
+       and that nothing was added or removed to reach a size.
+     - README, run S3.
+   * - DR-24
+     - "Clock gating throughout" had no figure.
+     - low
+     - The share of gated registers is reported by domain and by unit, with
+       each ungated group and its reason.
+     - ``make clock-gating`` (``runs/clock_gating.rst``).
+   * - DR-25
+     - The Vt mix of the paths that leakage recovery presses on was not
+       reported.
+     - low
+     - The Vt mix of the worst 200 setup paths, the accumulator cone and the
+       lane-sum cone is reported beside the block's.
+     - ``make vt-paths`` (``runs/pnr_06_leakage.rst``).
 
 2 Minor points
 ==============

@@ -733,6 +733,11 @@ Core width, 1.4 x height            163.7 um      165.19 um
 
 Rounded to the placement grid, the estimate gives a core of about 165 x 118 um.
 
+The estimate of 52,000 placed cells was about 20% high at LANES = 2, the
+largest lane count that the block allows. The planned size is therefore about
+42,000 placed cells. The layout at RTL freeze held 41,611, and 43,825 once hold
+repair aimed at 15 ps (run S3). No logic was added or removed to reach a size.
+
 The RTL is frozen, and the outline with it. The core is 165.186 x 117.990 um
 (19,490.3 um^2), sized from the scan-swapped netlist, the taps and the SRAMs
 at 56% utilization (0.5599 as placed) and an aspect ratio of 1.400. The die is

@@ -2,9 +2,9 @@
 .. own_checks.rst  The project's own checks on bad inputs
 .. ---------------------------------------------------------------------------
 
-==========================================
+===========================================
 Own checks: results and failures on purpose
-==========================================
+===========================================
 
 1 Checks
 ========
@@ -65,9 +65,14 @@ failed.
      - Synthesized and placed netlists: proved equal to the RTL
      - One AND gate turned into an OR: not proved, make fails
    * - Hand-off views (``make views``)
-     - Views of the leakage stage: pass
-     - A moved pin, a wrong pin direction, a missing pin, the SS and FF
-       views swapped, a netlist with fill: each rejected
+     - Every view of the S3 layout: pass
+     - A broken copy of each kind of view (abstract, models, both netlists,
+       SPEF, GDS, hand-off SDC, scan chains): each rejected, as
+       ``runs/views_check.rst`` records
+   * - Pin table of the integration notes (``make pin-table``)
+     - Committed abstract: 289 signal pins in 25 rows
+     - One ``coef_data`` pin moved into the outline: stopped, the pin lies
+       on no edge
 
 
 2 Not checked

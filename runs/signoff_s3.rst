@@ -38,27 +38,27 @@ check lines that differ from run S1 follow.
 
 The main figures of the run are given in the next table, beside those of S1.
 
-==========================================  ======================  ======================
-Figure                                      S1 (b928cdc)            S3 (425778b)
-==========================================  ======================  ======================
-Setup slack, func, SS / TT / FF (ps)        +13.8 / +195.9 / +277.5 +24.4 / +201.8 / +278.5
-Setup slack, shift, SS (ps)                 +894.5                  +886.7
-Hold slack, SS / TT / FF (ps)               +26.1 / +15.6 / +7.8    +26.0 / +19.4 / +12.4
-Worst setup path                            lane sum to accumulator accumulator 1, bit 0 to
-                                                                    bit 38
-core_clk mean arrival, SS / FF (ps)         290.6 / not recorded    291.3 / 156.0
-Port skew at SS, core_clk (ps)              8.0 (limit 47.1)        8.5 (limit 47.1)
-Worst signal slew at SS (ps)                not recorded            316.2 (limit 320)
-Static IR drop, VDD / VSS                   0.485% / 0.414%         0.490% / 0.417%
-Power at TT on ``test=workload``            34.6 mW                 34.7 mW (SRAMs 21.4)
-Placed cells, cell area                     41,611, 7,212 um^2      43,825, 7,388 um^2
-Utilization (cells, taps, SRAMs)            59.1%                   60.0%
-Die area (goal at most 20,107 um^2)         20,106.6 um^2           20,106.6 um^2
-Router violations, DRC violations           0, 0                    0, 0 (32,884 markers in
-                                                                    stock classes)
-Coverage, lines / branches                  99.6% / 99.0%           99.6% / 99.0%
-Mutants, general / control draw             26 of 30 / 19 of 20     25 of 30 / 19 of 20
-==========================================  ======================  ======================
+==========================================  ==========================  ===========================
+Figure                                      S1 (b928cdc)                S3 (425778b)
+==========================================  ==========================  ===========================
+Setup slack, func, SS / TT / FF (ps)        +13.8 / +195.9 / +277.5     +24.4 / +201.8 / +278.5
+Setup slack, shift, SS (ps)                 +894.5                      +886.7
+Hold slack, SS / TT / FF (ps)               +26.1 / +15.6 / +7.8        +26.0 / +19.4 / +12.4
+Worst setup path                            lane sum to accumulator     accumulator 1, bit 0 to
+                                                                        bit 38
+core_clk mean arrival, SS / FF (ps)         290.6 / not recorded        291.3 / 156.0
+Port skew at SS, core_clk (ps)              8.0 (limit 47.1)            8.5 (limit 47.1)
+Worst signal slew at SS (ps)                not recorded                316.2 (limit 320)
+Static IR drop, VDD / VSS                   0.485% / 0.414%             0.490% / 0.417%
+Power at TT on ``test=workload``            34.6 mW                     34.7 mW (SRAMs 21.4)
+Placed cells, cell area                     41,611, 7,212 um^2          43,825, 7,388 um^2
+Utilization (cells, taps, SRAMs)            59.1%                       60.0%
+Die area (goal at most 20,107 um^2)         20,106.6 um^2               20,106.6 um^2
+Router violations, DRC violations           0, 0                        0, 0 (32,884 markers in
+                                                                        stock classes)
+Coverage, lines / branches                  99.6% / 99.0%               99.6% / 99.0%
+Mutants, general / control draw             26 of 30 / 19 of 20         25 of 30 / 19 of 20
+==========================================  ==========================  ===========================
 
 3 Notes
 =======
