@@ -16,3 +16,4 @@ pnr-7d,425778b,2026-12-23,leakage,2,42283,7236.3,0.0,0.0,11.8,,,skew limit 64 ps
 pnr-7e,425778b,2026-12-23,leakage,2,,,0.0,0.0,12.9,,,clock gates copied beside their registers (468 copies) with margins 15 and 20 ps; setup SS +34.5 ps before leakage recovery (+37.1 with the S1 tree); not kept
 pnr-7,425778b,2026-12-23,leakage,2,43815,7387.5,0.0,0.0,13.0,0,0,S1 tree; hold repair margin 15 ps and leakage margin 20 ps; final setup SS +20.0 ps hold FF +13.0 ps; kept
 S3,425778b,2026-12-23,signoff,2,43825,7388.0,0.0,0.0,12.4,0,0,SIGNOFF OPEN (mutants on its tool row: 25 of 30); setup SS +24.4 ps; hold FF +12.4 ps; IR 0.490%; die-area goal met
+RB,6217331,2026-12-23,signoff,2,43825,7388.0,0.0,0.0,12.4,0,0,signoff --release on the S3 layout: SIGNOFF FAIL on mutants alone (25 of 30); rebuilt 10 of 10 views equal; record within 2%
