@@ -17,8 +17,8 @@ and how to use them are given in the Steppe-EQF integration notes.
 
 The layout of the release is the one that ``make final`` builds at commit
 425778b and at every later commit, since later commits change no input of
-the flow. Its whole sign-off was run S3. The release commit, and the run of
-``make signoff`` from a clean checkout of it, are named in section 5.
+the flow. Its whole sign-off was run S3. The release commit and the run of
+``make signoff`` from a clean checkout of it (run R1) are given in section 5.
 
 
 2 Sign-off
@@ -89,5 +89,12 @@ The following items are open in release 1.0:
 5 Release commit and run
 ========================
 
-The release commit and the release run are recorded here once the run from
-a clean checkout of the release commit has ended.
+The release commit is 1ea3b11. ``make signoff`` was run once from a clean
+checkout of it with an empty build folder (run R1, ``runs/release_1.0.rst``).
+It rebuilt synthesis, the layout, the views and their checks, ran the whole
+sign-off and every check of the project's own in 2,751 s, and ended with
+exit status 0. Sign-off gave SIGNOFF OPEN with the mutants check open on its
+'tool:' row alone (25 of 30), as in run S3. The rebuilt check found the ten
+committed views equal to the rebuilt ones, and every figure of section 3
+came out equal to run S3's. Commits after the release commit change records
+and documents only.

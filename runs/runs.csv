@@ -17,3 +17,4 @@ pnr-7e,425778b,2026-12-23,leakage,2,,,0.0,0.0,12.9,,,clock gates copied beside t
 pnr-7,425778b,2026-12-23,leakage,2,43815,7387.5,0.0,0.0,13.0,0,0,S1 tree; hold repair margin 15 ps and leakage margin 20 ps; final setup SS +20.0 ps hold FF +13.0 ps; kept
 S3,425778b,2026-12-23,signoff,2,43825,7388.0,0.0,0.0,12.4,0,0,SIGNOFF OPEN (mutants on its tool row: 25 of 30); setup SS +24.4 ps; hold FF +12.4 ps; IR 0.490%; die-area goal met
 RB,6217331,2026-12-23,signoff,2,43825,7388.0,0.0,0.0,12.4,0,0,signoff --release on the S3 layout: SIGNOFF FAIL on mutants alone (25 of 30); rebuilt 10 of 10 views equal; record within 2%
+R1,1ea3b11,2026-12-23,signoff,2,43825,7388.0,0.0,0.0,12.4,0,0,release run: make signoff from a clean checkout in 2751 s; SIGNOFF OPEN on the mutants tool row alone (25 of 30); rebuilt and record pass; every own check passes
