@@ -121,7 +121,7 @@ $(VIEWS_DIR)/eqf_top_%.lib: $(VIEWS_INPUTS) $(VIEWS_SOURCE).spef $(PNR_SDC) $(PN
 	@test -s $@
 
 # Hand-off constraints of one mode and corner (stem func_SS and so on), with
-# the helper's budgets written out as numbers
+# sign-off's budgets written out as numbers
 $(VIEWS_DIR)/eqf_%.sdc: scripts/handoff_sdc.tcl scripts/check_common.tcl $(PNR_SDC) $(PNR_SHIFT_SDC) \
                         $(VIEWS_SOURCE).def $(VIEWS_SOURCE).spef
 	@mkdir -p $(VIEWS_DIR)/logs
@@ -185,8 +185,8 @@ $(VIEWS_CHECK_DIR)/check_scan.txt: $(VIEWS_CHECKED) scripts/scan_lengths.py $(VI
 	$(call views_check,scan,scan,$(VIEWS_STA),NETLIST=$(VIEW_IN)/eqf_top.v CHAINS=$(VIEW_IN)/eqf_top_chains.txt \
 	  LENGTHS=$(VIEWS_CHECK_DIR)/chain_lengths.args)
 
-# Port slacks of the sign-off constraints with the helper, the reference of
-# each hand-off file (stem func_SS and so on)
+# Port slacks of the sign-off constraints with sign-off's SDC procedures, the
+# reference of each hand-off file (stem func_SS and so on)
 $(VIEWS_CHECK_DIR)/slacks_signoff_%.tsv: $(VIEWS_CHECKED) $(PNR_SDC) $(PNR_SHIFT_SDC) $(VIEW_IN)/eqf_top.v $(VIEW_IN)/eqf_top.spef
 	$(call views_check,signoff_$*,port_slacks,$(VIEWS_STA),CORNER=$(lastword $(subst _, ,$*)) \
 	  NETLIST=$(VIEW_IN)/eqf_top.v SPEF=$(VIEW_IN)/eqf_top.spef SDC=constraints/eqf_$(firstword $(subst _, ,$*)).sdc SLACKS=$@)
