@@ -176,9 +176,9 @@ runs are named by their ``test=`` value, and model tests are in
        solve).
 
    * - DR-17
-     - The SDC copies beside the timing models sourced a helper file by an
-       absolute path of the sign-off machine, so a chip team's timing
-       session stopped at their first port budget.
+     - The SDC copies beside the timing models sourced sign-off's SDC
+       procedures by an absolute path of the sign-off machine, so a chip
+       team's timing session stopped at their first port budget.
      - medium
      - A generator writes a stand-alone SDC for each mode and corner, with
        each budget given as a number from the routed tree's mean clock

@@ -45,7 +45,6 @@ and the record check found its 20 figures within 2% of ``runs/signoff.csv``.
 
 ::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  rebuilt      10 of 10 items passed, 1 s
     OPEN  mutants      1 of 2 items passed, 536 s
     PASS  goals        3 of 3 items passed, 0 s

@@ -60,7 +60,7 @@ section. It stays under the 1 ps tolerance of the check, with 0.09 ps left.
 =========
 
 Each hand-off file was read with the timing netlist and the SPEF at its own
-corner in a plain timer, and each sign-off file with the helper in the same
+corner in a plain timer, and each sign-off file with sign-off's SDC procedures in the same
 way. The next table compares the worst slack through any port, and gives the
 largest difference of any single port's setup or hold slack (all in ps).
 

@@ -543,8 +543,9 @@ proc read_slacks {file} {
   return $slacks
 }
 
-# Sign-off's reading: parasitics, then the constraints with the helper behind
-# the routed tree, then the parasitics again for the port loads
+# Sign-off's reading: parasitics, then the constraints with sign-off's SDC
+# procedures behind the routed tree, then the parasitics again for the port
+# loads
 if {$check eq "port_slacks"} {
   set corner $::env(CORNER)
   set netlist [link_timing_netlist $corner]
@@ -561,7 +562,7 @@ if {$check eq "port_slacks"} {
 }
 
 # A hand-off file is read as a chip team reads it, in a plain session
-# without the helper. Its slacks must equal sign-off's.
+# without sign-off's procedures. Its slacks must equal sign-off's.
 if {$check eq "sdc"} {
   set corner $::env(CORNER)
   set netlist [link_timing_netlist $corner]

@@ -86,8 +86,8 @@ if {[dict size $arrivals] == 0} {
 # Stand-alone copy
 # ============================================================================
 
-# Every budget line that names a clock through a variable of the helper
-# gets the clock and the number the timer uses.
+# Every budget line that names a clock through a variable of sign-off's SDC
+# procedures gets the clock and the number the timer uses.
 proc delay_value {command side budget arrival} {
   set time [dict get $arrival [expr {$side eq "-max" ? "late" : "early"}]]
   set value [expr {$command eq "set_input_delay" ? $budget + $time : $budget - $time}]
@@ -152,7 +152,7 @@ if {$replaced == 0} {
 }
 
 # The source's banner gives way to the copy's own, and the lines left blank
-# by the helper's removal close up
+# by the removal of sign-off's procedures close up
 set banner_end [lsearch -regexp $body {^$}]
 set body [lrange $body $banner_end end]
 set previous banner
