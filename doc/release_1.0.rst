@@ -96,5 +96,5 @@ sign-off and every check of the project's own in 2,751 s, and ended with
 exit status 0. Sign-off gave SIGNOFF OPEN with the mutants check open on its
 'tool:' row alone (25 of 30), as in run S3. The rebuilt check found the ten
 committed views equal to the rebuilt ones, and every figure of section 3
-came out equal to run S3's. Commits after the release commit change records
-and documents only.
+came out equal to run S3's. Commits after the release commit change records,
+documents and comments only.
