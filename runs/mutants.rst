@@ -9,7 +9,7 @@ Mutants: survivors and their cause
 1 Runs
 ======
 
-Sign-off's mutants check was run nine times on the same RTL and bench, alone
+Sign-off's mutants check was run ten times on the same RTL and bench, alone
 and inside whole runs. The general draw caught 24 of 30 before the bench
 checked the exact wait state after ``hresetn``, and 25 or 26 of 30 after it.
 The control draw caught 19 of 20 in every run.
@@ -26,6 +26,7 @@ Whole run S1                    3         26 of 30        set aside
 Clean clone, second             3         25 of 30        survived
 Whole run S3                    3         25 of 30        survived
 Release bars RB                 3         25 of 30        survived
+Release run R1, clean checkout  3         25 of 30        survived
 ==============================  ========  ==============  ==================
 
 Mutant 30 holds the write enable of coefficient register 0 on. The check sets
