@@ -350,7 +350,7 @@ them are ignored. The map is given in the next table.
      - RESULT_STATUS
      - RO, shadow
      - 0x0000_0000
-     - [0] FAULT of that solve
+     - [0] FAULT and [7:4] FAULT_COLUMN of that solve (section 6.3)
    * - 0x028
      - COEF_0_1
      - RO, shadow
@@ -387,8 +387,8 @@ requests that command, and a write of 0 has no effect. COMMAND reads 1 for each
 command that has not yet been copied into a configuration transfer. The counts
 are 32 bits wide and wrap. The coefficients are 16-bit two's complement.
 After a faulted solve the shadow coefficients and RESIDUAL keep the values of
-the last solve that did not fault, while RESULT_COUNT and FAULT describe the
-faulted solve. The counts and their use are defined in the specification,
+the last solve that did not fault, while RESULT_COUNT, FAULT and FAULT_COLUMN
+describe the faulted solve. The counts and their use are defined in the specification,
 section 8.
 
 6.2 STATUS
@@ -412,6 +412,27 @@ Bit    Field           Meaning
 
 WIDTH holds a meaningful value only for a swath whose first line met the
 framing rules.
+
+6.3 RESULT_STATUS
+-----------------
+
+The RESULT_STATUS fields are listed in the next table. Both belong to the
+solve that the last RESULT_COUNT read named (section 7). FAULT_COLUMN was added
+in revision 1.1, and in release 1.0 bits [7:4] read 0.
+
+=====  ==============  ==================================================
+Bits   Field           Meaning
+=====  ==============  ==================================================
+0      FAULT           The solve faulted (specification, section 6.4)
+7:4    FAULT_COLUMN    Column 0 to 8 of the first pivot that is not above
+                       +0, or 15 where an earlier result or the pivot
+                       itself was an infinity or NaN, as the
+                       specification gives in section 6.4. 0 when FAULT
+                       is 0
+=====  ==============  ==================================================
+
+A faulted solve at column 0 and a solve that did not fault both read
+FAULT_COLUMN as 0, and FAULT tells them apart. Bits [3:1] and [31:8] read 0.
 
 
 7 Result set
@@ -555,3 +576,19 @@ order is free and both outcomes are stated.
      - The read returns and copies either the whole set before the transfer
        or the whole set after it, and the order is free. The set is never
        mixed.
+
+
+11 Revisions
+============
+
+The next table lists the revisions of this interface specification.
+Revision 1.1 belongs to release 1.1 and adds one register field. The ports,
+their timing and every other register are those of revision 1.0.
+
+========  ===========  ======================================================
+Revision  Release      Change
+========  ===========  ======================================================
+1.0       1.0          First release
+1.1       1.1          RESULT_STATUS.FAULT_COLUMN, bits [7:4] (sections 6.1,
+                       6.3 and 7)
+========  ===========  ======================================================

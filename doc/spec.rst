@@ -366,6 +366,28 @@ carries c[i]. ``coef_valid`` pulses for one cycle at the end of every solve, and
 fault the coefficient outputs and the reported residual keep their previous
 values. Core reset sets ``coef_data``, ``coef_valid`` and ``coef_fault`` to 0.
 
+From revision 1.1, each solve also gives a fault column, which software reads
+as RESULT_STATUS.FAULT_COLUMN. The first fault event of the solve, in the
+operation order of section 6.2, decides its value, as the next table shows. A
+pivot d is the result of the last FMA of its sum, and is judged before the
+square root that follows it. A NaN pivot gives its column, even though it is a
+special value too.
+
+=============================================  ============
+First fault event in operation order           Fault column
+=============================================  ============
+Pivot d[j] not above +0 (negative, +0, -0,     j (0 to 8)
+-Inf or NaN; a denormal reads as +0)
+Pivot d[j] of +Inf                             15
+Any other result that is an infinity or NaN    15
+No fault event (the solve did not fault)       0
+=============================================  ============
+
+A solve with a fault column of 0 faulted at column 0 only if its fault flag is
+set. The fault column travels with the fault flag of the same solve. It does
+not reach the coefficient bus, and ``coef_fault`` and the holding of the
+previous coefficients are unchanged.
+
 
 7 Latency
 =========
@@ -824,3 +846,22 @@ update, C + U = 24 + 26 cycles. C is held to
 at most 40 cycles and U to at most 50, so the hold is at most 90 cycles.
 Because 90 < 96, the snapshot is free before the next valid swath ends. A discarded swath may end sooner, but it only clears the
 accumulators.
+
+
+19 Revisions
+============
+
+The next table lists the revisions of this specification and what each
+changed. Revision 1.0 describes release 1.0. Revision 1.1 describes release
+1.1, which is made as an ECO on the released layout of 1.0, so its outline,
+pins and budgets are those of 1.0.
+
+========  ===========  ======================================================
+Revision  Release      Change
+========  ===========  ======================================================
+1.0       1.0          First release
+1.1       1.1          Fault column of each solve (section 6.4), read as
+                       RESULT_STATUS.FAULT_COLUMN (interface specification,
+                       sections 6.1, 6.3 and 7). No port, budget or timing
+                       target changes
+========  ===========  ======================================================

@@ -201,6 +201,7 @@ class TraceStep:
     label: str
     operands: tuple
     result: int
+    pivot: int = None
 
 
 @dataclass
@@ -209,12 +210,14 @@ class SolveResult:
 
     coefs are q214(h) even for a faulted solve; the hold rule is applied
     by Fitter.outputs. fault covers a pivot that is not above +0 and any
-    Inf or NaN result. The trace lists every operation (23 conversions,
+    Inf or NaN result, and fault_column names the first of these events
+    (see fault_column). The trace lists every operation (23 conversions,
     264 FMAs, 9 square roots, 9 reciprocals).
     """
     coefs: list
     fault: bool
     pivot_fault: bool
+    fault_column: int
     residual_bits: int
     h_bits: list
     converted: list
@@ -222,6 +225,25 @@ class SolveResult:
     reciprocals: list
     forward: list
     trace: list = field(repr=False)
+
+
+FAULT_COLUMN_SPECIAL = 15
+
+
+def fault_column(trace):
+    """RESULT_STATUS.FAULT_COLUMN of a solve, from its trace.
+
+    The first event in operation order decides. A pivot that is not above
+    +0 (negative, zero, -Inf or NaN) gives its column. Any other Inf or NaN
+    result, a pivot of +Inf included, gives 15. No event gives 0.
+    """
+    for step in trace:
+        if step.pivot is not None and step.result != fp.POSITIVE_INF:
+            if not fp.is_positive(step.result):
+                return step.pivot
+        if not fp.is_finite(step.result):
+            return FAULT_COLUMN_SPECIAL
+    return 0
 
 
 def solve(lags, lambda_bits):
@@ -236,15 +258,15 @@ def solve(lags, lambda_bits):
     trace = []
     non_finite = False
 
-    def record(op, label, operands, result):
+    def record(op, label, operands, result, pivot=None):
         nonlocal non_finite
-        trace.append(TraceStep(op, label, operands, result))
+        trace.append(TraceStep(op, label, operands, result, pivot))
         if not fp.is_finite(result):
             non_finite = True
         return result
 
-    def fma(label, a, b, c):
-        return record("fma", label, (a, b, c), fp.fma(a, b, c))
+    def fma(label, a, b, c, pivot=None):
+        return record("fma", label, (a, b, c), fp.fma(a, b, c), pivot)
 
     # INT48 to FP32
     converted = [record("cvt", f"F[{i}]", (lags[i],), fp.from_u48(lags[i]))
@@ -256,9 +278,12 @@ def solve(lags, lambda_bits):
     reciprocals = [fp.POSITIVE_ZERO] * size
     pivot_fault = False
     for j in range(size):
-        acc = fma(f"D[{j}] load", lambda_bits, fp.ONE, converted[0])
+        # the last FMA of the sum gives the pivot
+        acc = fma(f"D[{j}] load", lambda_bits, fp.ONE, converted[0],
+                  j if j == 0 else None)
         for k in range(j):
-            acc = fma(f"D[{j}] k={k}", fp.neg(lower[j][k]), lower[j][k], acc)
+            acc = fma(f"D[{j}] k={k}", fp.neg(lower[j][k]), lower[j][k], acc,
+                      j if k == j - 1 else None)
         if not fp.is_positive(acc):
             pivot_fault = True
         lower[j][j] = record("sqrt", f"L[{j}][{j}]", (acc,), fp.sqrt(acc))
@@ -297,6 +322,7 @@ def solve(lags, lambda_bits):
         coefs=[fp.q214(value) for value in h_bits],
         fault=pivot_fault or non_finite,
         pivot_fault=pivot_fault,
+        fault_column=fault_column(trace),
         residual_bits=residual_bits,
         h_bits=h_bits,
         converted=converted,
@@ -353,6 +379,7 @@ class Output:
     coef_data: int
     fault: bool
     residual_bits: int
+    fault_column: int = 0
 
 
 class Fitter:
@@ -422,7 +449,7 @@ class Fitter:
                 coefs = list(result.coefs)
                 residual_bits = result.residual_bits
             shown.append(Output(n, list(coefs), pack_coefficients(coefs),
-                                result.fault, residual_bits))
+                                result.fault, residual_bits, result.fault_column))
         return shown
 
 

@@ -743,6 +743,46 @@ class SolveTest(unittest.TestCase):
         self.assertTrue(model.solve(lags, fp.POSITIVE_INF).fault)
         self.assertFalse(model.solve(lags, fp.from_float(1e3)).fault)
 
+    def test_fault_column_rules(self):
+        def step(result, pivot=None):
+            return model.TraceStep("fma", "x", (), result, pivot)
+        one = fp.ONE
+        cases = (
+            ([step(one), step(one, 0), step(one, 1)], 0),
+            ([step(one), step(fp.from_float(-2.0), 3)], 3),
+            ([step(one), step(fp.NEGATIVE_ZERO, 4)], 4),
+            ([step(one), step(fp.POSITIVE_ZERO, 5)], 5),
+            ([step(one), step(fp.NEGATIVE_INF, 6)], 6),
+            ([step(one), step(fp.CANONICAL_NAN, 7)], 7),
+            ([step(one), step(0xFFC00001, 2)], 2),
+            ([step(one), step(fp.POSITIVE_INF, 1)], 15),
+            ([step(fp.POSITIVE_INF), step(fp.from_float(-1.0), 2)], 15),
+            ([step(one, 0), step(fp.CANONICAL_NAN), step(fp.NEGATIVE_ZERO, 1)], 15),
+            ([step(fp.from_float(-1.0), 0), step(fp.CANONICAL_NAN)], 0),
+        )
+        for trace, expected in cases:
+            self.assertEqual(model.fault_column(trace), expected)
+
+    def test_fault_column_of_solves(self):
+        image = noise(random.Random(44), 64, 3)
+        lags = model.swath_lags(image, noise(random.Random(45), 64, 3))
+        for load, expected in ((fp.CANONICAL_NAN, 0), (fp.NEGATIVE_INF, 0), (fp.POSITIVE_INF, 15),
+                               (fp.from_float(-1e12), 0), (fp.from_float(1e3), 0)):
+            result = model.solve(lags, load)
+            self.assertEqual(result.fault_column, expected)
+            self.assertEqual(result.fault, load != fp.from_float(1e3))
+
+        # The first pivot not above +0 is named, whatever follows it
+        for load in (-869805.846, -877240.084, -1011056.368, -1016632.0465):
+            result = model.solve(lags, fp.from_float(load))
+            pivots = [step.operands[0] for step in result.trace if step.op == "sqrt"]
+            first_bad = next(j for j, pivot in enumerate(pivots) if not fp.is_positive(pivot))
+            self.assertEqual(result.fault_column, first_bad)
+            self.assertGreater(first_bad, 0)
+
+        pivots = [step for step in model.solve(lags, 0).trace if step.pivot is not None]
+        self.assertEqual([step.pivot for step in pivots], list(range(9)))
+
     def test_pack_coefficients(self):
         data = model.pack_coefficients([1, -1, 0, 0, 16384, 0, 0, 0, -32768])
         self.assertEqual(data & 0xFFFF, 1)
