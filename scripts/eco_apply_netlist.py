@@ -2,10 +2,10 @@
 # ----------------------------------------------------------------------------
 # eco_apply_netlist.py  ECO netlist patch applied to a netlist
 # ----------------------------------------------------------------------------
-"""Apply an ECO netlist patch to the frozen synthesized netlist.
+"""Apply an ECO netlist patch to the netlist of the released layout.
 
-The result is proved equal to the patched design before the same patch is
-applied to the released layout. New scan flops get scan_en on SE and a
+The result is proved equal to the patched RTL before the same patch is
+applied to the layout database. New scan flops get scan_en on SE and a
 constant on SI, since the chains are stitched on the layout.
 """
 
@@ -32,10 +32,12 @@ def main():
     end = text.rindex("endmodule")
     header, body = text[:end], text[end:]
 
-    # Instances: name to (start, end) of their text, and pin nets
-    pattern = re.compile(r"\n(\s*)(\w+)\s+(\\\S+ |\w+)\s*\((.*?)\n\s*\);", re.S)
+    # Instances: one statement each, in either layout of the text
+    pattern = re.compile(r"(?<=;)(\s*)(\w+)\s+(\\\S+ |\w+)\s*\(((?:[^;])*?)\)\s*;", re.S)
     instances = {}
     for match in pattern.finditer(header, body_start):
+        if match.group(2) in ("module", "input", "output", "wire", "assign"):
+            continue
         name = match.group(3).strip()
         name = name[1:] if name.startswith("\\") else name
         instances[name] = match
@@ -56,7 +58,7 @@ def main():
         match = instances.get(inst)
         if match is None:
             raise SystemExit(f"eco_apply_netlist: instance {inst} not found")
-        found = re.search(r"\." + pin + r"\(([^)]*)\)", match.group(4))
+        found = re.search(r"\." + pin + r"\(((?:\\\S+ |[^()])*)\)", match.group(4))
         if found is None:
             raise SystemExit(f"eco_apply_netlist: {inst} has no pin {pin}")
         return found.group(1).strip().lstrip("\\").strip()
@@ -65,7 +67,19 @@ def main():
         match = instances.get(inst)
         if match is None:
             raise SystemExit(f"eco_apply_netlist: register {inst} not found")
-        return re.search(r"\.CLK\(([^)]*)\)", match.group(4)).group(1).strip().lstrip("\\").strip()
+        return re.search(r"\.CLK\(((?:\\\S+ |[^()])*)\)", match.group(4)).group(1).strip().lstrip("\\").strip()
+
+    def pin_net(inst, pin):
+        found = re.search(r"\." + pin + r"\(((?:\\\S+ |[^()])*)\)", instances[inst].group(4))
+        return found.group(1).strip().lstrip("\\").strip() if found else None
+
+    # Nets by driver, for the walk from a port through its buffers
+    drivers = {}
+    for name, match in instances.items():
+        for pin in ("Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"):
+            net = pin_net(name, pin)
+            if net:
+                drivers[net] = (name, match.group(2))
 
     masters = {}
     port_drivers = {}
@@ -87,7 +101,14 @@ def main():
             pins_of.setdefault(words[1], {})["CLK"] = clock_of(words[3])
         elif words[0] == "reconnect":
             if words[1] == "port":
-                port_drivers[words[2]] = net_of(" ".join(words[3:]))
+                # The innermost port buffer takes the new driver, as on the layout
+                net, owner = words[2], None
+                while net in drivers and re.match(r"(BUF|HB)", drivers[net][1]):
+                    owner = drivers[net][0]
+                    net = pin_net(owner, "A")
+                if owner is None:
+                    raise SystemExit(f"eco_apply_netlist: port {words[2]} has no port buffer")
+                rewired[(owner, "A")] = net_of(" ".join(words[3:]))
             else:
                 inst, pin = words[1].rsplit("/", 1)
                 rewired[(inst, pin)] = net_of(" ".join(words[2:]))
@@ -118,7 +139,7 @@ def main():
             continue
         for (inst, pin), net in rewired.items():
             if inst == name:
-                chunk = re.sub(r"\." + pin + r"\([^)]*\)", f".{pin}({escape(net)})", chunk)
+                chunk = re.sub(r"\." + pin + r"\((?:\\\S+ |[^()])*\)", f".{pin}({escape(net)})", chunk)
         for port, inner in renamed.items():
             chunk = chunk.replace(f"({port})", f"({inner})")
         out.append(chunk)

@@ -8,10 +8,9 @@ Registers, ports and macro pins keep their names in both netlists, while
 synthesis numbers every gate and net afresh. Each net is therefore given a
 signature: its value under 2,048 random patterns on the named sources, with
 the cell functions of the Liberty files. An endpoint whose signature differs
-has changed logic. The patch copies the changed logic of the patched netlist,
-and stops at every net whose signature an existing net already has, so that
-existing gates are reused. The ECO netlist is proved equal to the patched one
-afterwards, so a signature that matched by chance cannot pass unseen.
+and that reads a new register has changed logic. The patch copies the changed
+logic of the patched netlist, and stops at every net that an existing net
+equals over its whole truth table, so that existing gates are reused.
 """
 
 import argparse
@@ -24,6 +23,10 @@ from collections import defaultdict
 PATTERNS = 2048
 MASK     = (1 << PATTERNS) - 1
 MIN_ONES = 64
+
+# A net is reused only when its whole truth table over its named sources
+# equals the existing net's, which is computed up to this many sources
+EXACT_SOURCES = 18
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DLL|DHL|ICG)")
 FLOP       = re.compile(r"^(DFF|SDF)")
@@ -67,12 +70,13 @@ def read_liberty(paths, wanted):
 
 
 def compile_function(text):
-    """Liberty Boolean function to a Python lambda over a dict of values."""
+    """Liberty Boolean function to a Python lambda over a dict of values
+    and the all-ones word of their width."""
     tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[!()*+^']", text)
     out = []
     for token in tokens:
         if token == "!":
-            out.append("MASK ^ ")
+            out.append("ones ^ ")
         elif token == "*":
             out.append(" & ")
         elif token == "+":
@@ -83,7 +87,7 @@ def compile_function(text):
             out.append(token)
         else:
             out.append(f"v[{token!r}]")
-    return eval("lambda v: " + "".join(out), {"MASK": MASK})
+    return eval("lambda v, ones: " + "".join(out))
 
 
 class Netlist:
@@ -101,21 +105,23 @@ class Netlist:
                     high, low = map(int, width[1:-1].split(":"))
                     bits = [f"{name}[{i}]" for i in range(low, high + 1)]
                 (self.inputs if direction == "input" else self.outputs).extend(bits)
+        # One instance a statement, in either layout of the text
         self.instances = {}
-        pattern = re.compile(r"\n\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\n\s*\);", re.S)
-        for master, name, body in pattern.findall(module):
-            if master in ("module", "input", "output", "wire"):
+        for statement in re.split(r";\s*\n", module):
+            match = re.match(r"\s*(\w+)\s+(\\\S+ |\w+)\s*\((.*)\)\s*$", statement, re.S)
+            if not match or match.group(1) in ("module", "input", "output", "wire", "assign"):
                 continue
+            name = match.group(2).strip()
             name = name[1:] if name.startswith("\\") else name
             pins = {}
-            for pin, value in re.findall(r"\.(\w+)\((.*?)\)(?=,\s*\n|\s*\n|\s*$)", body, re.S):
+            for pin, value in re.findall(r"\.(\w+)\(((?:\\\S+ |[^()])*)\)", match.group(3)):
                 nets = [item.strip() for item in value.strip().strip("{}").split(",") if item.strip()]
                 if len(nets) == 1:
                     pins[pin] = self.net_name(nets[0])
                 else:
                     for index, net in enumerate(reversed(nets)):
                         pins[f"{pin}[{index}]"] = self.net_name(net)
-            self.instances[name] = (master, pins)
+            self.instances[name] = (match.group(1), pins)
 
     @staticmethod
     def net_name(text):
@@ -221,7 +227,7 @@ class Analysis:
             else:
                 function = compile_cached(master, pin, info[pin][1])
                 result = function({name: self.values[net] for name, net in pins.items()
-                                   if self.direction(master, name) == "input"}) & MASK
+                                   if self.direction(master, name) == "input"}, MASK) & MASK
             for name, net_name in pins.items():
                 if name == pin:
                     self.values[net_name] = result
@@ -241,6 +247,45 @@ class Analysis:
                 if self.direction(master, pin) == "input" and pin not in ("CLK", "clk"):
                     points[f"{key}:{pin}"] = net
         return points
+
+    def truth_table(self, net, order):
+        """Value of a net for every assignment of the named sources in order."""
+        width = 1 << len(order)
+        ones = (1 << width) - 1
+        table = {}
+        for index, source in enumerate(order):
+            block = 1 << index
+            repeated = ((1 << block) - 1) << block
+            span = block * 2
+            while span < width:
+                repeated |= repeated << span
+                span *= 2
+            table[source] = repeated & ones
+        values = {}
+
+        def walk(current):
+            if current in values:
+                return values[current]
+            if current in self.source:
+                result = table[self.source[current]]
+            elif current in ("1'h0", "1'b0"):
+                result = 0
+            elif current in ("1'h1", "1'b1"):
+                result = ones
+            else:
+                inst, pin = self.driver[current]
+                master, pins = self.netlist.instances[inst]
+                base = base_name(master)
+                if base in TIE:
+                    result = ones if TIE[base][1] else 0
+                else:
+                    inputs = {name: walk(n) for name, n in pins.items()
+                              if self.direction(master, name) == "input"}
+                    result = compile_cached(master, pin, self.cells[master][pin][1])(inputs, ones) & ones
+            values[current] = result
+            return result
+
+        return walk(net)
 
     def leaves(self, net):
         """Named sources that the logic of a net reads."""
@@ -307,14 +352,13 @@ def main():
 
     old = Netlist(args.frozen)
     new = Netlist(args.patched)
-    layout_text = open(args.layout).read()
-    in_layout = {name[1:].strip() if name.startswith("\\") else name
-                 for name in re.findall(r"\n\s*\w+\s+(\\\S+ |\w+)\s*\(", layout_text)}
-    masters = {master for _, (master, _) in list(old.instances.items()) + list(new.instances.items())}
+    layout = Netlist(args.layout)
+    masters = {master for netlist in (old, new, layout) for _, (master, _) in netlist.instances.items()}
     scan_masters = {re.sub(r"^DFFHQNx(\d)", lambda m: f"SDFHx{m.group(1)}", master) for master in masters}
     cells = read_liberty(args.liberty, masters | scan_masters)
     old_analysis = Analysis(old, cells)
     new_analysis = Analysis(new, cells)
+    layout_analysis = Analysis(layout, cells)
 
     if old.inputs != new.inputs or old.outputs != new.outputs:
         raise SystemExit("eco_netlist_diff: the ports differ, which an ECO cannot follow")
@@ -351,17 +395,18 @@ def main():
         if old_analysis.clock_source(old_registers[key]) != new_analysis.clock_source(new_registers[key]):
             clock_changed.append(key)
 
-    # Existing nets by signature, flop outputs and named gates first
+    # Nets of the released layout by signature, flop outputs first. Layout
+    # repair moved gates behind new inverters and buffers, so a gate keeps
+    # its name but not always its synthesized function: only the layout's
+    # own logic is matched.
     by_signature = {}
-    for net, (inst, pin) in old_analysis.driver.items():
-        master = old.instances[inst][0]
+    for net, (inst, pin) in layout_analysis.driver.items():
+        master = layout.instances[inst][0]
         base = base_name(master)
         if SEQUENTIAL.match(base) and not FLOP.match(base):
             continue
-        if inst not in in_layout:
-            continue
         if not Analysis.is_leaf(master) or FLOP.match(base):
-            signature = old_analysis.value(net)
+            signature = layout_analysis.value(net)
             rank = 0 if FLOP.match(base) else 1
             if signature not in by_signature or rank < by_signature[signature][0]:
                 by_signature[signature] = (rank, inst, pin)
@@ -384,17 +429,22 @@ def main():
         if FLOP.match(base) and register_key(inst) in new_registers and register_key(inst) not in old_registers:
             net_ref[net] = f"new {inst}/{pin}"
             return net_ref[net]
-        # A net is reused only when its values vary enough to tell functions
-        # apart, and when it reads the same named sources: a wide OR is 1 in
-        # nearly every pattern, like a constant
+        # A net is reused when its signature varies enough to tell functions
+        # apart, it reads the same named sources, and its truth table over
+        # them is the existing net's. Signatures alone miss a difference on
+        # a few states, which synthesis may choose freely where the frozen
+        # design never goes.
         signature = new_analysis.value(net)
         ones = bin(signature).count("1")
         if signature in by_signature and MIN_ONES <= ones <= PATTERNS - MIN_ONES:
             _, old_inst, old_pin = by_signature[signature]
-            old_net = old.instances[old_inst][1][old_pin]
-            if old_analysis.leaves(old_net) == new_analysis.leaves(net):
-                net_ref[net] = f"pin {old_inst}/{old_pin}"
-                return net_ref[net]
+            old_net = layout.instances[old_inst][1][old_pin]
+            sources = new_analysis.leaves(net)
+            if layout_analysis.leaves(old_net) == sources and len(sources) <= EXACT_SOURCES:
+                order = sorted(sources)
+                if layout_analysis.truth_table(old_net, order) == new_analysis.truth_table(net, order):
+                    net_ref[net] = f"pin {old_inst}/{old_pin}"
+                    return net_ref[net]
         if SEQUENTIAL.match(base):
             raise SystemExit(f"eco_netlist_diff: net {net} comes from {inst}, which the frozen netlist lacks")
         counter[0] += 1
@@ -443,9 +493,7 @@ def main():
             lines.append(f"reconnect  {target + '/' + pin:<22} {ref}")
 
     # Frozen gates left without a load
-    dead = sweep_dead(old, old_analysis, changed, old_points, by_signature, net_ref)
-    gone = [inst for inst in dead if inst not in in_layout]
-    dead = [inst for inst in dead if inst in in_layout]
+    dead = sweep_dead(layout, layout_analysis, changed, net_ref)
     for inst in dead:
         lines.append(f"remove     {inst}")
 
@@ -471,8 +519,7 @@ def main():
         file.write(f"registers         {len(added_registers)} added, {len(removed_registers)} removed, "
                    f"{len(clock_changed)} with another clock\n")
         file.write(f"patch             {len(flop_lines)} flops and {len(added_cells)} gates added, "
-                   f"{len(changed)} endpoints reconnected, {len(dead)} gates removed "
-                   f"({len(gone)} more that layout repair had already taken out)\n")
+                   f"{len(changed)} endpoints reconnected, {len(dead)} gates of the layout removed\n")
         for point in changed:
             file.write(f"changed           {point}\n")
         for point in added:
@@ -491,46 +538,54 @@ def common_prefix(first, second):
     return first[:size]
 
 
-def sweep_dead(old, analysis, changed, old_points, by_signature, net_ref):
-    """Gates of the frozen netlist whose every load has moved away."""
-    reused = {ref.split(" ", 1)[1].split("/")[0] for ref in net_ref.values() if ref.startswith("pin ")}
-    moved = set()
+def sweep_dead(layout, analysis, changed, net_ref):
+    """Gates of the released layout whose every load has moved away.
+
+    A changed output port is driven through its port buffers, and the
+    innermost buffer takes the new logic; a changed register pin is moved
+    itself. Gates that the patch reuses stay.
+    """
+    reused = {ref.split(" ", 1)[1].rsplit("/", 1)[0] for ref in net_ref.values() if ref.startswith("pin ")}
+    moved, queue = set(), []
     for point in changed:
         if point.startswith("port:"):
-            moved.add(("port", point[5:]))
+            net, pin_owner = point[5:], None
+            while net in analysis.driver:
+                inst, _ = analysis.driver[net]
+                if not BUFFER.match(base_name(layout.instances[inst][0])):
+                    break
+                pin_owner = inst
+                net = layout.instances[inst][1]["A"]
+            if pin_owner is None:
+                raise SystemExit(f"eco_netlist_diff: port {point[5:]} has no port buffer in the layout")
+            moved.add((pin_owner, "A"))
+            queue.append(net)
         else:
             kind, name, pin = point.split(":")
-            moved.add((name, pin))
-    loads = {net: list(items) for net, items in analysis.loads.items()}
-    for net in old.outputs:
-        loads.setdefault(net, []).append(("port", net))
+            inst = next(i for i in layout.instances if register_key(i) == name) if kind == "reg" else name
+            moved.add((inst, pin))
+            queue.append(layout.instances[inst][1][pin])
+    outputs = set(layout.outputs)
+    dead = set()
 
-    def live_loads(net):
-        result = []
-        for inst, pin in loads.get(net, []):
-            key = register_key(inst) if inst != "port" else inst
-            if (key, pin) in moved or (inst, pin) in moved:
-                continue
-            if inst in dead_set:
-                continue
-            result.append((inst, pin))
-        return result
+    def live(net):
+        if net in outputs:
+            return True
+        return any((inst, pin) not in moved and inst not in dead for inst, pin in analysis.loads.get(net, []))
 
-    dead_set = set()
-    queue = [old_points[point] for point in changed]
     while queue:
         net = queue.pop()
         if net not in analysis.driver:
             continue
         inst, _ = analysis.driver[net]
-        master, pins = old.instances[inst]
-        if Analysis.is_leaf(master) or inst in dead_set or inst in reused:
+        master, pins = layout.instances[inst]
+        if Analysis.is_leaf(master) or inst in dead or inst in reused or base_name(master).startswith("TIE"):
             continue
-        outputs = [n for p, n in pins.items() if analysis.direction(master, p) == "output"]
-        if all(not live_loads(n) for n in outputs):
-            dead_set.add(inst)
+        results = [n for p, n in pins.items() if analysis.direction(master, p) == "output"]
+        if not any(live(n) for n in results):
+            dead.add(inst)
             queue.extend(n for p, n in pins.items() if analysis.direction(master, p) == "input")
-    return sorted(dead_set)
+    return sorted(dead)
 
 
 if __name__ == "__main__":
