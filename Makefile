@@ -10,6 +10,7 @@ CLEAN_DIRS := $(SYNTH_DIR)
 .DELETE_ON_ERROR:
 
 include $(sort $(wildcard tools/*.mk))
+include scripts/formal.mk
 
 .PHONY: floorplan place scan detail cts route eco gds final picture picture-routed check-floorplan ci signoff clean
 
