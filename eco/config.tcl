@@ -33,5 +33,8 @@ set eco_max_displacement {20 10}
 set eco_setup_margin     10
 set eco_hold_margin      10
 
-# Slew margin in percent of the Liberty limit, as the flow's repair uses
+# Nets above the flow's own slew margin (10% of the Liberty limit) are
+# listed and repaired. The repair aims at 20%, because the detailed route
+# adds to the slew of the global route that the repair sees.
 set eco_slew_margin      10
+set eco_slew_repair      20

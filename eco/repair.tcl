@@ -120,8 +120,13 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_design -slew_margin $eco_slew_repair -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Hold buffers are slow drivers, so the limits are repaired once more behind
+# them, and hold again behind that
+repair_design -slew_margin $eco_slew_repair -cap_margin $eco_slew_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # New repair cells get room among the fillers, then the rest is locked
