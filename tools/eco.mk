@@ -98,15 +98,15 @@ eco-patch-update: $(ECO_DIR)/netlist_patch.txt
 	   sed 1,3d $<; } > $(ECO_NETLIST_PATCH)
 	@echo "eco-patch-update: $(ECO_NETLIST_PATCH) written"
 
-# The frozen netlist with the patch applied is proved equal to the patched
-# RTL from the two resets, with the hints of both syntheses
+# The released layout's netlist with the patch applied is proved equal to
+# the patched RTL from the two resets, with the hints of both syntheses
 ECO_PROOF_DIR := $(ECO_DIR)/eqcheck
 
-eco-patch-proof: $(ECO_NETLIST_PATCH) $(ECO_FROZEN_SYNTH) $(ECO_SYNTH) scripts/eco_apply_netlist.py tools/eqcheck_job.yaml
+eco-patch-proof: $(ECO_NETLIST_PATCH) $(ECO_START).v $(ECO_SYNTH) scripts/eco_apply_netlist.py tools/eqcheck_job.yaml
 	rm -rf $(ECO_PROOF_DIR)
 	mkdir -p $(ECO_PROOF_DIR)/in
-	python3 scripts/eco_apply_netlist.py $(ECO_FROZEN_SYNTH) $(ECO_NETLIST_PATCH) $(ECO_DIR)/frozen_patched.v
-	python3 tools/drop_ports.py $(ECO_DIR)/frozen_patched.v eqf_top $(ECO_PROOF_DIR)/in/net.v scan_out
+	python3 scripts/eco_apply_netlist.py $(ECO_START).v $(ECO_NETLIST_PATCH) $(ECO_DIR)/start_patched.v
+	python3 tools/drop_ports.py $(ECO_DIR)/start_patched.v eqf_top $(ECO_PROOF_DIR)/in/net.v scan_out
 	gatesyn ref --top eqf_top -G LANES=$(LANES) \
 	    --lib $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib --lib $(EQUIV_LIB_DIR)/fakeram_256x64.lib \
 	    --remove-port scan_out --findings $(ECO_PROOF_DIR)/in/findings.txt \
