@@ -84,6 +84,7 @@ foreach net [$block getNets] {
   }
 }
 set held_insts {}
+set free_insts {}
 foreach inst [$block getInsts] {
   if {[regexp {^(FILLER|TAPCELL|DECAP)} [[$inst getMaster] getName]]} {
     continue
@@ -95,7 +96,9 @@ foreach inst [$block getInsts] {
       set free 1
     }
   }
-  if {!$free && ![$inst isDoNotTouch]} {
+  if {$free} {
+    lappend free_insts $inst
+  } elseif {![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held_insts [$inst getName]
   }
@@ -108,12 +111,39 @@ puts "eco: $patch_nets nets of the patch and [dict size $slew_nets] nets of the 
 # ============================================================================
 
 # The repair would legalize the whole layout around each cell it sizes or
-# adds, so every placed cell is locked while it runs
+# adds, so every placed cell but the drivers that it may size is locked
+# while it runs. Fillers around those drivers make way first.
+proc clear_fillers {insts} {
+  global block dbu
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set boxes {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - int(3.0 * $dbu)}] [expr {[$box yMin] - $row_height}] \
+                        [expr {[$box xMax] + int(3.0 * $dbu)}] [expr {[$box yMax] + $row_height}]]
+  }
+  foreach other [$block getInsts] {
+    if {![string match FILLER* [[$other getMaster] getName]]} {
+      continue
+    }
+    set obox [$other getBBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$obox xMax] > $x0 && [$obox xMin] < $x1 && [$obox yMax] > $y0 && [$obox yMin] < $y1} {
+        odb::dbInst_destroy $other
+        break
+      }
+    }
+  }
+}
+clear_fillers $free_insts
+
 set before [dict create]
 set locked {}
+set free_names [lmap inst $free_insts {$inst getName}]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $free_names [$inst getName]] < 0} {
     $inst setPlacementStatus LOCKED
     lappend locked [$inst getName]
   }
@@ -130,7 +160,6 @@ repair_design -slew_margin $eco_slew_repair -cap_margin $eco_slew_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # New repair cells get room among the fillers, then the rest is locked
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set added {}
 set resized {}
 foreach inst [$block getInsts] {
@@ -141,22 +170,7 @@ foreach inst [$block getInsts] {
     lappend resized $inst
   }
 }
-foreach inst [concat $added $resized] {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - int(3.0 * $dbu)}]
-  set x1 [expr {[$box xMax] + int(3.0 * $dbu)}]
-  set y0 [expr {[$box yMin] - $row_height}]
-  set y1 [expr {[$box yMax] + $row_height}]
-  foreach other [$block getInsts] {
-    if {![string match FILLER* [[$other getMaster] getName]]} {
-      continue
-    }
-    set obox [$other getBBox]
-    if {[$obox xMax] > $x0 && [$obox xMin] < $x1 && [$obox yMax] > $y0 && [$obox yMin] < $y1} {
-      odb::dbInst_destroy $other
-    }
-  }
-}
+clear_fillers [concat $added $resized]
 foreach inst [concat $added $resized] {
   $inst setPlacementStatus PLACED
 }
