@@ -21,7 +21,19 @@ foreach liberty [kit_liberty $corner] {
     check_fail "reading $liberty: $message"
   }
 }
-read_layout $def_file
+# The reference registers are chosen from clock arrivals that differ by
+# hundredths of a ps between a session on the DEF and one on the netlist,
+# and two registers equally near the mean can differ by ps in their late
+# arrival. Where REFERENCE_NETLIST names the timing netlist, the script runs
+# in the timer alone and reads it, as the check of these files does.
+if {[info exists ::env(REFERENCE_NETLIST)] && $::env(REFERENCE_NETLIST) ne ""} {
+  set netlist_file [input_file REFERENCE_NETLIST]
+  if {[catch {read_verilog $netlist_file} message] || [catch {link_design $top_module} message]} {
+    check_fail "reading $netlist_file: $message"
+  }
+} else {
+  read_layout $def_file
+}
 if {[catch {read_spef $spef_file} message]} {
   check_fail "reading $spef_file: $message"
 }
