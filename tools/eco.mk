@@ -168,7 +168,7 @@ eco-layout: $(ECO_PNR_DIR)/$(ECO_FINAL_STAGE).odb
 
 # The GDS and views rules of the flow serve, pointed at the ECO's folders
 ECO_MAKE := $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR_DIR) PNR_FINAL_STAGE=$(ECO_FINAL_STAGE) \
-            VIEWS_DIR=$(ECO_VIEWS_DIR)
+            VIEWS_DIR=$(ECO_VIEWS_DIR) REFERENCE_NETLIST=$(ECO_VIEWS_DIR)/eqf_top.v
 
 eco-gds: eco-layout
 	$(ECO_MAKE) gds

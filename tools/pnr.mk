@@ -122,12 +122,15 @@ $(VIEWS_DIR)/eqf_top_%.lib: $(VIEWS_INPUTS) $(VIEWS_SOURCE).spef $(PNR_SDC) $(PN
 
 # Hand-off constraints of one mode and corner (stem func_SS and so on), with
 # sign-off's budgets written out as numbers
+# REFERENCE_NETLIST, where given, is read in place of the DEF (see the script)
+REFERENCE_NETLIST ?=
+
 $(VIEWS_DIR)/eqf_%.sdc: scripts/handoff_sdc.tcl scripts/check_common.tcl $(PNR_SDC) $(PNR_SHIFT_SDC) \
-                        $(VIEWS_SOURCE).def $(VIEWS_SOURCE).spef
+                        $(VIEWS_SOURCE).def $(VIEWS_SOURCE).spef $(REFERENCE_NETLIST)
 	@mkdir -p $(VIEWS_DIR)/logs
-	@MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
+	@MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) REFERENCE_NETLIST=$(REFERENCE_NETLIST) \
 	  SDC=constraints/eqf_$(firstword $(subst _, ,$*)).sdc DEF=$(VIEWS_SOURCE).def SPEF=$(VIEWS_SOURCE).spef OUTPUT=$@ \
-	  $(VIEWS_RUN) scripts/handoff_sdc.tcl > $(VIEWS_DIR)/logs/handoff_$*.log 2>&1 \
+	  $(if $(REFERENCE_NETLIST),$(VIEWS_STA),$(VIEWS_RUN)) scripts/handoff_sdc.tcl > $(VIEWS_DIR)/logs/handoff_$*.log 2>&1 \
 	  || { grep -v '^\[INFO' $(VIEWS_DIR)/logs/handoff_$*.log | tail -20; exit 1; }
 	@grep -E '^handoff:' $(VIEWS_DIR)/logs/handoff_$*.log
 
