@@ -34,7 +34,7 @@ puts "eco: [llength $lines] patch lines read from $eco_patch_file"
 
 proc find_inst {name} {
   global block
-  set inst [$block findInst $name]
+  set inst [$block findInst [db_name $name]]
   if {$inst eq "NULL"} {
     flow_fail "instance $name of the patch is not in the layout"
   }
@@ -116,6 +116,15 @@ proc move_pin {iterm net} {
 # Cells added
 # ============================================================================
 
+# Register names of the netlists carry bus indices in their text, which the
+# database keeps escaped, as it does for the released registers
+proc db_name {name} {
+  if {[string first "\\\[" $name] < 0} {
+    return [string map {\[ \\\[ \] \\\]} $name]
+  }
+  return $name
+}
+
 set touched  [dict create]
 set original [dict create]
 set new_insts {}
@@ -125,6 +134,7 @@ foreach words $lines {
   if {$verb ni {add flop}} {
     continue
   }
+  set name [db_name $name]
   set lib_master [$db findMaster $master]
   if {$lib_master eq "NULL"} {
     flow_fail "cell $master not found"
