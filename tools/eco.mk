@@ -23,7 +23,7 @@ ECO_SYNTH         := $(ECO_SRC)/build/synth/eqf.v
 CLEAN_DIRS        += $(ECO_DIR)
 
 .PHONY: eco-src eco-synth eco-netlist-check eco-patch-check eco-patch-update eco-patch-proof \
-        eco-layout eco-gds eco-views eco-views-update eco-signoff eco-checks eco-reference
+        eco-layout eco-gds eco-views eco-views-update eco-signoff eco-checks eco-check-floorplan eco-reference
 
 # ============================================================================
 # Patched copy of the tree
@@ -31,12 +31,15 @@ CLEAN_DIRS        += $(ECO_DIR)
 
 # The copy is made anew only when a committed file or a patch changes, so
 # that its synthesis does not run again for nothing
-# The committed files, from git where the checkout has it
-ECO_FILES := { git ls-files -z 2>/dev/null || find . \( -path ./build -o -path ./.git \) -prune -o -type f -printf '%P\0'; }
+# The committed files, from git where the checkout has it. Documents,
+# records, views and sign-off settings are copied but not hashed, since the
+# patched design does not read them.
+ECO_FILES    := { git ls-files -z 2>/dev/null || find . \( -path ./build -o -path ./.git \) -prune -o -type f -printf '%P\0'; }
+ECO_UNHASHED := ^(doc|runs|views|eco/views|signoff|\.ci)/|^README
 
 $(ECO_SRC)/tree.sha256: FORCE
 	@mkdir -p $(ECO_DIR)
-	@$(ECO_FILES) | xargs -0 sha256sum > $(ECO_DIR)/tree.sha256.new
+	@$(ECO_FILES) | grep -zEv '$(ECO_UNHASHED)' | xargs -0 sha256sum > $(ECO_DIR)/tree.sha256.new
 	@if cmp -s $(ECO_DIR)/tree.sha256.new $@; then rm $(ECO_DIR)/tree.sha256.new; else \
 	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && \
 	  $(ECO_FILES) | rsync -a --from0 --files-from=- ./ $(ECO_SRC)/ && \
@@ -191,7 +194,7 @@ ECO_CHECK_ENV := PNR_DIR=$(ECO_PNR_DIR) CHECK_DIR=$(ECO_CHECK_DIR) FINAL_DEF=$(E
                  CHAIN_REPORT=$(ECO_PNR_DIR)/reports/eco_scan_chains.rpt \
                  RESET_RTL="$(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))"
 
-ECO_OWN_CHECKS := scan-sim reset-sim vt-report vt-paths utilization clock-gating check-floorplan
+ECO_OWN_CHECKS := scan-sim reset-sim vt-report vt-paths utilization clock-gating
 
 eco-signoff: eco-views eco-patch-check
 	signoff run signoff/eqf_eco.toml --out $(ECO_SIGNOFF_OUT)
@@ -201,12 +204,18 @@ eco-checks: eco-layout
 	for check in $(ECO_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_ENV) || status=1; \
 	done; \
+	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
 	exit $$status
+
+# Floorplan and scan targets of the ECO layout, against the released floorplan
+eco-check-floorplan: scripts/check_floorplan.py build/pnr/3_pdn.def $(ECO_PNR_DIR)/$(ECO_FINAL_STAGE).def
+	python3 scripts/check_floorplan.py --start build/pnr/3_pdn.def --placed $(ECO_PNR_DIR)/$(ECO_FINAL_STAGE).def
 
 # ============================================================================
 # Reference run
 # ============================================================================
 
-# The patched design through the whole 1.0 flow to routing, without the ECO
+# The patched design through the whole 1.0 flow to routing, without the ECO,
+# in a folder beside the copy, so that a new copy keeps it
 eco-reference: $(ECO_SRC)/tree.sha256
-	$(MAKE) --no-print-directory -C $(ECO_SRC) route
+	$(MAKE) --no-print-directory -C $(ECO_SRC) route PNR_DIR=../reference
