@@ -108,7 +108,9 @@ SIGNOFF_DEF := $(PNR_DIR)/$(PNR_FINAL_STAGE).def
 
 # The views come first, since sign-off compares the committed ones with them.
 # Then sign-off's own verdict, and the project's checks on the same layout.
-# Every step runs, and the target fails if any of them failed.
+# Release 1.1 follows: its ECO on that layout, its views, its sign-off and
+# its own checks (tools/eco.mk). Every step runs, and the target fails if
+# any of them failed.
 OWN_CHECKS := scan-sim reset-sim vt-report vt-paths utilization clock-report clock-tree \
               clock-gating check-floorplan overflow-sim
 
@@ -118,6 +120,8 @@ signoff: final views
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check FINAL_DEF=$(SIGNOFF_DEF) || status=1; \
 	done; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # ============================================================================
