@@ -32,9 +32,10 @@ step() {
 
 # Sign-off's verdict line must be one that passes
 signoff_step() {
-  local out=$1
-  shift
-  signoff run signoff/eqf.toml "$@" --out "$out"
+  local config=$1
+  local out=$2
+  shift 2
+  signoff run "$config" "$@" --out "$out"
   local status=$?
   grep -q '"verdict"' "$out/report.json" || return 1
   return $status
@@ -51,7 +52,14 @@ step vectors       make cases-check
 # Bench, coverage and mutants on the RTL
 # ============================================================================
 
-step bench         signoff_step build/signoff-ci --only lock,design,bench,coverage,mutants
+step bench         signoff_step signoff/eqf.toml build/signoff-ci --only lock,design,bench,coverage,mutants
+
+# ============================================================================
+# Release 1.1: patched copy, its bench, coverage and mutants
+# ============================================================================
+
+step eco-copy      make eco-src
+step eco-bench     signoff_step signoff/eqf_eco.toml build/signoff-ci-eco --only lock,design,bench,coverage,mutants
 
 # ============================================================================
 # Flow through placement, equivalence, early sign-off, floorplan
@@ -59,7 +67,7 @@ step bench         signoff_step build/signoff-ci --only lock,design,bench,covera
 
 step flow          make detail
 step equivalence   make equiv-placed PLACED_NETLIST=build/pnr/6_detail.v
-step early         signoff_step build/signoff-early --early build/pnr/6_detail.def
+step early         signoff_step signoff/eqf.toml build/signoff-early --early build/pnr/6_detail.def
 step floorplan     make check-floorplan
 
 echo
