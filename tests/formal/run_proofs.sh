@@ -10,6 +10,11 @@ BUILD_DIR=${1:-build/mutant-proofs}
 MUTANTS=${MUTANTS:-"05 12 19 30"}
 PROOF_TIMEOUT=${PROOF_TIMEOUT:-1200}
 
+# Mutants of the release 1.1 draw run on the patched copy of the RTL
+RTL_DIR=${RTL_DIR:-rtl}
+ECO_RTL_DIR=${ECO_RTL_DIR:-build/eco/src/rtl}
+ECO_MUTANTS="23"
+
 # Yosys's abc can hang with a long TMPDIR
 export TMPDIR=/tmp
 
@@ -25,9 +30,19 @@ for mutant in $MUTANTS; do
   rm -rf "$work"
   mkdir -p "$work/unmutated" "$work/mutated" "$work/models"
 
+  rtl=$RTL_DIR
+  case " $ECO_MUTANTS " in
+    *" ${mutant%%_*} "*) rtl=$ECO_RTL_DIR ;;
+  esac
+  if ! ls "$rtl"/*.sv > /dev/null 2>&1; then
+    echo "mutant $label: undecided, no RTL in $rtl"
+    failed=1
+    continue
+  fi
+
   # Copies of the RTL, one of them patched
-  cp rtl/*.sv "$work/unmutated/"
-  cp rtl/*.sv "$work/mutated/"
+  cp "$rtl"/*.sv "$work/unmutated/"
+  cp "$rtl"/*.sv "$work/mutated/"
   if ! patch -p1 -d "$work/mutated" --quiet < "tests/formal/mutant_${mutant%%_*}.patch" > "$work/patch.log" 2>&1; then
     echo "mutant $label: undecided, the patch does not apply (see $work/patch.log)"
     failed=1
