@@ -13,7 +13,9 @@ Steppe-EQF design review
 The design was reviewed twice before its RTL was written, each time by working
 concrete cases through it. DR-1 to DR-10 come from the first review and DR-11
 to DR-16 from the second. DR-17 to DR-25 come from a reading of the signed-off
-block at RTL freeze, against its views, documents and reports. Every fix is part of the Steppe-EQF specification or
+block at RTL freeze, against its views, documents and reports. DR-26 is the
+change request of release 1.1, and DR-27 and DR-28 come from a reading of
+release 1.0. Every fix is part of the Steppe-EQF specification or
 the interface specification. The findings are listed in the next table. Bench
 runs are named by their ``test=`` value, and model tests are in
 ``model/test_eqf_model.py``.
@@ -246,6 +248,44 @@ runs are named by their ``test=`` value, and model tests are in
      - The Vt mix of the worst 200 setup paths, the accumulator cone and the
        lane-sum cone is reported beside the block's.
      - ``make vt-paths`` (``runs/pnr_06_leakage.rst``).
+   * - DR-26
+     - Software that tunes the diagonal load sees that a solve faulted, but
+       not where: RESULT_STATUS holds only FAULT.
+     - medium
+     - RESULT_STATUS[7:4] gives FAULT_COLUMN (specification revision 1.1,
+       section 6.4). The frozen RTL has to change, because the field needs
+       registers beside the fault flag in the solver, the output stage, the
+       status transfer and the result shadow. The change is made as an ECO
+       on the released layout, with the RTL and bench changes as patches.
+     - Bench runs ``test=fault`` (columns 0 to 8, 15, -Inf and NaN loads, a
+       good solve after a fault) and ``test=reset_fabric`` of the ECO's
+       bench, model tests ``test_fault_column_rules`` and
+       ``test_fault_column_of_solves``, ECO sign-off run E3
+       (``runs/eco_02_layout.rst``).
+   * - DR-27
+     - The worst signal slew of release 1.0 is 316.2 ps at a hold buffer's
+       output at SS, against the Liberty limit of 320 ps, because the last
+       repair stage of the flow works with no slew margin.
+     - low
+     - The ECO's repair stage lists the nets above the flow's own 10% margin
+       at SS and sizes or buffers each of them. The cells that it adds or
+       sizes count in the ECO's extent.
+     - ECO stages and run E3: seven hold-buffer nets from 289.5 to 318.4 ps
+       before, none above 288 ps after; sign-off's worst signal slew at SS
+       316.2 ps before, 282.8 ps after (``runs/eco_02_layout.rst``).
+   * - DR-28
+     - Survivors 5, 12, 19 and 30 of the general mutant draw stood on
+       reasoning alone, while the open row of sign-off's mutants check named
+       that reasoning as its stand-in.
+     - low
+     - Each is proved formally against the unmutated RTL on the smallest
+       part of the design that holds its argument. Mutants 12, 19 and 30 are
+       proved. Mutant 5 stays undecided at 20 minutes, with its divider and
+       its use proved apart. The proof of mutant 12 showed that its argument
+       holds only for resets of three cycles or more. Survivor 23 of the
+       release 1.1 draw is proved from a reset too.
+     - ``make mutant-proofs`` and ``make eco-mutant-proofs``
+       (``runs/mutants.rst``, sections 4 and 5).
 
 2 Minor points
 ==============

@@ -27,6 +27,9 @@ Clean clone, second             3         25 of 30        survived
 Whole run S3                    3         25 of 30        survived
 Release bars RB                 3         25 of 30        survived
 Release run R1, clean checkout  3         25 of 30        survived
+Whole run S4, 1.0 rebuilt       3         25 of 30        survived
+Whole run S5, signoff 1.6d      3         26 of 30        set aside
+Release bars RB2, signoff 1.6d  3         25 of 30        survived
 ==============================  ========  ==============  ==================
 
 Mutant 30 holds the write enable of coefficient register 0 on. The check sets
@@ -36,11 +39,21 @@ of 14 s where it did not. The limit did not follow the configuration's
 patience. The verdict therefore depends on the run, and the row in
 ``signoff/pending`` starts with 'tool:'.
 
+Signoff 1.6d sets such a mutant aside by rule, without a proof, when its
+analysis ends, and keeps it as a survivor when the analysis does not end on a
+large design. In run S5 it set mutant 30 aside and redrew, and the check
+passed with 26 of 30. In run RB2, the release bars on the same layout,
+started twenty minutes later while other runs loaded the machine, the
+analysis did not end, mutant 30 survived and the check failed with
+25 of 30. The verdict still depends on the run, so the row stays.
+
 2 Survivors
 ===========
 
 None of the survivors below was seen to change a port value, and each was
-reasoned through from the RTL as follows. Mutant 15 (the first stage of the
+reasoned through from the RTL as follows. Section 4 gives the formal proofs
+of mutants 5, 12, 19 and 30 that came later, and what they changed in this
+reasoning. Mutant 15 (the first stage of the
 fabric reset synchronizer never reset) survived until the specification fixed
 the wait state of a transfer sampled at the second edge after ``hresetn``
 rises, and the bench then caught it.
@@ -106,3 +119,268 @@ The two mutants failed the run with these lines.
     mutant 21:  BENCH FAIL test=overflow t=57599260.531 ns: coef_data for count 13 is
                 00f603b6fc77043f272a0fa8fc760f4cf80d, expected 00f603b6fc77043e272a0fabfc7a0f4bf80b
     mutant 110: BENCH FAIL test=overflow t=7971891.800 ns: status after swath 2: STATUS.OVERFLOW is 0
+
+
+4 Proofs of the survivors
+=========================
+
+Mutants 5, 12, 19 and 30 were checked formally with Yosys 0.69, SymbiYosys
+and ABC. Each proof reads the RTL twice with ``SYNTHESIS`` defined, once
+unmutated and once with the mutant applied as sign-off's mutant list gives it
+(``tests/formal/mutant_NN.patch``), and compares the outputs of the two
+copies in a miter. ``make mutant-proofs`` runs them through
+``tests/formal/run_proofs.sh``, which stops each proof at 20 minutes and
+fails unless every proof is complete.
+
+The two copies start from one state. In the first step every register of the
+mutated copy takes the value of the register of the same name in the
+unmutated copy, and that value is free. "Any state" below means any state
+that the two copies share. "Reset" means a reset in the first cycle. In both
+cases the inputs, ``rst`` included, are free afterwards unless a minimum
+reset length is given. ``test_enable`` is tied low, so scan shift is not
+covered. Each clock gate is the testbench's latch model of the ICG cell
+(``tb/models/icg_cell_model.v``), and ``formalff -declockgate`` turns it into
+an enable on the registers behind it. This is exact because the latch holds
+the enable while the clock is high. The engine is ABC's signal correspondence
+(``scorr``) followed by property directed reachability (``pdr``). The depth
+is the PDR frame in which the invariant closed, or for an undecided proof the
+frame that PDR had reached. It differs by a few frames from run to run.
+
+The next table gives the results of the last full run and of the two parts
+of mutant 5, which ran separately
+(``MUTANTS="05_divider 05_usage" tests/formal/run_proofs.sh``).
+
+==========  ========================  ====================  =========  =====  ========  ==========
+Mutant      Scope (modules)           Start state           Method     Depth  Run time  Result
+==========  ========================  ====================  =========  =====  ========  ==========
+5           eqf_solver,               Reset, later resets   scorr,     7      1,202 s   Undecided
+            eqf_fp_divsqrt,           of 10 cycles or more  pdr
+            eqf_fp_fma, eqf_coef_out
+5, divider  eqf_fp_divsqrt            Reset, later resets   scorr,     20     110 s     Proved
+                                      of any length         pdr
+5, usage    eqf_solver (unmutated,    Reset, later resets   scorr,     30     3 s       Proved
+            one copy), eqf_coef_out   of any length         pdr
+12          eqf_line_buffer,          Any state, resets of  scorr,     8      8 s       Proved
+            eqf_sram_256x64, free     10 cycles or more     pdr
+            SRAM model
+19          eqf_fp_fma                Any state             scorr,     4      4 s       Proved
+                                                            pdr
+30          eqf_solver, eqf_coef_out  Reset, later resets   scorr,     72     10 s      Proved
+            (arithmetic results cut)  of any length         pdr
+==========  ========================  ====================  =========  =====  ========  ==========
+
+The full run printed the first four lines and exited with 1, because mutant 5
+is open. The run of the two parts printed the last two and exited with 0. A
+repeat of both, after comments in the scripts had changed, gave depths of 8,
+4 and 69 for mutants 12, 19 and 30, and 19 and 28 for the two parts, whose
+divider part took 170 s.
+
+::
+
+    mutant 5: undecided after 1202 s (PDR frame 7)
+    mutant 12: proved by abc scorr then pdr (depth 8) in 8 s
+    mutant 19: proved by abc scorr then pdr (depth 4) in 4 s
+    mutant 30: proved by abc scorr then pdr (depth 72) in 10 s
+    mutant 5 (divider): proved by abc scorr then pdr (depth 20) in 110 s
+    mutant 5 (usage): proved by abc scorr then pdr (depth 30) in 3 s
+
+4.1 Mutant 19
+-------------
+
+The proof holds from any state with free inputs, so the FMA gives the same
+``result`` and ``result_next`` with and without the mutant in every context.
+A NaN operand a now also sets ``inf_a``, but it sets ``nan_a`` as well, and
+the NaN flag travels through the three stages beside the infinity flag and
+wins at the packing. This confirms the reasoning in section 2.
+
+4.2 Mutant 30
+-------------
+
+The proof confirms section 2. Register 0 takes every coefficient from h(8)
+down to h(0) and ends on h(0) before the solve ends, and the output stage
+copies the coefficients only with ``result_valid``. The FMA and divider
+results are cut to free values, the same in both copies, after the script has
+checked that no path leads from ``g_coef[0].coef_write`` to them. The proof
+therefore holds for any data, and the arithmetic takes no part in it. With
+the arithmetic left in, PDR had not finished after about 20 minutes (frame 16
+after ``scorr``, frame 4 without it), in a run with the same start state. The
+proof was not tried from any state.
+
+To see that this miter finds a wrong coefficient at the end of a solve, a
+temporary patch in the place of mutant 30 inverted bit 0 of coefficient 0 at
+the solver output. It gave a counterexample at step 1,334 in 96 s. The trace
+has a reset, ``solve_grant`` in step 1, a whole solve and ``result_valid`` in
+step 1,333, after which ``coef_data`` ends in 0x7FFE against 0x7FFF. The patch
+was not kept.
+
+4.3 Mutant 12
+-------------
+
+The SRAM macro is replaced in both copies by a model whose word read in an
+access, and whose word after an idle clock edge, are free values, the same in
+both copies in the same step. The SRAM inputs of each copy are compared like
+its outputs, so the common words stand for any contents. The patched wrapper
+is used in instance ``g_buffer[2].g_half[0]`` only. Outputs are compared
+outside reset and from the fourth cycle of a reset on. The window, the only
+reader of these outputs, loads again in the later cycles of a reset, because
+every clock gate is open during reset.
+
+The reasoning in section 2 misses one case. The read register is also
+clocked during reset (its gate enable includes ``rst``), and then samples the
+SRAM output, which in the mutant may be the word of an idle edge. With resets
+of one cycle allowed, the proof gives a counterexample at step 2, as the next
+table shows.
+
+==========  =====  ================  =================================================
+Step        rst    Beat inputs       Effect
+==========  =====  ================  =================================================
+0           0      idle              The mutated SRAM takes an idle edge, and the
+                                     unmutated SRAM keeps its last word (0x400).
+1           1      idle              The read register samples both SRAM outputs.
+2           0      word switch,      ``ahead_test`` shows 0x400 against the idle word
+                   no read
+==========  =====  ================  =================================================
+
+With resets of two cycles the proof fails at step 3 through ``current_test``,
+and with three or more it holds. The core reset lasts more than 10 cycles (the
+specification, section 11.2), so the mutant changes no output of the line
+buffer that the window keeps. The
+values that it changes after a short reset are, in the unmutated design, the
+words read before that reset.
+
+4.4 Mutant 5
+------------
+
+The full proof was undecided at its limit. The reasoning in section 2 holds
+where the solver uses the divider, but it leaves out reset. The divider's
+unit gate is open during reset, so the mutated exponent register toggles in
+every reset cycle, and ``result_next`` differs from the unmutated one.
+Operand registers A and B, whose gates are also open during reset, load it.
+A bounded run with these registers brought out as outputs shows operand A
+differing in step 1, the second reset cycle (0x06230104 against 0x16230104).
+From there the values reach the FMA pipeline, the FMA result and the
+coefficient registers, which also load during reset. Reading the RTL, the
+next solve loads them all again before a port shows them. The full proof has
+to follow them through a whole solve of about 1,330 cycles, and ``scorr`` can
+merge few registers of the two copies (7,211 of 7,569 latches remain). An
+earlier run with PDR alone and resets of any length stopped at 1,500 s in
+frame 34.
+
+Two parts were proved instead. The divider part runs the two dividers from a
+reset, with ``start`` only while the divider is idle. It compares ``done``
+and the state flags in every cycle, ``result_next`` in every rounding cycle
+outside reset, and ``result`` after a rounding cycle until the next reset.
+Without the rule on ``start`` it fails at step 15, where a start in the last
+iteration cycle (digit count 12) makes the rounding cycle use the new
+exponent after no toggle. The usage part shows, on one copy of the unmutated
+solver, that outside reset the solver starts the divider only when it is
+idle, loads ``result_next`` into an operand register only in the rounding
+cycle, and takes ``result`` only after a rounding cycle. Together they show
+that outside reset the solver reads the divider only where both dividers
+agree. It is not proved that the values loaded during a reset never reach a
+port, so mutant 5 stays a reasoned survivor for that path.
+
+4.5 Runner check
+----------------
+
+A temporary patch in the place of mutant 19 inverted bit 0 of the FMA's
+``result_next``. The runner printed "mutant 19: counterexample at step 0"
+after 4 s and exited with 1. The patch was not kept.
+
+4.6 Not run
+-----------
+
+No proof covers scan shift (``test_enable`` high) or the whole design at
+``eqf_top``. The proofs use the testbench's models of the ICG cell and, for
+mutant 12, a free-data model of the SRAM, not the cells' own views. Mutants 5
+and 30 were not proved from any state.
+
+
+5 Release 1.1 draw
+==================
+
+Sign-off draws the mutants of release 1.1 from the patched RTL, in the
+ECO's configuration (design ``eqf-eco``). The runs of the whole ECO sign-off
+are given in the next table.
+
+==============================  ==============  ==================================
+Run                             General draw    Survivors
+==============================  ==============  ==================================
+E1                              25 of 30        5, 12, 19, 21, 23
+E2                              25 of 30        5, 12, 19, 21, 23
+E3                              E3-COUNT        E3-SURVIVORS
+==============================  ==============  ==================================
+
+One more whole run of the ECO sign-off gave 26 of 30 and is not counted. In
+it, mutant 21 failed ``test=cdc`` at its first coefficient set, 0.09 s after
+the patched copy of the tree had been written again during the run, while
+that copy still held the release 1.0 expected results of the run. The copy
+is now left alone while sign-off runs.
+
+The control draw caught 19 of 20 in each run. Its survivor is the status
+pulse of the accumulators (mutant 110 of section 2).
+
+Survivors 5, 12, 19 and 21 are the changes of the same numbers in the
+general draw of release 1.0, in files that the patch leaves byte for byte as
+they are (``eqf_fp_divsqrt.sv``, ``eqf_sram_256x64.sv``, ``eqf_fp_fma.sv``,
+``eqf_swath_update.sv``). Sections 2 to 4 hold for them: 12 and 19 are
+proved, 5 is proved for its divider and its use outside reset, and 21 is
+caught only by the long overflow run.
+
+5.1 Mutant 23
+-------------
+
+Mutant 23 holds the enable of the solver's datapath clock gate at 1
+(``'busy | accept' stuck at 1``). The registers behind that gate then load
+at every edge. In the general draw of release 1.0 the same change is number
+23 too, and sign-off proved it equivalent and drew another. In the release
+1.1 draw its proof, which starts from a state of zeros without a reset,
+found a difference in frame 2 (``proof23.log`` of the mutants check), and the
+mutant stayed a survivor. No bench run shows a difference.
+
+``make eco-mutant-proofs`` runs two proofs on the patched RTL, as the
+next table shows. The miter (``mutant_23.sby``) compares the solver and
+output stage with and without the mutant, from a reset in the first cycle
+with resets of any length later, the arithmetic left in and the store's
+write port compared as an output (the same scope as mutant 30 in section
+4.2, with the new fault column). The usage proof (``mutant_23_usage.sby``,
+``solver_datapath_proof.sv``) runs one unmutated copy from a reset and shows
+that the gate is open in every cycle where ``value_valid`` or
+``convert_valid`` is high, or where the residual register loads.
+
+==========  ========================  ====================  =========  =====  ========  ==========
+Proof       Scope (modules)           Start state           Method     Depth  Run time  Result
+==========  ========================  ====================  =========  =====  ========  ==========
+23          eqf_solver, eqf_fp_fma,   Reset, later resets   scorr,     45     89 s      Proved
+            eqf_fp_divsqrt,           of any length         pdr
+            eqf_coef_out
+23          as above                  as above              scorr,     11     2,401 s   Undecided
+                                                            pdr
+23, usage   eqf_solver (unmutated,    Reset, later resets   scorr,     147    16 s      Proved
+            one copy), eqf_coef_out   of any length         pdr
+==========  ========================  ====================  =========  =====  ========  ==========
+
+The two runs of the miter used the same script and RTL; the undecided one
+ran first, with a limit of 2,400 s, beside two sign-off runs. ABC's PDR
+gives up on an output for a while after a time-out of its own and tries it
+again in a later pass, so its path, and whether it ends, depends on the
+load of the machine. The proved run is a complete proof.
+
+The usage proof gives the same result by a short argument. The registers
+behind the gate are ``convert_value``, ``convert_leading``, ``convert_zero``,
+``convert_index``, ``convert_result``, ``write_index``, ``lambda``,
+``result_count`` and ``result_residual``. The last three load only under a
+condition (``accept``, or a residual result), and the proof shows that the
+gate is open wherever that condition holds, so they load at the same edges
+with and without the mutant. The conversion registers are read only through
+the store's write port while ``write_convert`` is high, and the value then
+read was loaded at the two edges before, where ``convert_valid`` and
+``value_valid`` were high and the gate was therefore open. With ``busy``
+taken out of the gate in the proof, it failed at step 3, so the proof does
+see a gate that closes too early. The usage proof passed again with
+``accept`` taken out, so ``value_valid`` never rises in the cycle of
+``accept``.
+
+Neither proof covers a start without a reset, which is where sign-off's
+proof found its difference, or scan shift (``test_enable`` is tied low).
+

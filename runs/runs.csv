@@ -18,3 +18,9 @@ pnr-7,425778b,2026-12-23,leakage,2,43815,7387.5,0.0,0.0,13.0,0,0,S1 tree; hold r
 S3,425778b,2026-12-23,signoff,2,43825,7388.0,0.0,0.0,12.4,0,0,SIGNOFF OPEN (mutants on its tool row: 25 of 30); setup SS +24.4 ps; hold FF +12.4 ps; IR 0.490%; die-area goal met
 RB,6217331,2026-12-23,signoff,2,43825,7388.0,0.0,0.0,12.4,0,0,signoff --release on the S3 layout: SIGNOFF FAIL on mutants alone (25 of 30); rebuilt 10 of 10 views equal; record within 2%
 R1,1ea3b11,2026-12-23,signoff,2,43825,7388.0,0.0,0.0,12.4,0,0,release run: make signoff from a clean checkout in 2751 s; SIGNOFF OPEN on the mutants tool row alone (25 of 30); rebuilt and record pass; every own check passes
+S4,cfa1158,2026-12-23,signoff,2,43825,7388.0,0.0,0.0,12.4,0,0,release 1.0 rebuilt from the frozen files as the ECO's start; netlist sha256 971fb38b as before; SIGNOFF OPEN (mutants on its tool row: 25 of 30); every figure equal to R1
+E1,3bf1032,2026-12-23,signoff,2,43961,7405.3,0.0,0.0,12.4,0,0,release 1.1 ECO layout: SIGNOFF FAIL on the record check alone (no eqf-eco row yet); mutants open on its row (25 of 30); frozen equiv rtl and extent goals pass; 162 added 26 removed 8 sized 0 moved 408 nets rerouted
+S5,e86b872,2026-12-23,signoff,2,43825,7388.0,0.0,0.0,12.4,0,0,signoff 1.6d on release 1.0 rebuilt by make signoff: SIGNOFF PASS with 30 passed; mutant 30 set aside by rule (26 of 30); every own check passes; figures equal to R1
+RB2,e86b872,2026-12-23,signoff,2,43825,7388.0,0.0,0.0,12.4,0,0,signoff 1.6d --release on the S5 layout: SIGNOFF FAIL on mutants alone (25 of 30; mutant 30 survived); 29 passed
+E2,e86b872,2026-12-23,signoff,2,43961,7405.3,0.0,0.0,12.4,0,0,signoff 1.6d on the ECO layout: SIGNOFF OPEN (mutants on its row: 25 of 30); record not kept since the patched copy was rewritten during the run
+E3,2ba2b5d,2026-12-23,signoff,2,43961,7405.3,0.0,0.0,12.4,0,0,signoff 1.6d --record on the ECO layout: SIGNOFF OPEN (mutants on its row: 25 of 30); 29 passed; frozen equiv rtl and extent goals pass; own ECO checks pass

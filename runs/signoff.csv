@@ -17,3 +17,21 @@ eqf,setup_slack_ns,0.024449
 eqf,synth_cells,35797
 eqf,timed_endpoints,42662
 eqf,wire_length_um,261237
+eqf-eco,bench_coef_latency_cycles,2603
+eqf-eco,bench_cycles,19719
+eqf-eco,bench_latency_one_cycles,1366
+eqf-eco,bench_pixel_pairs_per_cycle,2
+eqf-eco,bench_ready_after_core_reset_cycles,11
+eqf-eco,cell_area_um2,7405.33
+eqf-eco,core_area_um2,19490.3
+eqf-eco,die_area_um2,20106.6
+eqf-eco,excepted_endpoints,708
+eqf-eco,exceptions,14
+eqf-eco,hold_slack_ns,0.012404
+eqf-eco,max_delays_ns,0.941
+eqf-eco,period_ns,0.941
+eqf-eco,power_mw,34.727
+eqf-eco,setup_slack_ns,0.024446
+eqf-eco,synth_cells,35864
+eqf-eco,timed_endpoints,42742
+eqf-eco,wire_length_um,262648
