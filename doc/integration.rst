@@ -321,3 +321,51 @@ The views carry the following limits:
   (32,884 markers in 15 such rules in run S3).
 * Glitch power is left out, because the workload's activity comes from a
   run without cell delays.
+
+
+10 Release 1.1
+==============
+
+Release 1.1 adds RESULT_STATUS.FAULT_COLUMN, bits [7:4]: for a faulted
+solve, the column of the first pivot that is not above +0, or 15 where an
+earlier operation gave a NaN or an infinity (the interface specification,
+revision 1.1, sections 6.1, 6.3 and 7). Software that read bits [7:4] as 0
+after a fault must now mask them. Nothing else changes in function, pins or
+budgets.
+
+Release 1.1 is an ECO on the released layout of release 1.0. The outline,
+the pins, their order and the supply grid are those of release 1.0, and its
+abstract LEF (``eco/views/eqf_top.lef``) is byte for byte that of release
+1.0, so the chip's floorplan stands as it is. The views of release 1.1 are in
+``eco/views/`` and in ``build/eco/views`` after ``make eco-views``. The
+Liberty models, the hand-off SDCs and the scan chain description change,
+and the figures of this note that moved are given in the next table (run S3
+or S5 for release 1.0, run E3 for release 1.1).
+
+=================================  ==============  ==============
+Figure                             Release 1.0     Release 1.1
+=================================  ==============  ==============
+Placed cells                       43,825          43,961
+Power at TT on the workload        34.72 mW        34.73 mW
+Internal, switching power          10.61, 5.31 mW  10.62, 5.32 mW
+Clock network power                3.10 mW         3.11 mW
+Cell leakage at TT (vt-report)     25.4 uW         25.5 uW
+SLVT, LVT, RVT cells               496, 3,120,     503, 3,130,
+                                   40,209          40,328
+core_clk insertion, SS and FF      291.3, 156.0    291.4, 156.0
+                                   ps              ps
+hclk insertion, SS and FF          207.2, 107.6    207.8, 107.9
+                                   ps              ps
+Setup, shift SS                    +886.7 ps       +887.6 ps
+Setup, functional FF               +278.5 ps       +274.7 ps
+Scan chains                        7 x 1,284,      6 x 1,284,
+                                   1 x 1,285       1,294, 1,295
+=================================  ==============  ==============
+
+Setup at SS (+24.4 ps), hold at SS (+26.0 ps) and at FF (+12.4 ps), the IR
+drop (0.490% VDD, 0.417% VSS) and the port budgets are unchanged. The worst
+signal slew at SS fell from 316.2 ps to 282.8 ps, since the ECO's repair
+stage sized or buffered the seven hold-buffer nets above the flow's 10% slew
+margin. Chain 6 gained 10 ``core_clk`` flops and chain 7 gained 2
+``core_clk`` flops ahead of its lockup latch and 8 ``hclk`` flops after it,
+so the pattern generator needs the chain description of release 1.1.
