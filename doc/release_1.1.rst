@@ -70,9 +70,9 @@ signed off. ``frozen`` (pins, pin order and outline of release 1.0),
 project's own checks passed on the same layout (``runs/eco_02_layout.rst``).
 
 Release 1.0 is still built from the frozen files and signed off by its own
-configuration. With signoff 1.6d its layout gave SIGNOFF PASS in run S5, and
-SIGNOFF FAIL on the mutants check alone in run RB2, the release bars, where
-mutant 30 survived (section 5).
+configuration. With signoff 1.6d its layout gave SIGNOFF PASS in runs S5 and
+R2, and SIGNOFF FAIL on the mutants check alone in run RB2, the release bars,
+where mutant 30 survived (section 5).
 
 
 4 Targets and figures
@@ -122,7 +122,8 @@ The following items are open in release 1.1:
   outside reset, and 21 is caught only by the long overflow run, which sign-off
   does not count (``runs/mutants.rst``, sections 4 and 5).
 * Mutants of release 1.0: the verdict still varies between runs on the same
-  inputs (mutant 30, a 'tool:' row), 26 of 30 in run S5 and 25 in run RB2.
+  inputs (mutant 30, a 'tool:' row), 26 of 30 in runs S5 and R2 and 25 in
+  run RB2.
 * The proof of the ECO's netlist patch on the released layout's netlist
   (``make eco-patch-proof``) ended inconclusive after 2,345 s. The ECO layout
   stands on sign-off's ``equiv`` and ``rtl`` checks, which passed. The same
@@ -142,5 +143,13 @@ The following items are open in release 1.1:
 6 Release commit and run
 ========================
 
-The release commit and the run of ``make signoff`` from a clean checkout of
-it with an empty build folder (run R2) are given in ``runs/release_1.1.rst``.
+The release commit is 5c646b9. ``make signoff`` was run once from a clean
+checkout of it with an empty build folder (run R2, ``runs/release_1.1.rst``).
+It rebuilt release 1.0 and its views, ran its whole sign-off and own checks,
+built release 1.1 on it and ran its sign-off and own checks, in 3,917 s with
+exit status 0. Release 1.1 gave SIGNOFF OPEN with the mutants check open on
+its row alone (25 of 30), as in run E3, and release 1.0 gave SIGNOFF PASS
+(26 of 30, mutant 30 set aside). The rebuilt and record checks passed in
+both, every own check passed, and every figure of section 4 came out equal
+to run E3's. Commits after the release commit change records and documents
+only.

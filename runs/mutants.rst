@@ -30,6 +30,7 @@ Release run R1, clean checkout  3         25 of 30        survived
 Whole run S4, 1.0 rebuilt       3         25 of 30        survived
 Whole run S5, signoff 1.6d      3         26 of 30        set aside
 Release bars RB2, signoff 1.6d  3         25 of 30        survived
+Release run R2, signoff 1.6d    3         26 of 30        set aside
 ==============================  ========  ==============  ==================
 
 Mutant 30 holds the write enable of coefficient register 0 on. The check sets
@@ -308,7 +309,8 @@ Run                             General draw    Survivors
 ==============================  ==============  ==================================
 E1                              25 of 30        5, 12, 19, 21, 23
 E2                              25 of 30        5, 12, 19, 21, 23
-E3                              E3-COUNT        E3-SURVIVORS
+E3                              25 of 30        5, 12, 19, 21, 23
+R2, release run                 25 of 30        5, 12, 19, 21, 23
 ==============================  ==============  ==================================
 
 One more whole run of the ECO sign-off gave 26 of 30 and is not counted. In

@@ -24,3 +24,4 @@ S5,e86b872,2026-12-23,signoff,2,43825,7388.0,0.0,0.0,12.4,0,0,signoff 1.6d on re
 RB2,e86b872,2026-12-23,signoff,2,43825,7388.0,0.0,0.0,12.4,0,0,signoff 1.6d --release on the S5 layout: SIGNOFF FAIL on mutants alone (25 of 30; mutant 30 survived); 29 passed
 E2,e86b872,2026-12-23,signoff,2,43961,7405.3,0.0,0.0,12.4,0,0,signoff 1.6d on the ECO layout: SIGNOFF OPEN (mutants on its row: 25 of 30); record not kept since the patched copy was rewritten during the run
 E3,2ba2b5d,2026-12-23,signoff,2,43961,7405.3,0.0,0.0,12.4,0,0,signoff 1.6d --record on the ECO layout: SIGNOFF OPEN (mutants on its row: 25 of 30); 29 passed; frozen equiv rtl and extent goals pass; own ECO checks pass
+R2,5c646b9,2026-12-23,signoff,2,43961,7405.3,0.0,0.0,12.4,0,0,release run of 1.1: make signoff from a clean checkout in 3917 s; release 1.0 SIGNOFF PASS (mutant 30 set aside; 26 of 30); release 1.1 SIGNOFF OPEN on its mutants row (25 of 30); rebuilt and record pass; every own check passes; DEFs equal to S5 and E3
