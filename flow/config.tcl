@@ -153,6 +153,7 @@ set clock_wire_layer       M5
 set clock_root_buffer      BUFx12f_ASAP7_75t_R
 set clock_buffers          {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_max_skew         25
+set clock_tree_options     {}
 set clock_max_slew         60
 set sram_clock_pin         clk
 set sram_gate_offset       0.5
@@ -188,3 +189,19 @@ set filler_masters {
 # Slack that the routed layout must keep, below which the ECO repairs
 set eco_setup_margin       0
 set eco_hold_margin        0
+
+# Share of the Liberty slew limit that the ECO and leakage recovery keep free,
+# in percent. At 0 they hold the Liberty limit itself.
+set liberty_max_slew       320
+set eco_slew_margin        0
+set leakage_slew_margin    0
+
+# ============================================================================
+# Settings of a later release
+# ============================================================================
+
+# A release that is laid out again changes settings in a file of its own,
+# which is read last
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

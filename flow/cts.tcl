@@ -55,7 +55,8 @@ set_max_transition $clock_max_slew -clock_path [all_clocks]
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
-  -max_skew $clock_max_skew
+  -max_skew $clock_max_skew \
+  {*}$clock_tree_options
 
 # ============================================================================
 # Timing behind the tree

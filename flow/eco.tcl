@@ -14,6 +14,11 @@ file mkdir $build_dir/reports
 # Violations left
 # ============================================================================
 
+# A slew margin tightens the limit for the whole stage
+if {$eco_slew_margin > 0} {
+  set_max_transition [expr {$liberty_max_slew * (100 - $eco_slew_margin) / 100.0}] [current_design]
+}
+
 set setup_slack [worst_slack -max]
 set hold_slack  [worst_slack -min]
 set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +

@@ -21,6 +21,11 @@ proc cell_leakage_uw {scene} {
   return [expr {([lindex $power 2] - [lindex $power 18]) * 1e6}]
 }
 
+# A slew margin holds the swaps below the Liberty limit
+if {$leakage_slew_margin > 0} {
+  set_max_transition [expr {$liberty_max_slew * (100 - $leakage_slew_margin) / 100.0}] [current_design]
+}
+
 set start_counts  [cell_counts]
 set start_leakage [cell_leakage_uw SS]
 foreach scene [clocked_scenes] {
