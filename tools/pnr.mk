@@ -8,9 +8,15 @@ PNR_SDC       ?= constraints/eqf_func.sdc
 PNR_SHIFT_SDC ?= constraints/eqf_shift.sdc
 PNR_THREADS   := 4
 
+# A later release's own settings file, read after flow/config.tcl, and a
+# workload activity file for the power report of the clock tree stage
+FLOW_SETTINGS  ?=
+POWER_ACTIVITY ?=
+
 PNR_TOOL      := laypnr -exit -no_splash -threads $(PNR_THREADS)
-PNR_SHARED    := flow/config.tcl flow/common.tcl
-PNR_ENV       := BUILD_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) SHIFT_SDC=$(PNR_SHIFT_SDC)
+PNR_SHARED    := flow/config.tcl flow/common.tcl $(FLOW_SETTINGS)
+PNR_ENV       := BUILD_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) SHIFT_SDC=$(PNR_SHIFT_SDC) \
+                 FLOW_SETTINGS=$(FLOW_SETTINGS) POWER_ACTIVITY=$(POWER_ACTIVITY)
 
 # Lines of each stage's log that are shown after it
 PNR_EXCERPT   := ^metric |^(check|floorplan|scan_swap|scan_stitch|cts|route|eco|leakage):|FLOW-FAIL|^\[ERROR
@@ -216,3 +222,17 @@ views-update: $(VIEWS_DIR)/views_check.txt
 	@echo "views-update: $(words $(VIEWS_COMMITTED)) views copied into views/"
 
 FORCE:
+
+# ============================================================================
+# Workload power of a stage
+# ============================================================================
+
+POWER_STAGE ?= 7_cts
+
+.PHONY: power-report
+
+power-report: $(PNR_DIR)/$(POWER_STAGE).odb
+	@test -n "$(POWER_ACTIVITY)" || { echo "power-report: POWER_ACTIVITY is not set"; exit 1; }
+	@$(PNR_ENV) POWER_STAGE=$(POWER_STAGE) $(PNR_TOOL) -log $(PNR_DIR)/logs/power_$(POWER_STAGE).log flow/power.tcl > /dev/null 2>&1 \
+	    || { grep -v WARNING $(PNR_DIR)/logs/power_$(POWER_STAGE).log | tail -20; exit 1; }
+	@grep -E '^power:|FLOW-FAIL' $(PNR_DIR)/logs/power_$(POWER_STAGE).log
