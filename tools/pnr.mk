@@ -12,11 +12,12 @@ PNR_THREADS   := 4
 # workload activity file for the power report of the clock tree stage
 FLOW_SETTINGS  ?=
 POWER_ACTIVITY ?=
+PIN_SOURCE_DEF ?=
 
 PNR_TOOL      := laypnr -exit -no_splash -threads $(PNR_THREADS)
 PNR_SHARED    := flow/config.tcl flow/common.tcl $(FLOW_SETTINGS)
 PNR_ENV       := BUILD_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) SHIFT_SDC=$(PNR_SHIFT_SDC) \
-                 FLOW_SETTINGS=$(FLOW_SETTINGS) POWER_ACTIVITY=$(POWER_ACTIVITY)
+                 FLOW_SETTINGS=$(FLOW_SETTINGS) POWER_ACTIVITY=$(POWER_ACTIVITY) PIN_SOURCE_DEF=$(PIN_SOURCE_DEF)
 
 # Lines of each stage's log that are shown after it
 PNR_EXCERPT   := ^metric |^(check|floorplan|scan_swap|scan_stitch|cts|route|eco|leakage):|FLOW-FAIL|^\[ERROR
@@ -49,7 +50,7 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).inputs
 	test $$$$status -eq 0 && test -s $$@
 endef
 
-$(eval $(call pnr_stage,1_floorplan,floorplan.tcl,$(PNR_NETLIST)))
+$(eval $(call pnr_stage,1_floorplan,floorplan.tcl,$(PNR_NETLIST) $(PIN_SOURCE_DEF)))
 $(eval $(call pnr_stage,2_scan_swap,scan_swap.tcl,$(PNR_DIR)/1_floorplan.odb))
 $(eval $(call pnr_stage,3_pdn,pdn.tcl,$(PNR_DIR)/2_scan_swap.odb))
 $(eval $(call pnr_stage,4_place,place.tcl,$(PNR_DIR)/3_pdn.odb))

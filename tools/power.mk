@@ -55,8 +55,9 @@ power-src: $(POWER_SRC)/tree.sha256
 
 # The copy's own rules run inside it. Its layout goes to folders beside the
 # copy, so that a new copy keeps them.
+POWER_PIN_SOURCE := $(ECO_PNR_DIR)/$(ECO_FINAL_STAGE).def
 POWER_MAKE = $(MAKE) --no-print-directory -C $(POWER_SRC) PNR_DIR=../pnr VIEWS_DIR=../views \
-             FLOW_SETTINGS=$(POWER_SETTINGS)
+             FLOW_SETTINGS=$(POWER_SETTINGS) PIN_SOURCE_DEF=$(abspath $(POWER_PIN_SOURCE))
 
 $(POWER_SYNTH): $(POWER_SRC)/tree.sha256
 	$(MAKE) --no-print-directory -C $(POWER_SRC) synth
@@ -64,10 +65,10 @@ $(POWER_SYNTH): $(POWER_SRC)/tree.sha256
 
 power-synth: $(POWER_SYNTH)
 
-power-cts: $(POWER_SYNTH)
+power-cts: $(POWER_SYNTH) $(POWER_PIN_SOURCE)
 	$(POWER_MAKE) cts
 
-power-layout: $(POWER_SYNTH)
+power-layout: $(POWER_SYNTH) $(POWER_PIN_SOURCE)
 	$(POWER_MAKE) leakage
 
 power-gds: power-layout
@@ -108,7 +109,10 @@ power-checks: power-layout
 	$(MAKE) --no-print-directory power-check-floorplan || status=1; \
 	exit $$status
 
-# Floorplan and scan targets of the 1.2 layout against its own floorplan
+# Floorplan and scan targets of the 1.2 layout against its own floorplan, on
+# the final stage or, as in CI, on the clock tree stage
+POWER_CHECK_STAGE ?= $(POWER_FINAL_STAGE)
+
 power-check-floorplan: scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py --start $(POWER_PNR_DIR)/3_pdn.def \
-	    --placed $(POWER_PNR_DIR)/$(POWER_FINAL_STAGE).def
+	    --placed $(POWER_PNR_DIR)/$(POWER_CHECK_STAGE).def
