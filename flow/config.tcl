@@ -82,6 +82,10 @@ set pin_layer_horizontal   M4
 set pin_layer_vertical     M5
 set pin_corner_keepout     4.0
 
+# DEF of a released layout whose pin shapes are copied; empty places the
+# pins anew
+set pin_source_def         ""
+
 # Share of the core width east of the SRAM group where the correlation array
 # ends, and where the fabric-clock pins start
 set array_east_share       0.45
@@ -158,6 +162,10 @@ set clock_max_slew         60
 set sram_clock_pin         clk
 set sram_gate_offset       0.5
 set cts_setup_margin       10
+# Share of the paths with spare slack that are sized down for power behind
+# the tree, and the setup slack that they keep; 0 leaves them as repaired
+set power_recovery_percent 0
+set power_recovery_margin  40
 set hold_margin            15
 
 # ============================================================================

@@ -93,6 +93,11 @@ repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
 
 # Setup, then hold in both modes at both corners
 repair_timing -setup -setup_margin $cts_setup_margin
+
+# Spare setup slack above the margin given back for power
+if {$power_recovery_percent > 0} {
+  repair_timing -recover_power $power_recovery_percent -setup_margin $power_recovery_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement -max_displacement $max_displacement

@@ -239,17 +239,70 @@ set_io_pin_constraint -pin_names $coef_ports -region right:$east_low-$east_high
 set array_east   [expr {$group_east + $array_east_share * ($core_urx - $group_east)}]
 set core_clock_x [expr {($group_east + $array_east) / 2.0}]
 set hclk_x       [expr {$core_llx + $fabric_pins_share * $core_width}]
-place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list $core_clock_x 0] -force_to_die_boundary
-place_pin -pin_name hclk     -layer $pin_layer_vertical -location [list $hclk_x 0]       -force_to_die_boundary
-set_io_pin_constraint -pin_names $scan_ports   -region bottom:[expr {$core_clock_x + 1.0}]-[expr {$hclk_x - 3.0}]
-set_io_pin_constraint -pin_names $fabric_ports -region bottom:[expr {$hclk_x + 1.0}]-[expr {$hclk_x + 3.0}]
-set_io_pin_constraint -pin_names $ahb_ports    -region bottom:[expr {$hclk_x + 3.0}]-[expr {$die_urx - $pin_corner_keepout}]
+if {$pin_source_def eq ""} {
+  place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list $core_clock_x 0] -force_to_die_boundary
+  place_pin -pin_name hclk     -layer $pin_layer_vertical -location [list $hclk_x 0]       -force_to_die_boundary
+  set_io_pin_constraint -pin_names $scan_ports   -region bottom:[expr {$core_clock_x + 1.0}]-[expr {$hclk_x - 3.0}]
+  set_io_pin_constraint -pin_names $fabric_ports -region bottom:[expr {$hclk_x + 1.0}]-[expr {$hclk_x + 3.0}]
+  set_io_pin_constraint -pin_names $ahb_ports    -region bottom:[expr {$hclk_x + 3.0}]-[expr {$die_urx - $pin_corner_keepout}]
 
-place_pins \
-  -hor_layers       $pin_layer_horizontal \
-  -ver_layers       $pin_layer_vertical \
-  -corner_avoidance $pin_corner_keepout \
-  -min_distance     2 -min_distance_in_tracks
+  place_pins \
+    -hor_layers       $pin_layer_horizontal \
+    -ver_layers       $pin_layer_vertical \
+    -corner_avoidance $pin_corner_keepout \
+    -min_distance     2 -min_distance_in_tracks
+} else {
+  # A released abstract fixes every signal pin. Pin placement follows the
+  # netlist, so the shapes are copied from that layout's DEF instead.
+  set file [open $pin_source_def]
+  set text [read $file]
+  close $file
+  if {![regexp {\nPINS [0-9]+ ;(.*?)\nEND PINS} $text -> pin_text]} {
+    flow_fail "no PINS section in $pin_source_def"
+  }
+  set block [ord::get_db_block]
+  set tech  [[ord::get_db] getTech]
+  set copied 0
+  set entries {}
+  foreach line [split $pin_text \n] {
+    if {[regexp {^\s*- } $line]} {
+      lappend entries $line
+    } elseif {[llength $entries] > 0} {
+      lset entries end "[lindex $entries end] $line"
+    }
+  }
+  foreach entry $entries {
+    if {[string match "*SPECIAL*" $entry]} {
+      continue
+    }
+    if {![regexp {^\s*- (\S+) .*\+ LAYER (\S+) \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \).*\+ (?:PLACED|FIXED) \( (-?[0-9]+) (-?[0-9]+) \) N ;} \
+            $entry -> name layer_name x1 y1 x2 y2 x y]} {
+      flow_fail "pin entry not read from $pin_source_def: [string range [string trim $entry] 0 80]"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      flow_fail "pin $name of $pin_source_def is not a port of the netlist"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer_name] \
+      [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    $bpin setPlacementStatus PLACED
+    incr copied
+  }
+  set signal_ports 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signal_ports
+    }
+  }
+  if {$copied != $signal_ports} {
+    flow_fail "$copied pins copied from $pin_source_def for $signal_ports signal ports"
+  }
+  puts "floorplan: $copied pins copied from $pin_source_def"
+}
 
 # ============================================================================
 # Supplies, checks and checkpoint
