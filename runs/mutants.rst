@@ -281,6 +281,111 @@ that outside reset the solver reads the divider only where both dividers
 agree. It is not proved that the values loaded during a reset never reach a
 port, so mutant 5 stays a reasoned survivor for that path.
 
+4.4.1 Values loaded during reset
+--------------------------------
+
+The reset part asks whether a value that the solver's data registers hold at
+the end of a reset can reach a port. It runs on the unmutated solver and
+output stage, so it holds for any value that a reset leaves, including the
+values of mutant 5.
+
+Two copies of the unmutated solver and output stage
+(``tests/formal/mutant_05_reset.sby``) start from one free state with a
+reset in the first cycle, and take the same inputs. Every reset lasts at
+least 10 cycles (the specification, section 11.2). One reset cycle is
+simulated from an unknown state, and every register bit that it leaves
+unknown takes a free value in each reset cycle, chosen apart in each copy
+(``free_reset_loads.py``). These are 1,011 bits in each copy: the operand
+registers, the FMA stages, the divider's datapath, the coefficient
+registers, the conversion registers, ``lambda``, ``result_count`` and
+``result_residual``. The 41 registers (306 bits) that one reset cycle sets
+start equal in both copies. Every output is compared in every cycle.
+
+The store is cut as for mutant 23. Its words load one free value, the same
+in both copies, in place of ``write_data``, and the cut data is compared
+while a word is written outside reset. A second proof on one copy
+(``mutant_05_store.sby``) must show that the solver reads a store word into
+an operand register only after a write since the last reset, so that the
+common value can be the word that both copies wrote. Each arithmetic cell of
+the FMA and of the divider's datapath (31 cells, the digit counter excepted)
+is a free value in each copy, the same in both when the cell inputs are
+equal (``share_free_results.py``). Every function behaves like that, so a
+proof of this miter holds for the real cells.
+
+Neither part ended within its limit of 2,400 s, as the next table shows.
+
+==========  ========================  ====================  =========  =====  ========  ==========
+Mutant      Scope (modules)           Start state           Method     Depth  Run time  Result
+==========  ========================  ====================  =========  =====  ========  ==========
+5, reset    eqf_solver, eqf_fp_fma,   Reset, later resets   scorr,     40     2,402 s   Undecided
+            eqf_fp_divsqrt,           of 10 cycles or more  pdr
+            eqf_coef_out (store cut,
+            arithmetic cells shared)
+5, store    eqf_solver (unmutated,    Reset, later resets   scorr,     452    2,402 s   Undecided
+            one copy), eqf_coef_out   of any length         pdr
+            (arithmetic results cut)
+==========  ========================  ====================  =========  =====  ========  ==========
+
+The runner printed these lines.
+
+::
+
+    mutant 5 (reset): undecided after 2402 s (PDR frame 40)
+    mutant 5 (store): undecided after 2402 s (PDR frame 452)
+
+The two parts were reached after the runs in the next table, in this order.
+The first two and the last ran to their limit of 2,400 s, and their depth
+is the frame reached. The others were stopped by hand when a smaller model
+was ready, and their depth is the highest frame in the log.
+
+===============================================  ========  =====  ==========
+Model                                            Run time  Depth  Result
+===============================================  ========  =====  ==========
+Miter, store and arithmetic kept                 2,402 s   15     Undecided
+One copy, reset loads tagged by ``dft_tag``      2,401 s   41     Undecided
+Miter, store kept, FMA cells shared              2,300 s   35     Stopped
+Miter, store cut, FMA cells shared, store        1,170 s   168    Stopped
+reads checked in the same proof
+As above, divider cells shared too               1,130 s   164    Stopped
+Store part, words counted from each grant        2,401 s   377    Undecided
+===============================================  ========  =====  ==========
+
+In the first miter PDR held about 9,000 clauses in its last frame when it
+stopped. The copies differ in every store word and pipeline register until
+the solve writes it, and each such bit needs its own clauses. With the store
+cut and the arithmetic shared, the last frame of the reset part held about
+1,500 clauses after 2,402 s. The store part and its variant ran to frames
+452 and 377 without closing. Their invariant has to tie each written word to
+a point in the solve sequence of about 1,330 cycles.
+
+Two temporary changes, in copies of the RTL outside ``rtl/``, show that
+the miters find a reset value at a compared output. Neither change was
+kept.
+
+* Coefficient register 4 never written (``& (index != 4)`` in
+  ``coef_write``), on the first miter with the inputs fixed to one solve
+  (reset for 10 cycles, a grant in cycle 12, lags 0, load 1.0). BMC
+  (``abc bmc3``) gave a counterexample at step 1,345 after 8.9 s, and the
+  run with its trace took 401 s. ``result_valid`` rises in step 1,344, and
+  coefficient 4 of ``coef_data`` then reads 0x0020 against 0x0000.
+* ``lambda`` never loaded (``lambda <= lambda`` at a grant), on
+  ``mutant_05_reset.sby`` as it stands, with free inputs. BMC gave a
+  counterexample at step 49 after 381 s (408 s in all). ``lambda`` ends the
+  reset as 0x04000000 against 0x12000000, the grant comes in step 10, and
+  the store write of the first pivot's reciprocal (word 59) in step 49 is
+  0x552DF134 against 0x5521C130.
+
+The first change was also run on the fifth model of the table, whose
+arithmetic values are free. Its counterexample needs 1,345 steps there, and
+BMC had reached step 120 after 143 s when it was stopped.
+
+``make mutant-05-proofs`` runs the divider, usage, reset and store parts
+through ``tests/formal/run_proofs.sh``, and fails while a part is open. The
+divider and usage parts still prove that outside reset the solver reads the
+divider only where both dividers agree. It is still not proved that the
+values loaded during a reset never reach a port, so mutant 5 stays a
+reasoned survivor for that path.
+
 4.5 Runner check
 ----------------
 

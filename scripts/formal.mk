@@ -5,11 +5,16 @@
 MUTANT_PROOF_DIR     ?= build/mutant-proofs
 ECO_MUTANT_PROOF_DIR ?= build/eco/mutant-proofs
 
-.PHONY: mutant-proofs eco-mutant-proofs
+.PHONY: mutant-proofs mutant-05-proofs eco-mutant-proofs
 
 # Each proof stops at 20 minutes (PROOF_TIMEOUT, in seconds)
 mutant-proofs:
 	tests/formal/run_proofs.sh $(MUTANT_PROOF_DIR)
+
+# Survivor 5 in parts: the divider, its reads outside reset, the values that
+# a reset loads, and the store reads that this last part relies on
+mutant-05-proofs:
+	MUTANTS="05_divider 05_usage 05_reset 05_store" tests/formal/run_proofs.sh $(MUTANT_PROOF_DIR)
 
 # Survivor 23 of the release 1.1 draw, on the patched copy of the RTL: the
 # miter of the two solvers, and the loads of the unmutated one

@@ -50,7 +50,7 @@ for mutant in $MUTANTS; do
   fi
 
   cp tb/models/icg_cell_model.v "$work/models/"
-  cp tests/formal/*.sv tests/formal/*.v tests/formal/tie_copies.py "$work/"
+  cp tests/formal/*.sv tests/formal/*.v tests/formal/*.py "$work/"
   sed "s/^timeout .*/timeout $PROOF_TIMEOUT/" "tests/formal/mutant_$mutant.sby" > "$work/mutant_$mutant.sby"
 
   start=$SECONDS
