@@ -26,7 +26,7 @@ CELL_MODELS   ?= $(CHECK_DIR)/cell_models.v
 
 OPENROAD_RUN  := openroad -no_init -no_splash -threads 4 -exit
 
-.PHONY: vt-report vt-paths utilization clock-report clock-tree clock-gating cell-models
+.PHONY: vt-report vt-paths utilization clock-report clock-tree clock-gating cell-models power-reading
 
 # ============================================================================
 # Vt mix and leakage
@@ -103,6 +103,23 @@ clock-gating:
 	  $(OPENROAD_RUN) scripts/clock_gating.tcl > $(CHECK_DIR)/clock_gating.log 2>&1 \
 	  || { grep -v '^\[INFO' $(CHECK_DIR)/clock_gating.log | tail -25; exit 1; }
 	@cat $(CHECK_DIR)/clock_gating.txt
+
+# ============================================================================
+# Power by group
+# ============================================================================
+
+# Instance power of a sign-off run (its layout, TT parasitics and workload
+# activity), grouped for the power reading
+POWER_RUN ?= build/signoff/eqf-eco
+
+power-reading:
+	@test -s $(POWER_RUN)/report.json || { echo "power-reading: no sign-off run in $(POWER_RUN)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	@SIGNOFF_RUN=$(POWER_RUN) TABLE=$(CHECK_DIR)/power_groups.tsv \
+	  $(OPENROAD_RUN) scripts/power_groups.tcl > $(CHECK_DIR)/power_groups.log 2>&1 \
+	  || { grep -v '^\[INFO\|WARNING' $(CHECK_DIR)/power_groups.log | tail -25; exit 1; }
+	@python3 scripts/power_reading.py $(CHECK_DIR)/power_groups.tsv $(POWER_RUN)/layout/final.v \
+	  $(POWER_RUN)/report.json --json $(CHECK_DIR)/power_groups.json | tee $(CHECK_DIR)/power_reading.txt
 
 # ============================================================================
 # Cell models for the netlist simulations
