@@ -70,6 +70,14 @@ step equivalence   make equiv-placed PLACED_NETLIST=build/pnr/6_detail.v
 step early         signoff_step signoff/eqf.toml build/signoff-early --early build/pnr/6_detail.def
 step floorplan     make check-floorplan
 
+# ============================================================================
+# Release 1.2: its flow through the clock tree on the pins of release 1.1
+# ============================================================================
+
+# Release 1.2 has no RTL patch of its own, so no equivalence proof runs here
+step power-flow       make power-cts
+step power-floorplan  make power-check-floorplan POWER_CHECK_STAGE=7_cts
+
 echo
 if [ $failed -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
