@@ -25,3 +25,8 @@ RB2,e86b872,2026-12-23,signoff,2,43825,7388.0,0.0,0.0,12.4,0,0,signoff 1.6d --re
 E2,e86b872,2026-12-23,signoff,2,43961,7405.3,0.0,0.0,12.4,0,0,signoff 1.6d on the ECO layout: SIGNOFF OPEN (mutants on its row: 25 of 30); record not kept since the patched copy was rewritten during the run
 E3,2ba2b5d,2026-12-23,signoff,2,43961,7405.3,0.0,0.0,12.4,0,0,signoff 1.6d --record on the ECO layout: SIGNOFF OPEN (mutants on its row: 25 of 30); 29 passed; frozen equiv rtl and extent goals pass; own ECO checks pass
 R2,5c646b9,2026-12-23,signoff,2,43961,7405.3,0.0,0.0,12.4,0,0,release run of 1.1: make signoff from a clean checkout in 3917 s; release 1.0 SIGNOFF PASS (mutant 30 set aside; 26 of 30); release 1.1 SIGNOFF OPEN on its mutants row (25 of 30); rebuilt and record pass; every own check passes; DEFs equal to S5 and E3
+PW1,b45dd9a,2026-12-23,signoff-partial,2,,,,,,,,release 1.2 first whole layout (tree slew 100 ps; pins placed anew): --only power and frozen; power 34.23 mW clock 2.45 mW; frozen FAIL (276 pins moved by pin placement on the new netlist); flow settings of the trial in power/flow.tcl before commit 435ca67
+PW2,b45dd9a,2026-12-23,signoff-partial,2,,,0.0,,11.1,,,release 1.2 layout with the 1.1 pins copied: power 34.04 mW clock 2.41 mW; frozen electrical slack clocks power pass; clock slew 50.3 ps TT; setup +23.3 ps SS
+PW3,435ca67,2026-12-23,signoff-partial,2,,,0.0,,7.2,,,release 1.2 settings of commit 435ca67 (slew 150 ps above the leaves; no dual-clock gates; hold margin 10 ps; power recovery above 20 ps): power 33.72 mW clock 2.14 mW; frozen electrical slack clocks power pass; the layout of P1; setup +26.1 ps SS
+PW4,0ed88e3,2026-12-23,signoff-partial,2,,,0.0,,6.2,,,PW3 with the SRAM clock gates left where placement put them (temporary change of flow/cts.tcl; not kept): power 33.73 mW clock 2.14 mW; no gain; setup +24.6 ps SS
+P1,0ed88e3,2026-12-23,signoff,2,40973,7098.7,0.0,0.0,7.2,0,0,release 1.2 whole sign-off --record: SIGNOFF OPEN (mutants 25 of 30 and goal power_mw 33.72 against 33.70 on their rows); 28 passed; frozen equiv rtl drc lvs pass; clock_power_mw 2.14 (goal 2.20 met); LEF equal to 1.1's

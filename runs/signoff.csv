@@ -35,3 +35,21 @@ eqf-eco,setup_slack_ns,0.024446
 eqf-eco,synth_cells,35864
 eqf-eco,timed_endpoints,42742
 eqf-eco,wire_length_um,262648
+eqf-power,bench_coef_latency_cycles,2603
+eqf-power,bench_cycles,19719
+eqf-power,bench_latency_one_cycles,1366
+eqf-power,bench_pixel_pairs_per_cycle,2
+eqf-power,bench_ready_after_core_reset_cycles,11
+eqf-power,cell_area_um2,7098.72
+eqf-power,core_area_um2,19490.3
+eqf-power,die_area_um2,20106.6
+eqf-power,excepted_endpoints,708
+eqf-power,exceptions,14
+eqf-power,hold_slack_ns,0.00723
+eqf-power,max_delays_ns,0.941
+eqf-power,period_ns,0.941
+eqf-power,power_mw,33.724
+eqf-power,setup_slack_ns,0.026063
+eqf-power,synth_cells,35864
+eqf-power,timed_endpoints,42742
+eqf-power,wire_length_um,261578
