@@ -286,6 +286,51 @@ runs are named by their ``test=`` value, and model tests are in
        release 1.1 draw is proved from a reset too.
      - ``make mutant-proofs`` and ``make eco-mutant-proofs``
        (``runs/mutants.rst``, sections 4 and 5).
+   * - DR-29
+     - The ``core_clk`` tree of release 1.1 takes 31% of the period in
+       insertion, and its levels 4 to 6 add delay without fanout, which
+       costs power and OCV.
+     - medium
+     - Release 1.2 builds the tree for power (specification revision 1.2,
+       section 16.2): skew limit 64 ps, small buffers on slow edges above
+       the leaves, leaves of up to 40 registers, no dual-clock gates.
+     - Runs E3 and P1 (``runs/power_02_layout.rst``): six levels in place
+       of nine, 487 buffers in place of 970, insertion 281.8 ps in place of
+       291.4 ps at SS, clock network 2.14 mW in place of 3.11 mW. The worst
+       setup path ran from an accumulator bit to the same accumulator's bit
+       38 at +24.4 ps with 31.2 ps of reconvergence credit, and runs from a
+       lane sum into an accumulator at +26.1 ps with 16.4 ps.
+   * - DR-30
+     - Survivor 5 of both draws was proved outside reset only, and reasoned
+       through for the values that the divider loads during reset.
+     - low
+     - The reset part is posed on the smallest part that holds it: a miter
+       of two unmutated solvers whose reset-loaded data registers take free
+       values apart, with the store cut and the arithmetic shared, and a
+       one-copy proof of the store reads that the cut relies on.
+     - ``make mutant-05-proofs`` (``runs/mutants.rst``, section 4.4.1):
+       both parts undecided at 2,400 s (PDR frames 40 and 452); two
+       temporary changes gave counterexamples. Mutant 5 stays a reasoned
+       survivor for the reset path.
+   * - DR-31
+     - CI ran the flow only to detailed placement, while every layout
+       change of release 1.2 comes at the clock tree and after.
+     - low
+     - CI takes release 1.2's flow through its clock tree stage on the pins
+       of release 1.1, with the floorplan and scan target check on that
+       stage. Release 1.2 has no RTL patch, so no equivalence proof of its
+       own runs there.
+     - ``make ci`` from a clean clone with an empty home folder
+       (``runs/power_02_layout.rst``, section 5).
+   * - DR-32
+     - The integration notes said that the SRAM view has no power of its
+       own and gave 21.4 mW for the SRAMs beside the other parts.
+     - low
+     - The notes give the SRAMs as 18 mW fixed and about 3.4 mW measured
+       from the Liberty view's leakage and clock-pin energy, inside the
+       internal and leakage figures, for every release.
+     - ``make power-reading`` on run E3 (``runs/power_01_reading.rst``) and
+       on run P1; integration notes, sections 4.2 and 11.
 
 2 Minor points
 ==============

@@ -113,18 +113,30 @@ keep its own M9 wires off the outline except where they join the straps.
 
 The power of the final netlist on the sustained workload (bench run
 ``test=workload``, two pixel pairs per cycle) at TT is given in the next
-table (run S3). The SRAMs are counted at 3 mW each, as the specification
-states, since their view has no power of its own.
+table (run S3). Each SRAM is counted at a fixed 3 mW, as the specification
+states. The SRAM's Liberty view also has power of its own, which is
+measured with the rest of the netlist: 128.9 uW of leakage for each SRAM and
+a fixed energy at its clock pin for every edge that reaches it, about 2.7 pJ
+a pulse. On the workload each SRAM takes about 0.15 clock pulses per cycle,
+so this measured part is about 3.4 mW for the six (2.58 mW at the clock pins
+and 0.77 mW of leakage), and it is inside the internal and leakage rows.
 
-==========================  ========
-Part                        Power
-==========================  ========
-Internal                    10.61 mW
-Switching                   5.31 mW
-Leakage                     0.79 mW
-SRAMs                       21.40 mW
-Total                       34.72 mW
-==========================  ========
+=============================  ========
+Part                           Power
+=============================  ========
+Internal                       10.61 mW
+Switching                      5.31 mW
+Leakage                        0.79 mW
+SRAMs, fixed (6 x 3 mW)        18.00 mW
+Total                          34.72 mW
+=============================  ========
+
+Sign-off's figure for the SRAMs (21.40 mW) is the fixed 18 mW and the
+measured 3.40 mW together, so the SRAMs take about 21.4 mW of the total,
+not 21.4 mW on top of the other rows. The split is read from sign-off's
+instance power by ``make power-reading`` on release 1.1
+(``runs/power_01_reading.rst``, section 1). Sign-off's macro figure is
+21.40 mW for releases 1.0 and 1.1 alike.
 
 The clock network takes 3.10 mW of the total. The leakage of the standard
 cells alone after recovery is given by Vt class in the next table (``make
@@ -369,3 +381,43 @@ stage sized or buffered the seven hold-buffer nets above the flow's 10% slew
 margin. Chain 6 gained 10 ``core_clk`` flops and chain 7 gained 2
 ``core_clk`` flops ahead of its lockup latch and 8 ``hclk`` flops after it,
 so the pattern generator needs the chain description of release 1.1.
+
+
+11 Release 1.2
+==============
+
+Release 1.2 has the function of release 1.1, laid out again for lower power
+with the clock tree of the specification's section 16.2. Its abstract LEF
+(``power/views/eqf_top.lef``) is byte for byte that of release 1.1, so the
+chip's floorplan, pins and grid stand as they are, and the port budgets are
+unchanged. The Liberty models, the hand-off SDCs and the scan chain
+description change, since the block was placed and routed anew. The views
+are in ``power/views/`` and in ``build/power/views`` after ``make
+power-views``. The figures of this note that moved are given in the next
+table (run E3 for release 1.1, run P1 for release 1.2).
+
+=================================  ==============  ==============
+Figure                             Release 1.1     Release 1.2
+=================================  ==============  ==============
+Power at TT on the workload        34.73 mW        33.72 mW
+Internal, switching power          10.62, 5.32 mW  9.80, 5.13 mW
+Clock network power                3.11 mW         2.14 mW
+SRAMs, fixed and measured          18.00, 3.40 mW  18.00, 3.40 mW
+core_clk insertion, SS and FF      291.4, 156.0    281.8, 147.9
+                                   ps              ps
+hclk insertion, SS and FF          207.8, 107.9    194.7, 99.0
+                                   ps              ps
+Clock slew at TT                   30.5 ps         52.2 ps
+Setup, func SS and FF              +24.4, +274.7   +26.1, +281.2
+                                   ps              ps
+Hold, func SS and FF               +26.0, +12.4    +17.8, +7.2
+                                   ps              ps
+=================================  ==============  ==============
+
+The port budgets of section 6 count from the mean clock arrival, so the
+Liberty models of release 1.2 give their port timing from the new insertion.
+The chip's clock tree must balance the block's ``core_clk`` pin to the new
+insertion. A chip that was balanced to release 1.1 sees the block's
+registers 8 to 13 ps earlier at SS and FF. Placed cells fell from 43,961 to
+40,973, and the IR drop is 0.475% on VDD and 0.481% on VSS (0.490% and
+0.417% in release 1.1).

@@ -714,6 +714,9 @@ each SRAM keeps that overlap small.
 16 Clock tree
 =============
 
+16.1 Releases 1.0 and 1.1
+-------------------------
+
 The ``core_clk`` tree is built from the south pin near the centre of the
 correlation array, with skew bounded to 25 ps and clock wires
 estimated on M5. The SRAM clock pins hang on the register tree, behind their
@@ -721,6 +724,36 @@ clock gates, not on a tree of their own. The ``hclk`` tree serves the AHB-Lite
 block and the fabric half of the crossings near the south edge. The registers
 on port paths are clocked within 30 ps of the mean clock arrival, from which
 the port budgets count.
+
+16.2 Release 1.2
+----------------
+
+From revision 1.2 the tree is built for power. Most of the clock network's
+power is the switching of the register clock pins and their wires, which no
+tree can change, so the tree saves on the cells above them. The clock pins
+are those of release 1.1, and each SRAM gate still stands beside its SRAM's
+clock pin. The structure is as follows.
+
+* Every clock gate sits at the centroid of its registers, where placement
+  already puts it, and drives its own tree. The gates of the datapath open
+  in 0.88 of the workload's cycles, so the trees behind them cost nearly as
+  much as free-running ones, and the gates themselves toggle at their clock
+  pins in every cycle. The gates use sizes up to ICGx5, with a 2.2 fF clock
+  pin, and never the dual-clock gates with 6 fF.
+* The tree uses BUFx4, BUFx6f and BUFx8. BUFx12f is kept for the top two
+  levels of ``core_clk`` and a few cells of the ``hclk`` tree. The levels above the leaves run with slow edges (up to
+  150 ps at SS), so that few, small buffers carry the clock across the core.
+* The leaves drive up to 40 registers within 50 um and aim at about 75 ps at
+  SS, which gives about 52 ps at TT against the limit of 60 ps.
+* Skew is bounded to 64 ps, the builder's own estimate of what its
+  legalization and routing need, in place of 25 ps. Sign-off reads 23 ps
+  of skew.
+
+The ``core_clk`` tree then has six levels in place of nine and 282 ps of
+insertion at SS in place of 291 ps, and the two trees have 487 buffers in
+place of 970. A shorter path from the root to the leaves also leaves less of the launch
+and capture branches apart for the derates. The registers on port paths
+stay within 30 ps of the mean arrival.
 
 
 17 Vt mix
@@ -854,7 +887,9 @@ accumulators.
 The next table lists the revisions of this specification and what each
 changed. Revision 1.0 describes release 1.0. Revision 1.1 describes release
 1.1, which is made as an ECO on the released layout of 1.0, so its outline,
-pins and budgets are those of 1.0.
+pins and budgets are those of 1.0. Revision 1.2 describes release 1.2, the
+function of 1.1 laid out again for power with the outline, pins and budgets
+of 1.1.
 
 ========  ===========  ======================================================
 Revision  Release      Change
@@ -864,4 +899,7 @@ Revision  Release      Change
                        RESULT_STATUS.FAULT_COLUMN (interface specification,
                        sections 6.1, 6.3 and 7). No port, budget or timing
                        target changes
+1.2       1.2          Clock tree built for power (section 16.2), laid out
+                       again on the abstract of release 1.1. No change of
+                       function, port, budget or timing target
 ========  ===========  ======================================================
