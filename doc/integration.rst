@@ -416,6 +416,34 @@ Hold, func SS and FF               +26.0, +12.4    +17.8, +7.2
 
 The port budgets of section 6 count from the mean clock arrival, so the
 Liberty models of release 1.2 give their port timing from the new insertion.
+The next table gives the largest value of each kind of arc in the SS models
+of both releases (``eqf_top_SS.lib`` of ``eco/views`` and ``power/views``),
+over every bit of the port and every slew and load of its table, in ps.
+
+==========================  ============================  ======  ======
+Port                        Arc                           1.1     1.2
+==========================  ============================  ======  ======
+``core_clk``                clock tree path, max and min  341.1,  326.7,
+                                                          301.7   279.7
+``hclk``                    clock tree path, max and min  259.0,  224.8,
+                                                          225.8   198.9
+``s_axis_tdata``            setup, hold                   -6.2,   19.6,
+                                                          244.6   206.6
+``s_axis_tuser``            setup, hold                   -52.3,  2.8,
+                                                          253.4   201.3
+``s_axis_tready``           clock to output               1023.3  910.1
+``coef_data``               clock to output               808.3   797.0
+``haddr``                   setup, hold                   291.9,  282.0,
+                                                          182.4   159.5
+``hwdata``                  setup, hold                   61.6,   110.0,
+                                                          180.1   157.9
+``hrdata``                  clock to output               1097.0  1087.0
+==========================  ============================  ======  ======
+
+The setup times of the pixel inputs and of ``hwdata`` grew by 26 to 55 ps,
+and their hold times fell. Every port still meets its budget of section 6 in
+sign-off (run P1), and the chip must time the block with the models of the
+release that it takes.
 The chip's clock tree must balance the block's ``core_clk`` pin to the new
 insertion. A chip that was balanced to release 1.1 sees the block's
 registers 8 to 13 ps earlier at SS and FF. Placed cells fell from 43,961 to

@@ -2,9 +2,9 @@
 .. power_02_layout.rst  Release 1.2 layout for power, plan against result
 .. ---------------------------------------------------------------------------
 
-=======================================================
+=========================================================
 Run pw-2: release 1.2 laid out for power, plan and result
-=======================================================
+=========================================================
 
 1 Result
 ========
