@@ -25,11 +25,12 @@ splits are made there.
   found forward through other unnamed cells.
 
 Sign-off gives 34.727 mW (``power_mw``) and 3.106 mW for the clock network
-(``clock_power_mw``). The instance file sums to 16.664 mW beside the fixed
+(``clock_power_mw``). Its instance file sums to 16.727 mW beside the fixed
 18 mW of the six SRAMs, which the instance file leaves out. The table below
-gives each group with its share of the 34.727 mW. The 0.063 mW between the
-sum and ``power_mw`` are fill, tap and port items that the instance file
-does not list by group.
+gives each group with its share of the 34.727 mW. The regrouping computes
+every instance again in a session of its own, and its sum is 0.063 mW (0.4%
+of the measured part) below the 16.727 mW of sign-off's instance file. The
+cause of that difference was not found, and it is left in the table.
 
 =============================  ======  ======  =======  ==============================================
 Group                          Cells   mW      Share %  Largest (mW)
