@@ -30,3 +30,4 @@ PW2,b45dd9a,2026-12-23,signoff-partial,2,,,0.0,,11.1,,,release 1.2 layout with t
 PW3,435ca67,2026-12-23,signoff-partial,2,,,0.0,,7.2,,,release 1.2 settings of commit 435ca67 (slew 150 ps above the leaves; no dual-clock gates; hold margin 10 ps; power recovery above 20 ps): power 33.72 mW clock 2.14 mW; frozen electrical slack clocks power pass; the layout of P1; setup +26.1 ps SS
 PW4,0ed88e3,2026-12-23,signoff-partial,2,,,0.0,,6.2,,,PW3 with the SRAM clock gates left where placement put them (temporary change of flow/cts.tcl; not kept): power 33.73 mW clock 2.14 mW; no gain; setup +24.6 ps SS
 P1,0ed88e3,2026-12-23,signoff,2,40973,7098.7,0.0,0.0,7.2,0,0,release 1.2 whole sign-off --record: SIGNOFF OPEN (mutants 25 of 30 and goal power_mw 33.72 against 33.70 on their rows); 28 passed; frozen equiv rtl drc lvs pass; clock_power_mw 2.14 (goal 2.20 met); LEF equal to 1.1's
+R3,629f9f0,2026-12-23,signoff,2,40973,7098.7,0.0,0.0,7.2,0,0,release run of 1.2: make signoff from a clean checkout with the lock beside it in 7033 s exit 0; 1.0 OPEN (mutants 25 of 30 on its tool row); 1.1 OPEN (mutants); 1.2 OPEN (mutants and goal power_mw); release checksums OK; 1.2 DEF equal to P1's; every own check passes
