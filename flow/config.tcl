@@ -62,6 +62,9 @@ set tracks_script          $platform_dir/openRoad/make_tracks.tcl
 set target_utilization     0.56
 set target_aspect          1.4
 set core_margin            1.08
+# Rows and sites of the core, {ROWS SITES}, where a released outline fixes
+# them; empty sizes the core from the netlist
+set core_rows_sites        {}
 set site_name              asap7sc7p5t
 set row_height             0.270
 set site_width             0.054

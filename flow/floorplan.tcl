@@ -87,6 +87,13 @@ for {set round 0} {$round < 4} {incr round} {
 set row_count   [expr {int(round($core_height / $row_height))}]
 set core_height [expr {$row_count * $row_height}]
 set site_count  [expr {int(round($core_height * $target_aspect / $site_width))}]
+
+# A released outline fixes the rows and sites instead
+if {[llength $core_rows_sites] == 2} {
+  lassign $core_rows_sites row_count site_count
+  set core_height [expr {$row_count * $row_height}]
+  puts "floorplan: core of $row_count rows and $site_count sites as set"
+}
 set core_width  [expr {$site_count * $site_width}]
 
 puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um (%d rows)" \
