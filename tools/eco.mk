@@ -35,7 +35,7 @@ CLEAN_DIRS        += $(ECO_DIR)
 # records, views and sign-off settings are copied but not hashed, since the
 # patched design does not read them.
 ECO_FILES    := { git ls-files -z 2>/dev/null || find . \( -path ./build -o -path ./.git \) -prune -o -type f -printf '%P\0'; }
-ECO_UNHASHED := ^(doc|runs|views|eco/views|signoff|\.ci)/|^README
+ECO_UNHASHED := ^(doc|runs|views|eco/views|fast/views|signoff|\.ci)/|^README
 
 $(ECO_SRC)/tree.sha256: FORCE
 	@mkdir -p $(ECO_DIR)

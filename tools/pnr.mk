@@ -127,6 +127,9 @@ $(VIEWS_DIR)/eqf_top_%.lib: $(VIEWS_INPUTS) $(VIEWS_SOURCE).spef $(PNR_SDC) $(PN
 	@grep -E '^views:|FLOW-FAIL|LPN-0006' $(VIEWS_DIR)/logs/model_$*.log
 	@test -s $@
 
+# The layout's constraints of a mode, func or shift
+mode_sdc = $(if $(filter shift,$(1)),$(PNR_SHIFT_SDC),$(PNR_SDC))
+
 # Hand-off constraints of one mode and corner (stem func_SS and so on), with
 # sign-off's budgets written out as numbers
 # REFERENCE_NETLIST, where given, is read in place of the DEF (see the script)
@@ -136,7 +139,7 @@ $(VIEWS_DIR)/eqf_%.sdc: scripts/handoff_sdc.tcl scripts/check_common.tcl $(PNR_S
                         $(VIEWS_SOURCE).def $(VIEWS_SOURCE).spef $(REFERENCE_NETLIST)
 	@mkdir -p $(VIEWS_DIR)/logs
 	@MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) REFERENCE_NETLIST=$(REFERENCE_NETLIST) \
-	  SDC=constraints/eqf_$(firstword $(subst _, ,$*)).sdc DEF=$(VIEWS_SOURCE).def SPEF=$(VIEWS_SOURCE).spef OUTPUT=$@ \
+	  SDC=$(call mode_sdc,$(firstword $(subst _, ,$*))) DEF=$(VIEWS_SOURCE).def SPEF=$(VIEWS_SOURCE).spef OUTPUT=$@ \
 	  $(if $(REFERENCE_NETLIST),$(VIEWS_STA),$(VIEWS_RUN)) scripts/handoff_sdc.tcl > $(VIEWS_DIR)/logs/handoff_$*.log 2>&1 \
 	  || { grep -v '^\[INFO' $(VIEWS_DIR)/logs/handoff_$*.log | tail -20; exit 1; }
 	@grep -E '^handoff:' $(VIEWS_DIR)/logs/handoff_$*.log
@@ -199,7 +202,7 @@ $(VIEWS_CHECK_DIR)/check_scan.txt: $(VIEWS_CHECKED) scripts/scan_lengths.py $(VI
 # reference of each hand-off file (stem func_SS and so on)
 $(VIEWS_CHECK_DIR)/slacks_signoff_%.tsv: $(VIEWS_CHECKED) $(PNR_SDC) $(PNR_SHIFT_SDC) $(VIEW_IN)/eqf_top.v $(VIEW_IN)/eqf_top.spef
 	$(call views_check,signoff_$*,port_slacks,$(VIEWS_STA),CORNER=$(lastword $(subst _, ,$*)) \
-	  NETLIST=$(VIEW_IN)/eqf_top.v SPEF=$(VIEW_IN)/eqf_top.spef SDC=constraints/eqf_$(firstword $(subst _, ,$*)).sdc SLACKS=$@)
+	  NETLIST=$(VIEW_IN)/eqf_top.v SPEF=$(VIEW_IN)/eqf_top.spef SDC=$(call mode_sdc,$(firstword $(subst _, ,$*))) SLACKS=$@)
 
 $(VIEWS_CHECK_DIR)/check_sdc_eqf_%.txt: $(VIEWS_CHECKED) $(VIEW_IN)/eqf_%.sdc $(VIEWS_CHECK_DIR)/slacks_signoff_%.tsv \
                                         $(VIEW_IN)/eqf_top.v $(VIEW_IN)/eqf_top.spef

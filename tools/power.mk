@@ -32,7 +32,7 @@ CLEAN_DIRS        += $(POWER_DIR)
 
 # The copy is made anew only when a hashed committed file or a patch changes,
 # as for release 1.1
-POWER_UNHASHED := ^(doc|runs|views|eco/views|power/views|signoff|\.ci)/|^README
+POWER_UNHASHED := ^(doc|runs|views|eco/views|power/views|fast/views|signoff|\.ci)/|^README
 
 $(POWER_SRC)/tree.sha256: FORCE
 	@mkdir -p $(POWER_DIR)

@@ -7,7 +7,7 @@ SYNTH_VT  ?= R L
 SYNTH_DIR ?= build/synth
 
 SYNTH_RTL := $(wildcard rtl/*.sv)
-SYNTH_SDC := constraints/eqf_func.sdc
+SYNTH_SDC ?= constraints/eqf_func.sdc
 
 # Lines of the log kept beside the netlist
 SYNTH_EXCERPT := ^(ERROR|Warning)|FLOW-04[02]|PROOF-001|generated-by: gatesyn
@@ -20,14 +20,18 @@ synth: $(SYNTH_DIR)/eqf.v
 # Main netlist
 # ============================================================================
 
-# A change of LANES or SYNTH_VT alone must also rebuild the netlist
+# A change of LANES, SYNTH_VT or the constraints' path alone must also
+# rebuild the netlist. The block's own constraints leave the settings line
+# as it was.
+SYNTH_SDC_TAG := $(if $(filter constraints/eqf_func.sdc,$(SYNTH_SDC)),, SDC=$(SYNTH_SDC))
+
 $(SYNTH_DIR)/settings.txt: FORCE
 	@mkdir -p $(@D)
-	@echo "LANES=$(LANES) VT=$(SYNTH_VT)" | cmp -s - $@ || echo "LANES=$(LANES) VT=$(SYNTH_VT)" > $@
+	@echo "LANES=$(LANES) VT=$(SYNTH_VT)$(SYNTH_SDC_TAG)" | cmp -s - $@ || echo "LANES=$(LANES) VT=$(SYNTH_VT)$(SYNTH_SDC_TAG)" > $@
 
 $(SYNTH_DIR)/eqf.v: tools/synth.tcl $(SYNTH_RTL) $(SYNTH_SDC) $(SYNTH_DIR)/settings.txt
 	rm -rf $(SYNTH_DIR)/stages
-	gatesyn tools/synth.tcl $(LANES) $(SYNTH_DIR) "$(SYNTH_VT)" > $(SYNTH_DIR)/synth.log 2>&1 \
+	gatesyn tools/synth.tcl $(LANES) $(SYNTH_DIR) "$(SYNTH_VT)" $(SYNTH_SDC) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '$(SYNTH_EXCERPT)' $(SYNTH_DIR)/synth.log > $(SYNTH_DIR)/synth_excerpt.txt || true
 	cat $(SYNTH_DIR)/synth_excerpt.txt $(SYNTH_DIR)/counts.txt

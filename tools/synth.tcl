@@ -2,13 +2,17 @@
 # synth.tcl  Synthesis of eqf_top at the slow corner
 # ----------------------------------------------------------------------------
 
-# Logic flavours are "R L" unless given, and "R L SL" lets SLVT in
-lassign $argv lanes out_dir vt_classes
+# Logic flavours are "R L" unless given, and "R L SL" lets SLVT in. The
+# constraints are the functional ones of the block unless given.
+lassign $argv lanes out_dir vt_classes sdc_file
 if {$lanes eq "" || $out_dir eq ""} {
-    error "usage: gatesyn tools/synth.tcl LANES OUT_DIR \[VT_CLASSES\]"
+    error "usage: gatesyn tools/synth.tcl LANES OUT_DIR \[VT_CLASSES\] \[SDC\]"
 }
 if {$vt_classes eq ""} {
     set vt_classes {R L}
+}
+if {$sdc_file eq ""} {
+    set sdc_file constraints/eqf_func.sdc
 }
 file mkdir $out_dir
 
@@ -76,7 +80,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff constraints/eqf_func.sdc
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Port budgets count from the mean clock arrival at the registers, as in
 # sign-off, so the clock tree is taken as balanced and ideal here. Left to
