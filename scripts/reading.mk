@@ -1,0 +1,53 @@
+# ----------------------------------------------------------------------------
+# reading.mk  Setup readings of a netlist and a placement
+# ----------------------------------------------------------------------------
+
+READING_DIR        ?= build/reading
+READING_SDC        ?= constraints/eqf_fast_func.sdc
+READING_NETLIST    ?= build/power/src/build/synth/eqf.v
+READING_DEF        ?= build/power/pnr/6_detail.def
+READING_PATH_COUNT ?= 100
+
+READING_RUN := openroad -no_init -no_splash -threads 4 -exit
+
+.PHONY: timing-reading-synth timing-reading-placed
+
+# $(call timing_reading,NAME,INPUT) runs the reading into NAME.txt and shows
+# it without the full paths at its end
+define timing_reading
+	@mkdir -p $(READING_DIR)
+	@$2 SDC=$(READING_SDC) PATH_COUNT=$(READING_PATH_COUNT) REPORT=$(READING_DIR)/$1.txt \
+	  $(READING_RUN) scripts/timing_reading.tcl > $(READING_DIR)/$1.log 2>&1 \
+	  || { grep -v '^\[INFO' $(READING_DIR)/$1.log | tail -25; exit 1; }
+	@sed '/^8\. /,$$d' $(READING_DIR)/$1.txt
+endef
+
+timing-reading-synth:
+	$(call timing_reading,synth,NETLIST=$(READING_NETLIST) DEF=)
+
+timing-reading-placed:
+	$(call timing_reading,placed,NETLIST= DEF=$(READING_DEF))
+
+# ============================================================================
+# Input paths of a final layout
+# ============================================================================
+
+# Worst setup and hold path of each input group, split into the data path,
+# the capture clock and the register's own check. DRIVERS=drop leaves the
+# port drivers out, as the timing models are written.
+INPUT_PATHS_DEF     ?= build/fast/pnr/10_leakage.def
+INPUT_PATHS_SPEF    ?= $(INPUT_PATHS_DEF:.def=.spef)
+INPUT_PATHS_SDC     ?= constraints/eqf_fast_func.sdc
+INPUT_PATHS_CORNER  ?= SS
+INPUT_PATHS_DRIVERS ?= drop
+INPUT_PATHS_REPORT  ?= $(READING_DIR)/input_paths_$(INPUT_PATHS_CORNER)_$(INPUT_PATHS_DRIVERS).txt
+
+.PHONY: input-paths
+
+input-paths:
+	@mkdir -p $(dir $(INPUT_PATHS_REPORT))
+	@DEF=$(INPUT_PATHS_DEF) SPEF=$(INPUT_PATHS_SPEF) SDC=$(INPUT_PATHS_SDC) CORNER=$(INPUT_PATHS_CORNER) \
+	  DRIVERS=$(INPUT_PATHS_DRIVERS) REPORT=$(INPUT_PATHS_REPORT) \
+	  $(READING_RUN) scripts/input_paths.tcl > $(INPUT_PATHS_REPORT:.txt=.log) 2>&1 \
+	  || { grep -v '^\[INFO' $(INPUT_PATHS_REPORT:.txt=.log) | tail -25; exit 1; }
+	@cat $(INPUT_PATHS_REPORT)
