@@ -58,12 +58,15 @@ fast-src: $(FAST_SRC)/tree.sha256
 
 # Synthesis targets the shorter period. The layout goes to folders beside
 # the copy, so that a new copy keeps them.
-FAST_MAKE = $(MAKE) --no-print-directory -C $(FAST_SRC) PNR_DIR=../pnr VIEWS_DIR=../views \
+# Every call into the copy names the synthesis settings, since any of its
+# rules may remake the netlist.
+FAST_SYNTH_MAKE = $(MAKE) --no-print-directory -C $(FAST_SRC) SYNTH_SDC=$(FAST_SDC) SYNTH_VT="$(FAST_SYNTH_VT)"
+FAST_MAKE = $(FAST_SYNTH_MAKE) PNR_DIR=../pnr VIEWS_DIR=../views \
             FLOW_SETTINGS=$(FAST_SETTINGS) PIN_SOURCE_DEF=$(abspath $(FAST_PIN_FILE)) \
             PNR_SDC=$(FAST_SDC) PNR_SHIFT_SDC=$(FAST_SHIFT_SDC)
 
 $(FAST_SYNTH): $(FAST_SRC)/tree.sha256
-	$(MAKE) --no-print-directory -C $(FAST_SRC) synth SYNTH_SDC=$(FAST_SDC) SYNTH_VT="$(FAST_SYNTH_VT)"
+	$(FAST_SYNTH_MAKE) synth
 	@touch $@
 
 fast-synth: $(FAST_SYNTH)
@@ -137,6 +140,7 @@ fast-checks: fast-layout
 	  $(MAKE) --no-print-directory $$check $(FAST_CHECK_ENV) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory fast-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory crossing-bins CROSSING_SRC=$(FAST_SRC) || status=1; \
 	exit $$status
 
 # Floorplan and scan targets of the 1.3 layout against its own floorplan, on

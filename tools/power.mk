@@ -24,7 +24,8 @@ POWER_ACTIVITY_FILE ?= $(ECO_SIGNOFF_OUT)/activity/activity.tcl
 CLEAN_DIRS        += $(POWER_DIR)
 
 .PHONY: power-src power-synth power-layout power-cts power-gds power-views power-views-update \
-        power-signoff power-checks power-check-floorplan power-stage-report
+        power-signoff power-checks power-check-floorplan power-stage-report \
+        power-picture
 
 # ============================================================================
 # Patched copy of the tree
@@ -55,7 +56,11 @@ power-src: $(POWER_SRC)/tree.sha256
 
 # The copy's own rules run inside it. Its layout goes to folders beside the
 # copy, so that a new copy keeps them.
-POWER_PIN_SOURCE := $(ECO_PNR_DIR)/$(ECO_FINAL_STAGE).def
+#
+# The pins are copied from the final DEF of release 1.1. CI passes the
+# committed pin file of the released 1.2 abstract instead, which holds the
+# same pins, so that it need not build the 1.0 and 1.1 layouts first.
+POWER_PIN_SOURCE ?= $(ECO_PNR_DIR)/$(ECO_FINAL_STAGE).def
 POWER_MAKE = $(MAKE) --no-print-directory -C $(POWER_SRC) PNR_DIR=../pnr VIEWS_DIR=../views \
              FLOW_SETTINGS=$(POWER_SETTINGS) PIN_SOURCE_DEF=$(abspath $(POWER_PIN_SOURCE))
 
@@ -76,6 +81,9 @@ power-gds: power-layout
 
 power-views: power-gds
 	$(POWER_MAKE) views PNR_FINAL_STAGE=$(POWER_FINAL_STAGE)
+
+power-picture: power-layout
+	$(POWER_MAKE) picture-routed PNR_FINAL_STAGE=$(POWER_FINAL_STAGE)
 
 # Copies the checked text views into power/views/, byte for byte
 power-views-update: power-views
