@@ -11,6 +11,7 @@ CLEAN_DIRS := $(SYNTH_DIR)
 
 include $(sort $(wildcard tools/*.mk))
 include scripts/formal.mk
+include scripts/reading.mk
 
 .PHONY: floorplan place scan detail cts route eco gds final picture picture-routed check-floorplan ci signoff release-checksums clean
 
@@ -109,10 +110,12 @@ SIGNOFF_DEF := $(PNR_DIR)/$(PNR_FINAL_STAGE).def
 # The views come first, since sign-off compares the committed ones with them.
 # Then sign-off's own verdict, and the project's checks on the same layout.
 # Release 1.1 follows: its ECO on that layout, its views, its sign-off and
-# its own checks (tools/eco.mk). The final DEFs of both are held against
-# their release records. Release 1.2 comes last: its whole flow from
-# synthesis, views, sign-off and own checks (tools/power.mk). Every step
-# runs, and the target fails if any of them failed.
+# its own checks (tools/eco.mk). Release 1.2 follows with its whole flow
+# from synthesis, views, sign-off and own checks (tools/power.mk), and
+# release 1.3 after it, whose pin file is first held against the rebuilt
+# 1.2 DEF (tools/fast.mk). The final DEFs of all four are then held against
+# their release records. Every step runs, and the target fails if any of
+# them failed.
 OWN_CHECKS := scan-sim reset-sim vt-report vt-paths utilization clock-report clock-tree \
               clock-gating check-floorplan overflow-sim
 
@@ -124,9 +127,12 @@ signoff: final views
 	done; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory release-checksums || status=1; \
 	$(MAKE) --no-print-directory power-signoff || status=1; \
 	$(MAKE) --no-print-directory power-checks || status=1; \
+	$(MAKE) --no-print-directory fast-pin-check || status=1; \
+	$(MAKE) --no-print-directory fast-signoff || status=1; \
+	$(MAKE) --no-print-directory fast-checks || status=1; \
+	$(MAKE) --no-print-directory release-checksums || status=1; \
 	exit $$status
 
 # The released layouts rebuild byte for byte, as their records give them

@@ -41,6 +41,22 @@ signoff_step() {
   return $status
 }
 
+# Setup slack at SS of a placed stage, from its metrics file
+setup_figure() {
+  awk -v file="$1" '
+    $1 == "stage"    { stage = $2 }
+    $1 == "worst_ps" { worst = $2; count++ }
+    $1 == "tns_ps"   { tns = $2 }
+    END {
+      number = "^-?[0-9]+([.][0-9]+)?$"
+      if (stage == "" || count != 1 || worst !~ number || tns !~ number) {
+        print "no readable stage, worst_ps and tns_ps lines in " file
+        exit 1
+      }
+      printf "setup at SS after %s: worst slack %s ps, TNS %s ps\n", stage, worst, tns
+    }' "$1"
+}
+
 # ============================================================================
 # Model and vectors
 # ============================================================================
@@ -71,12 +87,24 @@ step early         signoff_step signoff/eqf.toml build/signoff-early --early bui
 step floorplan     make check-floorplan
 
 # ============================================================================
-# Release 1.2: its flow through the clock tree on the pins of release 1.1
+# Release 1.2: its flow through the clock tree on the released pins
 # ============================================================================
 
-# Release 1.2 has no RTL patch of its own, so no equivalence proof runs here
-step power-flow       make power-cts
+# The pin file of the released 1.2 abstract holds the same pins as the final
+# DEF of release 1.1, so the 1.0 and 1.1 layouts are not built for them.
+# Release 1.2 has no RTL patch of its own, so no equivalence proof runs here.
+step power-flow       make power-cts POWER_PIN_SOURCE=fast/released_pins.def
 step power-floorplan  make power-check-floorplan POWER_CHECK_STAGE=7_cts
+
+# ============================================================================
+# Release 1.3: placement at 833 ps, setup, equivalence
+# ============================================================================
+
+step fast-flow         make fast-place
+step fast-floorplan    make fast-check-floorplan FAST_CHECK_STAGE=6_detail
+step fast-setup        setup_figure build/fast/pnr/reports/6_detail.metrics
+sed -n 's/^setup at SS/    &/p' "$LOG_DIR/fast-setup.log"
+step fast-equivalence  make fast-equiv-placed
 
 echo
 if [ $failed -ne 0 ]; then
