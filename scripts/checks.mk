@@ -11,6 +11,9 @@ PNR_DIR       ?= build/pnr
 SYNTH_NETLIST ?= build/synth/eqf.v
 FLOORPLAN_DEF ?= $(PNR_DIR)/3_pdn.def
 CHECK_SDC     ?= constraints/eqf_func.sdc
+# A released DEF whose outline a layout keeps, in place of the starting
+# utilization that sized the block
+OUTLINE_DEF   ?=
 CLOCK_CORNERS ?= SS TT FF
 
 # The layout stages are numbered, so the last DEF is the newest stage. Make
@@ -60,7 +63,7 @@ vt-paths:
 utilization:
 	@test -n "$(FINAL_DEF)" || { echo "utilization: no layout DEF in $(PNR_DIR)"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
-	@FLOORPLAN=$(FLOORPLAN_DEF) DEF=$(FINAL_DEF) \
+	@FLOORPLAN=$(FLOORPLAN_DEF) DEF=$(FINAL_DEF) OUTLINE_DEF=$(OUTLINE_DEF) \
 	  REPORT=$(CHECK_DIR)/utilization.txt \
 	  $(OPENROAD_RUN) scripts/utilization.tcl > $(CHECK_DIR)/utilization.log 2>&1 \
 	  || { grep -v '^\[INFO' $(CHECK_DIR)/utilization.log | tail -25; exit 1; }

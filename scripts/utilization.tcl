@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] check_common.tcl]
 set floorplan_file [input_file FLOORPLAN]
 set def_file       [input_file DEF]
 set report_file    [output_file REPORT]
+set outline_file   [optional_file OUTLINE_DEF]
 
 # Starting utilization of the specification
 set target_utilization 0.56
@@ -219,6 +220,27 @@ set rows {
 set start_figure [dict get $start whole]
 set verdict [expr {abs($start_figure - $target_utilization) <= $tolerance ? "PASS" : "FAIL"}]
 
+# A layout on a released outline is not sized from its own netlist. Its core
+# and die must be those of the released DEF instead, and the starting
+# utilization is reported only.
+set outline_line ""
+if {$outline_file ne ""} {
+  set outline_block [load_def $outline_file]
+  set same 1
+  foreach method {getCoreArea getDieArea} {
+    set ours   [$start_block $method]
+    set theirs [$outline_block $method]
+    foreach edge {xMin yMin xMax yMax} {
+      if {[$ours $edge] != [$theirs $edge]} {
+        set same 0
+      }
+    }
+  }
+  set verdict [expr {$same ? "PASS" : "FAIL"}]
+  set outline_line [format "outline %s the core and die of %s" \
+    [expr {$same ? "equals" : "differs from"}] $outline_file]
+}
+
 set lines {}
 lappend lines "Utilization of [$start_block getName]"
 lappend lines "start  $floorplan_file"
@@ -238,8 +260,15 @@ foreach {key label form} $rows {
 }
 lappend lines ""
 lappend lines [format "core %.3f x %.3f um, row %.3f um, site %.3f um" $core_width $core_height $row_height $site_width]
-lappend lines [format "utilization: %s, start %.2f%% against %.2f%% +- %.2f%%" $verdict \
-  [expr {100.0 * $start_figure}] [expr {100.0 * $target_utilization}] [expr {100.0 * $tolerance}]]
+if {$outline_file eq ""} {
+  lappend lines [format "utilization: %s, start %.2f%% against %.2f%% +- %.2f%%" $verdict \
+    [expr {100.0 * $start_figure}] [expr {100.0 * $target_utilization}] [expr {100.0 * $tolerance}]]
+} else {
+  lappend lines $outline_line
+  lappend lines [format "utilization: %s, %s; start %.2f%% on that outline (sized at %.2f%%)" $verdict \
+    [expr {$same ? "released outline kept" : "released outline not kept"}] \
+    [expr {100.0 * $start_figure}] [expr {100.0 * $target_utilization}]]
+}
 
 set channel [open $report_file w]
 puts $channel [join $lines \n]
