@@ -125,6 +125,7 @@ fast-pin-check: scripts/pin_file.py $(FAST_PIN_SOURCE)
 
 FAST_CHECK_ENV := PNR_DIR=$(FAST_PNR_DIR) CHECK_DIR=$(FAST_CHECK_DIR) \
                   FINAL_DEF=$(FAST_PNR_DIR)/$(FAST_FINAL_STAGE).def CHECK_SDC=$(FAST_SDC) \
+                  OUTLINE_DEF=$(FAST_PIN_SOURCE) \
                   FLOORPLAN_DEF=$(FAST_PNR_DIR)/3_pdn.def SYNTH_NETLIST=$(FAST_SYNTH) \
                   RESET_RTL="$(addprefix $(FAST_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))"
 
