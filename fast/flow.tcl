@@ -6,7 +6,8 @@
 # Floorplan
 # ============================================================================
 
-# The outline and pins of the released 1.2 abstract
+# The outline and pins of the released 1.2 abstract. A synthesis at the
+# shorter period has more cell area, which would otherwise size the core anew.
 set core_rows_sites        {437 3059}
 set pin_source_def         $::env(PIN_SOURCE_DEF)
 
@@ -20,12 +21,15 @@ lappend dont_use_cells     *ICGx*DC_ASAP7*
 # Clock tree
 # ============================================================================
 
+# Release 1.2's tree
 set clock_max_skew         64
 set clock_buffers          {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set clock_max_slew         150
 set clock_tree_options     {-sink_clustering_size 40 -sink_clustering_max_diameter 50}
 
-set hold_margin            10
+# Hold is repaired to 15 ps again. At 10 ps the routed layout kept 7.7 ps at
+# FF, and a top's flat timing reads hold inside a block some ps worse.
+set hold_margin            15
 set power_recovery_percent 100
 set power_recovery_margin  20
 
