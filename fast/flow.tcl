@@ -37,5 +37,7 @@ set power_recovery_margin  20
 # ECO and leakage recovery
 # ============================================================================
 
-set eco_slew_margin        10
-set leakage_slew_margin    10
+# 12% below the Liberty limit, so that sign-off's own extraction stays within
+# the 288 ps of the flow's 10%. At 10%, a hold buffer read 288.9 ps there.
+set eco_slew_margin        12
+set leakage_slew_margin    12
