@@ -12,6 +12,7 @@ CLEAN_DIRS := $(SYNTH_DIR)
 include $(sort $(wildcard tools/*.mk))
 include scripts/formal.mk
 include scripts/reading.mk
+include scripts/gate_power.mk
 
 .PHONY: floorplan place scan detail cts route eco gds final picture picture-routed check-floorplan ci signoff release-checksums clean
 
