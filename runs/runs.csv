@@ -31,3 +31,13 @@ PW3,435ca67,2026-12-23,signoff-partial,2,,,0.0,,7.2,,,release 1.2 settings of co
 PW4,0ed88e3,2026-12-23,signoff-partial,2,,,0.0,,6.2,,,PW3 with the SRAM clock gates left where placement put them (temporary change of flow/cts.tcl; not kept): power 33.73 mW clock 2.14 mW; no gain; setup +24.6 ps SS
 P1,0ed88e3,2026-12-23,signoff,2,40973,7098.7,0.0,0.0,7.2,0,0,release 1.2 whole sign-off --record: SIGNOFF OPEN (mutants 25 of 30 and goal power_mw 33.72 against 33.70 on their rows); 28 passed; frozen equiv rtl drc lvs pass; clock_power_mw 2.14 (goal 2.20 met); LEF equal to 1.1's
 R3,629f9f0,2026-12-23,signoff,2,40973,7098.7,0.0,0.0,7.2,0,0,release run of 1.2: make signoff from a clean checkout with the lock beside it in 7033 s exit 0; 1.0 OPEN (mutants 25 of 30 on its tool row); 1.1 OPEN (mutants); 1.2 OPEN (mutants and goal power_mw); release checksums OK; 1.2 DEF equal to P1's; every own check passes
+FR1,cdb427d,2026-12-24,placement,2,37828,,-82.0,-9859.6,25.6,,,release 1.2 timed at 833 ps with nothing else changed (make timing-reading-placed): 316 failing endpoints in u_corr_array and u_solver; synthesis netlist -26.3 ps with no wires
+FR2,cdb427d,2026-12-24,signoff-partial,2,,,,,,,,sign-off --only power of release 1.2's layout under eqf-fast: 35.653 mW at 833 ps (33.724 at 941 ps in P1); its activity serves the 1.3 stage power reports
+F1,cdb427d,2026-12-24,route,2,40838,,0.0,0.0,6.8,0,0,release 1.2's 941 ps netlist at 833 ps with 1.2's settings (the copy was re-synthesized with the block's constraints): setup +15.1 ps routed; leakage recovery stopped below its 20 ps margin
+F2,cdb427d,2026-12-24,route,2,42206,,0.0,0.0,4.9,0,0,F1 with repair margins 30/30/25 ps: setup +43.6 ps routed; 13.3% SLVT before recovery; leakage recovery stopped (hold below 5 ps)
+F3,cdb427d,2026-12-24,leakage,2,43782,,0.0,0.0,11.5,0,0,F2 with hold margin 15 ps: +20.0 ps after recovery; 3.4% SLVT; 37.57 mW in the flow's stage report
+F4,fdc454f,2026-12-24,leakage,2,42840,,0.0,0.0,7.7,0,0,833 ps synthesis with 1.2's settings: +30.8 ps routed, +20.0 after recovery; 2.0% SLVT 9.0% LVT; sign-off --only power 36.264 mW
+F5,72ab1e0,2026-12-24,leakage,2,44686,,0.0,0.0,10.6,0,0,F4 with hold margin 15 ps: +27.1 ps routed, +20.0 after recovery; 1.8% SLVT; sign-off --only power 36.387 mW
+FS1,72ab1e0,2026-12-24,signoff,2,44686,7432.1,0.0,0.0,10.1,0,0,whole sign-off of F5: SIGNOFF FAIL on mutants alone (pending row added during the run); worst signal slew at SS 288.9 ps over the flow's 288 ps; setup +25.5 ps
+F6,9c29fe5,2026-12-24,leakage,2,44696,7432.1,0.0,0.0,10.6,0,0,F5 with 12% slew margins in the ECO and leakage recovery: four cells stay SLVT; final layout of release 1.3 (DEF ab476d81...)
+FS2,9c29fe5,2026-12-24,signoff,2,44696,7432.1,0.0,0.0,10.1,0,0,release 1.3 whole sign-off --record: SIGNOFF OPEN (mutants 25 of 30 on its row); 29 passed; frozen equiv rtl drc lvs goals pass; power 36.39 mW (goal 37.0); setup +25.5 ps SS; worst signal slew 277.9 ps; LEF equal to 1.2's

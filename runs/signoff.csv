@@ -35,6 +35,24 @@ eqf-eco,setup_slack_ns,0.024446
 eqf-eco,synth_cells,35864
 eqf-eco,timed_endpoints,42742
 eqf-eco,wire_length_um,262648
+eqf-fast,bench_coef_latency_cycles,2603
+eqf-fast,bench_cycles,19724
+eqf-fast,bench_latency_one_cycles,1366
+eqf-fast,bench_pixel_pairs_per_cycle,2
+eqf-fast,bench_ready_after_core_reset_cycles,12
+eqf-fast,cell_area_um2,7432.14
+eqf-fast,core_area_um2,19490.3
+eqf-fast,die_area_um2,20106.6
+eqf-fast,excepted_endpoints,708
+eqf-fast,exceptions,14
+eqf-fast,hold_slack_ns,0.010123
+eqf-fast,max_delays_ns,0.833
+eqf-fast,period_ns,0.833
+eqf-fast,power_mw,36.3869
+eqf-fast,setup_slack_ns,0.025518
+eqf-fast,synth_cells,37732
+eqf-fast,timed_endpoints,42742
+eqf-fast,wire_length_um,265789
 eqf-power,bench_coef_latency_cycles,2603
 eqf-power,bench_cycles,19719
 eqf-power,bench_latency_one_cycles,1366
