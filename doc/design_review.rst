@@ -15,7 +15,9 @@ concrete cases through it. DR-1 to DR-10 come from the first review and DR-11
 to DR-16 from the second. DR-17 to DR-25 come from a reading of the signed-off
 block at RTL freeze, against its views, documents and reports. DR-26 is the
 change request of release 1.1, and DR-27 and DR-28 come from a reading of
-release 1.0. Every fix is part of the Steppe-EQF specification or
+release 1.0. DR-29 to DR-32 come from a reading of release 1.1 for release
+1.2. DR-33 to DR-37 are faults of the change request of release 1.3, the
+1.2 GHz speed grade, and DR-38 to DR-43 come from a reading of release 1.2. Every fix is part of the Steppe-EQF specification or
 the interface specification. The findings are listed in the next table. Bench
 runs are named by their ``test=`` value, and model tests are in
 ``model/test_eqf_model.py``.
@@ -331,6 +333,121 @@ runs are named by their ``test=`` value, and model tests are in
        internal and leakage figures, for every release.
      - ``make power-reading`` on run E3 (``runs/power_01_reading.rst``) and
        on run P1; integration notes, sections 4.2 and 11.
+   * - DR-33
+     - The 941 ps period is written outside the limits: in both SDCs (the
+       clock, the crossing and reset bounds), the design descriptions, the
+       scan budgets of half a cycle and the constraint paths that synthesis,
+       the views and the checks read. A change of the shared SDC would
+       synthesize release 1.0 anew and break its checksum.
+     - medium
+     - Release 1.3 has its own constraints and design description at 833 ps
+       (scan budgets of 416.5 ps). Synthesis, the views and the checks take
+       the constraints' path as a setting whose default is the block's own.
+     - Run FS2 (``sdc`` and ``clocks`` pass at 833 ps); a clean clone of
+       commit cdb427d rebuilt the released DEFs of 1.0, 1.1 and 1.2 byte for
+       byte; run R4 (``make release-checksums``).
+   * - DR-34
+     - A deeper pipeline in the pixel path or the FMA fails the locked
+       bench, which holds the idle-solver latency to exactly 1,366 cycles.
+     - medium
+     - No RTL patch. The speed grade closes with cells: synthesis at 833 ps
+       with LVT, repair with SLVT and leakage recovery.
+     - Run FS2: ``bench`` passes on release 1.3's RTL (latency 1,366 cycles
+       with the solver idle, 2,603 cycles worst, 2.0 pixel pairs per cycle).
+   * - DR-35
+     - The flow's stage power report converts transitions per second into
+       transitions per cycle of the current SDC, so activity from a 941 ps
+       run reads about 11% low at 833 ps.
+     - low
+     - Release 1.3's power is judged by sign-off's own power check, and the
+       stage reports of the work use run FR2's activity, from a sign-off of
+       release 1.2 at 833 ps.
+     - ``runs/fast_02_layout.rst``, section 6: the stage report on the
+       final layout with FR2's activity beside FS2's ``power_mw`` and
+       ``clock_power_mw``.
+   * - DR-36
+     - At 833 ps the 2,500 ps fabric period is three core cycles and 1 ps,
+       so the bench's sweep of ``hclk`` edges moves 1 ps per edge and its
+       crossing run reaches 7 of its 12 phase bins, and passes.
+     - medium
+     - ``make crossing-bins`` runs the locked bench's crossing run
+       (``test=cdc``) at 820 ps, where the sweep moves 40 ps per edge, and
+       requires all 12 bins and every pair write in its bin. It is one of
+       release 1.3's own checks.
+     - ``make crossing-bins``: 12 of 12 bins at 820 ps; 7 of 12 (29 of 36
+       writes missed their bin) at 833 ps, where it fails.
+   * - DR-37
+     - CI proved no netlist of release 1.3, which is synthesized anew with
+       other cells.
+     - medium
+     - CI lays release 1.3 out through placement and proves its placed
+       netlist equal to its RTL (``make fast-equiv-placed``).
+     - CI step ``fast-equivalence``; one gate changed from AND2 to OR2 in a
+       copy of the netlist gave 9,114 differing points and no proof (exit
+       2 after 513 s).
+   * - DR-38
+     - The README's picture was release 1.0's, and release 1.2 had none.
+     - low
+     - The routed pictures of releases 1.2 and 1.3 are committed, drawn by
+       ``make power-picture`` and ``make fast-picture``, and the README
+       shows release 1.3's.
+     - Release 1.2's layout as rebuilt for run FR1 (DEF 9475a234...) and
+       release 1.3's final layout (run FS2).
+   * - DR-39
+     - The register clock pins are the largest group above the SRAMs' fixed
+       power, and the reading gave the enable duty of the pixel-path gates
+       only.
+     - low
+     - ``make gate-power`` splits the group by clock gate, with each gate's
+       registers, enable duty, data activity and power, and the power of
+       pulses in which a whole register bank holds its value.
+     - Run FS2 (``runs/fast_02_layout.rst``, section 5): the split adds up
+       to the group's 3.82 mW. The datapath gates open in 0.883 of the
+       cycles and their words change in nearly every pulse. The ungated
+       registers (0.31 mW) and the solver's result banks behind a gate open
+       in 0.406 of the cycles are clocked without need, at least 0.42 mW of
+       pulses, of which an RTL change could win back 0.1 to 0.15 mW.
+   * - DR-40
+     - Hold at FF fell to +7.2 ps in release 1.2 after the hold margin went
+       from 15 to 10 ps.
+     - low
+     - Release 1.3 repairs hold to 15 ps, since the faster cells at FF leave
+       less hold slack and a top's flat timing reads hold inside a block a
+       few ps worse (specification, section 16.3).
+     - Runs F4, F5 and FS2: at 10 ps the routed layout kept +7.7 ps at FF
+       with 2,963 hold buffers, at 15 ps +10.6 ps with 4,808 and 0.12 mW
+       more. Sign-off reads +10.1 ps at FF and +30.1 ps at SS; the hold
+       buffers take 0.42 mW on the workload.
+   * - DR-41
+     - CI was timed at 19.3 minutes beside a whole sign-off run, within a
+       minute of its limit, before release 1.3 was added.
+     - low
+     - Release 1.2's CI step takes its pins from the committed pin file,
+       which gives byte-identical floorplan and clock tree DEFs, so CI no
+       longer builds the 1.0 and 1.1 layouts. ``make signoff`` holds the pin
+       file against the rebuilt 1.2 DEF.
+     - Run C1, ``.ci/run`` from a clean clone of the release commit with
+       the machine otherwise idle (``runs/release_1.3.rst``).
+   * - DR-42
+     - The 1.2 Liberty views give the pixel inputs and ``hwdata`` 26 to
+       55 ps more setup than 1.1's, unexplained.
+     - low
+     - The cause is given in the integration notes, section 6.3, with the
+       parts of each arc for releases 1.1, 1.2 and 1.3: an earlier clock at
+       the input registers, a third hold buffer on the pixel data and a
+       moved ``s_axis_tuser`` register.
+     - ``make input-paths`` on the final layouts of 1.1, 1.2 and 1.3, which
+       reproduces the models' arcs at zero slew.
+   * - DR-43
+     - The crossings' logic does not depend on the period, but no run
+       covered every phase of ``hclk`` against ``core_clk`` for release 1.3,
+       and the bins that the 833 ps run reaches were not counted.
+     - low
+     - The crossing run of the locked bench runs at 820 ps in release 1.3's
+       own checks, and the bins reached at 833 ps are counted.
+     - ``make crossing-bins`` (in ``make fast-checks``): 12 of 12 at
+       820 ps. At 833 ps bins 0, 2, 4, 5, 7, 9 and 10 are reached, and 1,
+       3, 6, 8 and 11 are not.
 
 2 Minor points
 ==============

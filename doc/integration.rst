@@ -136,7 +136,8 @@ measured 3.40 mW together, so the SRAMs take about 21.4 mW of the total,
 not 21.4 mW on top of the other rows. The split is read from sign-off's
 instance power by ``make power-reading`` on release 1.1
 (``runs/power_01_reading.rst``, section 1). Sign-off's macro figure is
-21.40 mW for releases 1.0 and 1.1 alike.
+21.40 mW for releases 1.0 and 1.1 alike. The totals of releases 1.1 to 1.3
+are given in sections 10 to 12.
 
 The clock network takes 3.10 mW of the total. The leakage of the standard
 cells alone after recovery is given by Vt class in the next table (``make
@@ -171,8 +172,10 @@ less 0.42% on VSS, where the chip's limit is the same 3%.
 ``core_clk`` runs at 941 ps and ``hclk`` at 2.5 ns in the functional mode.
 They are asynchronous, and every crossing between them is inside the macro.
 In scan shift both run at 10 ns from their own pins and are timed as
-related. The mean insertion delay from each clock pin to the registers is
-given in the next table (run S3, midway between early and late arrival).
+related. Release 1.3 shortens the ``core_clk`` period and the reset bounds
+(section 12.1). The mean insertion delay from each clock pin to the
+registers is given in the next table (run S3, midway between early and late
+arrival).
 
 ==========  ==========  ==========  =================================
 Clock       SS          FF          Registers within, at SS
@@ -203,6 +206,9 @@ The effect of each reset alone is given in the specification, section 11.2.
 
 6 Port timing
 =============
+
+6.1 Budgets
+-----------
 
 The macro is constrained to the budgets in the next table, against the clock
 of each port. The budgets count from the mean clock arrival at the macro's
@@ -266,6 +272,141 @@ corner, so there is one file for each corner, and the comments of each file
 state the mean and both arrivals. Read with the final netlist and SPEF at
 each corner, the hand-off SDCs gave the port-path slacks of sign-off within
 1 ps (``runs/views_check.rst``).
+
+Release 1.3 keeps every budget of the table except those of the scan ports
+in the functional mode (section 12.1).
+
+6.2 Port arcs of the timing models
+----------------------------------
+
+The budgets count from the mean clock arrival, so the Liberty models of each
+release give their port timing from that release's own clock tree. The next
+table gives the largest value of each kind of arc in the functional models of
+releases 1.1, 1.2 and 1.3 (``eqf_top_SS.lib`` and ``eqf_top_FF.lib`` of
+``eco/views``, ``power/views`` and ``fast/views``), over every bit of the port
+and every slew and load of its table, in ps. The arcs of ``core_rst_n`` and
+``hresetn`` are left out, as their release is not timed at the chip (section
+5.2).
+
+=============  ===============  ======  ======  ======  ======  ======  ======
+Port           Arc              SS 1.1  SS 1.2  SS 1.3  FF 1.1  FF 1.2  FF 1.3
+=============  ===============  ======  ======  ======  ======  ======  ======
+core_clk       clock tree, max  341.1   326.7   347.0   194.9   189.6   191.1
+core_clk       clock tree, min  301.7   279.7   298.9   172.8   157.2   165.9
+hclk           clock tree, max  259.0   224.8   262.2   137.2   123.9   140.3
+hclk           clock tree, min  225.8   198.9   235.2   125.6   114.0   131.2
+s_axis_tdata   setup            -6.2    19.6    10.2    -7.5    8.1     5.5
+s_axis_tdata   hold             244.6   206.6   224.8   138.7   120.3   123.1
+s_axis_tvalid  setup            46.2    69.5    34.0    24.9    35.1    26.9
+s_axis_tvalid  hold             223.1   211.4   231.6   119.5   106.3   120.8
+s_axis_tuser   setup            -52.3   2.8     -32.8   -24.7   0.7     -13.9
+s_axis_tuser   hold             253.4   201.3   234.0   140.8   114.6   128.9
+s_axis_tlast   setup            -34.3   -4.4    -16.3   -23.4   -6.6    -10.3
+s_axis_tlast   hold             241.9   211.2   225.9   137.1   120.9   124.1
+hsel           setup            108.8   111.4   100.3   49.0    50.7    46.1
+hsel           hold             172.7   167.0   188.5   87.7    86.0    97.2
+haddr          setup            291.9   282.0   290.3   136.3   133.7   136.3
+haddr          hold             182.4   159.5   173.1   96.1    82.2    91.1
+htrans         setup            111.2   112.8   102.3   50.4    51.5    47.2
+htrans         hold             174.2   168.3   190.5   88.6    86.7    98.3
+hwrite         setup            134.9   140.7   128.6   64.0    63.8    62.0
+hwrite         hold             158.9   162.2   172.7   85.8    83.4    91.0
+hsize          setup            177.6   174.2   176.5   85.2    91.8    85.1
+hsize          hold             134.2   105.8   139.9   70.0    56.0    73.3
+hwdata         setup            61.6    110.0   48.8    34.5    63.6    28.4
+hwdata         hold             180.1   157.9   188.7   95.8    87.7    98.0
+hready         setup            190.8   206.7   164.4   102.8   107.7   90.7
+hready         hold             174.2   149.8   186.5   89.3    77.0    95.8
+scan_in        setup            13.4    26.8    7.5     2.7     11.5    7.1
+scan_in        hold             252.6   244.9   250.2   140.0   129.3   131.0
+s_axis_tready  clock to output  1023.3  910.1   857.2   496.9   430.0   412.9
+coef_data      clock to output  808.3   797.0   827.5   381.8   371.0   382.4
+coef_valid     clock to output  799.9   787.6   813.8   380.2   367.7   380.4
+coef_fault     clock to output  766.6   758.2   772.5   364.9   355.0   360.2
+hreadyout      clock to output  687.8   673.2   696.9   318.7   309.4   322.6
+hresp          clock to output  682.1   661.4   683.5   312.3   301.3   313.2
+hrdata         clock to output  1097.0  1087.0  1115.7  524.1   523.7   530.1
+scan_out[0:6]  clock to output  900.2   937.4   910.3   427.2   443.9   429.0
+scan_out[7]    clock to output  802.9   732.9   770.9   381.6   343.2   365.6
+=============  ===============  ======  ======  ======  ======  ======  ======
+
+Against release 1.2, the clock tree paths of release 1.3 are 19 to 20 ps
+longer on ``core_clk`` and 36 to 37 ps longer on ``hclk`` at SS. Every input
+hold arc rose, and every setup arc fell except those of ``haddr`` and
+``hsize``. The clock-to-output arcs rose by 14 to 38 ps, except those of
+``s_axis_tready`` (53 ps lower) and of the ``core_clk`` scan outputs (27 ps
+lower). The chip must time the block with the models of the release that it
+takes.
+
+6.3 Input setup across releases
+-------------------------------
+
+The setup arcs of the pixel inputs and of ``hwdata`` grew by 26 to 55 ps from
+release 1.1 to release 1.2 (section 6.2), partly in the clock and partly in
+the data paths. The models measure from the block's clock pins,
+and in release 1.2 the clock arrives at these registers 14 to 23 ps earlier
+than in release 1.1. ``core_clk`` reaches the pixel input registers through
+5 cells instead of 8, and ``hclk`` reaches the worst ``hwdata`` register
+through 4 buffers instead of 6. About 11 ps of this on ``core_clk`` and 21 ps
+on ``hclk`` is the lower insertion of the whole tree, which the chip's clock
+tree balances out. The reference registers of the budgets see ``core_clk``
+at 273.0, 262.3 and 281.2 ps and ``hclk`` at 176.9, 155.4 and 187.7 ps in
+releases 1.1, 1.2 and 1.3.
+
+The pixel data paths of release 1.2 also grew. Every ``s_axis_tdata`` bit
+and ``s_axis_tlast`` carries a third hold buffer (16 to 32 ps), which the
+hold repair after global routing inserted and which detailed routing did
+not need. At FF, with the drivers of the constraints, the pixel inputs keep
+29.5 ps of hold slack in release 1.2 against 19.5 ps in release 1.1. The
+``s_axis_tuser`` register was placed at x = 72.7 um instead of 47.6 um, which
+adds 42 ps. Vt changes play no part, because each cell on these paths has
+the same Vt class in all three releases. Over the full slew table the
+``hwdata`` arc of release 1.2 rose 18 ps more than at zero slew, because the
+port buffer of ``hwdata[0]`` was upsized to a ``BUFx4`` at the clock tree
+stage, and its delay grows faster with input slew than that of a ``BUFx2``.
+
+The next table gives the parts of the worst setup arc of each input group,
+in ps. The arc is the delay from the port to the register less the delay
+from the clock pin to the register, plus the register's setup time. ``make
+input-paths`` measured the parts on the final layout of each release at SS,
+with the port drivers left out as the models are written.
+
+=================  =======  ===============  =================  =======  ======
+Group              Release  Port to          Clock to           Setup    Arc
+                            register         register
+=================  =======  ===============  =================  =======  ======
+``s_axis_tdata``   1.1      119.0            231.7              23.0     -89.6
+``s_axis_tdata``   1.2      138.1            217.2              19.4     -59.7
+``s_axis_tdata``   1.3      148.3            240.7              21.5     -70.8
+``s_axis_tvalid``  1.1      116.2            173.0              39.6     -17.3
+``s_axis_tvalid``  1.2      108.0            151.1              48.6     5.5
+``s_axis_tvalid``  1.3      103.1            174.6              41.8     -29.7
+``s_axis_tuser``   1.1      90.0             233.4              25.8     -117.6
+``s_axis_tuser``   1.2      132.1            215.9              23.6     -60.2
+``s_axis_tuser``   1.3      122.7            240.5              17.8     -100.0
+``s_axis_tlast``   1.1      110.1            232.5              22.3     -100.2
+``s_axis_tlast``   1.2      127.9            217.2              19.2     -70.1
+``s_axis_tlast``   1.3      137.2            240.7              21.5     -82.0
+``hwdata``         1.1      127.4            156.3              25.3     -3.6
+``hwdata``         1.2      137.0            133.5              23.5     27.0
+``hwdata``         1.3      116.2            161.4              23.1     -22.1
+=================  =======  ===============  =================  =======  ======
+
+The ``s_axis_tvalid`` path ends at the enable of the input clock gate. The
+worst ``hwdata`` path ends at ``u_cdc.command_clear_lags`` in releases 1.1
+and 1.2 and at ``u_ahb_regs.ctrl_enable`` in release 1.3. In release 1.3
+``core_clk`` reaches the pixel input registers through 7 cells, 23.5 ps later
+than in release 1.2, so the ``s_axis_tdata``, ``s_axis_tuser`` and
+``s_axis_tlast`` arcs lie between those of releases 1.1 and 1.2 although the
+third hold buffer remains. The ``s_axis_tvalid`` and ``hwdata`` arcs are
+lower than in either earlier release, since their clocks arrive later and
+their paths are shorter. The port buffer of ``hwdata[0]`` is a ``BUFx2``
+again, as in release 1.1.
+
+The arcs agree with the SS models at zero slew within 0.2 ps, except
+``hwdata`` in release 1.3. Its model gives -18.4 ps for a rising input,
+3.7 ps above the sum of the parts, and the cause of the difference has not
+been traced.
 
 
 7 Scan
@@ -414,38 +555,99 @@ Hold, func SS and FF               +26.0, +12.4    +17.8, +7.2
                                    ps              ps
 =================================  ==============  ==============
 
-The port budgets of section 6 count from the mean clock arrival, so the
-Liberty models of release 1.2 give their port timing from the new insertion.
-The next table gives the largest value of each kind of arc in the SS models
-of both releases (``eqf_top_SS.lib`` of ``eco/views`` and ``power/views``),
-over every bit of the port and every slew and load of its table, in ps.
-
-==========================  ============================  ======  ======
-Port                        Arc                           1.1     1.2
-==========================  ============================  ======  ======
-``core_clk``                clock tree path, max and min  341.1,  326.7,
-                                                          301.7   279.7
-``hclk``                    clock tree path, max and min  259.0,  224.8,
-                                                          225.8   198.9
-``s_axis_tdata``            setup, hold                   -6.2,   19.6,
-                                                          244.6   206.6
-``s_axis_tuser``            setup, hold                   -52.3,  2.8,
-                                                          253.4   201.3
-``s_axis_tready``           clock to output               1023.3  910.1
-``coef_data``               clock to output               808.3   797.0
-``haddr``                   setup, hold                   291.9,  282.0,
-                                                          182.4   159.5
-``hwdata``                  setup, hold                   61.6,   110.0,
-                                                          180.1   157.9
-``hrdata``                  clock to output               1097.0  1087.0
-==========================  ============================  ======  ======
-
-The setup times of the pixel inputs and of ``hwdata`` grew by 26 to 55 ps,
-and their hold times fell. Every port still meets its budget of section 6 in
-sign-off (run P1), and the chip must time the block with the models of the
-release that it takes.
+The port budgets of section 6.1 count from the mean clock arrival, so the
+Liberty models of release 1.2 give their port timing from the new insertion
+(section 6.2). The setup times of the pixel inputs and of ``hwdata`` grew,
+and their hold times fell, for the causes given in section 6.3. Every port
+still meets its budget of section 6.1 in sign-off (run P1).
 The chip's clock tree must balance the block's ``core_clk`` pin to the new
 insertion. A chip that was balanced to release 1.1 sees the block's
 registers 8 to 13 ps earlier at SS and FF. Placed cells fell from 43,961 to
 40,973, and the IR drop is 0.475% on VDD and 0.481% on VSS (0.490% and
 0.417% in release 1.1).
+
+
+12 Release 1.3
+==============
+
+12.1 Clocks and budgets
+-----------------------
+
+Release 1.3 is the 1.2 GHz speed grade of release 1.2. It has the same
+function, synthesized and laid out again for a ``core_clk`` period of 833 ps
+in the functional mode. Its abstract LEF (``fast/views/eqf_top.lef``) is byte
+for byte that of release 1.2, so the chip's floorplan, pins and grid stand as
+they are. The Liberty models, the hand-off SDCs and the scan chain
+description change. The chains keep the lengths of release 1.2 (three of
+1,286 flops and five of 1,287, with the lockup latch on chain 7) in a new
+order. The views are in ``fast/views/`` and in ``build/fast/views`` after
+``make fast-views``. The port arcs of release 1.3 are given in section 6.2
+and the parts of its input setup arcs in section 6.3.
+
+``hclk`` (2.5 ns) and the 10 ns shift clocks are those of release 1.2. Every
+budget that section 6.1 gives in ps is unchanged, since the delays of the
+neighbours outside the block do not shrink with the faster clock. These are
+425 ps at the pixel inputs, 375 ps at the coefficient outputs and 1,250 ps at
+AHB-Lite. The budget of the scan ports in the functional mode is half a
+cycle, 416.5 ps, and it stays 5,000 ps in scan shift. Each reset is bounded
+to 833 ps from its pin to the synchronizers, and ``s_axis_tready`` rises at
+most 10.00 ns (three ``hclk`` cycles and three ``core_clk`` cycles) after the
+later release.
+
+12.2 Power
+----------
+
+The power of release 1.3 on the sustained workload at TT is given in the next
+table with that of release 1.2 at both clocks. Each figure is sign-off's
+power check on the final layout of the release, and 18 mW of each is the
+SRAMs' fixed power (section 4.2).
+
+===========  =======  =========  ====
+Layout       Clock    Power      Run
+===========  =======  =========  ====
+Release 1.2  941 ps   33.724 mW  P1
+Release 1.2  833 ps   35.653 mW  FR2
+Release 1.3  833 ps   36.387 mW  FS2
+===========  =======  =========  ====
+
+Release 1.3 stays 0.61 mW below the speed grade's power goal of 37.0 mW.
+Above the SRAMs' fixed power it takes 18.39 mW, 0.73 mW more than release
+1.2 at the same clock.
+
+12.3 Clock insertion
+--------------------
+
+The mean insertion delay from each clock pin to the registers of release 1.3
+is given in the next table, as sign-off reads it midway between the early
+and late arrivals (run FS2), with release 1.2 from run P1.
+
+==========  ========  ========  ========  ========
+Clock       1.2, SS   1.2, FF   1.3, SS   1.3, FF
+==========  ========  ========  ========  ========
+core_clk    281.8 ps  147.9 ps  296.7 ps  153.4 ps
+hclk        194.7 ps  99.0 ps   221.8 ps  113.7 ps
+==========  ========  ========  ========  ========
+
+The chip's clock tree must balance the block's clock pins to the new
+insertion. A chip that was balanced to release 1.2 sees the block's
+``core_clk`` registers 14.9 ps later at SS and 5.5 ps later at FF, and its
+``hclk`` registers 27.1 ps and 14.7 ps later. The clock slew at the
+registers is 50.4 ps at TT, and the skew among the port registers of
+``core_clk`` is 6.0 ps at SS.
+
+12.4 Timing and electrical figures
+----------------------------------
+
+Sign-off of release 1.3 (run FS2) gives the figures below, with core_clk at
+833 ps, the uncertainties of section 6.1 and 5% OCV.
+
+=================================  ==================
+Figure                             Release 1.3
+=================================  ==================
+Setup, func SS and FF              +25.5, +228.0 ps
+Setup, shift SS                    +672.9 ps
+Hold, func SS and FF               +30.1, +10.1 ps
+Worst signal slew at SS            277.9 ps
+Static IR drop, VDD and VSS        0.54%, 0.56%
+Placed cells                       44,696
+=================================  ==================

@@ -527,6 +527,11 @@ core_clk    941 ps      10 ns       Pixel path, lag store, solver, outputs
 hclk        2.5 ns      10 ns       AHB-Lite slave, every programmable register
 ==========  ==========  ==========  =============================================
 
+The 1.2 GHz speed grade (release 1.3) runs ``core_clk`` at 833 ps, so that
+each fitter takes 2.4 Gpixel/s at two pixel pairs per cycle. Its ``hclk``,
+both shift clocks and every uncertainty are those of the table. Latencies
+in cycles are unchanged, so a coefficient set arrives 11% sooner in time.
+
 11.2 Resets
 -----------
 
@@ -603,9 +608,9 @@ and the solved flag from the core to the fabric. The core sends when any of them
 handshake is idle. The core half leaves reset with a send pending.
 
 The timing constraints bound each crossing path with
-``set_max_delay -ignore_clock_latency`` of one ``core_clk`` period (941 ps) and
-``set_false_path -hold``, and bound the reset inputs in the same way. No clock
-groups are used.
+``set_max_delay -ignore_clock_latency`` of one ``core_clk`` period (941 ps,
+833 ps in the speed grade) and ``set_false_path -hold``, and bound the reset
+inputs in the same way. No clock groups are used.
 
 
 13 Scan and clock gating
@@ -755,9 +760,29 @@ place of 970. A shorter path from the root to the leaves also leaves less of the
 and capture branches apart for the derates. The registers on port paths
 stay within 30 ps of the mean arrival.
 
+16.3 Release 1.3
+----------------
 
-17 Vt mix
-=========
+The speed grade keeps the tree settings of release 1.2 (section 16.2)
+unchanged. A faster tree was not needed, because the 833 ps period closes
+with LVT and some SLVT in the logic (section 17), and any tree with more
+or larger buffers adds to the clock network's 2.4 mW on the workload,
+against a power goal with about 1 mW to spare.
+
+Built on the 833 ps netlist, the ``core_clk`` tree has eight levels in
+place of six, since the leaf gates of the array and the solver sit behind
+one or two more buffers. Its sinks arrive at 288 to 310 ps at SS (mean
+297 ps, 281 ps in release 1.2), which is 36% of the period. The derates
+act on the part of each path that launch and capture do not share. On the
+worst setup path in sign-off, a lane sum into an accumulator, launch and
+capture share the root and the level below it. The launch clock arrives
+46 ps after the capture clock. About 15 ps of that is the derates on the
+shared part, which reconvergence gives back, about 20 ps the derates on
+the two unshared branches of about 200 ps each, and about 12 ps the skew
+between the two gated branches. The registers on port paths stay
+within 30 ps of the mean arrival. Hold repair aims at 15 ps again, as in
+release 1.0, because the faster cells at FF leave less hold slack.
+
 
 Flops and clock buffers are RVT. Logic is mapped to RVT and LVT, and SLVT is
 used only where timing repair needs it, aiming at no more than 15% of cells
@@ -765,6 +790,12 @@ at closure. After timing closure, leakage recovery swaps cells towards RVT until
 at most 25% and RVT at least 35% of the cells, with setup and hold met at both
 corners. A script reports the mix by cell count and the TT leakage by Vt class
 on the signed-off database.
+
+For the speed grade, synthesis maps the logic to RVT and LVT at 833 ps,
+and the repair of placement, clock tree and routing may use SLVT. Leakage
+recovery then swaps cells back towards RVT wherever 20 ps of setup slack
+stays. Release 1.3 ends at 1.8% SLVT, 9.1% LVT and 89.1% RVT of 44,696
+cells, with 31.3 uW of cell leakage at TT.
 
 
 18 Sizes and margins
@@ -798,6 +829,9 @@ The RTL is frozen, and the outline with it. The core is 165.186 x 117.990 um
 at 56% utilization (0.5599 as placed) and an aspect ratio of 1.400. The die is
 167.346 x 120.150 um (20,106.6 um^2). A later change of the RTL needs a reason
 from a report, a review or a failing test.
+The speed grade keeps this outline and the pins of release 1.2, so that
+it is a drop-in for the slower part. Its 833 ps netlist is about 3% larger
+in cell area and starts at 56.97% in the same core.
 The two SRAM groups take 2 x 42.0 = 84 um of its height, which leaves a band of
 about 34 um for the pixel input and the window. Three SRAMs with their 8 um
 channels take 3 x (16.7 + 8) = 74 um of its width.
@@ -831,6 +865,19 @@ within 20 um of its pin and the output registers stand against the east edge. Ev
 ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF. ``scan_en`` is constant in each
 mode (0 in the functional mode, 1 in scan shift).
 
+The speed grade keeps every budget in ps, since the neighbours' clock to
+output and wires do not shrink with the faster clock, so less time is left
+inside the block, as the next table shows. In the functional mode the scan
+ports are held to half a cycle (416.5 ps) in place of 470 ps.
+
+=================================  ======  ========  ===========  ======
+Path (speed grade)                 Period  External  Uncertainty  Inside
+=================================  ======  ========  ===========  ======
+``s_axis_t*`` in to register       833     425       28           380
+Register to ``s_axis_tready``      833     425       28           380
+Register to ``coef_*``             833     375       28           430
+=================================  ======  ========  ===========  ======
+
 18.3 Internal paths
 -------------------
 
@@ -849,6 +896,12 @@ The paths that set the clock are budgeted as follows.
 
 Placed timing at SS, with scan flops, clock gates, OCV and uncertainty, must be
 within 5% of the period before routing starts.
+
+At 833 ps the SRAM read leaves 833 - 28 - 240 = 565 ps, still far more
+than its path needs. The products and the FMA stages set the speed grade's
+clock, with 13 to 23 cells a path, so they are closed with LVT and SLVT
+cells rather than with a deeper pipeline, which would change the latency
+in cycles of section 7.
 
 18.4 Accumulator and lag store bounds
 -------------------------------------
@@ -889,7 +942,8 @@ changed. Revision 1.0 describes release 1.0. Revision 1.1 describes release
 1.1, which is made as an ECO on the released layout of 1.0, so its outline,
 pins and budgets are those of 1.0. Revision 1.2 describes release 1.2, the
 function of 1.1 laid out again for power with the outline, pins and budgets
-of 1.1.
+of 1.1. Revision 1.3 describes release 1.3, the function of 1.1 as a 1.2 GHz
+speed grade on the outline and pins of 1.2.
 
 ========  ===========  ======================================================
 Revision  Release      Change
@@ -902,4 +956,8 @@ Revision  Release      Change
 1.2       1.2          Clock tree built for power (section 16.2), laid out
                        again on the abstract of release 1.1. No change of
                        function, port, budget or timing target
+1.3       1.3          Speed grade at 833 ps (sections 11.1, 16.3, 17 and
+                       18), laid out again on the abstract of release 1.2.
+                       No change of function, port, budget in ps or latency
+                       in cycles
 ========  ===========  ======================================================
