@@ -205,6 +205,11 @@ clock-pin power falls in pulses where a whole bank holds its value; the
 0.42 mW that is certain would need the RTL's gating to change, and about
 0.1 to 0.15 mW of it could be won back (0.3 to 0.4% of the total).
 
+The routed picture of release 1.3 (``doc/layout_routed_1.3.png``) was drawn
+by ``make fast-picture`` from F6's layout, and that of release 1.2
+(``doc/layout_routed_1.2.png``) by ``make power-picture`` from release 1.2
+rebuilt at commit cdb427d (DEF 9475a234..., equal to run P1's).
+
 6 Unchecked and open
 ====================
 

@@ -41,3 +41,5 @@ F5,72ab1e0,2026-12-24,leakage,2,44686,,0.0,0.0,10.6,0,0,F4 with hold margin 15 p
 FS1,72ab1e0,2026-12-24,signoff,2,44686,7432.1,0.0,0.0,10.1,0,0,whole sign-off of F5: SIGNOFF FAIL on mutants alone (pending row added during the run); worst signal slew at SS 288.9 ps over the flow's 288 ps; setup +25.5 ps
 F6,9c29fe5,2026-12-24,leakage,2,44696,7432.1,0.0,0.0,10.6,0,0,F5 with 12% slew margins in the ECO and leakage recovery: four cells stay SLVT; final layout of release 1.3 (DEF ab476d81...)
 FS2,9c29fe5,2026-12-24,signoff,2,44696,7432.1,0.0,0.0,10.1,0,0,release 1.3 whole sign-off --record: SIGNOFF OPEN (mutants 25 of 30 on its row); 29 passed; frozen equiv rtl drc lvs goals pass; power 36.39 mW (goal 37.0); setup +25.5 ps SS; worst signal slew 277.9 ps; LEF equal to 1.2's
+C1,4ebf301,2026-12-24,ci,2,,,,,,,,.ci/run on a clean clone with an empty home and the machine otherwise idle: 15 passed 0 failed in 642 s; 1.3 setup at SS after placement +37.5 ps
+R4,4ebf301,2026-12-24,signoff,2,44696,7432.1,0.0,0.0,10.1,0,0,release run of 1.3: make signoff from a clean checkout with the lock beside it in 9386 s exit 0; 1.0 1.1 1.2 1.3 SIGNOFF OPEN (mutants 25 of 30 each; 1.2 also goal power_mw); four release checksums OK; pin file check OK; 1.3 record passes against FS2; every own check passes
