@@ -2,9 +2,9 @@
 .. release_1.3.rst  Release run and CI run of release 1.3
 .. ---------------------------------------------------------------------------
 
-=========================================
+===========================================
 Runs R4 and C1: release 1.3, clean checkout
-=========================================
+===========================================
 
 1 Release run
 =============
