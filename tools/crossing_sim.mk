@@ -2,6 +2,9 @@
 # crossing_sim.mk  Phase-bin sweep of the crossing runs in Verilator
 # ----------------------------------------------------------------------------
 
+# SRAM model of the simulations; a derivative names its own
+SRAM_MODEL ?= tb/models/sram_macro_model.v
+
 CROSSING_SRC    ?= build/fast/src
 CROSSING_PERIOD ?= 0.820
 CROSSING_JOBS   ?= 4
@@ -14,7 +17,7 @@ CROSSING_FIELD   = $(shell python3 -c 'import json; d = json.load(open("$(CROSSI
 CROSSING_RTL    := $(if $(wildcard $(CROSSING_SRC)/design.json),$(call CROSSING_FIELD,d["files"]))
 CROSSING_BENCH  := $(if $(wildcard $(CROSSING_SRC)/design.json),$(call CROSSING_FIELD,d["bench"]["files"]))
 CROSSING_TOP    := $(if $(wildcard $(CROSSING_SRC)/design.json),$(call CROSSING_FIELD,[d["bench"]["top"]]))
-CROSSING_MODELS := tb/models/icg_cell_model.v tb/models/sram_macro_model.v
+CROSSING_MODELS := tb/models/icg_cell_model.v $(SRAM_MODEL)
 CROSSING_FILES  := $(if $(CROSSING_RTL),$(CROSSING_MODELS) $(CROSSING_RTL) $(CROSSING_BENCH))
 
 CLEAN_DIRS += build/checks-crossing

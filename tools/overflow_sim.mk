@@ -2,13 +2,16 @@
 # overflow_sim.mk  Long overflow and lag-store run in Verilator
 # ----------------------------------------------------------------------------
 
+# SRAM model of the simulations; a derivative names its own
+SRAM_MODEL ?= tb/models/sram_macro_model.v
+
 OVERFLOW_DIR     ?= build/overflow
 OVERFLOW_JOBS    ?= 4
 OVERFLOW_TIMEOUT ?= 2400
 OVERFLOW_ARGS    ?=
 OVERFLOW_RTL     := $(if $(wildcard design.json), \
                       $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-OVERFLOW_MODELS  := tb/models/icg_cell_model.v tb/models/sram_macro_model.v
+OVERFLOW_MODELS  := tb/models/icg_cell_model.v $(SRAM_MODEL)
 OVERFLOW_VECTORS := $(foreach part,beats swaths results,tests/cases/overflow.$(part).hex)
 OVERFLOW_BINARY  := $(OVERFLOW_DIR)/verilator/eqf_overflow_tb
 OVERFLOW_LOG     := $(OVERFLOW_DIR)/overflow.log

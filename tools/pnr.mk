@@ -17,7 +17,7 @@ PIN_SOURCE_DEF ?=
 PNR_TOOL      := laypnr -exit -no_splash -threads $(PNR_THREADS)
 PNR_SHARED    := flow/config.tcl flow/common.tcl $(FLOW_SETTINGS)
 PNR_ENV       := BUILD_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) SHIFT_SDC=$(PNR_SHIFT_SDC) \
-                 FLOW_SETTINGS=$(FLOW_SETTINGS) POWER_ACTIVITY=$(POWER_ACTIVITY) PIN_SOURCE_DEF=$(PIN_SOURCE_DEF)
+                 FLOW_SETTINGS="$(FLOW_SETTINGS)" POWER_ACTIVITY=$(POWER_ACTIVITY) PIN_SOURCE_DEF=$(PIN_SOURCE_DEF)
 
 # Lines of each stage's log that are shown after it
 PNR_EXCERPT   := ^metric |^(check|floorplan|scan_swap|scan_stitch|cts|route|eco|leakage):|FLOW-FAIL|^\[ERROR

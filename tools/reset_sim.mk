@@ -2,6 +2,9 @@
 # reset_sim.mk  Four-state reset simulation of RTL and netlists
 # ----------------------------------------------------------------------------
 
+# SRAM model of the simulations; a derivative names its own
+SRAM_MODEL ?= tb/models/sram_macro_model.v
+
 include scripts/checks.mk
 
 RESET_SIM_DIR   ?= $(CHECK_DIR)/reset
@@ -26,13 +29,13 @@ reset-sim: $(if $(RESET_NETLISTS),$(CELL_MODELS))
 	@failed=0; \
 	for scenario in $(RESET_SCENARIOS); do \
 	  log=$(RESET_SIM_DIR)/rtl_$$scenario.log; \
-	  $(RESET_POPPY) $(RESET_RTL) tb/models/icg_cell_model.v tb/models/sram_macro_model.v \
+	  $(RESET_POPPY) $(RESET_RTL) tb/models/icg_cell_model.v $(SRAM_MODEL) \
 	    +reset=$$scenario > $$log 2>&1 && grep -q '^reset-sim: PASS' $$log || failed=1; \
 	  echo "rtl: $$(grep -E '^reset-sim: (PASS|FAIL)|FATAL|[Ee]rror' $$log | tail -1)"; \
 	  grep -E '^reset-sim: .* unknown in' $$log; \
 	  for netlist in $(RESET_NETLISTS); do \
 	    log=$(RESET_SIM_DIR)/$$(basename $$netlist .v)_$$scenario.log; \
-	    $(RESET_POPPY) -nospecify $$netlist $(CELL_MODELS) tb/models/sram_macro_model.v \
+	    $(RESET_POPPY) -nospecify $$netlist $(CELL_MODELS) $(SRAM_MODEL) \
 	      +reset=$$scenario > $$log 2>&1 && grep -q '^reset-sim: PASS' $$log || failed=1; \
 	    echo "$$netlist: $$(grep -E '^reset-sim: (PASS|FAIL)|FATAL|[Ee]rror' $$log | tail -1)"; \
 	    grep -E '^reset-sim: .* unknown in' $$log; \

@@ -2,6 +2,9 @@
 # scan_sim.mk  Scan shift simulation of the final netlist
 # ----------------------------------------------------------------------------
 
+# SRAM model of the simulations; a derivative names its own
+SRAM_MODEL ?= tb/models/sram_macro_model.v
+
 include scripts/checks.mk
 
 SCAN_NETLIST  ?= $(FINAL_NETLIST)
@@ -17,7 +20,7 @@ scan-sim: $(CELL_MODELS)
 	@mkdir -p $(SCAN_SIM_DIR)
 	@python3 scripts/scan_lengths.py $(CHAIN_REPORT) $(SCAN_NETLIST) $(SCAN_SIM_DIR)/chains.args
 	@poppy sim --threads 4 --build-threads 4 --top scan_shift_tb -nospecify \
-	  tb/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS) tb/models/sram_macro_model.v \
+	  tb/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS) $(SRAM_MODEL) \
 	  $$(cat $(SCAN_SIM_DIR)/chains.args) > $(SCAN_SIM_DIR)/scan_sim.log 2>&1; \
 	  status=$$?; \
 	  grep -E '^scan-sim|FATAL|[Ee]rror' $(SCAN_SIM_DIR)/scan_sim.log; \

@@ -2,6 +2,9 @@
 # sim.mk  Testbench builds and runs in Verilator and poppy
 # ----------------------------------------------------------------------------
 
+# SRAM model of the simulations; a derivative names its own
+SRAM_MODEL ?= tb/models/sram_macro_model.v
+
 SIM_DIR    ?= build/sim
 SIM_PERIOD ?= 0.941
 SIM_JOBS   ?= 4
@@ -12,7 +15,7 @@ SIM_FIELD  = $(shell python3 -c 'import json; d = json.load(open("design.json"))
 SIM_RTL    := $(if $(wildcard design.json),$(call SIM_FIELD,d["files"]))
 SIM_BENCH  := $(if $(wildcard design.json),$(call SIM_FIELD,d["bench"]["files"]))
 SIM_TOP    := $(if $(wildcard design.json),$(call SIM_FIELD,[d["bench"]["top"]]))
-SIM_MODELS := tb/models/icg_cell_model.v tb/models/sram_macro_model.v
+SIM_MODELS := tb/models/icg_cell_model.v $(SRAM_MODEL)
 SIM_CASES  := $(wildcard tests/cases/*.hex)
 SIM_SELECT := $(foreach run,$(SIM_ONLY),--only $(run))
 

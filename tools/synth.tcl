@@ -38,8 +38,10 @@ foreach vt $vt_classes {
     read_liberty $lib_dir/asap7sc7p5t_OA_${name}_SS_nldm_211120.lib.gz
 }
 
-# The SRAM view is in ns and pF, so it comes last
-read_liberty $lib_dir/fakeram_256x64.lib
+# The SRAM view is in ns and pF, so it comes last. A derivative names its
+# SRAM in the environment.
+set sram_master [expr {[info exists env(SRAM_MASTER)] ? $env(SRAM_MASTER) : "fakeram_256x64"}]
+read_liberty $lib_dir/$sram_master.lib
 
 # DFFHQx4 has no scan twin, so every register is a DFFHQN that the scan swap
 # can replace. Scan flops, latches and further clock gates are added by the
@@ -63,7 +65,7 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt $vt_classes {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/fakeram_256x64.lef
+read_lef $platform_dir/lef/$sram_master.lef
 
 flow_source $platform_dir/setRC.tcl
 
