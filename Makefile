@@ -39,10 +39,11 @@ final:     gds
 # ============================================================================
 
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+SRAM_MASTER ?= fakeram_256x64
 GDS_FILE  := $(PNR_DIR)/final.gds
 GDS_LEFS  := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-             $(ASAP7_DIR)/lef/fakeram_256x64.lef
+             $(ASAP7_DIR)/lef/$(SRAM_MASTER).lef
 GDS_CELLS := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 gds: $(GDS_FILE)
@@ -57,7 +58,7 @@ $(GDS_FILE): scripts/def_to_gds.py $(PNR_DIR)/$(PNR_FINAL_STAGE).odb $(PNR_DIR)/
 	    -rd def_file=$(PNR_DIR)/$(PNR_FINAL_STAGE).def -rd gds_file=$@ -rd top=eqf_top \
 	    -rd tech_file=$(ASAP7_DIR)/KLayout/asap7.lyt \
 	    -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" \
-	    -rd allow_empty=fakeram_256x64 > $(PNR_DIR)/logs/gds.log 2>&1 \
+	    -rd allow_empty=$(SRAM_MASTER) > $(PNR_DIR)/logs/gds.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/logs/gds.log; exit 1; }
 	@grep '^gds:' $(PNR_DIR)/logs/gds.log
 

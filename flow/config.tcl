@@ -23,7 +23,8 @@ set cell_lefs [list \
   $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
   $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
   $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
-set sram_master            fakeram_256x64
+# A derivative names its SRAM in the environment
+set sram_master            [expr {[info exists ::env(SRAM_MASTER)] ? $::env(SRAM_MASTER) : "fakeram_256x64"}]
 set sram_lef               $lef_dir/$sram_master.lef
 
 # Slow corner (SS, 0.63 V, 100 C) up to placement. From the clock tree on,
@@ -69,7 +70,13 @@ set site_name              asap7sc7p5t
 set row_height             0.270
 set site_width             0.054
 
-# SRAM groups against the north and south edges
+# SRAM groups against the north and south edges. A derivative with one SRAM
+# a column sets sram_layout to row, with the row against sram_row_edge and
+# sram_row_offset from the west core edge.
+set sram_layout            band
+set sram_count             6
+set sram_row_edge          north
+set sram_row_offset        0.0
 set sram_orientation       MY
 set sram_pin_layer         M4
 set sram_band_width        75.0
@@ -212,7 +219,9 @@ set leakage_slew_margin    0
 # ============================================================================
 
 # A release that is laid out again changes settings in a file of its own,
-# which is read last
-if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
-  source $::env(FLOW_SETTINGS)
+# which is read last. A trial may name a second file after it.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  foreach settings_file $::env(FLOW_SETTINGS) {
+    source $settings_file
+  }
 }

@@ -61,8 +61,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [master_area $master]}]
   }
 }
-if {[llength $sram_insts] != 6} {
-  flow_fail "expected 6 instances of $sram_master, found [llength $sram_insts]"
+if {[llength $sram_insts] != $sram_count} {
+  flow_fail "expected $sram_count instances of $sram_master, found [llength $sram_insts]"
+}
+if {$sram_layout ni {band row}} {
+  flow_fail "unknown SRAM layout $sram_layout"
 }
 
 # Taps come on top of the cells. Tap cells stand in a checkerboard, one per
@@ -129,8 +132,13 @@ foreach name [lsort -dictionary $sram_names] {
 }
 
 set column_pitch   [expr {$sram_width + $sram_channel}]
-if {$columns * $column_pitch > $sram_band_width + 0.01} {
-  flow_fail "three SRAM columns of [format %.2f $column_pitch] um exceed the $sram_band_width um band"
+set group_west     $core_llx
+if {$sram_layout eq "row"} {
+  set columns    $sram_count
+  set group_west [expr {$core_llx + $sram_row_offset}]
+}
+if {$sram_row_offset + $columns * $column_pitch > $sram_band_width + 0.01} {
+  flow_fail "$columns SRAM columns of [format %.2f $column_pitch] um exceed the $sram_band_width um band"
 }
 
 # Pins on tracks
@@ -157,9 +165,15 @@ if {[llength $pin_phases] != 1} {
 
 set index 0
 foreach inst $sram_insts {
-  set column [expr {$index / 2}]
-  set x [expr {$core_llx + $column * $column_pitch}]
-  if {$index % 2 == 0} {
+  if {$sram_layout eq "row"} {
+    set column [expr {$index}]
+    set north  [expr {$sram_row_edge eq "north"}]
+  } else {
+    set column [expr {$index / 2}]
+    set north  [expr {$index % 2 == 0}]
+  }
+  set x [expr {$group_west + $column * $column_pitch}]
+  if {$north} {
     set edge  [expr {int(round(($core_ury - $sram_height) * $dbu))}]
     set shift [expr {-(($edge + $pin_phases - $track_origin) % $track_step)}]
   } else {
@@ -172,22 +186,26 @@ foreach inst $sram_insts {
   set halo [expr {int(round($sram_halo * $dbu))}]
   odb::dbBox_create $inst $halo $halo $halo $halo
   puts [format "floorplan: %-40s column %d %s at (%.3f, %.3f) %s" [$inst getName] $column \
-    [expr {$index % 2 == 0 ? "north" : "south"}] $x $y $sram_orientation]
+    [expr {$north ? "north" : "south"}] $x $y $sram_orientation]
   incr index
 }
 
 # Channel mouths
 # Global placement would fill the channels' open ends with logic and block
 # the wires that leave the SRAM pins, so each mouth gets a soft blockage.
-set group_east [expr {$core_llx + $columns * $column_pitch}]
+set group_east [expr {$group_west + $columns * $column_pitch}]
 set south_edge [expr {$core_lly + $sram_height}]
 set north_edge [expr {$core_ury - $sram_height}]
+set mouths     [list $south_edge $north_edge]
+if {$sram_layout eq "row"} {
+  set mouths [expr {$sram_row_edge eq "north" ? $north_edge : $south_edge}]
+}
 for {set column 0} {$column < $columns} {incr column} {
-  set channel_llx [expr {$core_llx + $column * $column_pitch + $sram_width + $sram_halo}]
-  set channel_urx [expr {$core_llx + ($column + 1) * $column_pitch - ($column < $columns - 1 ? $sram_halo : 0.0)}]
-  foreach {lly ury} [list \
-      [expr {$south_edge - $channel_mouth_depth}] [expr {$south_edge + $channel_mouth_depth}] \
-      [expr {$north_edge - $channel_mouth_depth}] [expr {$north_edge + $channel_mouth_depth}]] {
+  set channel_llx [expr {$group_west + $column * $column_pitch + $sram_width + $sram_halo}]
+  set channel_urx [expr {$group_west + ($column + 1) * $column_pitch - ($column < $columns - 1 ? $sram_halo : 0.0)}]
+  foreach mouth $mouths {
+    set lly [expr {$mouth - $channel_mouth_depth}]
+    set ury [expr {$mouth + $channel_mouth_depth}]
     create_blockage -region [list $channel_llx $lly $channel_urx $ury] -soft
   }
 }
@@ -233,6 +251,10 @@ foreach group {pixel_ports coef_ports ahb_ports scan_ports} {
 # Pixel stream on the west edge, in the band between the SRAM groups
 set west_low  [expr {$south_edge + $sram_halo + $pin_corner_keepout}]
 set west_high [expr {$north_edge - $sram_halo - $pin_corner_keepout}]
+if {$sram_layout eq "row"} {
+  set west_low  [expr {$core_lly + $pin_corner_keepout}]
+  set west_high [expr {$core_ury - $pin_corner_keepout}]
+}
 set_io_pin_constraint -pin_names $pixel_ports -region left:$west_low-$west_high
 
 # Coefficients on the east edge

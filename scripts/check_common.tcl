@@ -53,7 +53,7 @@ set vt_classes   {SL L R}
 set vt_names     [dict create SL SLVT L LVT R RVT]
 # Cell groups with the release date of their Liberty files
 set cell_groups  {AO 211120 OA 211120 SIMPLE 211120 INVBUF 220122 SEQ 220123}
-set sram_master  fakeram_256x64
+set sram_master  [expr {[info exists ::env(SRAM_MASTER)] ? $::env(SRAM_MASTER) : "fakeram_256x64"}]
 
 proc kit_lefs {} {
   global lef_dir vt_classes sram_master
