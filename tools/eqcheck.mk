@@ -6,6 +6,8 @@ EQUIV_DIR      ?= build/eqcheck
 EQUIV_WALL_S   ?= 3600
 PLACED_NETLIST ?= $(or $(PNR_DIR),build/pnr)/6_detail.v
 
+SRAM_MASTER    ?= fakeram_256x64
+
 EQUIV_LIB_DIR := $(realpath $(FLOW_HOME)/platforms/asap7/lib/NLDM)
 EQUIV_RTL     := $(wildcard rtl/*.sv)
 
@@ -13,7 +15,7 @@ EQUIV_RTL     := $(wildcard rtl/*.sv)
 EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 EQUIV_LIBS += $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122 SIMPLE_$(vt)_SS_nldm_211120 \
                   AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,$(EQUIV_LIB_DIR)/asap7sc7p5t_$(group).lib.gz))
-EQUIV_LIBS += $(EQUIV_LIB_DIR)/fakeram_256x64.lib
+EQUIV_LIBS += $(EQUIV_LIB_DIR)/$(SRAM_MASTER).lib
 
 EQUIV_EMPTY   :=
 EQUIV_LIBERTY := $(subst $(EQUIV_EMPTY) ,$(strip ,) ,$(strip $(foreach lib,$(EQUIV_LIBS),'$(lib)')))
@@ -30,7 +32,7 @@ define equiv_run
 	rm -rf $(EQUIV_DIR)/$(1)
 	mkdir -p $(EQUIV_DIR)/$(1)/in
 	gatesyn ref --top eqf_top -G LANES=$(LANES) \
-	    --lib $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib --lib $(EQUIV_LIB_DIR)/fakeram_256x64.lib \
+	    --lib $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib --lib $(EQUIV_LIB_DIR)/$(SRAM_MASTER).lib \
 	    --remove-port scan_out --findings $(EQUIV_DIR)/$(1)/in/findings.txt \
 	    -o $(EQUIV_DIR)/$(1)/in/ref.v $(EQUIV_RTL) > $(EQUIV_DIR)/$(1)/ref.log 2>&1 \
 	    || { tail -20 $(EQUIV_DIR)/$(1)/ref.log; exit 1; }

@@ -90,8 +90,10 @@ ram128-layout: $(RAM128_SYNTH) $(RAM128_PIN_FILE)
 ram128-gds: ram128-layout
 	$(RAM128_MAKE) gds PNR_FINAL_STAGE=$(RAM128_FINAL_STAGE)
 
+# The hand-off constraints take their reference registers in the timer
+# alone, as their check does
 ram128-views: ram128-gds
-	$(RAM128_MAKE) views PNR_FINAL_STAGE=$(RAM128_FINAL_STAGE)
+	$(RAM128_MAKE) views PNR_FINAL_STAGE=$(RAM128_FINAL_STAGE) REFERENCE_NETLIST=../views/eqf_top.v
 
 ram128-placed-picture: ram128-place
 	$(RAM128_MAKE) picture
