@@ -1,0 +1,172 @@
+# ------------------------------------------------------------------------
+# eqf_ram128.toml  Sign-off configuration of release 1.4
+# ------------------------------------------------------------------------
+
+include = "signoff/eqf-ram128.limits.toml"
+name    = "eqf-ram128"
+design  = "ram128/design.json"
+
+# The mutant analysis of a 40,000-cell block needs more than the stock time
+patience = 3
+
+# ------------------------------------------------------------------------
+# Built files
+# ------------------------------------------------------------------------
+
+# Release 1.4 is synthesized with its three 256x128 SRAMs and laid out from
+# its patched copy. A trial layout is timed with -D layout=FOLDER.
+[vars]
+layout = "build/ram128/pnr"
+synth  = "build/ram128/src/build/synth/eqf.v"
+
+[files]
+synth = "$synth"
+def   = "$layout/10_leakage.def"
+gds   = "$layout/final.gds"
+
+# ------------------------------------------------------------------------
+# Abstract of release 1.2
+# ------------------------------------------------------------------------
+
+# The derivative keeps the floorplan outline and pins of release 1.2, so it
+# drops into the same slot of the chip
+[frozen]
+start  = "build/power/pnr/10_leakage.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "release 1.2 is in the chip, and the derivative keeps its outline, pin placement and port budgets"
+
+# ------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/eqf_ram128_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/eqf_ram128_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+# The frozen start is release 1.2's DEF, which places six 256x64 SRAMs, so
+# their view is read too. The derivative places none of them.
+[[macro]]
+name = "fakeram_256x64"
+
+# ------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ------------------------------------------------------------------------
+
+# Ready leaves on the pixel clock with the pixel budget
+[[timing.port]]
+name      = "s_axis_tready"
+modes     = ["func", "shift"]
+output_ns = [0.0, 0.425]
+
+# Scan ports in the functional mode, half a core cycle
+[[timing.port]]
+name     = ["scan_en", "scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.47]
+
+# Scan ports in shift, half of the 10 ns shift cycle
+[[timing.port]]
+name     = ["scan_en", "scan_in*"]
+modes    = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 5.0]
+
+# Functional ports keep their budgets in shift
+[[timing.port]]
+name     = ["s_axis_tdata*", "s_axis_tvalid", "s_axis_tuser", "s_axis_tlast"]
+modes    = ["shift"]
+input_ns = [0.0, 0.425]
+
+[[timing.port]]
+name      = "coef_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name      = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hreadyout", "hresp", "hrdata*"]
+modes     = ["shift"]
+input_ns  = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+# Drivers and loads of the specification
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# ------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "hresetn"]
+modes  = ["func"]
+reason = "each reset pin is released through a synchronizer in each of the two domains"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_cdc.config_request*", "u_cdc.config_acknowledge*", "u_cdc.status_request*", "u_cdc.status_acknowledge*"]
+gated_by = ["u_cdc.core_handshake_rst*", "u_cdc.fabric_handshake_rst*"]
+reason   = "toggle request and acknowledge of the configuration and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.config_transfer*", "u_cdc.status_transfer*"]
+reason = "transfer registers stay unchanged from request to acknowledge and are captured after the synchronized request"
+
+# ------------------------------------------------------------------------
+# Netlist structure
+# ------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "AHB-Lite IDLE and BUSY differ from NONSEQ and SEQ only in htrans[1]"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where the scan chain passes from the core clock to the fabric clock"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched into eight chains after placement"
+
+# ------------------------------------------------------------------------
+# Committed hand-off views of release 1.4, as make ram128-views builds them
+# ------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "ram128/views/eqf_top.lef"
+built     = "build/ram128/views/eqf_top.lef"
+
+[[rebuilt]]
+committed = "ram128/views/*.lib"
+built     = "build/ram128/views/*.lib"
+
+[[rebuilt]]
+committed = "ram128/views/*.sdc"
+built     = "build/ram128/views/*.sdc"
+
+[[rebuilt]]
+committed = "ram128/views/eqf_top_chains.txt"
+built     = "build/ram128/views/eqf_top_chains.txt"
