@@ -12,7 +12,6 @@ from collections import defaultdict
 
 UTILIZATION_TOLERANCE = 0.02
 ASPECT_TOLERANCE = 0.01
-SRAM_COUNT = 6
 # An SRAM may stand off its edge by less than one M4 track pitch, which puts
 # its pins on tracks
 SRAM_EDGE_PLAY = 0.048
@@ -44,6 +43,7 @@ SETTING_NAMES = [
     "target_utilization", "target_aspect", "sram_master", "sram_orientation",
     "sram_band_width", "sram_halo", "signal_layers", "clock_layers", "power_layers",
     "scan_chain_count", "scan_balance_limit", "tech_lef", "cell_lefs", "sram_lef",
+    "sram_layout", "sram_count", "sram_row_edge",
 ]
 
 
@@ -284,8 +284,9 @@ def check_srams(design, sizes, settings, report):
     width, height = sizes[master]
     core = [micron(design, v) for v in design.core()]
     band_east = core[0] + float(settings["sram_band_width"])
+    count = int(settings["sram_count"])
     srams = {n: c for n, c in design.components.items() if c["master"] == master}
-    report(len(srams) == SRAM_COUNT, "%d SRAMs (%d expected)" % (len(srams), SRAM_COUNT))
+    report(len(srams) == count, "%d SRAMs (%d expected)" % (len(srams), count))
     north = south = 0
     for name, sram in sorted(srams.items()):
         if sram["x"] is None:
@@ -309,7 +310,12 @@ def check_srams(design, sizes, settings, report):
         halo = sram["halo"]
         report(halo is not None and min(halo) > 0, "SRAM %s has a halo of %s um"
                % (name, "none" if halo is None else " ".join("%.2f" % micron(design, v) for v in halo)))
-    report(north == 3 and south == 3, "SRAM groups: %d north, %d south (3 and 3)" % (north, south))
+    if settings["sram_layout"] == "row":
+        expected = (count, 0) if settings["sram_row_edge"] == "north" else (0, count)
+    else:
+        expected = (count // 2, count - count // 2)
+    report((north, south) == expected, "SRAM groups: %d north, %d south (%d and %d)"
+           % ((north, south) + expected))
 
 
 def check_blockages(design, settings, report):
@@ -324,8 +330,12 @@ def check_blockages(design, settings, report):
         x1 = micron(design, float(words[index + 6]))
         if x0 >= core[0] and x1 <= band_east + 1.0:
             mouths += 1
-    report(mouths >= SRAM_COUNT,
-           "%d soft placement blockages at the channel mouths (%d or more)" % (mouths, SRAM_COUNT))
+    columns = int(settings["sram_count"])
+    if settings["sram_layout"] != "row":
+        columns //= 2
+    expected = columns * (1 if settings["sram_layout"] == "row" else 2)
+    report(mouths >= expected,
+           "%d soft placement blockages at the channel mouths (%d or more)" % (mouths, expected))
 
 
 def pin_edge(design, pin):
