@@ -136,29 +136,21 @@ their 2,086 logic cells, against 1.9% and 10.9% in the whole block.
 ===========================
 
 ``make clock-tree`` on the final layout gives the levels of ``core_clk`` at
-SS with the routed SPEF. Delays and arrivals are in ps.
+SS with the routed SPEF, as the next table shows. The table is the one that
+the step writes to ``clock_tree_SS.rst``. Delays and arrivals are in ps.
 
-=====  =====  ===============================  ======  =====  =======  =======
-Level  Cells  Main masters                     Fanout  Delay  Arrival  Span um
-=====  =====  ===============================  ======  =====  =======  =======
-1      1      BUFx12f (root)                   2.0     35.8   21.5     55
-2      1      BUFx12f                          8.0     37.0   61.5     145
-3      7      BUFx6f, BUFx4                    4.7     46.5   104.8    69
-4      26     BUFx6f, BUFx4, ICG               2.3     35.6   157.3    4
-5      35     BUFx6f, ICGx3                    5.4     30.7   195.6    27
-6      155    BUFx6f, BUFx8, ICG               14.9    42.0   229.5    26
-7      391    BUFx6f, ICGx5                    21.2    40.4   255.7    21
-8      6      BUFx6f, BUFx12f                  12.3    31.3   271.8    13
-=====  =====  ===============================  ======  =====  =======  =======
-
-1      1      BUFx12f (root)                   2.0     35.8   21.5     55
-2      1      BUFx12f                          8.0     37.0   61.5     145
-3      7      BUFx6f, BUFx4                    4.7     46.5   104.8    69
-4      26     BUFx6f, BUFx4, ICG               2.3     35.6   157.3    4
-5      35     BUFx6f, ICGx3                    5.4     30.7   195.6    27
-6      155    BUFx6f, BUFx8, ICG               14.9    42.0   229.5    26
-7      391    BUFx6f, ICGx5                    21.2    40.4   255.7    21
-8      6      BUFx6f, BUFx12f                  12.3    31.3   271.8    13text
+=====  =====  ======================  ======  =====  =======  =======
+Level  Cells  Main masters            Fanout  Delay  Arrival  Span um
+=====  =====  ======================  ======  =====  =======  =======
+1      1      BUFx12f (root)          2.0     35.8   21.5     55
+2      1      BUFx12f                 8.0     37.0   61.5     145
+3      7      BUFx6f, BUFx4           4.7     46.5   104.8    69
+4      26     BUFx6f, BUFx4, ICGx3    2.3     35.6   157.3    4
+5      35     BUFx6f, ICGx3, BUFx12f  5.4     30.7   195.6    27
+6      155    BUFx6f, BUFx8, ICGx4    14.9    42.0   229.5    26
+7      391    BUFx6f, ICGx5, ICGx4    21.2    40.4   255.7    21
+8      6      BUFx6f, BUFx12f         12.3    31.3   271.8    13
+=====  =====  ======================  ======  =====  =======  =======
 
 5 Power by group
 ================
@@ -205,6 +197,13 @@ clock-pin power falls in pulses where a whole bank holds its value; the
 0.42 mW that is certain would need the RTL's gating to change, and about
 0.1 to 0.15 mW of it could be won back (0.3 to 0.4% of the total).
 
+The SRAMs take 0.149 clock pulses per core cycle each and 0.892 for all
+six (0.144, 0.105, 0.157, 0.118, 0.213 and 0.156), as in release 1.1,
+because the workload and the line buffer are unchanged. The reading first
+divided the pulse rate by the 1.0625 GHz clock and gave 0.168 per SRAM. It
+now takes the period of ``core_clk`` from the constraints of the run's
+power check (833 ps), and its mW figures are unchanged.
+
 The routed picture of release 1.3 (``doc/layout_routed_1.3.png``) was drawn
 by ``make fast-picture`` from F6's layout, and that of release 1.2
 (``doc/layout_routed_1.2.png``) by ``make power-picture`` from release 1.2
@@ -218,8 +217,5 @@ rebuilt at commit cdb427d (DEF 9475a234..., equal to run P1's).
   activity it gave 37.755 mW and a clock network of 2.517 mW for the final layout, against sign-off's
   36.387 mW and 2.566 mW. With FS2's own activity it gave 36.566 mW and
   2.517 mW.
-* The reading's line of SRAM clock pulses per core cycle divides by the
-  1.0625 GHz clock, so for release 1.3 it is per 941 ps, not per cycle of
-  833 ps. Its mW figures are not affected.
 * No RTL patch was made, so no sequential equivalence proof of a patch was
   needed. The placed netlist's proof runs in CI.

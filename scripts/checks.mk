@@ -85,15 +85,18 @@ clock-report:
 	  echo; \
 	done
 
-# Levels of the trees at SS, with the SPEF beside the final DEF
+# Levels of the trees at SS, with the SPEF beside the final DEF. The .rst
+# file holds the level tables as the run records give them.
 clock-tree:
 	@test -n "$(FINAL_DEF)" || { echo "clock-tree: no layout DEF in $(PNR_DIR)"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
 	@DEF=$(FINAL_DEF) SDC=$(CHECK_SDC) SPEF=$(or $(FINAL_SPEF),$(FINAL_DEF:.def=.spef)) CORNER=SS \
-	  REPORT=$(CHECK_DIR)/clock_tree_SS.txt \
+	  REPORT=$(CHECK_DIR)/clock_tree_SS.txt TABLE=$(CHECK_DIR)/clock_tree_SS.rst \
 	  $(OPENROAD_RUN) scripts/clock_tree.tcl > $(CHECK_DIR)/clock_tree_SS.log 2>&1 \
 	  || { grep -v '^\[INFO' $(CHECK_DIR)/clock_tree_SS.log | tail -25; exit 1; }
 	@cat $(CHECK_DIR)/clock_tree_SS.txt
+	@echo
+	@cat $(CHECK_DIR)/clock_tree_SS.rst
 
 # ============================================================================
 # Clock gating
@@ -112,17 +115,24 @@ clock-gating:
 # ============================================================================
 
 # Instance power of a sign-off run (its layout, TT parasitics and workload
-# activity), grouped for the power reading
-POWER_RUN ?= build/signoff/eqf-eco
+# activity), grouped for the power reading. The SRAM pulses per cycle take
+# core_clk's period from the constraints of the run's power check, and the
+# SRAMs' fixed power comes from the limits that the run was given.
+POWER_RUN    ?= build/signoff/eqf-eco
+POWER_SDC    ?= $(POWER_RUN)/power/mode.sdc
+POWER_LIMITS ?= signoff/eqf.limits.toml
 
 power-reading:
 	@test -s $(POWER_RUN)/report.json || { echo "power-reading: no sign-off run in $(POWER_RUN)"; exit 1; }
+	@test -s $(POWER_SDC) || { echo "power-reading: no constraints $(POWER_SDC)"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
 	@SIGNOFF_RUN=$(POWER_RUN) TABLE=$(CHECK_DIR)/power_groups.tsv \
 	  $(OPENROAD_RUN) scripts/power_groups.tcl > $(CHECK_DIR)/power_groups.log 2>&1 \
 	  || { grep -v '^\[INFO\|WARNING' $(CHECK_DIR)/power_groups.log | tail -25; exit 1; }
 	@python3 scripts/power_reading.py $(CHECK_DIR)/power_groups.tsv $(POWER_RUN)/layout/final.v \
-	  $(POWER_RUN)/report.json --json $(CHECK_DIR)/power_groups.json | tee $(CHECK_DIR)/power_reading.txt
+	  $(POWER_RUN)/report.json --sdc $(POWER_SDC) --limits $(POWER_LIMITS) --json $(CHECK_DIR)/power_groups.json \
+	  > $(CHECK_DIR)/power_reading.txt || { cat $(CHECK_DIR)/power_reading.txt; exit 1; }
+	@cat $(CHECK_DIR)/power_reading.txt
 
 # ============================================================================
 # Cell models for the netlist simulations

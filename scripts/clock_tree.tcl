@@ -8,6 +8,7 @@ set def_file    [input_file DEF]
 set sdc_file    [input_file SDC]
 set spef_file   [input_file SPEF]
 set report_file [output_file REPORT]
+set table_file  [output_file TABLE]
 set corner      [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 if {$corner ni {SS TT FF}} {
   check_fail "corner $corner is none of SS, TT and FF"
@@ -148,39 +149,54 @@ foreach clock_name {core_clk hclk} {
 # Report
 # ============================================================================
 
+# Per level: cells, masters by count, and means of fanout, cell delay, input
+# arrival and span, with the summed span
+proc level_figures {clock_name level} {
+  global rows
+  set selected [lsearch -all -inline -exact -index 1 [lsearch -all -inline -exact -index 0 $rows $clock_name] $level]
+  set masters [dict create]
+  set delay   0.0
+  set arrival 0.0
+  set fanout  0
+  set wire    0.0
+  foreach row $selected {
+    lassign $row - - master name in_time out_time loads length
+    dict incr masters $master
+    set delay   [expr {$delay + $out_time - $in_time}]
+    set arrival [expr {$arrival + $in_time}]
+    set fanout  [expr {$fanout + $loads}]
+    set wire    [expr {$wire + $length}]
+  }
+  set count [llength $selected]
+  return [list $count [lsort -stride 2 -index 1 -integer -decreasing $masters] \
+    [expr {double($fanout) / $count}] [expr {$delay / $count}] [expr {$arrival / $count}] \
+    [expr {$wire / $count}] $wire]
+}
+
+proc tree_levels {clock_name} {
+  global rows
+  set levels {}
+  foreach row $rows {
+    if {[lindex $row 0] eq $clock_name && [lindex $row 2] ne "port"} {
+      lappend levels [lindex $row 1]
+    }
+  }
+  return [lsort -integer -unique $levels]
+}
+
 set report [open $report_file w]
 puts $report "Clock tree of $def_file at $corner, rise arrivals midway between early and late (ps)"
 foreach clock_name {core_clk hclk} {
   puts $report ""
   puts $report "$clock_name"
-  puts $report [format "%-6s %6s %-26s %8s %9s %8s %9s %9s" level cells masters fanout "delay" "in" "span_um" "span_tot"]
-  set levels [lsort -integer -unique [lmap row $rows {
-    expr {[lindex $row 0] eq $clock_name && [lindex $row 2] ne "port" ? [lindex $row 1] : -1}
-  }]]
-  foreach level $levels {
-    if {$level < 1} {
-      continue
-    }
-    set selected [lsearch -all -inline -exact -index 1 [lsearch -all -inline -exact -index 0 $rows $clock_name] $level]
-    set masters [dict create]
-    set delay 0.0
-    set arrival 0.0
-    set fanout 0
-    set wire 0.0
-    foreach row $selected {
-      lassign $row - - master name in_time out_time loads length
-      regsub {_ASAP7_75t_} $master {_} short
-      dict incr masters $short
-      set delay   [expr {$delay + $out_time - $in_time}]
-      set arrival [expr {$arrival + $in_time}]
-      set fanout  [expr {$fanout + $loads}]
-      set wire    [expr {$wire + $length}]
-    }
-    set count [llength $selected]
-    set names [join [lmap {key value} [lsort -stride 2 -index 1 -integer -decreasing $masters] {string cat $key "x" $value}] " "]
-    puts $report [format "%-6d %6d %-26s %8.1f %9.1f %8.1f %9.1f %9.0f" $level $count \
-      [string range $names 0 25] [expr {double($fanout) / $count}] [expr {$delay / $count}] \
-      [expr {$arrival / $count}] [expr {$wire / $count}] $wire]
+  puts $report [format "%-6s %6s %8s %9s %8s %9s %9s  %s" level cells fanout delay in span_um span_tot masters]
+  foreach level [tree_levels $clock_name] {
+    lassign [level_figures $clock_name $level] count masters fanout delay arrival span span_total
+    set names [lmap {master number} $masters {
+      string cat [regsub {_ASAP7_75t_} $master {_}] " x" $number
+    }]
+    puts $report [format "%-6d %6d %8.1f %9.1f %8.1f %9.1f %9.0f  %s" $level $count \
+      $fanout $delay $arrival $span $span_total [join $names ", "]]
   }
 
   # Sinks by depth and by the number of gates above them
@@ -211,4 +227,42 @@ foreach clock_name {core_clk hclk} {
   }
 }
 close $report
-puts "clock-tree: $report_file"
+
+# Level table of each tree for the run records, with the three most common
+# masters of a level named without their Vt
+set header {Level Cells {Main masters} Fanout Delay Arrival {Span um}}
+set table [open $table_file w]
+foreach clock_name {core_clk hclk} {
+  set lines [list $header]
+  foreach level [tree_levels $clock_name] {
+    lassign [level_figures $clock_name $level] count masters fanout delay arrival span
+    set kinds [dict create]
+    foreach {master number} $masters {
+      dict incr kinds [regsub {_ASAP7_75t_.*$} $master {}] $number
+    }
+    set main [join [lrange [dict keys [lsort -stride 2 -index 1 -integer -decreasing $kinds]] 0 2] ", "]
+    if {$level == 1} {
+      append main " (root)"
+    }
+    lappend lines [list $level $count $main [format %.1f $fanout] [format %.1f $delay] \
+      [format %.1f $arrival] [format %.0f $span]]
+  }
+  set widths [lrepeat [llength $header] 0]
+  foreach line $lines {
+    set index 0
+    foreach cell $line {
+      lset widths $index [expr {max([lindex $widths $index], [string length $cell])}]
+      incr index
+    }
+  }
+  set rule [join [lmap width $widths {string repeat = $width}] "  "]
+  set text [lmap line $lines {
+    string trimright [join [lmap cell $line width $widths {format "%-*s" $width $cell}] "  "]
+  }]
+  puts $table ".. $clock_name at $corner, delays and arrivals in ps"
+  puts $table ""
+  puts $table [join [list $rule [lindex $text 0] $rule {*}[lrange $text 1 end] $rule] \n]
+  puts $table ""
+}
+close $table
+puts "clock-tree: $report_file, $table_file"

@@ -145,10 +145,13 @@ foreach inst $registers {
 # SRAM clock pulses per second, from the annotated activity of each clock pin
 set sram_pulses [dict create]
 foreach inst [get_cells -hierarchical *] {
-  if {[get_property $inst ref_name] ne $sram_master} {
+  if {![string match fakeram_* [get_property $inst ref_name]]} {
     continue
   }
-  set pin [get_pins -of_objects $inst -filter "lib_pin_name == clk"]
+  set pin [get_pins -quiet -of_objects $inst -filter "lib_pin_name == clk"]
+  if {[llength $pin] != 1} {
+    check_fail "no clock pin on SRAM [get_full_name $inst] ([get_property $inst ref_name], SRAM_MASTER $sram_master)"
+  }
   dict set sram_pulses [string map {\\ {} / .} [get_full_name $inst]] [expr {[lindex [get_property $pin activity] 0] / 2.0}]
 }
 

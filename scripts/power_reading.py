@@ -10,9 +10,8 @@ import collections
 import json
 import re
 import sys
+import tomllib
 
-FIXED_SRAM_MW = 18.0
-CLOCK_HZ = 1.0625e9
 OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "rd_out"}
 REPAIR_PREFIXES = ("rebuffer", "split", "wire", "max_cap", "max_length", "load_slew",
                    "input", "output", "remap")
@@ -86,6 +85,43 @@ def assign_units(instances, loads):
     return units
 
 
+def sram_instances(instances):
+    return sorted(name for name, (master, _) in instances.items() if master.startswith("fakeram_"))
+
+
+def fixed_sram_mw(limits_path, masters):
+    """Fixed power of each SRAM master, as the limits give it to sign-off."""
+    with open(limits_path, "rb") as limits:
+        macro_mw = tomllib.load(limits).get("power", {}).get("macro_mw", {})
+    missing = sorted(set(masters) - set(macro_mw))
+    if missing:
+        sys.exit(f"power-reading: no power.macro_mw for {', '.join(missing)} in {limits_path}")
+    return {master: float(macro_mw[master]) for master in masters}
+
+
+# ============================================================================
+# Period
+# ============================================================================
+
+def core_period_ps(sdc_path):
+    """Period of core_clk in a mode's constraints. Sign-off writes them in
+    ns, so ns is taken unless the file sets its time unit."""
+    text = open(sdc_path).read()
+    unit = re.search(r"^\s*set_units\b.*-time\s+(\w+)", text, re.M)
+    scale = {"ns": 1e3, "ps": 1.0}.get(unit.group(1) if unit else "ns")
+    if scale is None:
+        sys.exit(f"power-reading: time unit {unit.group(1)} of {sdc_path} is neither ns nor ps")
+    periods = []
+    for line in text.splitlines():
+        if re.match(r"\s*create_clock\b", line) and re.search(r"-name\s+\{?core_clk\b", line):
+            period = re.search(r"-period\s+([0-9.eE+-]+)", line)
+            if period:
+                periods.append(float(period.group(1)) * scale)
+    if len(periods) != 1:
+        sys.exit(f"power-reading: {len(periods)} core_clk periods in {sdc_path}, one expected")
+    return periods[0]
+
+
 # ============================================================================
 # Groups
 # ============================================================================
@@ -126,7 +162,7 @@ def summarize(rows, units):
     groups = collections.defaultdict(lambda: {"dynamic": 0.0, "internal": 0.0, "switching": 0.0,
                                               "count": 0, "members": collections.Counter()})
     leakage = collections.Counter()
-    sram_pulses = []
+    sram_pulses = {}
     for row in rows:
         group = group_of(row, units)
         dynamic = row["internal_w"] + row["switching_w"]
@@ -139,7 +175,7 @@ def summarize(rows, units):
             key = row["cell"] if not group.startswith("Logic") else re.sub(r"_ASAP7.*", "", row["cell"])
             if group == "SRAM clock pins and outputs":
                 key = row["instance"]
-                sram_pulses.append(row["pulses_per_s"] / CLOCK_HZ)
+                sram_pulses[row["instance"]] = row["pulses_per_s"]
             parts = [(group, dynamic, key)]
         for name, value, key in parts:
             entry = groups[name]
@@ -176,6 +212,8 @@ def main():
     parser.add_argument("table", help="instance table of power_groups.tcl")
     parser.add_argument("netlist", help="final netlist of the same layout")
     parser.add_argument("report", help="sign-off report.json of the same run")
+    parser.add_argument("--sdc", required=True, help="constraints of the run's power check, for core_clk")
+    parser.add_argument("--limits", required=True, help="limits of the run, for the SRAMs' fixed power")
     parser.add_argument("--json", help="group figures in mW, for a later comparison")
     args = parser.parse_args()
 
@@ -184,8 +222,23 @@ def main():
     units = assign_units(instances, loads)
     figures = json.load(open(args.report))["figures"]
     total_mw = figures["power_mw"]
+    period_ps = core_period_ps(args.sdc)
+    srams = sram_instances(instances)
+    if not srams:
+        sys.exit(f"power-reading: no fakeram_* instance in {args.netlist}")
+    masters = collections.Counter(instances[name][0] for name in srams)
+    master_mw = fixed_sram_mw(args.limits, masters)
+    fixed_mw = sum(master_mw[master] * count for master, count in masters.items())
 
-    groups, leakage, pulses = summarize(rows, units)
+    groups, leakage, pulses_per_s = summarize(rows, units)
+    if sorted(pulses_per_s) != srams:
+        sys.exit(f"power-reading: {len(pulses_per_s)} SRAMs in the instance table, {len(srams)} in the netlist")
+    pulses = [pulses_per_s[name] * period_ps * 1e-12 for name in srams]
+    # An SRAM clock is a gated core_clk, so more than one pulse a cycle means
+    # that the period and the activity do not belong together
+    if min(pulses) <= 0 or max(pulses) > 1.0:
+        sys.exit(f"power-reading: SRAM clock pulses per cycle {min(pulses):.3f} to {max(pulses):.3f}"
+                 f" at {period_ps:.1f} ps, outside 0 to 1")
     measured_mw = sum(entry["dynamic"] for entry in groups.values()) * 1e3 + sum(leakage.values()) * 1e3
 
     order = [name for name in GROUP_ORDER if name in groups]
@@ -202,23 +255,30 @@ def main():
     summary["Leakage"] = leakage_mw
     table.append(["Leakage, every cell and SRAM", "", f"{leakage_mw:.3f}", f"{100 * leakage_mw / total_mw:.1f}",
                   largest(leakage)])
-    summary["SRAM fixed"] = FIXED_SRAM_MW
-    table.append(["SRAM fixed power, six at 3 mW", 6, f"{FIXED_SRAM_MW:.3f}", f"{100 * FIXED_SRAM_MW / total_mw:.1f}", ""])
-    table.append(["Sum", "", f"{measured_mw + FIXED_SRAM_MW:.3f}", f"{100 * (measured_mw + FIXED_SRAM_MW) / total_mw:.1f}", ""])
+    summary["SRAM fixed"] = fixed_mw
+    fixed_text = ", ".join(f"{count} at {master_mw[master]:g} mW" for master, count in sorted(masters.items()))
+    table.append([f"SRAM fixed power, {fixed_text}", len(srams), f"{fixed_mw:.3f}",
+                  f"{100 * fixed_mw / total_mw:.1f}", ""])
+    table.append(["Sum", "", f"{measured_mw + fixed_mw:.3f}", f"{100 * (measured_mw + fixed_mw) / total_mw:.1f}", ""])
 
     print(f"Sign-off power_mw {total_mw:.3f}, clock_power_mw {figures['clock_power_mw']:.3f};"
-          f" instance table {measured_mw:.3f} mW beside the fixed {FIXED_SRAM_MW:.0f} mW")
+          f" instance table {measured_mw:.3f} mW beside the fixed {fixed_mw:g} mW")
     print()
     print(rst_table(["Group", "Cells", "mW", "Share %", "Largest (mW)"], table))
     print()
+    master_text = ", ".join(f"{count} {master}" for master, count in sorted(masters.items()))
     pulse_text = ", ".join(f"{value:.3f}" for value in pulses)
-    print(f"SRAM clock pulses per core cycle: {pulse_text} (mean {sum(pulses) / max(len(pulses), 1):.3f})")
+    print(f"SRAM clock pulses per core cycle of {period_ps:.1f} ps ({master_text}):")
+    print(f"  per SRAM {pulse_text}, mean {sum(pulses) / len(pulses):.3f}; all SRAMs {sum(pulses):.3f}")
     clock = groups.get("Clock buffers and inverters")
     if clock:
         print(f"Clock buffers and inverters: internal {clock['internal'] * 1e3:.3f} mW,"
               f" switching {clock['switching'] * 1e3:.3f} mW")
     if args.json:
         summary["pulses"] = pulses
+        summary["pulses_total"] = sum(pulses)
+        summary["sram_count"] = len(srams)
+        summary["period_ps"] = period_ps
         summary["power_mw"] = total_mw
         summary["clock_power_mw"] = figures["clock_power_mw"]
         json.dump(summary, open(args.json, "w"), indent=1)
