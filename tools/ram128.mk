@@ -152,6 +152,42 @@ ram128-checks: ram128-layout
 RAM128_CHECK_STAGE ?= $(RAM128_FINAL_STAGE)
 
 ram128-check-floorplan: scripts/check_floorplan.py
-	SRAM_MASTER=$(RAM128_SRAM) FLOW_SETTINGS=$(RAM128_SETTINGS) \
+	SRAM_MASTER=$(RAM128_SRAM) FLOW_SETTINGS=$(RAM128_SETTINGS) PIN_SOURCE_DEF=$(RAM128_PIN_FILE) \
 	    python3 scripts/check_floorplan.py --start $(RAM128_PNR_DIR)/3_pdn.def \
 	    --placed $(RAM128_PNR_DIR)/$(RAM128_CHECK_STAGE).def
+
+# ============================================================================
+# Floorplan reading
+# ============================================================================
+
+# Each candidate placed, then read on its global routes (congestion, wire
+# length of the SRAM interfaces and the pixel inputs, setup at SS) and drawn
+# with the placement's routing demand. The three pictures side by side, the
+# placement above the demand, go to the reading record.
+RAM128_CANDIDATES := west_edge north_channel south_channel
+RAM128_READING_PICTURE := doc/ram128_candidates.png
+
+.PHONY: ram128-floorplan-reading
+
+ram128-floorplan-reading: $(RAM128_SYNTH) $(RAM128_PIN_FILE)
+	@for candidate in $(RAM128_CANDIDATES); do \
+	  $(MAKE) --no-print-directory ram128-candidate RAM128_CANDIDATE=ram128/candidates/$$candidate.tcl || exit 1; \
+	done
+	@for candidate in $(RAM128_CANDIDATES); do \
+	  dir=$(abspath $(RAM128_DIR))/candidates/$$candidate; \
+	  settings="$(RAM128_SETTINGS) ram128/candidates/$$candidate.tcl"; \
+	  (cd $(RAM128_SRC) && BUILD_DIR=$$dir SDC=$(RAM128_SDC) SHIFT_SDC=$(RAM128_SHIFT_SDC) FLOW_SETTINGS="$$settings" \
+	     SRAM_MASTER=$(RAM128_SRAM) PIN_SOURCE_DEF=$(abspath $(RAM128_PIN_FILE)) \
+	     laypnr -exit -no_splash -threads 4 $(abspath scripts/floorplan_reading.tcl) > $$dir/logs/reading.log 2>&1 \
+	   && FLOW_SETTINGS="$$settings" SRAM_MASTER=$(RAM128_SRAM) PIN_SOURCE_DEF=$(abspath $(RAM128_PIN_FILE)) \
+	     DEF=$$dir/6_detail.def IMAGE=$$dir/congestion_full.png QT_QPA_PLATFORM=offscreen \
+	     openroad -no_splash -exit $(abspath scripts/congestion_picture.tcl) > $$dir/logs/congestion.log 2>&1) \
+	  || { tail -20 $$dir/logs/reading.log; exit 1; }; \
+	  magick $$dir/layout_full.png -resize 500x $$dir/placed_small.png; \
+	  magick $$dir/congestion_full.png -resize 500x $$dir/congestion_small.png; \
+	  magick $$dir/placed_small.png $$dir/congestion_small.png -append $$dir/reading.png; \
+	  echo "== $$candidate"; grep -E '^reading:|GRT-9011' $$dir/logs/reading.log; \
+	  grep -A12 'Final congestion report' $$dir/logs/reading.log | grep '^Total'; \
+	done
+	magick $(foreach candidate,$(RAM128_CANDIDATES),$(RAM128_DIR)/candidates/$(candidate)/reading.png) \
+	    +append -colors 64 $(RAM128_READING_PICTURE)
