@@ -372,6 +372,20 @@ module lockstep_tb;
       writes_delayed++;
   end
 
+  // No SRAM of release 1.4 is enabled while scan shifts, whatever the
+  // shifted registers hold, since its clock gate then opens at every edge
+  longint scan_cycles_checked = 0;
+
+  always @(core_sample) begin
+    if (scan_en === 1'b1) begin
+      scan_cycles_checked++;
+      if (dut.u_line_buffer.g_buffer[0].u_sram.u_ram.ce_in !== 1'b0 ||
+          dut.u_line_buffer.g_buffer[1].u_sram.u_ram.ce_in !== 1'b0 ||
+          dut.u_line_buffer.g_buffer[2].u_sram.u_ram.ce_in !== 1'b0)
+        fail("an SRAM of release 1.4 is enabled while scan_en is high");
+    end
+  end
+
   // An unknown value that the window takes is an error in either block
   function automatic void compare_lines(input string name, input logic [31:0] ref_value, input logic [31:0] dut_value);
     if (ref_value !== dut_value)
@@ -755,7 +769,10 @@ module lockstep_tb;
              beats_compared, ahead_top_uses, ahead_other_uses, start_top_uses, start_other_uses);
     $display("lockstep: %0d pair flushes at a line start (%0d of a partial even word), %0d odd words without a read, %0d writes held by a read",
              pair_flushes, pair_flushes_even, reads_skipped, writes_delayed);
+    if (plan == "all" && scan_cycles_checked == 0)
+      fail("no scan shift cycle was checked for idle SRAMs");
     $display("lockstep: %0d cycles at the least between two stored pairs", store_spacing);
+    $display("lockstep: %0d scan shift cycles with every 1.4 SRAM disabled", scan_cycles_checked);
     $display("lockstep: %0d coefficient pulses and %0d register reads compared", coef_pulses, ahb_reads);
     $display("LOCKSTEP PASS");
     $finish;

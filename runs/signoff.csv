@@ -71,3 +71,21 @@ eqf-power,setup_slack_ns,0.026063
 eqf-power,synth_cells,35864
 eqf-power,timed_endpoints,42742
 eqf-power,wire_length_um,261578
+eqf-ram128,bench_coef_latency_cycles,2603
+eqf-ram128,bench_cycles,19719
+eqf-ram128,bench_latency_one_cycles,1366
+eqf-ram128,bench_pixel_pairs_per_cycle,2
+eqf-ram128,bench_ready_after_core_reset_cycles,11
+eqf-ram128,cell_area_um2,7333.16
+eqf-ram128,core_area_um2,19490.3
+eqf-ram128,die_area_um2,20106.6
+eqf-ram128,excepted_endpoints,708
+eqf-ram128,exceptions,14
+eqf-ram128,hold_slack_ns,0.00888
+eqf-ram128,max_delays_ns,0.941
+eqf-ram128,period_ns,0.941
+eqf-ram128,power_mw,31.8664
+eqf-ram128,setup_slack_ns,0.024518
+eqf-ram128,synth_cells,36564
+eqf-ram128,timed_endpoints,44481
+eqf-ram128,wire_length_um,251289

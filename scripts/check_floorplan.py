@@ -49,7 +49,7 @@ SETTING_NAMES = [
 
 def read_settings(config):
     """Source the flow's settings in tclsh and return the named values."""
-    script = "source {%s}\n" % config
+    script = "if {[catch {source {%s}} message]} { puts stderr $message; exit 1 }\n" % config
     for name in SETTING_NAMES:
         script += 'puts "%s=[set %s]"\n' % (name, name)
     try:

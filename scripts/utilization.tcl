@@ -18,8 +18,21 @@ set target_utilization 0.56
 
 # Each DEF goes into a database of its own
 proc load_def {file} {
+  global lef_dir
   set db [odb::dbDatabase_create]
-  foreach lef [kit_lefs] {
+  set lefs [kit_lefs]
+
+  # A released outline may place SRAMs of another size than this layout
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  foreach master [lsort -unique [regexp -all -inline {\mfakeram\w+} $text]] {
+    set lef $lef_dir/$master.lef
+    if {$lef ni $lefs} {
+      lappend lefs $lef
+    }
+  }
+  foreach lef $lefs {
     if {[catch {odb::read_lef $db $lef} message]} {
       check_fail "reading $lef: $message"
     }
