@@ -14,7 +14,8 @@ include scripts/formal.mk
 include scripts/reading.mk
 include scripts/gate_power.mk
 
-.PHONY: floorplan place scan detail cts route eco gds final picture picture-routed check-floorplan ci signoff release-checksums clean
+.PHONY: floorplan place scan detail cts route eco gds final picture picture-routed check-floorplan ci signoff signoff-1.0 \
+        release-checksums clean
 
 # ============================================================================
 # Layout through placement
@@ -109,33 +110,55 @@ doc/pins.rst: scripts/pin_table.py views/eqf_top.lef
 SIGNOFF_OUT := build/signoff/eqf
 SIGNOFF_DEF := $(PNR_DIR)/$(PNR_FINAL_STAGE).def
 
-# The views come first, since sign-off compares the committed ones with them.
-# Then sign-off's own verdict, and the project's checks on the same layout.
-# Release 1.1 follows: its ECO on that layout, its views, its sign-off and
-# its own checks (tools/eco.mk). Release 1.2 follows with its whole flow
-# from synthesis, views, sign-off and own checks (tools/power.mk), and
-# release 1.3 after it, whose pin file is first held against the rebuilt
-# 1.2 DEF (tools/fast.mk). The final DEFs of all four are then held against
-# their release records. Every step runs, and the target fails if any of
-# them failed.
+# Each release is built, signed off and checked by its own steps, and the
+# steps run in three chains side by side: release 1.0 and its ECO 1.1;
+# release 1.2 and release 1.3, whose pin file is first held against the
+# rebuilt 1.2 DEF; and release 1.4. Within a chain every step runs, and a
+# chain fails if any of its steps failed. The chains share no build folder,
+# and each writes its log to build/release. The final DEFs of all five are
+# then held against their release records.
 OWN_CHECKS := scan-sim reset-sim vt-report vt-paths utilization clock-report clock-tree \
               clock-gating check-floorplan overflow-sim
 
-signoff: final views
-	status=0; \
-	signoff run signoff/eqf.toml --out $(SIGNOFF_OUT) || status=1; \
-	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check FINAL_DEF=$(SIGNOFF_DEF) || status=1; \
+RELEASE_LOGS  := build/release
+RELEASE_CHAINS := release-chain-1.0 release-chain-1.2 release-chain-1.4
+
+.PHONY: $(RELEASE_CHAINS)
+
+signoff:
+	@mkdir -p $(RELEASE_LOGS)
+	@status=0; \
+	$(MAKE) --no-print-directory -j3 -k $(RELEASE_CHAINS) || status=1; \
+	for chain in $(RELEASE_CHAINS); do \
+	    echo "== $$chain: $$(tail -1 $(RELEASE_LOGS)/$$chain.log)"; \
+	    grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' $(RELEASE_LOGS)/$$chain.log; \
 	done; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory power-signoff || status=1; \
-	$(MAKE) --no-print-directory power-checks || status=1; \
-	$(MAKE) --no-print-directory fast-pin-check || status=1; \
-	$(MAKE) --no-print-directory fast-signoff || status=1; \
-	$(MAKE) --no-print-directory fast-checks || status=1; \
 	$(MAKE) --no-print-directory release-checksums || status=1; \
 	exit $$status
+
+# One chain: its steps in order, the log beside the others
+chain_run = start=$$(date +%s); status=0; \
+	for step in $(2); do \
+	    echo "=== $$step" >> $(RELEASE_LOGS)/$(1).log; \
+	    $(MAKE) --no-print-directory $$(echo $$step | tr '%' ' ') >> $(RELEASE_LOGS)/$(1).log 2>&1 || { status=1; echo "step failed: $$step" >> $(RELEASE_LOGS)/$(1).log; }; \
+	done; \
+	echo "$(1): status $$status after $$(( $$(date +%s) - start )) s" >> $(RELEASE_LOGS)/$(1).log; \
+	exit $$status
+
+release-chain-1.0:
+	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
+	@$(call chain_run,$@,final views signoff-1.0 $(addsuffix %FINAL_DEF=$(SIGNOFF_DEF),$(OWN_CHECKS)) eco-signoff eco-checks)
+
+release-chain-1.2:
+	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
+	@$(call chain_run,$@,power-signoff power-checks fast-pin-check fast-signoff fast-checks)
+
+release-chain-1.4:
+	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
+	@$(call chain_run,$@,ram128-signoff ram128-checks)
+
+signoff-1.0: final views
+	signoff run signoff/eqf.toml --out $(SIGNOFF_OUT)
 
 # The released layouts rebuild byte for byte, as their records give them
 release-checksums: runs/release_checksums.txt

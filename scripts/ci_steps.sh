@@ -106,6 +106,20 @@ step fast-setup        setup_figure build/fast/pnr/reports/6_detail.metrics
 sed -n 's/^setup at SS/    &/p' "$LOG_DIR/fast-setup.log"
 step fast-equivalence  make fast-equiv-placed
 
+# ============================================================================
+# Release 1.4: patched copy, bench, coverage and mutants, lockstep bench,
+# placement, setup and equivalence
+# ============================================================================
+
+step ram128-copy         make ram128-src
+step ram128-bench        signoff_step signoff/eqf_ram128.toml build/signoff-ci-ram128 --only lock,design,bench,coverage,mutants
+step ram128-lockstep     make lockstep
+step ram128-flow         make ram128-place
+step ram128-floorplan    make ram128-check-floorplan RAM128_CHECK_STAGE=6_detail
+step ram128-setup        setup_figure build/ram128/pnr/reports/6_detail.metrics
+sed -n 's/^setup at SS/    &/p' "$LOG_DIR/ram128-setup.log"
+step ram128-equivalence  make ram128-equiv-placed
+
 echo
 if [ $failed -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
