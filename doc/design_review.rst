@@ -448,6 +448,69 @@ runs are named by their ``test=`` value, and model tests are in
      - ``make crossing-bins`` (in ``make fast-checks``): 12 of 12 at
        820 ps. At 833 ps bins 0, 2, 4, 5, 7, 9 and 10 are reached, and 1,
        3, 6, 8 and 11 are not.
+   * - DR-44
+     - A lockstep check that compares every output of the 1.4 line buffer
+       with 1.1's would fail a correct derivative, since a 16-pixel read
+       register repeats other pixels when no word is read and a 128-bit
+       write fills words that 1.1 leaves unwritten.
+     - medium
+     - The lockstep bench compares every port of the two blocks in every
+       cycle, and the line buffer's outputs only where the window uses them
+       (a valid beat with its look-ahead valid, a line start of a valid
+       row).
+     - ``make lockstep`` (``runs/ram128_01_lockstep.rst``): four seeds in
+       the simulator and one in Verilator pass on release 1.4, and
+       ``make lockstep-mutant`` fails the bench on a one-bit change of the
+       new line buffer at core cycle 123.
+   * - DR-45
+     - The locked cases leave most 16-pixel partial last words unrun.
+     - medium
+     - The lockstep bench sweeps every width from 66 to 78 and from 4,082
+       to 4,094 in steps of two, with 64, 80 and 4,096, in the first and
+       later lines of swaths, with gaps, framing errors on partial words,
+       resets in mid-line and scan enable.
+     - ``runs/ram128_01_lockstep.rst`` lists the widths run; the bench
+       fails if any case of the word pairs is not reached.
+   * - DR-46
+     - CI did not run the locked bench on the derivative's RTL.
+     - medium
+     - CI runs 1.4's ``lock``, ``design``, ``bench``, ``coverage`` and
+       ``mutants`` checks on its patched RTL, the lockstep bench, its flow
+       through placement with the floorplan check and setup at SS, and the
+       equivalence of its placed netlist.
+     - The CI run of the release commit alone on the machine
+       (``runs/release_1.4.rst``).
+   * - DR-51
+     - The clock tree table of the 1.3 layout record was printed twice,
+       ending in a stray word.
+     - low
+     - The clock tree step writes the record's table itself
+       (``clock_tree_SS.rst`` beside its report), and the record holds it
+       once.
+     - ``make clock-tree`` on the 1.3 layout (DEF ab476d81...); section 4
+       of ``runs/fast_02_layout.rst`` equals the file.
+   * - DR-52
+     - The power reading divided the SRAM clock pulses by a fixed
+       1.0625 GHz.
+     - low
+     - The reading takes ``core_clk``'s period from the run's constraints,
+       counts the SRAMs from the netlist and gives the pulses per SRAM and
+       in total.
+     - ``make power-reading`` on runs FS2 and FR2 (0.149 per SRAM, 0.892 in
+       all, at 833 ps) and on run DS2 (0.456 in all for the three
+       256x128).
+   * - DR-53
+     - Two port model differences were left untraced in the integration
+       notes: ``hwdata``'s input split in 1.3 and the ``hready`` hold in 1.1
+       and 1.2.
+     - low
+     - Both come from gates with two inputs on one net, which the models'
+       writer times as switching together and a one-input timer times
+       alone. Both make the models the more demanding (integration notes,
+       section 6.3).
+     - Run PM1 (``runs/port_models.rst``): with each input timed alone, the
+       arcs of both ports agree with the open timer within 0.1 ps in all
+       three releases.
 
 2 Minor points
 ==============

@@ -282,53 +282,55 @@ in the functional mode (section 12.1).
 The budgets count from the mean clock arrival, so the Liberty models of each
 release give their port timing from that release's own clock tree. The next
 table gives the largest value of each kind of arc in the functional models of
-releases 1.1, 1.2 and 1.3 (``eqf_top_SS.lib`` and ``eqf_top_FF.lib`` of
-``eco/views``, ``power/views`` and ``fast/views``), over every bit of the port
-and every slew and load of its table, in ps. The arcs of ``core_rst_n`` and
+releases 1.1 to 1.4 (``eqf_top_SS.lib`` and ``eqf_top_FF.lib`` of
+``eco/views``, ``power/views``, ``fast/views`` and ``ram128/views``), over
+every bit of the port and every slew and load of its table, in ps
+(``scripts/port_arcs.py``, whose output equals the columns of releases 1.2
+and 1.3 as first written here). The arcs of ``core_rst_n`` and
 ``hresetn`` are left out, as their release is not timed at the chip (section
 5.2).
 
-=============  ===============  ======  ======  ======  ======  ======  ======
-Port           Arc              SS 1.1  SS 1.2  SS 1.3  FF 1.1  FF 1.2  FF 1.3
-=============  ===============  ======  ======  ======  ======  ======  ======
-core_clk       clock tree, max  341.1   326.7   347.0   194.9   189.6   191.1
-core_clk       clock tree, min  301.7   279.7   298.9   172.8   157.2   165.9
-hclk           clock tree, max  259.0   224.8   262.2   137.2   123.9   140.3
-hclk           clock tree, min  225.8   198.9   235.2   125.6   114.0   131.2
-s_axis_tdata   setup            -6.2    19.6    10.2    -7.5    8.1     5.5
-s_axis_tdata   hold             244.6   206.6   224.8   138.7   120.3   123.1
-s_axis_tvalid  setup            46.2    69.5    34.0    24.9    35.1    26.9
-s_axis_tvalid  hold             223.1   211.4   231.6   119.5   106.3   120.8
-s_axis_tuser   setup            -52.3   2.8     -32.8   -24.7   0.7     -13.9
-s_axis_tuser   hold             253.4   201.3   234.0   140.8   114.6   128.9
-s_axis_tlast   setup            -34.3   -4.4    -16.3   -23.4   -6.6    -10.3
-s_axis_tlast   hold             241.9   211.2   225.9   137.1   120.9   124.1
-hsel           setup            108.8   111.4   100.3   49.0    50.7    46.1
-hsel           hold             172.7   167.0   188.5   87.7    86.0    97.2
-haddr          setup            291.9   282.0   290.3   136.3   133.7   136.3
-haddr          hold             182.4   159.5   173.1   96.1    82.2    91.1
-htrans         setup            111.2   112.8   102.3   50.4    51.5    47.2
-htrans         hold             174.2   168.3   190.5   88.6    86.7    98.3
-hwrite         setup            134.9   140.7   128.6   64.0    63.8    62.0
-hwrite         hold             158.9   162.2   172.7   85.8    83.4    91.0
-hsize          setup            177.6   174.2   176.5   85.2    91.8    85.1
-hsize          hold             134.2   105.8   139.9   70.0    56.0    73.3
-hwdata         setup            61.6    110.0   48.8    34.5    63.6    28.4
-hwdata         hold             180.1   157.9   188.7   95.8    87.7    98.0
-hready         setup            190.8   206.7   164.4   102.8   107.7   90.7
-hready         hold             174.2   149.8   186.5   89.3    77.0    95.8
-scan_in        setup            13.4    26.8    7.5     2.7     11.5    7.1
-scan_in        hold             252.6   244.9   250.2   140.0   129.3   131.0
-s_axis_tready  clock to output  1023.3  910.1   857.2   496.9   430.0   412.9
-coef_data      clock to output  808.3   797.0   827.5   381.8   371.0   382.4
-coef_valid     clock to output  799.9   787.6   813.8   380.2   367.7   380.4
-coef_fault     clock to output  766.6   758.2   772.5   364.9   355.0   360.2
-hreadyout      clock to output  687.8   673.2   696.9   318.7   309.4   322.6
-hresp          clock to output  682.1   661.4   683.5   312.3   301.3   313.2
-hrdata         clock to output  1097.0  1087.0  1115.7  524.1   523.7   530.1
-scan_out[0:6]  clock to output  900.2   937.4   910.3   427.2   443.9   429.0
-scan_out[7]    clock to output  802.9   732.9   770.9   381.6   343.2   365.6
-=============  ===============  ======  ======  ======  ======  ======  ======
+=============  ===============  ======  ======  ======  ======  ======  ======  ======  ======
+Port           Arc              SS 1.1  SS 1.2  SS 1.3  FF 1.1  FF 1.2  FF 1.3  SS 1.4  FF 1.4
+=============  ===============  ======  ======  ======  ======  ======  ======  ======  ======
+core_clk       clock tree, max  341.1   326.7   347.0   194.9   189.6   191.1   346.5   194.2
+core_clk       clock tree, min  301.7   279.7   298.9   172.8   157.2   165.9   287.6   160.9
+hclk           clock tree, max  259.0   224.8   262.2   137.2   123.9   140.3   229.2   128.0
+hclk           clock tree, min  225.8   198.9   235.2   125.6   114.0   131.2   210.4   115.9
+s_axis_tdata   setup            -6.2    19.6    10.2    -7.5    8.1     5.5     20.4    8.8
+s_axis_tdata   hold             244.6   206.6   224.8   138.7   120.3   123.1   241.1   133.7
+s_axis_tvalid  setup            46.2    69.5    34.0    24.9    35.1    26.9    105.8   53.6
+s_axis_tvalid  hold             223.1   211.4   231.6   119.5   106.3   120.8   253.4   132.4
+s_axis_tuser   setup            -52.3   2.8     -32.8   -24.7   0.7     -13.9   -47.4   -20.7
+s_axis_tuser   hold             253.4   201.3   234.0   140.8   114.6   128.9   248.4   133.8
+s_axis_tlast   setup            -34.3   -4.4    -16.3   -23.4   -6.6    -10.3   -28.3   -15.8
+s_axis_tlast   hold             241.9   211.2   225.9   137.1   120.9   124.1   242.2   126.9
+hsel           setup            108.8   111.4   100.3   49.0    50.7    46.1    132.4   60.6
+hsel           hold             172.7   167.0   188.5   87.7    86.0    97.2    160.5   82.4
+haddr          setup            291.9   282.0   290.3   136.3   133.7   136.3   314.0   147.5
+haddr          hold             182.4   159.5   173.1   96.1    82.2    91.1    156.8   81.8
+htrans         setup            111.2   112.8   102.3   50.4    51.5    47.2    134.6   62.0
+htrans         hold             174.2   168.3   190.5   88.6    86.7    98.3    161.1   82.8
+hwrite         setup            134.9   140.7   128.6   64.0    63.8    62.0    158.1   75.4
+hwrite         hold             158.9   162.2   172.7   85.8    83.4    91.0    158.1   82.6
+hsize          setup            177.6   174.2   176.5   85.2    91.8    85.1    200.2   96.3
+hsize          hold             134.2   105.8   139.9   70.0    56.0    73.3    110.3   58.0
+hwdata         setup            61.6    110.0   48.8    34.5    63.6    28.4    108.0   61.4
+hwdata         hold             180.1   157.9   188.7   95.8    87.7    98.0    164.0   90.6
+hready         setup            190.8   206.7   164.4   102.8   107.7   90.7    198.9   103.7
+hready         hold             174.2   149.8   186.5   89.3    77.0    95.8    149.6   76.9
+scan_in        setup            13.4    26.8    7.5     2.7     11.5    7.1     44.6    16.6
+scan_in        hold             252.6   244.9   250.2   140.0   129.3   131.0   257.4   134.4
+s_axis_tready  clock to output  1023.3  910.1   857.2   496.9   430.0   412.9   1008.6  482.4
+coef_data      clock to output  808.3   797.0   827.5   381.8   371.0   382.4   809.2   376.5
+coef_valid     clock to output  799.9   787.6   813.8   380.2   367.7   380.4   799.1   374.2
+coef_fault     clock to output  766.6   758.2   772.5   364.9   355.0   360.2   773.7   361.5
+hreadyout      clock to output  687.8   673.2   696.9   318.7   309.4   322.6   677.1   312.1
+hresp          clock to output  682.1   661.4   683.5   312.3   301.3   313.2   652.8   298.6
+hrdata         clock to output  1097.0  1087.0  1115.7  524.1   523.7   530.1   1050.6  495.9
+scan_out[0:6]  clock to output  900.2   937.4   910.3   427.2   443.9   429.0   964.6   451.6
+scan_out[7]    clock to output  802.9   732.9   770.9   381.6   343.2   365.6   744.6   349.5
+=============  ===============  ======  ======  ======  ======  ======  ======  ======  ======
 
 Against release 1.2, the clock tree paths of release 1.3 are 19 to 20 ps
 longer on ``core_clk`` and 36 to 37 ps longer on ``hclk`` at SS. Every input
@@ -403,10 +405,21 @@ lower than in either earlier release, since their clocks arrive later and
 their paths are shorter. The port buffer of ``hwdata[0]`` is a ``BUFx2``
 again, as in release 1.1.
 
-The arcs agree with the SS models at zero slew within 0.2 ps, except
-``hwdata`` in release 1.3. Its model gives -18.4 ps for a rising input,
-3.7 ps above the sum of the parts, and the cause of the difference has not
-been traced.
+The arcs agree with the SS models at zero slew within 0.4 ps, except where
+a path passes a gate with two inputs on one net. The layout tool, which
+writes the models, times such inputs as switching together, while ``make
+input-paths``, like any timer that takes one input at a time, times each
+alone. In every release ``hready`` drives inputs A2 and A3 of the
+``AO32x1`` in front of ``u_ahb_regs.data_error``. The two falling together
+reach the register sooner (17.5 ps in release 1.3), so the models give the
+``hready`` hold 17.2, 4.3 and 15.3 ps above the reading in releases 1.1, 1.2
+and 1.3 (9.2, 1.2 and 7.8 ps at FF). In release 1.3 ``hwdata[0]`` reaches
+such a gate through an ``AND2x2``. Rising together, its inputs arrive 5.0 ps
+later, which makes the rising input the worst and gives the model's
+-18.4 ps against the reading's -22.1 ps. For these two ports both
+differences make the models the more demanding, so a chip that meets the
+models also meets a flat run in a timer that takes one input at a time
+(``runs/port_models.rst``).
 
 
 7 Scan
@@ -650,4 +663,92 @@ Hold, func SS and FF               +30.1, +10.1 ps
 Worst signal slew at SS            277.9 ps
 Static IR drop, VDD and VSS        0.54%, 0.56%
 Placed cells                       44,696
+=================================  ==================
+
+
+13 Release 1.4
+==============
+
+13.1 Views and abstract
+-----------------------
+
+Release 1.4 is the derivative with three 256x128 SRAMs in place of six
+256x64, with the function of release 1.1 at a ``core_clk`` period of 941 ps.
+Its abstract LEF (``ram128/views/eqf_top.lef``) is byte for byte that of
+release 1.2, so the chip's floorplan, pins and M8 and M9 straps stand as they
+are. The Liberty models, the hand-off SDCs and the scan chain description
+change. The chains hold one of 1,342 flops and seven of 1,343, with the
+lockup latch on chain 7, in a new order. The views are in ``ram128/views/``
+and in ``build/ram128/views`` after ``make ram128-views``. Every budget,
+clock and mode of sections 5 and 6.1 is that of release 1.2. The port arcs
+of release 1.4 are given in the last two columns of the table in section
+6.2.
+
+Against release 1.2, the ``core_clk`` tree paths of release 1.4 are 20 ps
+longer (max) and 8 ps longer (min) at SS, and the ``hclk`` paths 4 to 12 ps
+longer. The hold arcs of ``s_axis_tvalid``, ``s_axis_tuser`` and
+``s_axis_tlast`` rose by 31 to 47 ps at SS. The ``s_axis_tready``
+clock-to-output arc rose by 99 ps at SS, to 1,008.6 ps (release 1.1:
+1,023.3 ps). Its output buffer stands in the west channel beside the pin,
+and the path behind it was not traced further. Sign-off's port budgets are met
+(run DS2). The chip must time the block with the models of the release that
+it takes.
+
+13.2 Power
+----------
+
+The power of release 1.4 on the sustained workload at TT is given in the next
+table with that of release 1.2. Each figure is sign-off's power check on the
+final layout of the release. Release 1.4's SRAMs are taken at 6 mW each, so
+18 mW of each total is the SRAMs' fixed power.
+
+===========  =======  =========  ====
+Layout       Clock    Power      Run
+===========  =======  =========  ====
+Release 1.2  941 ps   33.724 mW  P1
+Release 1.4  941 ps   31.866 mW  DS2
+===========  =======  =========  ====
+
+The SRAMs take 0.456 clock pulses per core cycle in all, against 0.892 for
+the six 256x64, and their clock pins and outputs 1.32 mW against 2.58 mW.
+The three SRAMs' leakage is half that of six. Each 256x128 draws the current
+of two 256x64 through its supply pins (6 mW), and the static drop of the
+block is 0.66% on VDD and 0.37% on VSS, with the worst point in the channel
+between the second and third SRAM.
+
+13.3 Clock insertion
+--------------------
+
+The mean insertion delay from each clock pin to the registers of release 1.4
+is given in the next table, as sign-off reads it midway between the early
+and late arrivals (run DS2), with release 1.2 from run P1.
+
+==========  ========  ========  ========  ========
+Clock       1.2, SS   1.2, FF   1.4, SS   1.4, FF
+==========  ========  ========  ========  ========
+core_clk    281.8 ps  147.9 ps  296.1 ps  153.2 ps
+hclk        194.7 ps  99.0 ps   207.7 ps  105.6 ps
+==========  ========  ========  ========  ========
+
+A chip that was balanced to release 1.2 sees the block's ``core_clk``
+registers 14.3 ps later at SS and 5.3 ps later at FF, and its ``hclk``
+registers 13.0 ps and 6.6 ps later, and its tree must take that up. The
+clock slew at the registers is 57.0 ps at TT, and the skew among the port
+registers of ``core_clk`` is 11.1 ps at SS.
+
+13.4 Timing and electrical figures
+----------------------------------
+
+Sign-off of release 1.4 (run DS2) gives the figures below, with core_clk at
+941 ps, the uncertainties of section 6.1 and 5% OCV.
+
+=================================  ==================
+Figure                             Release 1.4
+=================================  ==================
+Setup, func SS and FF              +24.5, +272.6 ps
+Setup, shift SS                    +852.4 ps
+Hold, func SS and FF               +12.3, +8.9 ps
+Worst signal slew at SS            208.2 ps
+Static IR drop, VDD and VSS        0.66%, 0.37%
+Placed cells                       42,527
 =================================  ==================

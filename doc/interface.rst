@@ -592,3 +592,11 @@ Revision  Release      Change
 1.1       1.1          RESULT_STATUS.FAULT_COLUMN, bits [7:4] (sections 6.1,
                        6.3 and 7)
 ========  ===========  ======================================================
+
+Release 1.4 keeps revision 1.1. It holds the line buffer in three 256x128
+SRAMs in place of six 256x64 SRAMs, as the specification gives in sections
+10.2 and 10.3, and changes nothing at the ports. Every port, its timing at a
+``core_clk`` of 941 ps, every register with its reset value, every response
+and every latency in cycles are those of release 1.1. Lines of 64 to 4,096
+pixels are accepted as before (section 3). The ID register reads as in
+release 1.1, so software cannot tell the two releases apart.

@@ -116,6 +116,11 @@ behind the QN outputs of the scan flops are expected to bring the block to about
      -
      -
 
+Release 1.4 replaces ``eqf_line_buffer`` and ``eqf_sram_256x64`` with
+``eqf_r128_line_buffer`` and ``eqf_r128_sram_256x128``, which hold the same
+lines in three 256x128 SRAMs (section 10.2). Every other unit is that of
+release 1.1.
+
 The pixel path has five stages: input register, neighbourhood registers,
 product register, lane-sum register and accumulator. It advances only on
 accepted beats, and a valid bit travels with every beat, so gaps in
@@ -486,6 +491,9 @@ Too few lines                 The swath ends before its third line is complete
 10 Line-delay buffer
 ====================
 
+10.1 Releases 1.0 to 1.3
+------------------------
+
 The line buffer holds the two previous reference lines and the previous test
 line, up to 4,096 pixels each. A line is 512 words of eight pixels, kept in two
 ``eqf_sram_256x64`` SRAMs. Word w of a line lies in SRAM w[8] at address
@@ -508,6 +516,66 @@ in the stream.
 
 ``ce_in`` is low in idle cycles and in scan shift. The clock of each SRAM is
 gated off while that SRAM is idle.
+
+10.2 Release 1.4
+----------------
+
+Release 1.4 keeps the 8-pixel word and the word 0 registers of section 10.1,
+and holds each line in one ``eqf_r128_sram_256x128``. Word w of a line lies at SRAM address w[8:1], in
+bits [63:0] when w is even and in bits [127:64] when w is odd. Buffers 0 and 1
+hold the reference lines and swap roles at every line as before, and buffer 2
+holds the test line.
+
+The 256x128 has no write mask, so the two words of a pair are written
+together. A complete even word waits in the even-word register until its odd
+partner is complete, and the pair then enters the write queue, which holds
+2 x 128 bits. A line that ends on an even word or on a partial word writes its
+last pair at the next line start. Where that last word is even, complete or
+partial, the odd half of the pair is a copy of it and is never read. Word 0 is
+written with word 1, but it is still read from its registers.
+
+The input stage requests reads as in release 1.1 (word 1 at a line start, and
+word m + 1 when the lookahead columns enter word m). A request for an even
+word, or for word 1 at a line start, reads the whole pair from the three SRAMs
+into 128-bit read registers. A request for any other odd word makes no SRAM
+access, because its pair already stands in the read registers. The half that
+the window sees is switched at every request, with or without an access, in
+the cycle in which an 8-pixel read would land. The window therefore sees the
+same values in the same cycles as in release 1.1, and every latency of
+section 7 is unchanged.
+
+A queued pair is written in the next cycle without an SRAM read. SRAM reads
+are at least three cycles apart, and two pair stores at least two, even where
+the last word of a line lasts a single beat (W = 66 at two lanes). The one
+queue entry is therefore written before the next pair arrives.
+
+``ce_in`` is low in idle cycles and in scan shift, and the clock of each SRAM
+is gated off while it is idle, as in release 1.1. For each pair of 8-pixel
+words the SRAM clocks take 5 pulses (one read of three SRAMs and one write of
+two) in place of 10 in release 1.1 (two reads of three SRAMs and two writes of
+two). On the workload the three SRAMs take 0.456 pulses per core cycle in all,
+against 0.892 for the six 256x64, and the block 31.87 mW at TT (run DS2).
+
+10.3 SRAMs
+----------
+
+The SRAMs of each release are listed in the next table. Both masters come
+from the kit and have the same timing and power view: 218 ps from clock to
+read data, 50 ps of setup and of hold on every input, 1.345 pJ at each clock
+edge and 128.9 uW of leakage. Neither has a write mask.
+
+===========  ================  =====  ===============  ============
+Releases     Master            Count  Size             Area
+===========  ================  =====  ===============  ============
+1.0 to 1.3   fakeram_256x64    6      16.72 x 42.0 um  4,213.4 um^2
+1.4          fakeram_256x128   3      16.72 x 84.0 um  4,213.4 um^2
+===========  ================  =====  ===============  ============
+
+In releases 1.0 to 1.3 the macro of buffer b and word bit 8 equal to h is
+``u_line_buffer.g_buffer[b].g_half[h].u_sram.u_ram``, and in release 1.4 the
+macro of buffer b is ``u_line_buffer.g_buffer[b].u_sram.u_ram``. Release 1.4
+thus keeps the SRAM area, and its three SRAMs have half the leakage of the six
+in the view.
 
 
 11 Clocks and resets
@@ -636,9 +704,18 @@ cover the following:
 * the matrix and vector store of the solver, the FMA and the divider when idle,
 * the output registers and the AHB-Lite register file.
 
+In release 1.4 the line buffer has 450 more flops (section 18.6), and the
+eight chains are balanced to within 10% as before. The even-word register has
+a gate of its own, and three SRAM gates take the place of six, so the line
+buffer has 9 clock gates in place of 11. Release 1.4's chains hold one of
+1,342 flops and seven of 1,343.
+
 
 14 Floorplan
 ============
+
+14.1 Releases 1.0 to 1.3
+------------------------
 
 The outline is a rectangle 1.4 times as wide as it is high, sized at 56%
 starting utilization (cell and SRAM area over core area) and fixed at RTL
@@ -689,9 +766,63 @@ AHB-Lite, clocks, resets, scan          south  East of the SRAM group,
                                                the correlation array
 ======================================  =====  ================================
 
+14.2 Release 1.4
+----------------
+
+Release 1.4 keeps the outline and the pins of release 1.2 and changes the west
+part of the floorplan, as drawn below.
+
+::
+
+          north
+         +--+----+--+----+--+----+--+----------------+---------------+-----------------+
+         |  | S0 |: | S1 |: | S2 |: |                |               |                 |
+         |  |    |: |    |: |    |: |                | accumulators, | solver,         |
+         |  |    |: |    |: |    |: |                | snapshot,     | FMA, divide and |
+  pixels -> |    |: |    |: |    |: |  correlation   | lag store     | square root     |
+    west |  |    |: |    |: |    |: |  array (46     |               |                 | east
+         |  |    |: |    |: |    |: |  multipliers)  |               +-----------------+
+         |  +----+--+----+--+----+--+                |               | output regs     -> coef_*
+         | input stage,             |                |               +-----------------+
+         | line buffer logic    ->  |                |               | AHB-Lite,       |
+         |                          |                |               | crossings       |
+         +--------------------------+----------------+---------------+-----------------+
+          south                     core_clk  core_rst_n  scan_*  hclk  hresetn  h*
+
+          ':' marks the pin side of each SRAM and its channel
+
+The three SRAMs stand in one row against the north edge, buffers 0, 1 and 2
+from west to east, in orientation MY so that their pins face east. Their
+lower left corners lie at x = 9.080, 33.800 and 58.520 um and y = 35.040 um
+(die coordinates). Each SRAM is moved down by less than one M4 track, so that
+its pins lie on tracks, and it ends 0.03 um below the north edge of the core.
+
+A channel of 8 um on the pin side of each SRAM holds its read registers and
+the hold buffers of its inputs, as in release 1.1. Soft placement blockages
+reach 4 um on either side of the south end of each channel and keep its mouth
+open for the wires to the band below. One more channel of 8 um
+(``sram_row_offset``) lies between the west edge of the core and the first
+SRAM. The pixel-stream pins of release 1.2 sit on the west edge at y = 48.1
+to 53.4 um, beside that SRAM, and their input registers stand in this
+channel. The widths of the group and its channels are derived in
+section 18.6.
+
+A band of about 34 um below the row holds the pixel input stage and the logic
+of the line buffer. The correlation array and the units east of it are placed
+as in section 14.1, and every pin is where release 1.2 has it.
+
+Two other rows were placed as candidates, one against the north edge with no
+west channel and one against the south edge behind the same west channel.
+The floorplan reading (run DC1) compares the three at placement with the power
+grid in. The chosen row keeps the pixel wires at a sixth of the west-edge
+row's length and the best setup slack, and no candidate overflowed.
+
 
 15 Power grid
 =============
+
+15.1 Releases 1.0 to 1.3
+------------------------
 
 The grid uses the layers in the next table. Signals use M1 to M7 only.
 
@@ -714,6 +845,27 @@ from the M9 pins to its M4 pins must stay well below 4 ohm to leave room for
 the cells around it. The sign-off power adds these 3 mW to the clock power of
 the SRAM view itself, so the figure is conservative. The idle clock gating of
 each SRAM keeps that overlap small.
+
+15.2 Release 1.4
+----------------
+
+Release 1.4 keeps the grid of release 1.2 over the core, with its rails, its
+M5, M6 and M7 straps and the M8 and M9 straps that form the supply pins, at
+the same widths, pitches and offsets. Each 256x128 has 109 VDD and 110 VSS
+stripes on M4 across its whole width. A macro grid of M5 straps, 0.120 um
+wide at a pitch of 2.16 um, picks them up over each SRAM and hands them to
+the M6 straps of the core grid, as in section 15.1.
+
+Each 256x128 is taken at 6 mW, as much as two 256x64, so the SRAMs are again
+taken at 18 mW in all. One SRAM then draws 9.5 mA at 0.63 V, and the path from
+the M9 pins to its M4 pins must stay well below 2 ohm. The SRAM has twice the
+supply stripes of a 256x64 and is crossed by twice as many M6 straps, so every
+via and strap segment below M6 carries about the current that it carried in
+release 1.1. Above M6 the mesh now feeds the 18 mW from one row against the
+north edge instead of two groups. The measured static drop is 0.66% on VDD
+and 0.37% on VSS (run DS2), with the worst point in the channel between the
+second and third SRAM. The sign-off power adds the 6 mW of each SRAM to the clock
+power of its view, as before.
 
 
 16 Clock tree
@@ -783,6 +935,18 @@ between the two gated branches. The registers on port paths stay
 within 30 ps of the mean arrival. Hold repair aims at 15 ps again, as in
 release 1.0, because the faster cells at FF leave less hold slack.
 
+16.4 Release 1.4
+----------------
+
+Release 1.4 keeps the tree settings of release 1.2 (section 16.2), and hold
+repair aims at 10 ps as there. The three SRAM clock pins lie at the north
+end of their pin sides, and each SRAM gate stands beside its pin. The
+``core_clk`` tree of release 1.4 has seven levels and a mean insertion of
+296 ps at SS (run DS2).
+
+
+17 Vt mix
+=========
 
 Flops and clock buffers are RVT. Logic is mapped to RVT and LVT, and SLVT is
 used only where timing repair needs it, aiming at no more than 15% of cells
@@ -796,6 +960,9 @@ and the repair of placement, clock tree and routing may use SLVT. Leakage
 recovery then swaps cells back towards RVT wherever 20 ps of setup slack
 stays. Release 1.3 ends at 1.8% SLVT, 9.1% LVT and 89.1% RVT of 44,696
 cells, with 31.3 uW of cell leakage at TT.
+
+Release 1.4 follows the first paragraph at 941 ps. Its 42,527 cells are
+1.5% SLVT, 7.4% LVT and 91.1% RVT, with 25.5 uW of cell leakage at TT.
 
 
 18 Sizes and margins
@@ -835,6 +1002,11 @@ in cell area and starts at 56.97% in the same core.
 The two SRAM groups take 2 x 42.0 = 84 um of its height, which leaves a band of
 about 34 um for the pixel input and the window. Three SRAMs with their 8 um
 channels take 3 x (16.7 + 8) = 74 um of its width.
+
+Release 1.4 also keeps this outline and the pins of release 1.2. Its three
+SRAMs take the same 4,213 um^2 as the six of release 1.0, and its line buffer
+adds the registers of section 18.6. Its starting utilization on the kept
+outline is 57.07%.
 
 18.2 Port budgets
 -----------------
@@ -903,6 +1075,13 @@ clock, with 13 to 23 cells a path, so they are closed with LVT and SLVT
 cells rather than with a deeper pipeline, which would change the latency
 in cycles of section 7.
 
+In release 1.4 each read register takes its data straight from the pins of
+one SRAM, with no select between the two SRAMs of a line in front of it, and
+the SRAM read keeps its 673 ps. The select of the half moves behind the read
+registers, so the path from them to the window gains one 2:1 select. The write
+queue drives each bit of write data into two SRAMs (reference) or one (test),
+in place of four and two, and the address into three SRAMs in place of six.
+
 18.4 Accumulator and lag store bounds
 -------------------------------------
 
@@ -933,6 +1112,54 @@ at most 40 cycles and U to at most 50, so the hold is at most 90 cycles.
 Because 90 < 96, the snapshot is free before the next valid swath ends. A discarded swath may end sooner, but it only clears the
 accumulators.
 
+18.6 Line buffer of release 1.4
+-------------------------------
+
+A 256x128 has 267 signal pins (128 of write data, 128 of read data, 8 of
+address, chip enable, write enable and clock). At the M4 pin pitch of 0.288 um
+they need 76.9 um of its 84 um edge, against 40.0 um of 42 um for the 139
+pins of the 256x64. The read data take the southern 36.6 um of the edge,
+nearest the mouth of the channel, and the write data, the address and the
+controls follow to the north.
+
+The registers of the line buffer follow from the RTL, as the next table shows.
+The small terms are word addresses, buffer selects and flags.
+
+===========  ============  =====  ============  =====
+Group        Release 1.1   Flops  Release 1.4   Flops
+===========  ============  =====  ============  =====
+Pack         2 x 64 + 11   139    2 x 64 + 11   139
+Word 0       3 x 64        192    3 x 64        192
+Even word    none          0      2 x 64 + 1    129
+Write queue  2 x 64 + 11   139    2 x 128 + 10  266
+Read         3 x 64 + 2    194    3 x 128 + 4   388
+Unpack       3 x 64        192    3 x 64        192
+Total                      856                  1,306
+===========  ============  =====  ============  =====
+
+The 450 added flops take about 164 um^2 at the area of the SDFHx1 scan flop
+(0.3645 um^2).
+
+Each pin-side channel is 8 um wide, and 6 um of it hold rows between the
+1 um halos of two SRAMs (7 um behind the last SRAM). The 128 read registers of
+one SRAM take about 47 um^2, a fifth of the 6 x 36.6 um beside its read data
+pins, and the rest of the channel is left to the hold buffers of its inputs.
+
+The pixel-stream pins lie at y = 48.1 to 53.4 um, beside the first SRAM. Were
+the first SRAM against the west edge of the core, the nearest rows would be
+those of the band, whose top row lies at about y = 34 um, 14 to 19 um below
+those pins. That would leave almost none of the 20 um that section 18.2
+allows between an input register and its pin. The west channel is therefore
+8 um wide, with 7 um of rows outside the halo of the first SRAM, and holds
+the 35 input registers of the stream beside their pins.
+
+The SRAM group with its channels is 8.0 + 3 x (16.72 + 8.0) = 82.16 um wide,
+within the 83 um set for it (``sram_band_width``), against 74.16 um in
+release 1.0. The row leaves
+35.04 - 1.08 = 33.96 um below it, the same height as the band between the two
+groups of release 1.0 (117.99 - 2 x 42.0 = 33.99 um), now against the south
+edge.
+
 
 19 Revisions
 ============
@@ -943,7 +1170,9 @@ changed. Revision 1.0 describes release 1.0. Revision 1.1 describes release
 pins and budgets are those of 1.0. Revision 1.2 describes release 1.2, the
 function of 1.1 laid out again for power with the outline, pins and budgets
 of 1.1. Revision 1.3 describes release 1.3, the function of 1.1 as a 1.2 GHz
-speed grade on the outline and pins of 1.2.
+speed grade on the outline and pins of 1.2. Revision 1.4 describes release
+1.4, a derivative with the function of 1.1 at 941 ps whose line buffer is
+held in three 256x128 SRAMs, laid out on the outline and pins of 1.2.
 
 ========  ===========  ======================================================
 Revision  Release      Change
@@ -959,5 +1188,10 @@ Revision  Release      Change
 1.3       1.3          Speed grade at 833 ps (sections 11.1, 16.3, 17 and
                        18), laid out again on the abstract of release 1.2.
                        No change of function, port, budget in ps or latency
+                       in cycles
+1.4       1.4          Line buffer in three 256x128 SRAMs in place of six
+                       256x64 (sections 2, 10.2, 10.3, 13, 14.2, 15.2, 16.4,
+                       17 and 18), laid out again on the abstract of release
+                       1.2. No change of function, port, budget or latency
                        in cycles
 ========  ===========  ======================================================

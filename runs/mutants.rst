@@ -491,3 +491,47 @@ see a gate that closes too early. The usage proof passed again with
 Neither proof covers a start without a reset, which is where sign-off's
 proof found its difference, or scan shift (``test_enable`` is tied low).
 
+
+6 Release 1.4 draw
+==================
+
+Sign-off draws the mutants of release 1.4 from its patched RTL in the
+derivative's configuration (design ``eqf-ram128``). The draw differs from
+release 1.1's where the texts differ, since each mutant is drawn from its
+expression's own text. Run DS2 caught 27 of 30 in the general draw (bar 26)
+and 19 of 20 in the control draw, so the check passed.
+
+==========  ==========  ==================================================
+Mutant      Verdict     Change
+==========  ==========  ==================================================
+5           survived    the divider's exponent flop inverted
+19          survived    the FMA's infinity test with a stuck mantissa term
+21          survived    bit 41 of the decay term stuck at 1
+11          set aside   ``eqf_r128_sram_256x128``: chip enable without
+                        ``~test_enable``
+23          set aside   the solver's datapath gate enable stuck at 1
+31          set aside   coefficient 0's write enable decode stuck at 1
+107         survived    control draw: the accumulators' status change pulse
+                        stuck at 0
+==========  ==========  ==================================================
+
+Survivors 5, 19 and 21 are the changes of the same numbers in sections 2 to
+4, in files that the patches leave as they are, and the reasons and proofs
+given there hold for them. Mutant 107 is the status pulse of the
+accumulators, the control draw's survivor of earlier releases (mutant 110
+of section 2): it matters only on an overflow, which the long overflow run
+reaches.
+
+Two of the three mutants set aside by sign-off's rule are those of earlier
+draws (23 in section 5.1, and 31 as mutant 30 of section 2). Mutant 11 is
+the only one in the new line buffer and SRAM wrapper. It leaves
+``test_enable`` out of the SRAM's chip enable, so an SRAM could be accessed
+while scan shifts its neighbours. In the RTL, where ``scan_en`` only opens
+the clock gates, the line buffer requests no access while the stream is
+idle, so no port and no used value changes. The lockstep bench now checks in
+every scan cycle that each 1.4 SRAM's ``ce_in`` is low, and that check
+fails on a wrapper that enables the SRAMs in scan. It does not catch mutant
+11 itself (run of ``make lockstep-mutant`` with the change), because no
+access is requested in the 54 scan cycles that the bench drives, and
+sign-off's ``equiv`` and ``rtl`` compare only with ``scan_en`` at 0. This is
+a listed weakness. The new line buffer has no survivor.

@@ -43,3 +43,7 @@ F6,9c29fe5,2026-12-24,leakage,2,44696,7432.1,0.0,0.0,10.6,0,0,F5 with 12% slew m
 FS2,9c29fe5,2026-12-24,signoff,2,44696,7432.1,0.0,0.0,10.1,0,0,release 1.3 whole sign-off --record: SIGNOFF OPEN (mutants 25 of 30 on its row); 29 passed; frozen equiv rtl drc lvs goals pass; power 36.39 mW (goal 37.0); setup +25.5 ps SS; worst signal slew 277.9 ps; LEF equal to 1.2's
 C1,4ebf301,2026-12-24,ci,2,,,,,,,,.ci/run on a clean clone with an empty home and the machine otherwise idle: 15 passed 0 failed in 642 s; 1.3 setup at SS after placement +37.5 ps
 R4,4ebf301,2026-12-24,signoff,2,44696,7432.1,0.0,0.0,10.1,0,0,release run of 1.3: make signoff from a clean checkout with the lock beside it in 9386 s exit 0; 1.0 1.1 1.2 1.3 SIGNOFF OPEN (mutants 25 of 30 each; 1.2 also goal power_mw); four release checksums OK; pin file check OK; 1.3 record passes against FS2; every own check passes
+DC1,2fdaf4d,2026-12-24,placement,2,38326,6966.0,0.0,0.0,29.0,0,,"floorplan reading of release 1.4 at placement with the grid in: A west edge +31.3 ps, pixel wires 893.6 um; B north channel +38.9 ps, 141.7 um (chosen); C south channel +34.3 ps, 259.3 um; no overflow in any; cells and figures of B"
+D1,2fdaf4d,2026-12-24,leakage,2,42517,7332.7,0.0,0.0,9.1,0,,"release 1.4 layout (make ram128-layout) on floorplan B to leakage recovery: flow's setup +20.0 ps SS, hold +9.1 ps FF; DEF 29313526; LEF equal to 1.2's"
+DS1,7bd48b3,2026-12-24,signoff,2,,,,,,,,"release 1.4 whole sign-off, stopped and not counted: frozen could not read release 1.2's DEF without the 256x64 view, and the patched copy was made again while it ran"
+DS2,7bd48b3,2026-12-24,signoff,2,42527,7333.2,0.0,0.0,8.9,0,0,"release 1.4 whole sign-off --record of D1: SIGNOFF PASS, 30 passed; power 31.87 mW (goal 32.6); setup +24.5 ps SS; hold +8.9 ps FF; worst signal slew 208.2 ps; IR 0.66%/0.37%; mutants 27 of 30"
