@@ -110,28 +110,32 @@ doc/pins.rst: scripts/pin_table.py views/eqf_top.lef
 SIGNOFF_OUT := build/signoff/eqf
 SIGNOFF_DEF := $(PNR_DIR)/$(PNR_FINAL_STAGE).def
 
-# Each release is built, signed off and checked by its own steps, and the
-# steps run in three chains side by side: release 1.0 and its ECO 1.1;
-# release 1.2 and release 1.3, whose pin file is first held against the
-# rebuilt 1.2 DEF; and release 1.4. Within a chain every step runs, and a
-# chain fails if any of its steps failed. The chains share no build folder,
-# and each writes its log to build/release. The final DEFs of all five are
-# then held against their release records.
+# The releases are built first in three chains side by side: releases 1.0,
+# 1.1 and 1.2, each of which starts from the one before; release 1.3, whose
+# pins come from the committed pin file; and release 1.4. Each release is
+# then signed off and checked by its own steps, again in three chains: 1.0
+# and 1.1; 1.2, whose DEF the pin file is held against, and 1.4; and 1.3.
+# Within a chain every step runs, and a chain fails if any of its steps
+# failed. The chains of one phase share no build folder, and each writes its
+# log to build/release. The final DEFs of all five are then held against
+# their release records.
 OWN_CHECKS := scan-sim reset-sim vt-report vt-paths utilization clock-report clock-tree \
               clock-gating check-floorplan overflow-sim
 
-RELEASE_LOGS  := build/release
-RELEASE_CHAINS := release-chain-1.0 release-chain-1.2 release-chain-1.4
+RELEASE_LOGS   := build/release
+RELEASE_BUILDS := release-build-1.0 release-build-1.3 release-build-1.4
+RELEASE_CHAINS := release-chain-1.0 release-chain-1.2 release-chain-1.3
 
-.PHONY: $(RELEASE_CHAINS)
+.PHONY: $(RELEASE_BUILDS) $(RELEASE_CHAINS)
 
 signoff:
 	@mkdir -p $(RELEASE_LOGS)
 	@status=0; \
+	$(MAKE) --no-print-directory -j3 -k $(RELEASE_BUILDS) || status=1; \
 	$(MAKE) --no-print-directory -j3 -k $(RELEASE_CHAINS) || status=1; \
-	for chain in $(RELEASE_CHAINS); do \
+	for chain in $(RELEASE_BUILDS) $(RELEASE_CHAINS); do \
 	    echo "== $$chain: $$(tail -1 $(RELEASE_LOGS)/$$chain.log)"; \
-	    grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' $(RELEASE_LOGS)/$$chain.log; \
+	    grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)|^step failed' $(RELEASE_LOGS)/$$chain.log; \
 	done; \
 	$(MAKE) --no-print-directory release-checksums || status=1; \
 	exit $$status
@@ -145,17 +149,29 @@ chain_run = start=$$(date +%s); status=0; \
 	echo "$(1): status $$status after $$(( $$(date +%s) - start )) s" >> $(RELEASE_LOGS)/$(1).log; \
 	exit $$status
 
+release-build-1.0:
+	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
+	@$(call chain_run,$@,final views eco-views power-views)
+
+release-build-1.3:
+	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
+	@$(call chain_run,$@,fast-views)
+
+release-build-1.4:
+	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
+	@$(call chain_run,$@,ram128-views)
+
 release-chain-1.0:
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
-	@$(call chain_run,$@,final views signoff-1.0 $(addsuffix %FINAL_DEF=$(SIGNOFF_DEF),$(OWN_CHECKS)) eco-signoff eco-checks)
+	@$(call chain_run,$@,signoff-1.0 $(addsuffix %FINAL_DEF=$(SIGNOFF_DEF),$(OWN_CHECKS)) eco-signoff eco-checks)
 
 release-chain-1.2:
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
-	@$(call chain_run,$@,power-signoff power-checks fast-pin-check fast-signoff fast-checks)
+	@$(call chain_run,$@,power-signoff power-checks fast-pin-check ram128-signoff ram128-checks)
 
-release-chain-1.4:
+release-chain-1.3:
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
-	@$(call chain_run,$@,ram128-signoff ram128-checks)
+	@$(call chain_run,$@,fast-signoff fast-checks)
 
 signoff-1.0: final views
 	signoff run signoff/eqf.toml --out $(SIGNOFF_OUT)
