@@ -39,8 +39,9 @@ ECO_UNHASHED := ^(doc|runs|views|eco/views|fast/views|signoff|\.ci)/|^README
 
 $(ECO_SRC)/tree.sha256: FORCE
 	@mkdir -p $(ECO_DIR)
-	@$(ECO_FILES) | grep -zEv '$(ECO_UNHASHED)' | xargs -0 sha256sum > $(ECO_DIR)/tree.sha256.new
-	@if cmp -s $(ECO_DIR)/tree.sha256.new $@; then rm $(ECO_DIR)/tree.sha256.new; else \
+	@$(ECO_FILES) | grep -zEv '$(ECO_UNHASHED)' | xargs -0 sha256sum > $(ECO_DIR)/tree.sha256.new.$$$$; \
+	new=$(ECO_DIR)/tree.sha256.new.$$$$; \
+	if cmp -s $$new $@; then rm $$new; else \
 	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && \
 	  $(ECO_FILES) | rsync -a --from0 --files-from=- ./ $(ECO_SRC)/ && \
 	  for patch in $(ECO_PATCHES); do \
@@ -48,7 +49,7 @@ $(ECO_SRC)/tree.sha256: FORCE
 	  done && \
 	  (cd $(ECO_SRC) && python3 tests/gen_cases.py > gen_cases.log) && \
 	  echo "eco-src: $(ECO_SRC) patched with $(ECO_PATCHES) and its cases written" && \
-	  mv $(ECO_DIR)/tree.sha256.new $@; fi
+	  mv $$new $@; fi
 
 eco-src: $(ECO_SRC)/tree.sha256
 
@@ -141,8 +142,8 @@ ECO_ENV     = BUILD_DIR=$(ECO_PNR_DIR) START_ODB=$(ECO_START).odb START_SPEF=$(E
 define eco_stage
 $(ECO_PNR_DIR)/$(1).inputs: eco/$(2) $(ECO_SHARED) $(3) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum eco/$(2) $(ECO_SHARED) $(3) > $$@.new
-	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+	@new=$$@.new.$$$$$$$$; sha256sum eco/$(2) $(ECO_SHARED) $(3) > $$$$new; \
+	  cmp -s $$$$new $$@ && rm $$$$new || mv $$$$new $$@
 
 $(ECO_PNR_DIR)/$(1).odb: $(ECO_PNR_DIR)/$(1).inputs
 	@mkdir -p $(ECO_PNR_DIR)/logs

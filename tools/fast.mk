@@ -39,8 +39,9 @@ FAST_UNHASHED := ^(doc|runs|views|eco/views|power/views|fast/views|signoff|\.ci)
 
 $(FAST_SRC)/tree.sha256: FORCE
 	@mkdir -p $(FAST_DIR)
-	@$(ECO_FILES) | grep -zEv '$(FAST_UNHASHED)' | xargs -0 sha256sum > $(FAST_DIR)/tree.sha256.new
-	@if cmp -s $(FAST_DIR)/tree.sha256.new $@; then rm $(FAST_DIR)/tree.sha256.new; else \
+	@$(ECO_FILES) | grep -zEv '$(FAST_UNHASHED)' | xargs -0 sha256sum > $(FAST_DIR)/tree.sha256.new.$$$$; \
+	new=$(FAST_DIR)/tree.sha256.new.$$$$; \
+	if cmp -s $$new $@; then rm $$new; else \
 	  rm -rf $(FAST_SRC) && mkdir -p $(FAST_SRC) && \
 	  $(ECO_FILES) | rsync -a --from0 --files-from=- ./ $(FAST_SRC)/ && \
 	  for patch in $(FAST_PATCHES); do \
@@ -48,7 +49,7 @@ $(FAST_SRC)/tree.sha256: FORCE
 	  done && \
 	  (cd $(FAST_SRC) && python3 tests/gen_cases.py > gen_cases.log) && \
 	  echo "fast-src: $(FAST_SRC) patched with $(FAST_PATCHES) and its cases written" && \
-	  mv $(FAST_DIR)/tree.sha256.new $@; fi
+	  mv $$new $@; fi
 
 fast-src: $(FAST_SRC)/tree.sha256
 

@@ -37,8 +37,8 @@ CLEAN_DIRS    += $(PNR_DIR)
 define pnr_stage
 $(PNR_DIR)/$(1).inputs: flow/$(2) $(PNR_SHARED) $(PNR_SDC) $(PNR_SHIFT_SDC) $(3) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum flow/$(2) $(PNR_SHARED) $(PNR_SDC) $(PNR_SHIFT_SDC) $(3) > $$@.new
-	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+	@new=$$@.new.$$$$$$$$; sha256sum flow/$(2) $(PNR_SHARED) $(PNR_SDC) $(PNR_SHIFT_SDC) $(3) > $$$$new; \
+	  cmp -s $$$$new $$@ && rm $$$$new || mv $$$$new $$@
 
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).inputs
 	@mkdir -p $(PNR_DIR)/logs

@@ -37,8 +37,9 @@ POWER_UNHASHED := ^(doc|runs|views|eco/views|power/views|fast/views|signoff|\.ci
 
 $(POWER_SRC)/tree.sha256: FORCE
 	@mkdir -p $(POWER_DIR)
-	@$(ECO_FILES) | grep -zEv '$(POWER_UNHASHED)' | xargs -0 sha256sum > $(POWER_DIR)/tree.sha256.new
-	@if cmp -s $(POWER_DIR)/tree.sha256.new $@; then rm $(POWER_DIR)/tree.sha256.new; else \
+	@$(ECO_FILES) | grep -zEv '$(POWER_UNHASHED)' | xargs -0 sha256sum > $(POWER_DIR)/tree.sha256.new.$$$$; \
+	new=$(POWER_DIR)/tree.sha256.new.$$$$; \
+	if cmp -s $$new $@; then rm $$new; else \
 	  rm -rf $(POWER_SRC) && mkdir -p $(POWER_SRC) && \
 	  $(ECO_FILES) | rsync -a --from0 --files-from=- ./ $(POWER_SRC)/ && \
 	  for patch in $(POWER_PATCHES); do \
@@ -46,7 +47,7 @@ $(POWER_SRC)/tree.sha256: FORCE
 	  done && \
 	  (cd $(POWER_SRC) && python3 tests/gen_cases.py > gen_cases.log) && \
 	  echo "power-src: $(POWER_SRC) patched with $(POWER_PATCHES) and its cases written" && \
-	  mv $(POWER_DIR)/tree.sha256.new $@; fi
+	  mv $$new $@; fi
 
 power-src: $(POWER_SRC)/tree.sha256
 

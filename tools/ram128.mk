@@ -44,8 +44,9 @@ RAM128_UNHASHED := ^(doc|runs|views|eco/views|power/views|fast/views|ram128/view
 
 $(RAM128_SRC)/tree.sha256: FORCE
 	@mkdir -p $(RAM128_DIR)
-	@$(ECO_FILES) | grep -zEv '$(RAM128_UNHASHED)' | xargs -0 sha256sum > $(RAM128_DIR)/tree.sha256.new
-	@if cmp -s $(RAM128_DIR)/tree.sha256.new $@; then rm $(RAM128_DIR)/tree.sha256.new; else \
+	@$(ECO_FILES) | grep -zEv '$(RAM128_UNHASHED)' | xargs -0 sha256sum > $(RAM128_DIR)/tree.sha256.new.$$$$; \
+	new=$(RAM128_DIR)/tree.sha256.new.$$$$; \
+	if cmp -s $$new $@; then rm $$new; else \
 	  rm -rf $(RAM128_SRC) && mkdir -p $(RAM128_SRC) && \
 	  $(ECO_FILES) | rsync -a --from0 --files-from=- ./ $(RAM128_SRC)/ && \
 	  for patch in $(RAM128_PATCHES); do \
@@ -53,7 +54,7 @@ $(RAM128_SRC)/tree.sha256: FORCE
 	  done && \
 	  (cd $(RAM128_SRC) && python3 tests/gen_cases.py > gen_cases.log) && \
 	  echo "ram128-src: $(RAM128_SRC) patched with $(RAM128_PATCHES) and its cases written" && \
-	  mv $(RAM128_DIR)/tree.sha256.new $@; fi
+	  mv $$new $@; fi
 
 ram128-src: $(RAM128_SRC)/tree.sha256
 
