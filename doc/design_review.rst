@@ -480,6 +480,46 @@ runs are named by their ``test=`` value, and model tests are in
        equivalence of its placed netlist.
      - The CI run of the release commit alone on the machine
        (``runs/release_1.4.rst``).
+   * - DR-47
+     - Finding 2 as first drafted overstated the clock skew of the worst
+       path.
+     - low
+     - The launch and capture clocks of the derivative's ten worst paths are
+       split by a reading instead, as for release 1.3's worst path in the
+       specification, section 16.3.
+     - Run CS1 (``runs/ram128_04_hold_clock.rst``, section 2): shared-part
+       derates of 11 to 21 ps given back by reconvergence, branch derates of
+       15 to 22 ps and skew of 12 to 29 ps on the nine paths that part high
+       in the tree.
+   * - DR-48
+     - Finding 1 as first drafted overstated the miss of release 1.3's hold
+       plan.
+     - low
+     - The hold buffers are counted by class, and the miss against the plan
+       is stated from the counts.
+     - Run HS1 (``runs/ram128_04_hold_clock.rst``, section 1): 4,808 buffers
+       against about 4,460 planned at 15 ps, 8% over.
+   * - DR-49
+     - No record said which paths the hold buffers serve (4,808 in release
+       1.3, 0.42 mW).
+     - medium
+     - ``make hold-split`` counts them by the class of the pins their chains
+       drive. The scan shift hops from a flop's output to the next scan
+       input take 73% to 83% in releases 1.2 to 1.4, and a stitch order
+       along the clock tree's leaves, not the margin, would remove most of
+       them. Release 1.4 kept release 1.2's margin of 10 ps.
+     - Run HS1: release 1.4 has 3,687 hold buffers (2,680 on scan hops, 208
+       at synchronizers and crossings, 198 at the SRAMs, the rest in
+       functional paths), and sign-off reads +8.9 ps at FF (run DS2).
+   * - DR-50
+     - The split of the worst path's launch and capture clocks in the
+       specification, section 16.3, was given for one path of release 1.3
+       only.
+     - low
+     - ``make clock-split`` splits the ten worst paths of a layout, and
+       bounds what shorter branches or balanced gates would win.
+     - Run CS1: at most the branch derates (15 to 22 ps) and the skew (12 to
+       29 ps), together 33 to 51 ps on the nine tree paths of release 1.4.
    * - DR-51
      - The clock tree table of the 1.3 layout record was printed twice,
        ending in a stray word.

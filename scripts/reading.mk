@@ -51,3 +51,35 @@ input-paths:
 	  $(READING_RUN) scripts/input_paths.tcl > $(INPUT_PATHS_REPORT:.txt=.log) 2>&1 \
 	  || { grep -v '^\[INFO' $(INPUT_PATHS_REPORT:.txt=.log) | tail -25; exit 1; }
 	@cat $(INPUT_PATHS_REPORT)
+
+# ============================================================================
+# Clock split of the worst setup paths
+# ============================================================================
+
+# Launch and capture clock of the worst core_clk paths at SS, split into the
+# derates of the shared part (given back by reconvergence), the derates of
+# the two branches and the skew between them
+CLOCK_SPLIT_DEF  ?= build/ram128/pnr/10_leakage.def
+CLOCK_SPLIT_SPEF ?= build/signoff/eqf-ram128/parasitics/SS.spef
+CLOCK_SPLIT_SDC  ?= constraints/eqf_ram128_func.sdc
+CLOCK_SPLIT_SRAM ?= fakeram_256x128
+
+.PHONY: clock-split
+
+clock-split:
+	@mkdir -p $(READING_DIR)
+	@DEF=$(CLOCK_SPLIT_DEF) SPEF=$(CLOCK_SPLIT_SPEF) SDC=$(CLOCK_SPLIT_SDC) SRAM_MASTER=$(CLOCK_SPLIT_SRAM) \
+	  REPORT=$(READING_DIR)/clock_split.rpt $(READING_RUN) scripts/clock_split.tcl > $(READING_DIR)/clock_split.log 2>&1 \
+	  || { grep -v '^\[INFO' $(READING_DIR)/clock_split.log | tail -25; exit 1; }
+	@python3 scripts/clock_split.py $(READING_DIR)/clock_split.rpt | tee $(READING_DIR)/clock_split.txt
+
+# ============================================================================
+# Hold buffers by the paths they serve
+# ============================================================================
+
+HOLD_SPLIT_NETLISTS ?= build/power/pnr/10_leakage.v build/fast/pnr/10_leakage.v build/ram128/pnr/10_leakage.v
+
+.PHONY: hold-split
+
+hold-split:
+	@for netlist in $(HOLD_SPLIT_NETLISTS); do python3 scripts/hold_split.py $$netlist || exit 1; echo; done
