@@ -112,19 +112,18 @@ SIGNOFF_DEF := $(PNR_DIR)/$(PNR_FINAL_STAGE).def
 
 # The releases are built first in three chains side by side: releases 1.0,
 # 1.1 and 1.2, each of which starts from the one before; release 1.3, whose
-# pins come from the committed pin file; and release 1.4. Each release is
-# then signed off and checked by its own steps, again in three chains: 1.0
-# and 1.1; 1.2, whose DEF the pin file is held against, and 1.4; and 1.3.
-# Within a chain every step runs, and a chain fails if any of its steps
-# failed. The chains of one phase share no build folder, and each writes its
-# log to build/release. The final DEFs of all five are then held against
-# their release records.
+# pins come from the committed pin file; and release 1.4. The sign-offs then
+# run in two chains (three at once ran out of memory), and the project's own
+# checks of all five releases in a third. Within a chain every step runs,
+# and a chain fails if any of its steps failed. The chains of one phase share
+# no build folder, and each writes its log to build/release. The final DEFs
+# of all five are then held against their release records.
 OWN_CHECKS := scan-sim reset-sim vt-report vt-paths utilization clock-report clock-tree \
               clock-gating check-floorplan overflow-sim
 
 RELEASE_LOGS   := build/release
 RELEASE_BUILDS := release-build-1.0 release-build-1.3 release-build-1.4
-RELEASE_CHAINS := release-chain-1.0 release-chain-1.2 release-chain-1.3
+RELEASE_CHAINS := release-signoff-a release-signoff-b release-checks
 
 .PHONY: $(RELEASE_BUILDS) $(RELEASE_CHAINS)
 
@@ -161,17 +160,17 @@ release-build-1.4:
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
 	@$(call chain_run,$@,ram128-views)
 
-release-chain-1.0:
+release-signoff-a:
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
-	@$(call chain_run,$@,signoff-1.0 $(addsuffix %FINAL_DEF=$(SIGNOFF_DEF),$(OWN_CHECKS)) eco-signoff eco-checks)
+	@$(call chain_run,$@,signoff-1.0 eco-signoff fast-signoff)
 
-release-chain-1.2:
+release-signoff-b:
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
-	@$(call chain_run,$@,power-signoff power-checks fast-pin-check ram128-signoff ram128-checks)
+	@$(call chain_run,$@,power-signoff ram128-signoff)
 
-release-chain-1.3:
+release-checks:
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
-	@$(call chain_run,$@,fast-signoff fast-checks)
+	@$(call chain_run,$@,$(addsuffix %FINAL_DEF=$(SIGNOFF_DEF),$(OWN_CHECKS)) eco-checks power-checks fast-pin-check fast-checks ram128-checks)
 
 signoff-1.0: final views
 	signoff run signoff/eqf.toml --out $(SIGNOFF_OUT)
