@@ -59,7 +59,7 @@ for byte (``runs/release_checksums.txt``).
   Liberty slew limit, as in release 1.3.
 
 The lockstep bench of release 1.1 against the derivative is recorded in
-``runs/ram128_01_lockstep.rst``, the bounded proof of the line buffer in
+``runs/ram128_01_lockstep.rst``, the formal check of the line buffer in
 ``runs/ram128_03_proof.rst``, the hold buffers and clock paths in
 ``runs/ram128_04_hold_clock.rst``, and the layout with the plan against the
 result in ``runs/ram128_05_layout.rst``.

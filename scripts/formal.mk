@@ -1,11 +1,18 @@
 # ----------------------------------------------------------------------------
-# formal.mk  Formal proofs of the surviving mutants
+# formal.mk  Formal proofs of mutants and of the ram128 line buffer
 # ----------------------------------------------------------------------------
 
 MUTANT_PROOF_DIR     ?= build/mutant-proofs
 ECO_MUTANT_PROOF_DIR ?= build/eco/mutant-proofs
+RAM128_PROOF_DIR     ?= build/ram128/proof
+RAM128_RTL_DIR       ?= build/ram128/src/rtl
 
-.PHONY: mutant-proofs mutant-05-proofs eco-mutant-proofs
+# The ram128 tree is made only for the default folder; another folder is
+# taken as it stands
+RAM128_PROOF_DEPS    := $(if $(filter $(RAM128_SRC)/rtl,$(RAM128_RTL_DIR)), \
+                          $(RAM128_SRC)/tree.sha256,$(wildcard $(RAM128_RTL_DIR)/*.sv))
+
+.PHONY: mutant-proofs mutant-05-proofs eco-mutant-proofs ram128-proof ram128-proof-mutant
 
 # Each proof stops at 20 minutes (PROOF_TIMEOUT, in seconds)
 mutant-proofs:
@@ -20,3 +27,12 @@ mutant-05-proofs:
 # miter of the two solvers, and the loads of the unmutated one
 eco-mutant-proofs: $(ECO_SRC)/tree.sha256
 	MUTANTS="23 23_usage" ECO_RTL_DIR=$(ECO_SRC)/rtl tests/formal/run_proofs.sh $(ECO_MUTANT_PROOF_DIR)
+
+# Line buffer of release 1.4 against that of release 1.1, from one input
+# stage: a bounded run with the SRAMs as arrays, then the unbounded proof
+ram128-proof: $(RAM128_PROOF_DEPS)
+	RAM128_RTL_DIR=$(RAM128_RTL_DIR) tests/formal/run_r128_proof.sh $(RAM128_PROOF_DIR)
+
+# Passes only if the check finds the one-bit change of r128_mutant.patch
+ram128-proof-mutant: $(RAM128_PROOF_DEPS)
+	JOBS=mutant RAM128_RTL_DIR=$(RAM128_RTL_DIR) tests/formal/run_r128_proof.sh $(RAM128_PROOF_DIR)
