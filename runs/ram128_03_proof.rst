@@ -3,7 +3,7 @@
 .. ---------------------------------------------------------------------------
 
 =================================================
-Runs FP1 and FP2: line buffer of 1.4 against 1.1
+Runs FP3 and FP4: line buffer of 1.4 against 1.1
 =================================================
 
 1 Harness
@@ -27,16 +27,16 @@ reader, SymbiYosys and Yices), on the RTL folder of the patched copy
 2 Runs
 ======
 
-The next table gives the jobs of run FP1 (``make ram128-proof`` on the
-derivative's RTL, with the patch's logic as committed; the copy used then
-differed from the committed patch only in one comment line).
+The next table gives the jobs of run FP3 (``make ram128-proof`` on the
+derivative's RTL as the committed patch makes it, with the harness as
+committed).
 
 ================  =====================================  ======  =====  ==========
 Job               Method                                 Depth   Time   Result
 ================  =====================================  ======  =====  ==========
-``bmc``           Bounded check, SRAMs as memory arrays  40      345 s  No failure
+``bmc``           Bounded check, SRAMs as memory arrays  40      288 s  No failure
                   with free contents, any start state
-``prove``         k-induction, each SRAM model holding   1       565 s  Proved
+``prove``         k-induction, each SRAM model holding   1       452 s  Proved
                   one tracked pair, with the invariants
                   that link the two designs asserted
 ================  =====================================  ======  =====  ==========
@@ -50,13 +50,16 @@ the tracked pair, so every used value is compared in some run. The linking
 invariants (ghost flags for the words stored alike in both buffers since the
 last reset, the even word held for its pair, the read and unpack registers)
 are asserted in the same induction step, which proves them together with the
-comparison. An earlier development run of PDR on the full memory arrays ended
-in a time-out after 1,800 s and is not counted.
+comparison. Runs FP1 and FP2 had given the same results (345 s, 565 s and
+64 s) on an earlier text of the harness, which also held unused options to
+assume the control invariants; those options were removed, and the
+reachability run's flags were given a start value, before FP3 and FP4. An earlier development run of PDR on the full memory
+arrays ended in a time-out after 1,800 s and is not counted.
 
 3 Failing case
 ==============
 
-Run FP2 is ``make ram128-proof-mutant``: the harness on a copy of the
+Run FP4 is ``make ram128-proof-mutant``: the harness on a copy of the
 derivative with one bit of a stored even word inverted
 (``tests/formal/r128_mutant.patch``), searched by ABC's bounded engine. It
 found a counterexample at step 42 on the middle look-ahead check

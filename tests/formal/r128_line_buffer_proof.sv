@@ -5,18 +5,8 @@
 // One input stage drives both line buffers. A lookahead value is compared
 // only where its word lies in tracked_pair, which is free and never changes,
 // so every used value is compared in some run. The tracked SRAM models read
-// tracked_pair by name and store that pair alone.
-//
-// With LINKED defined, ghost flags and invariants that link the two designs
-// are added. Those on control state are asserted, or assumed with
-// ASSUME_CONTROL once a separate run has proved them. CONTROL_ONLY leaves the
-// data checks out of that run.
-
-`ifdef ASSUME_CONTROL
-  `define CONTROL_FACT assume
-`else
-  `define CONTROL_FACT assert
-`endif
+// tracked_pair by name and keep that pair alone. LINKED adds the ghost flags
+// and the invariants that link the two buffers, for the unbounded proof.
 
 module r128_line_buffer_proof (
   input  logic        clk,
@@ -211,6 +201,21 @@ module r128_line_buffer_proof (
   // Checks
   // ==========================================================================
 
+  always_comb begin
+    if (use_start_top)
+      check_start_top: assert (start_top[1] == start_top[0]);
+    if (use_start_middle) begin
+      check_start_middle: assert (start_middle[1] == start_middle[0]);
+      check_start_test: assert (start_test[1] == start_test[0]);
+    end
+    if (use_ahead_top)
+      check_ahead_top: assert (ahead_top[1] == ahead_top[0]);
+    if (use_ahead_middle) begin
+      check_ahead_middle: assert (ahead_middle[1] == ahead_middle[0]);
+      check_ahead_test: assert (ahead_test[1] == ahead_test[0]);
+    end
+  end
+
 `ifdef REACH
   // ==========================================================================
   // Reach
@@ -221,7 +226,7 @@ module r128_line_buffer_proof (
   // than pair 0, so its counterexample shows that the checks are not vacuous.
   logic       first_cycle = 1'b1;
   logic [4:0] beat_count;
-  logic [5:0] seen;
+  logic [5:0] seen = '0;
 
   always_ff @(posedge clk) begin
     first_cycle <= 1'b0;
@@ -246,23 +251,6 @@ module r128_line_buffer_proof (
     assume (s_axis_tuser == (beat_count == 5'd0));
     assume (tracked_pair != 8'd0);
     reach_all: assert (seen != 6'h3f);
-  end
-`endif
-
-`ifndef CONTROL_ONLY
-  always_comb begin
-    if (use_start_top)
-      check_start_top: assert (start_top[1] == start_top[0]);
-    if (use_start_middle) begin
-      check_start_middle: assert (start_middle[1] == start_middle[0]);
-      check_start_test: assert (start_test[1] == start_test[0]);
-    end
-    if (use_ahead_top)
-      check_ahead_top: assert (ahead_top[1] == ahead_top[0]);
-    if (use_ahead_middle) begin
-      check_ahead_middle: assert (ahead_middle[1] == ahead_middle[0]);
-      check_ahead_test: assert (ahead_test[1] == ahead_test[0]);
-    end
   end
 `endif
 
@@ -310,8 +298,6 @@ module r128_line_buffer_proof (
   logic         new_pair_flush;
   logic         new_pair_store;
   logic         new_flush_even;
-  logic [7:0]   new_pair_word;
-  logic         new_pair_select;
   logic         new_queue_valid;
   logic [7:0]   new_queue_word;
   logic         new_queue_select;
@@ -328,8 +314,6 @@ module r128_line_buffer_proof (
   assign new_pair_flush    = u_r128_line_buffer.pair_flush;
   assign new_pair_store    = u_r128_line_buffer.pair_store;
   assign new_flush_even    = u_r128_line_buffer.flush_even;
-  assign new_pair_word     = u_r128_line_buffer.pair_word;
-  assign new_pair_select   = u_r128_line_buffer.pair_select;
   assign new_queue_valid   = u_r128_line_buffer.queue_valid;
   assign new_queue_word    = u_r128_line_buffer.queue_word;
   assign new_queue_select  = u_r128_line_buffer.queue_select;
@@ -543,74 +527,74 @@ module r128_line_buffer_proof (
   end
 
   // ==========================================================================
-  // Control facts
+  // Control invariants
   // ==========================================================================
 
   always_comb begin
     if (clean) begin
-      fact_pack_pending: `CONTROL_FACT (old_pack_pending == new_pack_pending);
-      fact_pack_word: `CONTROL_FACT (old_pack_word == new_pack_word);
-      fact_pack_select: `CONTROL_FACT (old_pack_select == new_pack_select);
+      fact_pack_pending: assert (old_pack_pending == new_pack_pending);
+      fact_pack_word: assert (old_pack_word == new_pack_word);
+      fact_pack_select: assert (old_pack_select == new_pack_select);
 
       // Beats run in column order from column 0 of a line
       if (beat_valid) begin
-        fact_even_position: `CONTROL_FACT (!beat_position[0]);
-        fact_first_beat: `CONTROL_FACT (beat_seen || beat_line_start);
+        fact_even_position: assert (!beat_position[0]);
+        fact_first_beat: assert (beat_seen || beat_line_start);
       end
       if (beat_valid && beat_line_start)
-        fact_line_start: `CONTROL_FACT (beat_position == 3'd0 && beat_word == 9'd0);
+        fact_line_start: assert (beat_position == 3'd0 && beat_word == 9'd0);
       if (beat_valid && !beat_line_start)
-        fact_next_column: `CONTROL_FACT ({beat_word, beat_position} == {old_pack_word, last_position} + 12'd2);
+        fact_next_column: assert ({beat_word, beat_position} == {old_pack_word, last_position} + 12'd2);
       if (beat_seen)
-        fact_pack_pending_position: `CONTROL_FACT (old_pack_pending == (last_position != 3'd6));
+        fact_pack_pending_position: assert (old_pack_pending == (last_position != 3'd6));
       if (beat_read) begin
-        fact_read_beat: `CONTROL_FACT (beat_valid);
-        fact_read_position: `CONTROL_FACT (beat_line_start || beat_position == 3'd6);
-        fact_read_word: `CONTROL_FACT (beat_read_word == (beat_line_start ? 9'd1 : beat_word + 9'd2));
+        fact_read_beat: assert (beat_valid);
+        fact_read_position: assert (beat_line_start || beat_position == 3'd6);
+        fact_read_word: assert (beat_read_word == (beat_line_start ? 9'd1 : beat_word + 9'd2));
       end
 
       // No queued write is lost
-      fact_old_queue_kept: `CONTROL_FACT (!(old_store_queue && old_queue_valid && beat_read));
-      fact_new_queue_kept: `CONTROL_FACT (!(new_pair_store && new_queue_valid && new_ram_read));
+      fact_old_queue_kept: assert (!(old_store_queue && old_queue_valid && beat_read));
+      fact_new_queue_kept: assert (!(new_pair_store && new_queue_valid && new_ram_read));
 
       // An odd word or a flush pairs with the even word held for it
-      fact_even_single: `CONTROL_FACT (!(new_even_complete && new_even_pending));
+      fact_even_single: assert (!(new_even_complete && new_even_pending));
       if (new_even_pending)
-        fact_even_pair: `CONTROL_FACT (new_pack_word[8:1] == even_pair && new_pack_select == even_select);
+        fact_even_pair: assert (new_pack_word[8:1] == even_pair && new_pack_select == even_select);
       if (new_odd_complete)
-        fact_odd_pair: `CONTROL_FACT (new_even_pending && beat_word[8:1] == even_pair && beat_buffer_select == even_select);
+        fact_odd_pair: assert (new_even_pending && beat_word[8:1] == even_pair && beat_buffer_select == even_select);
       if (new_pair_flush && new_even_pending)
-        fact_flush_pair: `CONTROL_FACT (new_pack_word[8:1] == even_pair && new_pack_select == even_select);
+        fact_flush_pair: assert (new_pack_word[8:1] == even_pair && new_pack_select == even_select);
       if (new_pair_flush && new_pack_pending && new_pack_word[0])
-        fact_flush_odd: `CONTROL_FACT (new_even_pending);
+        fact_flush_odd: assert (new_even_pending);
       if (new_pair_flush && new_flush_even)
-        fact_flush_even: `CONTROL_FACT (!new_even_pending);
+        fact_flush_even: assert (!new_even_pending);
 
       // Word 0 never goes to the release 1.1 SRAMs
       if (tracked_pair == 8'd0)
-        fact_word_zero: `CONTROL_FACT (!live[0][0] && !live[1][0] && !live[2][0]);
+        fact_word_zero: assert (!live[0][0] && !live[1][0] && !live[2][0]);
 
       if (old_read_fresh[0] != 3'd0)
-        fact_read_half: `CONTROL_FACT (old_read_half == tracked_pair[7]);
+        fact_read_half: assert (old_read_half == tracked_pair[7]);
 
       // Every used value comes from registers loaded alike
       if (use_start_top)
-        fact_start_top: `CONTROL_FACT (first_top_fresh);
+        fact_start_top: assert (first_top_fresh);
       if (use_start_middle)
-        fact_start_middle: `CONTROL_FACT (first_middle_fresh);
+        fact_start_middle: assert (first_middle_fresh);
       if (use_ahead_top && beat_word_switch)
-        fact_switch_top: `CONTROL_FACT (view_same[beat_buffer_select]);
+        fact_switch_top: assert (view_same[beat_buffer_select]);
       if (use_ahead_middle && beat_word_switch)
-        fact_switch_middle: `CONTROL_FACT (view_same[~beat_buffer_select] && view_same[2]);
+        fact_switch_middle: assert (view_same[~beat_buffer_select] && view_same[2]);
       if (use_ahead_top && !beat_word_switch)
-        fact_current_top: `CONTROL_FACT (current_same[0]);
+        fact_current_top: assert (current_same[0]);
       if (use_ahead_middle && !beat_word_switch)
-        fact_current_middle: `CONTROL_FACT (current_same[1] && current_same[2]);
+        fact_current_middle: assert (current_same[1] && current_same[2]);
     end
   end
 
   // ==========================================================================
-  // Lemmas
+  // Supporting invariants
   // ==========================================================================
 
   logic [12:0] input_column;
@@ -654,124 +638,124 @@ module r128_line_buffer_proof (
   always_comb begin
     if (clean) begin
       // Input stage
-      lemma_width_words: `CONTROL_FACT (width_words == 10'((width + 13'd7) >> 3));
-      lemma_rows: `CONTROL_FACT (!beat_top_valid || beat_middle_valid);
-      lemma_switch: `CONTROL_FACT (beat_word_switch == (!beat_line_start && beat_position == 3'd6));
-      lemma_column_even: `CONTROL_FACT (!input_column[0]);
+      lemma_width_words: assert (width_words == 10'((width + 13'd7) >> 3));
+      lemma_rows: assert (!beat_top_valid || beat_middle_valid);
+      lemma_switch: assert (beat_word_switch == (!beat_line_start && beat_position == 3'd6));
+      lemma_column_even: assert (!input_column[0]);
       if (input_open && !input_error)
-        lemma_column_range: `CONTROL_FACT (input_column <= 13'd4096);
+        lemma_column_range: assert (input_column <= 13'd4096);
       if (beat_valid)
-        lemma_beat_enable: `CONTROL_FACT (input_enable);
+        lemma_beat_enable: assert (input_enable);
       if (!beat_seen && beat_valid)
-        lemma_first_row: `CONTROL_FACT (!beat_middle_valid && !beat_top_valid && input_row == 2'd0);
+        lemma_first_row: assert (!beat_middle_valid && !beat_top_valid && input_row == 2'd0);
       if (!beat_seen && !beat_valid)
-        lemma_no_beat: `CONTROL_FACT (!(input_open && input_enable));
+        lemma_no_beat: assert (!(input_open && input_enable));
       if (beat_seen && !beat_valid)
-        lemma_pack_beat: `CONTROL_FACT ({old_pack_word, last_position, old_pack_select} == {beat_word, beat_position, beat_buffer_select});
+        lemma_pack_beat: assert ({old_pack_word, last_position, old_pack_select} == {beat_word, beat_position, beat_buffer_select});
       if (beat_valid && !beat_line_start)
-        lemma_line_select_same: `CONTROL_FACT (old_pack_select == beat_buffer_select);
+        lemma_line_select_same: assert (old_pack_select == beat_buffer_select);
       if (accepted) begin
-        lemma_column: `CONTROL_FACT (input_column[11:0] == {beat_word, beat_position} + 12'd2);
+        lemma_column: assert (input_column[11:0] == {beat_word, beat_position} + 12'd2);
         if (!input_error)
-          lemma_column_valid: `CONTROL_FACT (input_column == {1'b0, beat_word, beat_position} + 13'd2);
-        lemma_parity: `CONTROL_FACT (beat_buffer_select == input_parity);
-        lemma_middle: `CONTROL_FACT (beat_middle_valid == (input_row != 2'd0 && !input_error));
-        lemma_top: `CONTROL_FACT (beat_top_valid == (input_row[1] && !input_error));
+          lemma_column_valid: assert (input_column == {1'b0, beat_word, beat_position} + 13'd2);
+        lemma_parity: assert (beat_buffer_select == input_parity);
+        lemma_middle: assert (beat_middle_valid == (input_row != 2'd0 && !input_error));
+        lemma_top: assert (beat_top_valid == (input_row[1] && !input_error));
       end
       if (beat_seen && beat_middle_valid) begin
-        lemma_width: `CONTROL_FACT (width >= 13'd64 && width <= 13'd4096 && !width[0]);
-        lemma_word_seen: `CONTROL_FACT (word_seen);
+        lemma_width: assert (width >= 13'd64 && width <= 13'd4096 && !width[0]);
+        lemma_word_seen: assert (word_seen);
       end
       if (beat_valid && beat_line_start && beat_middle_valid) begin
-        lemma_line_width: `CONTROL_FACT ({1'b0, old_pack_word, last_position} + 13'd2 == width);
-        lemma_line_select: `CONTROL_FACT (old_pack_select == !beat_buffer_select);
+        lemma_line_width: assert ({1'b0, old_pack_word, last_position} + 13'd2 == width);
+        lemma_line_select: assert (old_pack_select == !beat_buffer_select);
       end
-      lemma_read: `CONTROL_FACT (beat_read == (beat_valid && beat_middle_valid
-                                 && (beat_line_start || (beat_word_switch && {1'b0, beat_word} + 10'd2 < width_words))));
+      lemma_read: assert (beat_read == (beat_valid && beat_middle_valid
+                          && (beat_line_start || (beat_word_switch && {1'b0, beat_word} + 10'd2 < width_words))));
 
       // Pack and word 0 registers
       if (beat_seen && past_first_word)
-        lemma_past_first_word: `CONTROL_FACT (word_seen);
+        lemma_past_first_word: assert (word_seen);
       if (beat_seen)
-        lemma_even_pending: `CONTROL_FACT (new_even_pending == (old_pack_word[0] ? last_position != 3'd6 : last_position == 3'd6));
+        lemma_even_pending: assert (new_even_pending == (old_pack_word[0] ? last_position != 3'd6 : last_position == 3'd6));
       if (word_seen)
-        lemma_pack_fresh: `CONTROL_FACT (pack_fresh == 4'hf);
+        lemma_pack_fresh: assert (pack_fresh == 4'hf);
       if (!beat_seen)
-        lemma_reset_state: `CONTROL_FACT (pack_fresh == 4'd0 && !word_seen && !first_middle_fresh && !first_top_fresh
-                                           && live[0] == 2'd0 && live[1] == 2'd0 && live[2] == 2'd0 && current_same == 3'd0
-                                           && !old_pack_pending && !new_even_pending && !old_queue_valid && !new_queue_valid
-                                           && !old_read_pending && !new_ram_pending);
+        lemma_reset_state: assert (pack_fresh == 4'd0 && !word_seen && !first_middle_fresh && !first_top_fresh
+                                   && live[0] == 2'd0 && live[1] == 2'd0 && live[2] == 2'd0 && current_same == 3'd0
+                                   && !old_pack_pending && !new_even_pending && !old_queue_valid && !new_queue_valid
+                                   && !old_read_pending && !new_ram_pending);
       if (beat_seen)
-        lemma_last_even: `CONTROL_FACT (!last_position[0]);
+        lemma_last_even: assert (!last_position[0]);
       if (beat_seen && !word_seen)
-        lemma_first_word: `CONTROL_FACT (last_position != 3'd6 && old_pack_word == 9'd0);
+        lemma_first_word: assert (last_position != 3'd6 && old_pack_word == 9'd0);
       if (beat_seen && !word_seen)
-        lemma_pack_first: `CONTROL_FACT ((pack_fresh | ~{last_position[2:1] >= 2'd3, last_position[2:1] >= 2'd2, last_position[2:1] >= 2'd1, 1'b1}) == 4'hf);
+        lemma_pack_first: assert ((pack_fresh | ~{last_position[2:1] >= 2'd3, last_position[2:1] >= 2'd2, last_position[2:1] >= 2'd1, 1'b1}) == 4'hf);
       if (beat_seen && past_first_word)
-        lemma_first_middle: `CONTROL_FACT (first_middle_fresh);
+        lemma_first_middle: assert (first_middle_fresh);
       if (beat_seen && beat_middle_valid)
-        lemma_first_valid: `CONTROL_FACT (first_middle_fresh);
+        lemma_first_valid: assert (first_middle_fresh);
       if (beat_seen && beat_top_valid)
-        lemma_first_top: `CONTROL_FACT (first_top_fresh);
+        lemma_first_top: assert (first_top_fresh);
       if (beat_seen && beat_middle_valid && past_first_word)
-        lemma_first_next: `CONTROL_FACT (first_top_fresh);
+        lemma_first_next: assert (first_top_fresh);
 
       // Queues hold words of this line below the next read, or the last
       // words of the line before
       if (in_row && old_queue_valid)
-        lemma_old_queue: `CONTROL_FACT ((old_queue_word < next_read && old_queue_select == beat_buffer_select)
-                                         || (line_opening && old_queue_select != beat_buffer_select && old_queue_word >= 9'd6));
+        lemma_old_queue: assert ((old_queue_word < next_read && old_queue_select == beat_buffer_select)
+                                 || (line_opening && old_queue_select != beat_buffer_select && old_queue_word >= 9'd6));
       if (in_row && new_queue_valid)
-        lemma_new_queue: `CONTROL_FACT (({2'b00, new_queue_word} < next_read[9:1] && new_queue_select == beat_buffer_select)
-                                         || (line_opening && new_queue_select != beat_buffer_select && new_queue_word >= 8'd3));
+        lemma_new_queue: assert (({2'b00, new_queue_word} < next_read[9:1] && new_queue_select == beat_buffer_select)
+                                 || (line_opening && new_queue_select != beat_buffer_select && new_queue_word >= 8'd3));
       if (beat_valid && beat_line_start && beat_middle_valid && old_queue_valid)
-        lemma_old_queue_start: `CONTROL_FACT (old_queue_word == old_pack_word && old_queue_select == old_pack_select && !old_pack_pending);
+        lemma_old_queue_start: assert (old_queue_word == old_pack_word && old_queue_select == old_pack_select && !old_pack_pending);
       if (beat_valid && beat_line_start && beat_middle_valid && new_queue_valid)
-        lemma_new_queue_start: `CONTROL_FACT (new_queue_word == old_pack_word[8:1] && new_queue_select == old_pack_select
-                                               && !old_pack_pending && old_pack_word[0]);
+        lemma_new_queue_start: assert (new_queue_word == old_pack_word[8:1] && new_queue_select == old_pack_select
+                                       && !old_pack_pending && old_pack_word[0]);
 
       // Read schedule of a valid row
       if (old_read_pending) begin
-        lemma_read_gap: `CONTROL_FACT (!beat_read);
+        lemma_read_gap: assert (!beat_read);
         if (beat_valid)
-          lemma_read_land: `CONTROL_FACT (beat_position != 3'd6);
+          lemma_read_land: assert (beat_position != 3'd6);
       end
-      lemma_read_pending: `CONTROL_FACT (u_r128_line_buffer.read_pending == old_read_pending);
+      lemma_read_pending: assert (u_r128_line_buffer.read_pending == old_read_pending);
       if (new_ram_pending)
-        lemma_ram_pending: `CONTROL_FACT (old_read_pending);
+        lemma_ram_pending: assert (old_read_pending);
       if (old_read_pending)
-        lemma_read_upper: `CONTROL_FACT (u_r128_line_buffer.read_upper == read_issued[0]);
+        lemma_read_upper: assert (u_r128_line_buffer.read_upper == read_issued[0]);
       if (in_row) begin
-        lemma_read_issued: `CONTROL_FACT (read_issued == last_read);
+        lemma_read_issued: assert (read_issued == last_read);
         if (!old_read_pending) begin
-          lemma_view_word: `CONTROL_FACT (view_word == read_issued);
-          lemma_new_half: `CONTROL_FACT (new_read_half == read_issued[0]);
+          lemma_view_word: assert (view_word == read_issued);
+          lemma_new_half: assert (new_read_half == read_issued[0]);
         end
       end
 
       // Tracked reads of a valid row are fresh in every buffer in use
       if (in_row && view_tracked) begin
         if (old_read_pending)
-          lemma_old_issue: `CONTROL_FACT (old_read_fresh[0][!beat_buffer_select] && old_read_fresh[0][2]
-                                          && (!beat_top_valid || old_read_fresh[0][beat_buffer_select])
-                                          && old_read_odd[0] == next_read[0]);
+          lemma_old_issue: assert (old_read_fresh[0][!beat_buffer_select] && old_read_fresh[0][2]
+                                   && (!beat_top_valid || old_read_fresh[0][beat_buffer_select])
+                                   && old_read_odd[0] == next_read[0]);
         else
-          lemma_old_view: `CONTROL_FACT (old_read_fresh[1][!beat_buffer_select] && old_read_fresh[1][2]
-                                         && (!beat_top_valid || old_read_fresh[1][beat_buffer_select])
-                                         && old_read_odd[1] == next_read[0]);
+          lemma_old_view: assert (old_read_fresh[1][!beat_buffer_select] && old_read_fresh[1][2]
+                                  && (!beat_top_valid || old_read_fresh[1][beat_buffer_select])
+                                  && old_read_odd[1] == next_read[0]);
         if (new_ram_pending)
-          lemma_new_issue: `CONTROL_FACT (new_read_fresh[!beat_buffer_select][0] == 2'b11 && new_read_fresh[2][0] == 2'b11
-                                          && (!beat_top_valid || new_read_fresh[beat_buffer_select][0] == 2'b11));
+          lemma_new_issue: assert (new_read_fresh[!beat_buffer_select][0] == 2'b11 && new_read_fresh[2][0] == 2'b11
+                                   && (!beat_top_valid || new_read_fresh[beat_buffer_select][0] == 2'b11));
         else
-          lemma_new_view: `CONTROL_FACT (new_read_fresh[!beat_buffer_select][1] == 2'b11 && new_read_fresh[2][1] == 2'b11
-                                         && (!beat_top_valid || new_read_fresh[beat_buffer_select][1] == 2'b11));
+          lemma_new_view: assert (new_read_fresh[!beat_buffer_select][1] == 2'b11 && new_read_fresh[2][1] == 2'b11
+                                  && (!beat_top_valid || new_read_fresh[beat_buffer_select][1] == 2'b11));
       end
 
       // Unpack registers of a valid row
       if (in_row && (current_word[9:1] == {1'b0, tracked_pair} || current_word == 10'd0) && current_word < width_words) begin
-        lemma_current_middle: `CONTROL_FACT (current_same[1] && current_same[2]);
+        lemma_current_middle: assert (current_same[1] && current_same[2]);
         if (beat_top_valid)
-          lemma_current_top: `CONTROL_FACT (current_same[0]);
+          lemma_current_top: assert (current_same[0]);
       end
     end
   end
@@ -786,19 +770,18 @@ module r128_line_buffer_proof (
     always_comb begin
       if (clean && word != 9'd0) begin
         if (beat_seen && (word < beat_word || (word == beat_word && beat_position == 3'd6 && !beat_valid)))
-          lemma_live_line: `CONTROL_FACT (live[beat_buffer_select][half] && live[2][half]);
+          lemma_live_line: assert (live[beat_buffer_select][half] && live[2][half]);
         if (beat_seen && beat_valid && beat_line_start && (word < old_pack_word || (word == old_pack_word && !old_pack_pending)))
-          lemma_live_last: `CONTROL_FACT (live[old_pack_select][half] && live[2][half]);
+          lemma_live_last: assert (live[old_pack_select][half] && live[2][half]);
         if (beat_seen && beat_middle_valid && {1'b0, word} < width_words
             && !(beat_valid && beat_line_start && old_pack_pending && word == old_pack_word))
-          lemma_live_middle: `CONTROL_FACT (live[!beat_buffer_select][half] && live[2][half]);
+          lemma_live_middle: assert (live[!beat_buffer_select][half] && live[2][half]);
         if (beat_seen && beat_top_valid && {1'b0, word} < width_words)
-          lemma_live_top: `CONTROL_FACT (live[beat_buffer_select][half]);
+          lemma_live_top: assert (live[beat_buffer_select][half]);
       end
     end
   end
 
-`ifndef CONTROL_ONLY
   // ==========================================================================
   // Data invariants
   // ==========================================================================
@@ -907,7 +890,6 @@ module r128_line_buffer_proof (
         same_current_test: assert (u_line_buffer.current_test == u_r128_line_buffer.current_test);
     end
   end
-`endif
 `endif
 
 endmodule

@@ -79,8 +79,8 @@ for job in $JOBS; do
 
   status=$(tail -1 "$work/sby.log" | sed -n 's/.*DONE (\([A-Z]*\).*/\1/p')
   method=$(sed -n '/^\[engines\]/{n;p;q}' "$work/$job.sby")
-  depth=$(sed -n 's/^depth *//p' "$work/$job.sby")
-  mode=$(sed -n 's/^mode *//p' "$work/$job.sby")
+  depth=$(sed -n 's/^depth  *//p' "$work/$job.sby")
+  mode=$(sed -n 's/^mode  *//p' "$work/$job.sby")
   step=$(sed -n 's/.*\(Checking assertions\|Trying induction\) in step \([0-9]*\).*/\2/p' "$work/sby.log" | tail -1)
   frame=$(sed -n 's/.*engine_0: *\([0-9]\+\) + :.*/\1/p' "$work/sby.log" | tail -1)
   cex=$(sed -n 's/.*failed assertion [^ ]*\.\([^ .]*\) at.*/\1/p' "$work/sby.log" | sort -u | tr '\n' ' ')
