@@ -535,3 +535,12 @@ fails on a wrapper that enables the SRAMs in scan. It does not catch mutant
 access is requested in the 54 scan cycles that the bench drives, and
 sign-off's ``equiv`` and ``rtl`` compare only with ``scan_en`` at 0. This is
 a listed weakness. The new line buffer has no survivor.
+
+In the release run R5 (``runs/release_1.4.rst``) the same draw caught 26 of
+30, still at the bar of 26, so the check passed again: mutants 5, 19, 21 and
+23 survived, and only 11 was set aside and redrawn. Mutant 23 is the
+solver's datapath gate enable of section 5.1, in ``eqf_solver.sv``, which
+the 1.4 patch leaves as it is (the four files of that proof's scope were
+equal in the copies of 1.1 and 1.4 that R5 built); sign-off set it aside in DS2 and kept it as a
+survivor in R5, and the proofs of section 5.1 hold for it. Mutant 31 of DS2
+was not drawn in R5, since only one mutant was redrawn.
