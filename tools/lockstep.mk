@@ -32,13 +32,20 @@ LOCKSTEP_KEEP       := ICGx1_ASAP7_75t_R fakeram_256x64
 # last word on an even word no longer fills its pair with itself
 LOCKSTEP_MUTANT_FILE := eqf_r128_line_buffer.sv
 LOCKSTEP_MUTANT_SED  := s/assign flush_even    = pack_pending \& ~pack_word\[0\];/assign flush_even    = pack_pending \& pack_word[0];/
+LOCKSTEP_MUTANT_STOP := ^LOCKSTEP MISMATCH
+
+# Mutant 11 of release 1.4's draw: the 256x128 wrapper's chip enable without
+# ~test_enable. The bench must stop on its check of the SRAMs in scan shift.
+LOCKSTEP_SCAN_MUTANT_FILE := eqf_r128_sram_256x128.sv
+LOCKSTEP_SCAN_MUTANT_SED  := s/assign macro_enable = chip_enable \& ~test_enable;/assign macro_enable = chip_enable;/
+LOCKSTEP_SCAN_MUTANT_STOP := ^LOCKSTEP FAIL .*enabled while scan_en is high
 
 LOCKSTEP_POPPY = poppy sim --timescale 1ns/1ps --threads 1 --build-threads 2 \
                  --cache $(abspath $(LOCKSTEP_DIR))/poppy/cache --top $(LOCKSTEP_TOP)
 
 CLEAN_DIRS += $(LOCKSTEP_DIR)
 
-.PHONY: lockstep lockstep-simulator lockstep-verilator lockstep-mutant
+.PHONY: lockstep lockstep-simulator lockstep-verilator lockstep-mutant lockstep-mutant-scan
 
 # ============================================================================
 # Sources
@@ -135,8 +142,13 @@ lockstep-mutant: $(LOCKSTEP_DIR)/ref.f $(LOCKSTEP_R128_DEPS) $(LOCKSTEP_BENCH)
 	timeout $(LOCKSTEP_TIMEOUT) $(LOCKSTEP_POPPY) -f $(abspath $(LOCKSTEP_DIR))/mutant/files.f \
 	    --seed $$seed +seed=$$seed > $$log 2>&1; \
 	status=$$?; \
-	if [ $$status -ne 0 ] && grep -q '^LOCKSTEP MISMATCH' $$log; then \
-	  grep '^LOCKSTEP MISMATCH' $$log; echo "lockstep-mutant: PASS, the bench stopped on the changed line buffer"; \
+	if [ $$status -ne 0 ] && grep -q '$(LOCKSTEP_MUTANT_STOP)' $$log; then \
+	  grep '$(LOCKSTEP_MUTANT_STOP)' $$log; echo "lockstep-mutant: PASS, the bench stopped on the changed line buffer"; \
 	else \
-	  tail -5 $$log; echo "lockstep-mutant: FAIL, the bench did not report a mismatch (exit code $$status)"; exit 1; \
+	  tail -5 $$log; echo "lockstep-mutant: FAIL, the bench did not stop with '$(LOCKSTEP_MUTANT_STOP)' (exit code $$status)"; exit 1; \
 	fi
+
+# The target passes only when the bench stops on its scan check
+lockstep-mutant-scan:
+	@$(MAKE) --no-print-directory lockstep-mutant LOCKSTEP_MUTANT_FILE=$(LOCKSTEP_SCAN_MUTANT_FILE) \
+	    'LOCKSTEP_MUTANT_SED=$(LOCKSTEP_SCAN_MUTANT_SED)' 'LOCKSTEP_MUTANT_STOP=$(LOCKSTEP_SCAN_MUTANT_STOP)'
