@@ -111,5 +111,5 @@ by 0.73 mW.
 * The chip's clock tree must allow for the block's insertion (integration
   notes, section 13).
 * The clock slew at TT is 3 ps under its limit.
-* No check covers the SRAMs' chip enable in scan mode on the RTL
-  (``runs/mutants.rst``, section 6).
+* Sign-off sets aside mutant 11 (the SRAMs' chip enable in scan mode); only
+  the project's lockstep bench covers it (``runs/mutants.rst``, section 6).

@@ -288,8 +288,13 @@ module lockstep_tb;
   longint start_top_uses   = 0;
   longint start_other_uses = 0;
 
+  // A scan episode with the stream running leaves the line buffers' words
+  // undefined until the reset after it, so their outputs are not compared
+  // from its start to that reset
+  bit line_hold = 1'b0;
+
   always @(core_sample) begin
-    if (checking && line_checks)
+    if (checking && line_checks && !line_hold)
       compare_line_buffers();
   end
 
@@ -373,12 +378,19 @@ module lockstep_tb;
   end
 
   // No SRAM of release 1.4 is enabled while scan shifts, whatever the
-  // shifted registers hold, since its clock gate then opens at every edge
+  // shifted registers hold, since its clock gate then opens at every edge.
+  // Scan cycles in which the line buffer requests an access are counted, so
+  // that the check is seen to meet a request.
   longint scan_cycles_checked = 0;
+  longint scan_requests       = 0;
 
   always @(core_sample) begin
     if (scan_en === 1'b1) begin
       scan_cycles_checked++;
+      if (dut.u_line_buffer.g_buffer[0].ram_enable === 1'b1 ||
+          dut.u_line_buffer.g_buffer[1].ram_enable === 1'b1 ||
+          dut.u_line_buffer.g_buffer[2].ram_enable === 1'b1)
+        scan_requests++;
       if (dut.u_line_buffer.g_buffer[0].u_sram.u_ram.ce_in !== 1'b0 ||
           dut.u_line_buffer.g_buffer[1].u_sram.u_ram.ce_in !== 1'b0 ||
           dut.u_line_buffer.g_buffer[2].u_sram.u_ram.ce_in !== 1'b0)
@@ -551,6 +563,28 @@ module lockstep_tb;
     scan_episodes++;
   endtask
 
+  // Scan shift while the stream goes on: a beat in every cycle, never the
+  // last of a line, so that the line buffer requests SRAM accesses
+  longint scan_beats = 0;
+
+  task automatic scan_episode_streaming(input int cycles);
+    scan_in = next_random();
+    scan_en = 1'b1;
+    repeat (cycles) begin
+      s_axis_tdata  = next_random();
+      s_axis_tuser  = 1'b0;
+      s_axis_tlast  = 1'b0;
+      s_axis_tvalid = 1'b1;
+      @(posedge core_clk);
+      if (ready_sampled)
+        scan_beats++;
+      #(DRIVE_NS);
+    end
+    s_axis_tvalid = 1'b0;
+    scan_en = 1'b0;
+    scan_episodes++;
+  endtask
+
   // A swath of lines of width pixels. gaps sets the chance of an idle cycle
   // before a beat, in sixteenths. The event acts on line event_line at beat
   // event_beat (beats counted from 0 in the line).
@@ -590,11 +624,13 @@ module lockstep_tb;
             join_none
           end else if (swath_event == EVENT_SCAN_RESET) begin
             core_idle(3);
-            scan_episode(16 + random_below(16));
+            line_hold = 1'b1;
+            scan_episode_streaming(16 + random_below(16));
             core_idle(3);
             core_reset_pulse(0.05 + 0.001 * real'(random_below(700)));
             @(posedge core_clk);
             #(DRIVE_NS);
+            line_hold = 1'b0;
             accepted = 1'b0;
             stop     = 1'b1;
           end
@@ -769,10 +805,11 @@ module lockstep_tb;
              beats_compared, ahead_top_uses, ahead_other_uses, start_top_uses, start_other_uses);
     $display("lockstep: %0d pair flushes at a line start (%0d of a partial even word), %0d odd words without a read, %0d writes held by a read",
              pair_flushes, pair_flushes_even, reads_skipped, writes_delayed);
-    if (plan == "all" && scan_cycles_checked == 0)
-      fail("no scan shift cycle was checked for idle SRAMs");
+    if (plan == "all" && (scan_cycles_checked == 0 || scan_requests == 0))
+      fail("no scan shift cycle with an SRAM access requested was checked for idle SRAMs");
     $display("lockstep: %0d cycles at the least between two stored pairs", store_spacing);
-    $display("lockstep: %0d scan shift cycles with every 1.4 SRAM disabled", scan_cycles_checked);
+    $display("lockstep: %0d scan shift cycles with every 1.4 SRAM disabled, %0d of them with an access requested, %0d beats taken in scan",
+             scan_cycles_checked, scan_requests, scan_beats);
     $display("lockstep: %0d coefficient pulses and %0d register reads compared", coef_pulses, ahb_reads);
     $display("LOCKSTEP PASS");
     $finish;

@@ -528,13 +528,18 @@ the only one in the new line buffer and SRAM wrapper. It leaves
 ``test_enable`` out of the SRAM's chip enable, so an SRAM could be accessed
 while scan shifts its neighbours. In the RTL, where ``scan_en`` only opens
 the clock gates, the line buffer requests no access while the stream is
-idle, so no port and no used value changes. The lockstep bench now checks in
-every scan cycle that each 1.4 SRAM's ``ce_in`` is low, and that check
-fails on a wrapper that enables the SRAMs in scan. It does not catch mutant
-11 itself (run of ``make lockstep-mutant`` with the change), because no
-access is requested in the 54 scan cycles that the bench drives, and
-sign-off's ``equiv`` and ``rtl`` compare only with ``scan_en`` at 0. This is
-a listed weakness. The new line buffer has no survivor.
+idle, so no port and no used value changes. The lockstep bench checks in
+every scan cycle that each 1.4 SRAM's ``ce_in`` is low. Its first version
+did not catch mutant 11 (run of ``make lockstep-mutant`` with the change),
+because no access was requested in the 54 scan cycles that it drove, and
+sign-off's ``equiv`` and ``rtl`` compare only with ``scan_en`` at 0. The
+bench now offers a beat in every cycle of its scan episode before a core
+reset, so that the line buffer requests accesses in scan, and fails if no
+scan cycle with a request is checked. ``make lockstep-mutant-scan`` applies
+mutant 11 and passes only when the bench stops on that check, which it did
+at core cycle 20,287 (run L4, ``runs/ram128_01_lockstep.rst``, section 5.1).
+Sign-off still sets mutant 11 aside by its rule. The new line buffer has no
+survivor.
 
 In the release run R5 (``runs/release_1.4.rst``) the same draw caught 26 of
 30, still at the bar of 26, so the check passed again: mutants 5, 19, 21 and

@@ -103,8 +103,9 @@ Core reset (12 ns) at beat 17 of line 2       72     Lost             68
 Core reset (12 ns) at beat 1,500 of line 1    4086   Lost             4086
 ``scan_en`` for 24 to 39 cycles while idle    74     Either           72
 between swaths
-``scan_en`` for 16 to 31 cycles in a gap at   76     Lost             66
-beat 20 of line 2, then a core reset
+``scan_en`` for 16 to 31 cycles at beat 20    76     Lost             66
+of line 2 with a beat offered in every
+cycle, then a core reset
 ============================================  =====  ===============  ==============
 
 FRAMING_ERROR is cleared over the bus after the framing errors. ``scan_in`` is
@@ -114,37 +115,51 @@ the SRAMs disabled. The input stage's column and row counters then advance in
 idle cycles, and the swath after the idle episode was discarded by both blocks
 in every run of section 4. Its verdict is therefore not checked.
 
-4 Run L1
+In the episode before the core reset the stream goes on: a beat of random
+pixels, never the last of a line, is offered in every scan cycle, so that
+the line buffer requests SRAM accesses while ``scan_en`` is high. In every
+scan cycle the bench checks that the ``ce_in`` of each 1.4 SRAM is low, and
+it fails if the whole plan meets no scan cycle in which the line buffer
+requests an access. The ports are compared throughout. The line buffers'
+outputs are not compared from the start of that episode to the end of the
+reset, since the words that scan leaves unwritten are then undefined in both
+blocks.
+
+4 Run L3
 ========
 
-Run L1 is ``make lockstep`` from an empty ``build/lockstep``, with the patched
-tree made in a folder of the bench's own
-(``RAM128_DIR=build/lockstep/r128 RAM128_SRC=build/lockstep/r128/src``). Its
-``rtl/`` is identical to that of ``build/ram128/src``. The results are listed in
-the next table.
+Run L3 is ``make lockstep`` on the bench with the stream going on in the
+scan episode before the reset. Run L1 had run the bench before that change,
+with the same results on every seed but the core cycle counts (95,752,
+95,854, 96,105 and 95,730) and no access requested in scan. L1 made the
+patched tree in a folder of the bench's own
+(``RAM128_DIR=build/lockstep/r128 RAM128_SRC=build/lockstep/r128/src``),
+whose ``rtl/`` is identical to that of ``build/ram128/src``; L3 used
+``build/ram128/src``. The results are listed in the next table.
 
 ==========================  =====  ===========  ======  ======
 Simulation                  Seed   Core cycles  Beats   Result
 ==========================  =====  ===========  ======  ======
-Four states                 1      95,752       83,111  PASS
-Four states                 2      95,854       83,111  PASS
-Four states                 3      96,105       83,111  PASS
-Four states                 4      95,730       83,111  PASS
-Verilator, random start     1      95,752       83,111  PASS
+Four states                 1      95,753       83,111  PASS
+Four states                 2      95,837       83,111  PASS
+Four states                 3      96,100       83,111  PASS
+Four states                 4      95,741       83,111  PASS
+Verilator, random start     1      95,753       83,111  PASS
 ==========================  =====  ===========  ======  ======
 
 Seed 1 reported these lines.
 
 .. code-block:: text
 
-   lockstep: 95752 core cycles, 36040 hclk cycles, 83111 beats, 40 swaths, 3 core resets, 2 scan episodes
+   lockstep: 95753 core cycles, 36041 hclk cycles, 83111 beats, 40 swaths, 3 core resets, 2 scan episodes
    lockstep: 57209 beats with line buffer outputs compared (lookahead top 34232, middle and test 57107, start top 63, middle and test 102)
-   lockstep: 133 pair flushes at a line start (57 of a partial even word), 7056 odd words without a read, 8 writes held by a read
+   lockstep: 133 pair flushes at a line start (57 of a partial even word), 7058 odd words without a read, 8 writes held by a read
    lockstep: 2 cycles at the least between two stored pairs
+   lockstep: 54 scan shift cycles with every 1.4 SRAM disabled, 4 of them with an access requested, 24 beats taken in scan
    lockstep: 15 coefficient pulses and 18011 register reads compared
    LOCKSTEP PASS
 
-The whole target took 30.2 s of wall time, of which the patched tree and the
+The beat counts exclude the 24 beats taken in scan. The whole target took 28.1 s of wall time in L3 (30.2 s in L1), of which the patched tree and the
 Verilator build took most. CI runs it right after the patched copy, whose
 tree it then reuses. One four-state run takes 0.9 s (1.05 s with an
 empty cache), and the two-state run 2.4 s. The bench fails when the whole plan
@@ -158,7 +173,7 @@ The bench also stops when a pair is stored while the queue holds a write back,
 since the one queue entry would then be overwritten. A trial copy that stored a
 pair at every line start stopped on this at core cycle 91. The comment of the
 release 1.4 write queue gives seven beats at the least between stored pairs,
-but run L1 saw two cycles (W = 66, the pair of words 6 and 7 at column 62 and
+but runs L1 and L3 saw two cycles (W = 66, the pair of words 6 and 7 at column 62 and
 the flush of word 8 at the next line start). The queue still suffices. A write
 is held back only when a pair stored at the last beat of a line meets the read
 of the next line start, and that line start stores no pair, because the line
@@ -198,11 +213,35 @@ Widths 64, 80 and 4096                      none, the run passed
 The ports alone find the change at the first coefficient pulse. The widths
 whose last word is whole never reach it.
 
+Run L2 was repeated on the bench of run L3, with the same first
+difference (``ahead_middle`` at core cycle 123).
+
+5.1 Run L4, the SRAM enable in scan
+-----------------------------------
+
+``make lockstep-mutant-scan`` copies the release 1.4 RTL with mutant 11 of
+release 1.4's draw (``runs/mutants.rst``, section 6): the 256x128 wrapper's
+chip enable without ``~test_enable``. The target passes only when the bench
+stops on its check of the SRAMs in scan shift.
+
+.. code-block:: text
+
+   <   assign macro_enable = chip_enable & ~test_enable;
+   >   assign macro_enable = chip_enable;
+   LOCKSTEP FAIL at core cycle 20287 (19090.347 ns): an SRAM of release 1.4 is enabled while scan_en is high
+   lockstep-mutant: PASS, the bench stopped on the changed line buffer
+
+Run L1's bench, with no beat in scan, passed on the same change. A copy of
+the L3 bench with its scan episodes idle again stopped at its end with
+``no scan shift cycle with an SRAM access requested was checked for idle
+SRAMs``, so that check fails when the plan gives it nothing to check.
+
 6 Not covered
 =============
 
 * ``scan_en`` raised in mid-line with the stream going on after it, and no
-  core reset. The interface specification holds ``scan_en`` constant in each
+  core reset. (The stream going on during scan, with a core reset after it,
+  is in the plan of run L3.) The interface specification holds ``scan_en`` constant in each
   mode. In a trial with three such episodes (widths 76, 70 and 4084) and six
   seeds, every run stopped where the window of both blocks took the same
   unknown SRAM data. The SRAMs are disabled during scan, and their models drive

@@ -214,5 +214,7 @@ array across the middle and the solver in the east.
 - The clock slew at TT is 57.0 ps, 3 ps under its limit of 60 ps.
 - Mutant 11 of the new draw (the 256x128 wrapper's chip enable without
   ``test_enable``) was set aside by sign-off's rule as a change seen only in
-  scan mode; the lockstep bench does not catch it, since no SRAM access is
-  requested in the scan cycles it drives (``runs/mutants.rst``).
+  scan mode. The lockstep bench of this layout's commit did not catch it,
+  since no SRAM access was requested in the scan cycles it drove; the bench
+  now offers beats in scan and catches it (run L4, ``runs/mutants.rst``,
+  section 6).
