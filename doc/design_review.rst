@@ -478,9 +478,9 @@ runs are named by their ``test=`` value, and model tests are in
        ``mutants`` checks on its patched RTL, the lockstep bench, its flow
        through placement with the floorplan check and setup at SS, and the
        equivalence of its placed netlist.
-     - Run C3, the CI run of the release commit alone on the machine
-       (``runs/release_1.4.rst``, section 4): 22 steps passed in 894 s,
-       ``ram128-bench`` among them in 190 s.
+     - Run C4, the CI run of the release commit alone on the machine
+       (``runs/release_1.4.rst``, section 5): 22 steps passed in 980 s,
+       ``ram128-bench`` among them in 182 s.
    * - DR-47
      - Finding 2 as first drafted overstated the clock skew of the worst
        path.

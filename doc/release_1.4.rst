@@ -33,9 +33,9 @@ limits of the derivative and the bench runs and cases of release 1.1, and
 its views are in ``ram128/views/``. Releases 1.0 to 1.3 still rebuild byte
 for byte (``runs/release_checksums.txt``).
 
-The release commit is 4c54e20. Its release run R5 (``make signoff`` from a
+The release commit is 6da8884. Its release run R6 (``make signoff`` from a
 clean checkout with an empty build folder, ``runs/release_1.4.rst``) built
-and signed off all five releases in 5,768 s, gave SIGNOFF PASS for release
+and signed off all five releases in 5,464 s, gave SIGNOFF PASS for release
 1.4 with 31 checks passed, the lock and record checks among them, and found
 every final DEF equal to its checksum.
 
@@ -96,9 +96,9 @@ Static IR drop, VDD                0.48%            0.66%
 =================================  ===============  ===============
 
 Sign-off gave SIGNOFF PASS for the derivative, with 27 of 30 mutants caught
-in its own draw in run DS2 and 26 of 30 in the release run R5, where mutant
-23 survived instead of being set aside (``runs/mutants.rst``, sections 5.1
-and 6). The power goal of the derivative's limits (32.6 mW) is met
+in its own draw in run DS2 and in the release run R6, and 26 of 30 in run
+R5 of the commit before, where mutant 23 survived instead of being set
+aside (``runs/mutants.rst``, sections 5.1 and 6). The power goal of the derivative's limits (32.6 mW) is met
 by 0.73 mW.
 
 

@@ -541,11 +541,13 @@ at core cycle 20,287 (run L4, ``runs/ram128_01_lockstep.rst``, section 5.1).
 Sign-off still sets mutant 11 aside by its rule. The new line buffer has no
 survivor.
 
-In the release run R5 (``runs/release_1.4.rst``) the same draw caught 26 of
-30, still at the bar of 26, so the check passed again: mutants 5, 19, 21 and
-23 survived, and only 11 was set aside and redrawn. Mutant 23 is the
-solver's datapath gate enable of section 5.1, in ``eqf_solver.sv``, which
-the 1.4 patch leaves as it is (the four files of that proof's scope were
-equal in the copies of 1.1 and 1.4 that R5 built); sign-off set it aside in DS2 and kept it as a
-survivor in R5, and the proofs of section 5.1 hold for it. Mutant 31 of DS2
-was not drawn in R5, since only one mutant was redrawn.
+The release run R6 (``runs/release_1.4.rst``) gave the verdicts of DS2
+(27 of 30, with 11, 23 and 31 set aside). In run R5 of the commit before,
+the same draw caught 26 of 30, still at the bar of 26, so the check passed
+again: mutants 5, 19, 21 and 23 survived, and only 11 was set aside and
+redrawn. Mutant 23 is the solver's datapath gate enable of section 5.1, in
+``eqf_solver.sv``, which the 1.4 patch leaves as it is (the four files of
+that proof's scope were equal in the copies of 1.1 and 1.4 that R5 built).
+Sign-off set it aside in DS2 and R6 and kept it as a survivor in R5, and the
+proofs of section 5.1 hold for it. Mutant 31 was not drawn in R5, since
+only one mutant was redrawn.

@@ -49,3 +49,5 @@ DS1,7bd48b3,2026-12-24,signoff,2,,,,,,,,"release 1.4 whole sign-off, stopped and
 DS2,7bd48b3,2026-12-24,signoff,2,42527,7333.2,0.0,0.0,8.9,0,0,"release 1.4 whole sign-off --record of D1: SIGNOFF PASS, 30 passed; power 31.87 mW (goal 32.6); setup +24.5 ps SS; hold +8.9 ps FF; worst signal slew 208.2 ps; IR 0.66%/0.37%; mutants 27 of 30"
 C3,4c54e20,2026-12-24,ci,2,,,,,,,,.ci/run on a clean clone of the release commit of 1.4 with an empty home and the machine otherwise idle: 22 passed 0 failed in 894 s; 1.4 setup at SS after placement +38.9 ps; 1.3 +37.5 ps
 R5,4c54e20,2026-12-24,signoff,2,42527,7333.2,0.0,0.0,8.9,0,0,release run of 1.4: make signoff from a clean checkout with the lock beside it in 5768 s exit 0; 1.0 1.1 1.2 1.3 SIGNOFF OPEN (mutants 25 of 30 each; 1.2 also goal power_mw); 1.4 SIGNOFF PASS (31 passed; mutants 26 of 30); five release checksums OK; every own check passes; record check passes in all five; 1.4 DEF equal to D1
+C4,6da8884,2026-12-24,ci,2,,,,,,,,.ci/run on a clean clone of the release commit of 1.4 with an empty home and the machine otherwise idle: 22 passed 0 failed in 980 s; 1.4 setup at SS after placement +38.9 ps; 1.3 +37.5 ps
+R6,6da8884,2026-12-24,signoff,2,42527,7333.2,0.0,0.0,8.9,0,0,release run of 1.4: make signoff from a clean checkout with the lock beside it in 5464 s exit 0; 1.0 1.1 1.2 1.3 SIGNOFF OPEN (mutants 25 of 30 each; 1.2 also goal power_mw); 1.4 SIGNOFF PASS (31 passed; mutants 27 of 30); five release checksums OK; every own check passes; record check passes in all five; 1.4 DEF equal to D1
