@@ -62,6 +62,10 @@ set tracks_script          $platform_dir/openRoad/make_tracks.tcl
 
 set target_utilization     0.56
 set target_aspect          1.4
+# Aspect rule of the outline check: ratio holds the core's width over its
+# height to the target within 0.01, row_site holds its width to the target
+# times its height within one site and one row
+set outline_aspect_rule    ratio
 set core_margin            1.08
 # Rows and sites of the core, {ROWS SITES}, where a released outline fixes
 # them; empty sizes the core from the netlist
@@ -77,6 +81,8 @@ set sram_layout            band
 set sram_count             6
 set sram_row_edge          north
 set sram_row_offset        0.0
+# Distance of a band's SRAM group from the west core edge, for a west channel
+set sram_band_offset       0.0
 set sram_orientation       MY
 set sram_pin_layer         M4
 set sram_band_width        75.0
@@ -95,6 +101,15 @@ set pin_corner_keepout     4.0
 # DEF of a released layout whose pin shapes are copied; empty places the
 # pins anew
 set pin_source_def         ""
+
+# DEF of a released layout whose pins keep their edges, their order and
+# their spacing on a new outline; empty leaves the pins to the settings
+# above. Each edge's pins are cut into groups at gaps wider than
+# pin_order_gap um. A group starts at its released distance from the die
+# corner scaled by the new edge length over the released one, except on the
+# west edge, whose pins are centred on the pixel path.
+set pin_order_def          ""
+set pin_order_gap          1.0
 
 # Share of the core width east of the SRAM group where the correlation array
 # ends, and where the fabric-clock pins start
@@ -141,6 +156,14 @@ set scan_buffer_master     BUFx4_ASAP7_75t_R
 set scan_port_buffer       BUFx2_ASAP7_75t_R
 set scan_enable_fanout     24
 set scan_column_width      10.0
+# Behind the tree (scan_restitch): the corner whose clock arrivals order the
+# leaves, the hold skew in ps that a hop between leaves takes at no cost, the
+# um of hop wire that each ps of skew beyond it costs, and the hop length in
+# um above which a buffer drives the hop
+set restitch_corner        FF
+set restitch_tolerance     5
+set restitch_skew_cost     5
+set restitch_buffer_length 20
 
 # ============================================================================
 # Placement
@@ -156,6 +179,30 @@ set setup_margin           0.0
 set max_slew_margin        10
 set max_cap_margin         10
 set max_displacement       {40 10}
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# 1 places clusters of spare cells for metal-only fixes behind global
+# placement, each within spare_max_distance um of every point of the
+# standard-cell area. A cluster holds one cell of each kind below. The kit
+# has no two-input multiplexer, so an AO22 with the cluster's inverter on
+# its select takes that place.
+set spare_cells            0
+set spare_max_distance     15.0
+set spare_masters {
+  tie   TIELOx1_ASAP7_75t_R
+  inv   INVx2_ASAP7_75t_R
+  buf   BUFx2_ASAP7_75t_R
+  nand2 NAND2x1_ASAP7_75t_R
+  nor2  NOR2x1_ASAP7_75t_R
+  ao21  AO21x1_ASAP7_75t_R
+  oa21  OA21x2_ASAP7_75t_R
+  ao22  AO22x1_ASAP7_75t_R
+  xor2  XOR2x1_ASAP7_75t_R
+  flop  SDFHx1_ASAP7_75t_R
+}
 
 # ============================================================================
 # Clock tree
@@ -177,6 +224,9 @@ set cts_setup_margin       10
 set power_recovery_percent 0
 set power_recovery_margin  40
 set hold_margin            15
+# 1 stitches the scan chains again after the tree, from the built leaves and
+# their arrivals, in a stage of its own ahead of hold repair
+set scan_restitch          0
 
 # ============================================================================
 # Routing

@@ -98,6 +98,18 @@ repair_timing -setup -setup_margin $cts_setup_margin
 if {$power_recovery_percent > 0} {
   repair_timing -recover_power $power_recovery_percent -setup_margin $power_recovery_margin
 }
+
+# A stitch that follows the built leaves is a stage of its own between the
+# tree and hold repair, which then follows in a stage of its own too
+if {$scan_restitch} {
+  detailed_placement -max_displacement $max_displacement
+  estimate_parasitics -placement
+  report_paths 7_tree
+  report_stage 7_tree [clocked_scenes]
+  write_db $build_dir/7_tree.odb
+  exit
+}
+
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement -max_displacement $max_displacement

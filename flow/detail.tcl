@@ -6,6 +6,12 @@ source flow/config.tcl
 source flow/common.tcl
 
 open_stage $build_dir/5_scan_stitch.odb
+
+# Spare cells
+if {$spare_cells} {
+  source flow/spares.tcl
+  insert_spares
+}
 estimate_parasitics -placement
 
 # Electrical repair
@@ -13,6 +19,9 @@ repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
 
 # Legalization
 detailed_placement -max_displacement $max_displacement
+if {$spare_cells} {
+  fix_spares
+}
 estimate_parasitics -placement
 
 # Setup repair at the slow corner

@@ -29,6 +29,36 @@ report_paths 9_eco_before
 
 set mend [expr {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $electrical > 0}]
 
+# Spare cells
+# Repair passes dont_touch cells and nets by. The spares and their tie nets
+# are held so here as well, in case a database arrives without the flags,
+# and every spare must come out of the repair with its master, place and
+# nets.
+proc spare_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+}
+
+set spares [dict create]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    dict set spares [$inst getName] [spare_state $inst]
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+if {[dict size $spares] > 0} {
+  puts "eco: [dict size $spares] spare cells held under dont_touch"
+}
+
 # ============================================================================
 # Repair and incremental routing
 # ============================================================================
@@ -53,6 +83,12 @@ if {$mend} {
     repair_timing -hold -hold_margin $eco_hold_margin
   }
   detailed_placement -max_displacement $max_displacement
+  dict for {name was} $spares {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [spare_state $inst] ne $was} {
+      flow_fail "spare cell $name was removed, resized, moved or rewired by the repair"
+    }
+  }
 
   # Nets on new, moved or resized cells are routed again
   set touched [dict create]

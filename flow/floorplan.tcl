@@ -133,11 +133,15 @@ foreach name [lsort -dictionary $sram_names] {
 
 set column_pitch   [expr {$sram_width + $sram_channel}]
 set group_west     $core_llx
+set group_offset   $sram_row_offset
 if {$sram_layout eq "row"} {
   set columns    $sram_count
   set group_west [expr {$core_llx + $sram_row_offset}]
+} elseif {$sram_band_offset > 0.0} {
+  set group_west   [expr {$core_llx + $sram_band_offset}]
+  set group_offset $sram_band_offset
 }
-if {$sram_row_offset + $columns * $column_pitch > $sram_band_width + 0.01} {
+if {$group_offset + $columns * $column_pitch > $sram_band_width + 0.01} {
   flow_fail "$columns SRAM columns of [format %.2f $column_pitch] um exceed the $sram_band_width um band"
 }
 
@@ -268,7 +272,10 @@ set_io_pin_constraint -pin_names $coef_ports -region right:$east_low-$east_high
 set array_east   [expr {$group_east + $array_east_share * ($core_urx - $group_east)}]
 set core_clock_x [expr {($group_east + $array_east) / 2.0}]
 set hclk_x       [expr {$core_llx + $fabric_pins_share * $core_width}]
-if {$pin_source_def eq ""} {
+if {$pin_order_def ne ""} {
+  source flow/pin_order.tcl
+  place_pins_in_order $pin_order_def
+} elseif {$pin_source_def eq ""} {
   place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list $core_clock_x 0] -force_to_die_boundary
   place_pin -pin_name hclk     -layer $pin_layer_vertical -location [list $hclk_x 0]       -force_to_die_boundary
   set_io_pin_constraint -pin_names $scan_ports   -region bottom:[expr {$core_clock_x + 1.0}]-[expr {$hclk_x - 3.0}]

@@ -180,11 +180,18 @@ proc chain_successors {start_net} {
 }
 
 # Each chain is walked from its scan_in port, one link at a time, until a
-# link ends on a port. Every link must lead to exactly one place.
+# link ends on a port. Every link must lead to exactly one place. Spare
+# flops (spare_*) stay off the chains and out of the count.
 if {$view eq "layout"} {
   set flop_total 0
+  set spare_flops 0
   foreach inst [$block getInsts] {
-    if {[lindex [chain_cell $inst] 0] eq "flop"} {
+    if {[lindex [chain_cell $inst] 0] ne "flop"} {
+      continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
       incr flop_total
     }
   }
@@ -225,6 +232,9 @@ if {$view eq "layout"} {
       if {[dict exists $on_chain $inst]} {
         flow_fail "[$inst getName] stands twice on the chains"
       }
+      if {[string match spare_* [$inst getName]]} {
+        flow_fail "spare [$inst getName] stands on chain $chain"
+      }
       dict set on_chain $inst 1
       lassign [chain_cell $inst] role data_pin output_pin phase inverts
       lassign [clock_source $inst] clock clock_inverted
@@ -258,6 +268,9 @@ if {$view eq "layout"} {
   }
   if {$flops_seen != $flop_total} {
     flow_fail "the chains hold $flops_seen scan flops of the $flop_total in the layout"
+  }
+  if {$spare_flops > 0} {
+    puts "views: $spare_flops spare flops left out of the chains"
   }
 
   set channel [open $views_dir/${top_module}_chains.txt w]

@@ -26,6 +26,11 @@ PORT_EDGES = [
     (r"(scan_en|scan_in.*|scan_out.*)", "south"),
 ]
 
+# Spare cells (spare_<NN>_<kind>) are left out of the chain and scan enable
+# counts
+SPARE_PREFIX = "spare_"
+FLOP_PREFIXES = ("SDF", "DFF", "ASYNC_DFF")
+
 # DEF orientation of each LEF orientation name
 DEF_ORIENTATION = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN",
                    "R90": "W", "R270": "E", "MXR90": "FW", "MYR90": "FE"}
@@ -43,7 +48,7 @@ SETTING_NAMES = [
     "target_utilization", "target_aspect", "sram_master", "sram_orientation",
     "sram_band_width", "sram_halo", "signal_layers", "clock_layers", "power_layers",
     "scan_chain_count", "scan_balance_limit", "tech_lef", "cell_lefs", "sram_lef",
-    "sram_layout", "sram_count", "sram_row_edge",
+    "sram_layout", "sram_count", "sram_row_edge", "outline_aspect_rule",
 ]
 
 
@@ -136,6 +141,7 @@ class Design:
         self.dbu = None
         self.die = None
         self.rows = []
+        self.site_width = None
         self.components = {}
         self.pins = {}
         self.blockages = []
@@ -176,6 +182,7 @@ class Design:
             count = int(words[7])
             step = float(words[11])
             self.rows.append((x, y, x + count * step))
+            self.site_width = step
 
     def read_component(self, words):
         name, master = words[1], words[2]
@@ -274,8 +281,25 @@ def check_outline(design, settings, report):
     height = micron(design, core[3] - core[1])
     aspect = width / height
     target = float(settings["target_aspect"])
-    report(abs(aspect - target) <= ASPECT_TOLERANCE,
-           "core %.3f x %.3f um, aspect %.4f (target %.2f)" % (width, height, aspect, target))
+    rule = settings["outline_aspect_rule"]
+    if rule == "ratio":
+        report(abs(aspect - target) <= ASPECT_TOLERANCE,
+               "core %.3f x %.3f um, aspect %.4f (target %.2f)" % (width, height, aspect, target))
+        return
+    if rule != "row_site":
+        raise CheckError("unknown outline_aspect_rule %s" % rule)
+
+    # Whole rows and sites round the height and the width, so the core may
+    # miss the aspect by one row and one site:
+    # |width - aspect * height| <= site width + aspect * row height
+    row_ys = sorted({row[1] for row in design.rows})
+    row_height = micron(design, min(b - a for a, b in zip(row_ys, row_ys[1:])))
+    site_width = micron(design, design.site_width)
+    error = abs(width - target * height)
+    limit = site_width + target * row_height
+    report(error <= limit + 1e-6,
+           "core %d rows x %.0f sites, %.3f x %.3f um, |width - %.2f x height| %.3f um (up to %.3f um)"
+           % (len(row_ys), width / site_width, width, height, target, error, limit))
 
 
 def check_srams(design, sizes, settings, report):
@@ -428,6 +452,15 @@ def cell_kind(master):
     return "other"
 
 
+def spares_note(names, kind, action):
+    """Note of the spare cells of one kind left out of a count, or nothing."""
+    if not names:
+        return ""
+    names = sorted(names)
+    return ", %d spare %s%s %s (%s%s)" % (len(names), kind, "" if len(names) == 1 else "s", action,
+                                         " ".join(names[:3]), " ..." if len(names) > 3 else "")
+
+
 def fanout_targets(design, net):
     """Pins reached from a net through buffers and inverters."""
     targets = []
@@ -485,12 +518,20 @@ def trace_chain(design, index):
             raise CheckError("chain %d loops" % index)
 
 
+def is_spare(name):
+    return name.startswith(SPARE_PREFIX)
+
+
 def check_scan(design, settings, report):
     count = int(settings["scan_chain_count"])
     limit = float(settings["scan_balance_limit"])
-    scan_flops = {n for n, c in design.components.items() if cell_kind(c["master"]) == "scan"}
+    spares = {n for n in design.components if is_spare(n)}
+    spare_flops = {n for n in spares if design.components[n]["master"].startswith(FLOP_PREFIXES)}
+    scan_flops = {n for n, c in design.components.items()
+                  if cell_kind(c["master"]) == "scan" and n not in spares}
     lengths = []
     on_chains = set()
+    spares_on_chains = set()
     lockups = 0
     for index in range(count):
         try:
@@ -498,23 +539,28 @@ def check_scan(design, settings, report):
         except CheckError as error:
             report(False, str(error))
             flops, chain_lockups = [], 0
-        lengths.append(len(flops))
+        lengths.append(len([flop for flop in flops if flop not in spares]))
         lockups += chain_lockups
-        on_chains.update(flops)
+        on_chains.update(flop for flop in flops if flop not in spares)
+        spares_on_chains.update(flop for flop in flops if flop in spares)
     report(count == 8, "%d scan chains (8)" % count)
     report(min(lengths) > 0 and max(lengths) <= (1 + limit) * min(lengths),
-           "chain lengths %s, within %.0f%%" % (" ".join(map(str, lengths)), 100 * limit))
+           "chain lengths %s, within %.0f%%%s" % (" ".join(map(str, lengths)), 100 * limit,
+           spares_note(spares_on_chains, "flop", "on them not counted")))
     report(on_chains == scan_flops,
-           "%d of %d scan flops on the chains" % (len(on_chains & scan_flops), len(scan_flops)))
+           "%d of %d scan flops on the chains%s" % (len(on_chains & scan_flops), len(scan_flops),
+           spares_note(spare_flops, "flop", "left out")))
     report(lockups == 1, "%d lockup latch on the chains (1)" % lockups)
     enable_net = design.pin_net.get(("PIN", "scan_en"))
     reached = fanout_targets(design, enable_net) if enable_net else []
     enable_flops = {inst for inst, pin in reached if pin == "SE" and inst in scan_flops}
-    gates = {n for n, c in design.components.items() if cell_kind(c["master"]) == "gate"}
+    gates = {n for n, c in design.components.items() if cell_kind(c["master"]) == "gate" and n not in spares}
+    spare_gates = {n for n in spares if cell_kind(design.components[n]["master"]) == "gate"}
     enable_gates = {inst for inst, pin in reached if pin == "SE" and inst in gates}
     report(enable_flops == scan_flops and enable_gates == gates,
-           "scan_en reaches %d of %d scan flops and %d of %d clock gates"
-           % (len(enable_flops), len(scan_flops), len(enable_gates), len(gates)))
+           "scan_en reaches %d of %d scan flops and %d of %d clock gates%s"
+           % (len(enable_flops), len(scan_flops), len(enable_gates), len(gates),
+              spares_note(spare_gates, "clock gate", "left out")))
 
 
 # ============================================================================

@@ -714,13 +714,17 @@ if {$check eq "scan"} {
     check_fail "$chains_file describes chains [lsort -integer [dict keys $chains]], not 0 to [expr {$chain_count - 1}]"
   }
 
-  # Cells of the netlist
+  # Cells of the netlist. Spare flops (spare_*) stay off the chains and out
+  # of the count.
   set scan_flops 0
+  set spare_flops 0
   set cell_of [dict create]
   foreach cell [get_cells *] {
     set ref [get_property $cell ref_name]
     dict set cell_of [get_full_name $cell] $ref
-    if {[string match SDFH* $ref]} {
+    if {[string match SDFH* $ref] && [string match spare_* [get_full_name $cell]]} {
+      incr spare_flops
+    } elseif {[string match SDFH* $ref]} {
       incr scan_flops
     }
   }
@@ -752,6 +756,9 @@ if {$check eq "scan"} {
       }
       if {![dict exists $cell_of $instance] || [dict get $cell_of $instance] ne $cell} {
         check_fail "chain $chain element $index ($instance, $cell) is no such cell of $netlist"
+      }
+      if {[string match spare_* $instance]} {
+        check_fail "chain $chain element $index is the spare $instance"
       }
     }
     if {[dict get $record source] ne "scan_in\[$chain\]" || [dict get $record exit] ne "scan_out\[$chain\]"} {
@@ -785,6 +792,9 @@ if {$check eq "scan"} {
     check_fail "chain lengths $shortest to $longest differ by more than [expr {round(100 * $balance_limit)}]%"
   }
   note "views: $chains_file describes $chain_count chains of $shortest to $longest flops ($total in all, as $netlist and the stitch report), each from scan_in to scan_out"
+  if {$spare_flops > 0} {
+    note "views: $spare_flops spare flops of $netlist left out of the chains"
+  }
 }
 
 if {[llength $lines] < 1} {

@@ -14,6 +14,11 @@ CHECK_SDC     ?= constraints/eqf_func.sdc
 # A released DEF whose outline a layout keeps, in place of the starting
 # utilization that sized the block
 OUTLINE_DEF   ?=
+# An outline fixed by rows and sites ("ROWS SITES"), with its aspect and die
+# area goal in um2, in place of either
+OUTLINE_ROWS_SITES ?=
+OUTLINE_ASPECT     ?=
+DIE_GOAL_UM2       ?=
 CLOCK_CORNERS ?= SS TT FF
 
 # The layout stages are numbered, so the last DEF is the newest stage. Make
@@ -64,6 +69,7 @@ utilization:
 	@test -n "$(FINAL_DEF)" || { echo "utilization: no layout DEF in $(PNR_DIR)"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
 	@FLOORPLAN=$(FLOORPLAN_DEF) DEF=$(FINAL_DEF) OUTLINE_DEF=$(OUTLINE_DEF) \
+	  OUTLINE_ROWS_SITES="$(OUTLINE_ROWS_SITES)" OUTLINE_ASPECT=$(OUTLINE_ASPECT) DIE_GOAL_UM2=$(DIE_GOAL_UM2) \
 	  REPORT=$(CHECK_DIR)/utilization.txt \
 	  $(OPENROAD_RUN) scripts/utilization.tcl > $(CHECK_DIR)/utilization.log 2>&1 \
 	  || { grep -v '^\[INFO' $(CHECK_DIR)/utilization.log | tail -25; exit 1; }
@@ -149,5 +155,49 @@ $(CELL_MODELS): scripts/cell_models.py
 	@mkdir -p $(@D)
 	@echo "cell-models: $@"
 	@python3 scripts/cell_models.py $@ $(CELL_LIBERTY) $(addprefix --lef ,$(CELL_LEFS))
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# The final layout's spares against the record that the detail stage wrote
+# when it fixed them
+SPARE_RECORD       ?= $(PNR_DIR)/reports/6_spares.rpt
+SPARE_MAX_DISTANCE ?= 15.0
+
+.PHONY: spare-check spare-check-bad
+
+spare-check:
+	@test -n "$(FINAL_DEF)" || { echo "spare-check: no layout DEF in $(PNR_DIR)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/check_spares.py $(FINAL_DEF) $(SPARE_RECORD) --netlist $(FINAL_NETLIST) \
+	  --max-distance $(SPARE_MAX_DISTANCE) --report $(CHECK_DIR)/spares.txt > $(CHECK_DIR)/spares.log 2>&1 \
+	  || { grep -v '^FAIL' $(CHECK_DIR)/spares.log | tail -20; grep -m 20 '^FAIL' $(CHECK_DIR)/spares.log; exit 1; }
+	@cat $(CHECK_DIR)/spares.txt
+
+# A copy of the final DEF with one spare input taken off its tie net and one
+# spare moved by one site. The check must fail on it and name both faults.
+SPARE_BAD_DEF  ?= $(CHECK_DIR)/spares_bad.def
+SPARE_BAD_PIN  ?= spare_00_nand2 B
+SPARE_BAD_MOVE ?= spare_00_inv
+
+spare-check-bad:
+	@test -n "$(FINAL_DEF)" || { echo "spare-check-bad: no layout DEF in $(PNR_DIR)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	@python3 -c 'import re, sys; \
+	  text = open(sys.argv[1]).read(); \
+	  text, opened = re.subn(r" \( " + re.escape(sys.argv[3]) + r" \)", "", text, count=1); \
+	  text, moved = re.subn(r"(- " + re.escape(sys.argv[4]) + r" \S+ \+ FIXED \( )(\d+)", \
+	                        lambda match: match.group(1) + str(int(match.group(2)) + 54), text, count=1); \
+	  open(sys.argv[2], "w").write(text); \
+	  sys.exit(0 if opened == moved == 1 else "spare-check-bad: pin or cell not found in " + sys.argv[1])' \
+	  $(FINAL_DEF) $(SPARE_BAD_DEF) "$(SPARE_BAD_PIN)" $(SPARE_BAD_MOVE)
+	@echo "spare-check-bad: $(SPARE_BAD_DEF), $(SPARE_BAD_PIN) open and $(SPARE_BAD_MOVE) moved by one site"
+	@! python3 scripts/check_spares.py $(SPARE_BAD_DEF) $(SPARE_RECORD) --netlist $(FINAL_NETLIST) \
+	  --max-distance $(SPARE_MAX_DISTANCE) --report $(CHECK_DIR)/spares_bad.txt > /dev/null 2>&1 \
+	  || { echo "spare-check-bad: the check passed the broken copy"; exit 1; }
+	@grep -E '^FAIL|^spare-check:' $(CHECK_DIR)/spares_bad.txt
+	@grep -q 'floating input' $(CHECK_DIR)/spares_bad.txt && grep -q ' is moved' $(CHECK_DIR)/spares_bad.txt \
+	  || { echo "spare-check-bad: the check missed a fault"; exit 1; }
 
 endif

@@ -118,6 +118,18 @@ step ram128-flow         make ram128-place
 step ram128-floorplan    make ram128-check-floorplan RAM128_CHECK_STAGE=6_detail
 step ram128-setup        setup_figure build/ram128/pnr/reports/6_detail.metrics
 sed -n 's/^setup at SS/    &/p' "$LOG_DIR/ram128-setup.log"
+
+# ============================================================================
+# Release 1.5: its flow on the smaller outline through the stitch that
+# follows the tree, floorplan and scan targets, setup and equivalence there
+# ============================================================================
+
+# The flow takes release 1.2's synthesis, which the power-flow step made
+step area-flow           make area-restitch
+step area-floorplan      make area-check-floorplan AREA_CHECK_STAGE=7_restitch
+step area-setup          setup_figure build/area/pnr/reports/7_restitch.metrics
+sed -n 's/^setup at SS/    &/p' "$LOG_DIR/area-setup.log"
+step area-equivalence    make area-equiv-restitch
 step ram128-equivalence  make ram128-equiv-placed
 
 echo

@@ -24,6 +24,7 @@ GROUP_ORDER = [
     "Repair and port buffers",
     "SRAM clock pins and outputs",
     "Scan and ECO cells",
+    "Spare cells",
 ]
 
 
@@ -144,6 +145,9 @@ def group_of(row, units):
         return "SRAM clock pins and outputs"
     if cell.startswith("ICG"):
         return "Clock gates"
+    # Spare cells for metal-only fixes, their flops' clock pins with them
+    if name.startswith("spare_"):
+        return "Spare cells"
     if role == "tree":
         return "Clock buffers and inverters"
     if row["clock_part_w"] > 0 or (role == "sink" and re.match(r"(SDF|DFF|DLL|DHL)", cell)):

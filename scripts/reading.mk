@@ -79,7 +79,31 @@ clock-split:
 
 HOLD_SPLIT_NETLISTS ?= build/power/pnr/10_leakage.v build/fast/pnr/10_leakage.v build/ram128/pnr/10_leakage.v
 
+# --trace-top follows the chains that end on gates without hierarchy to
+# the registers, SRAM pins and output ports behind those gates
+HOLD_SPLIT_OPTIONS  ?=
+
 .PHONY: hold-split
 
 hold-split:
-	@for netlist in $(HOLD_SPLIT_NETLISTS); do python3 scripts/hold_split.py $$netlist || exit 1; echo; done
+	@for netlist in $(HOLD_SPLIT_NETLISTS); do python3 scripts/hold_split.py $(HOLD_SPLIT_OPTIONS) $$netlist || exit 1; echo; done
+
+# ============================================================================
+# Port arcs of two timing models
+# ============================================================================
+
+# Worst arc of each port group in two Liberty models, read at one transition
+# and load, and the groups that move by more than PORT_ARC_LIMIT ps
+PORT_ARC_OLD     ?= power/views/eqf_top_SS.lib
+PORT_ARC_NEW     ?= build/area/views/eqf_top_SS.lib
+PORT_ARC_LIMIT   ?= 30
+PORT_ARC_OPTIONS ?=
+PORT_ARC_REPORT  ?= $(READING_DIR)/port_arc_diff.txt
+
+.PHONY: port-arc-diff
+
+port-arc-diff:
+	@mkdir -p $(dir $(PORT_ARC_REPORT))
+	@python3 scripts/port_arc_diff.py --limit $(PORT_ARC_LIMIT) $(PORT_ARC_OPTIONS) \
+	  $(PORT_ARC_OLD) $(PORT_ARC_NEW) > $(PORT_ARC_REPORT)
+	@cat $(PORT_ARC_REPORT)

@@ -5,7 +5,8 @@
 
 # The flow's chain report gives the lengths. It is held against the
 # netlist's own count of scan flops and lockup latches before the testbench
-# gets them as plusargs.
+# gets them as plusargs. Spare flops (instances named spare_*) stay off the
+# chains and are left out of that count.
 
 import re
 import sys
@@ -13,7 +14,8 @@ import sys
 CHAINS = 8
 CHAIN_LINE = re.compile(r'^chain\s+(\d+)\s+(\d+)\s+flops\b')
 LOCKUP_LINE = re.compile(r'^lockup latches\s+(\d+)\s*$')
-INSTANCE = re.compile(r'^\s*([A-Za-z_][A-Za-z0-9_]*)\s+\S+\s*\(')
+INSTANCE = re.compile(r'^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\S+)\s*\(')
+SPARE_PREFIX = 'spare_'
 
 
 def fail(message):
@@ -55,6 +57,7 @@ def main():
 
     # Scan flops and latches of the netlist
     scan_flops = 0
+    spare_flops = 0
     latches = 0
     try:
         with open(netlist_file) as stream:
@@ -62,7 +65,9 @@ def main():
                 instance = INSTANCE.match(line)
                 if not instance:
                     continue
-                if instance.group(1).startswith('SDFH'):
+                if instance.group(1).startswith('SDFH') and instance.group(2).startswith(SPARE_PREFIX):
+                    spare_flops += 1
+                elif instance.group(1).startswith('SDFH'):
                     scan_flops += 1
                 elif instance.group(1).startswith('DLL'):
                     latches += 1
@@ -76,7 +81,8 @@ def main():
     with open(plusargs_file, 'w') as stream:
         for index in range(CHAINS):
             stream.write(f'+chain_length_{index}={lengths[index]}\n')
-    print(f'scan-lengths: {CHAINS} chains, {scan_flops} scan flops, {lockups} lockup latch(es)')
+    spares = f', {spare_flops} spare flop(s) left out' if spare_flops else ''
+    print(f'scan-lengths: {CHAINS} chains, {scan_flops} scan flops, {lockups} lockup latch(es){spares}')
 
 
 if __name__ == '__main__':

@@ -9,6 +9,34 @@ set def_file       [input_file DEF]
 set report_file    [output_file REPORT]
 set outline_file   [optional_file OUTLINE_DEF]
 
+# Outline fixed by rows and sites, with its aspect and die area goal
+proc optional_value {variable} {
+  if {![info exists ::env($variable)]} {
+    return ""
+  }
+  return [string trim $::env($variable)]
+}
+
+set outline_rows_sites [optional_value OUTLINE_ROWS_SITES]
+set die_goal           [optional_value DIE_GOAL_UM2]
+set outline_aspect     [optional_value OUTLINE_ASPECT]
+set fixed_outline      [expr {$outline_rows_sites ne ""}]
+if {$fixed_outline} {
+  if {$outline_file ne ""} {
+    check_fail "OUTLINE_DEF and OUTLINE_ROWS_SITES select different checks, set one of them"
+  }
+  if {![regexp {^([0-9]+)\s+([0-9]+)$} $outline_rows_sites -> outline_rows outline_sites]} {
+    check_fail "OUTLINE_ROWS_SITES must be a row count and a site count, not '$outline_rows_sites'"
+  }
+  foreach {variable value} [list DIE_GOAL_UM2 $die_goal OUTLINE_ASPECT $outline_aspect] {
+    if {![string is double -strict $value] || $value <= 0} {
+      check_fail "$variable must be a positive number with OUTLINE_ROWS_SITES, not '$value'"
+    }
+  }
+} elseif {$die_goal ne "" || $outline_aspect ne ""} {
+  check_fail "DIE_GOAL_UM2 and OUTLINE_ASPECT are read only with OUTLINE_ROWS_SITES"
+}
+
 # Starting utilization of the specification
 set target_utilization 0.56
 
@@ -254,6 +282,52 @@ if {$outline_file ne ""} {
     [expr {$same ? "equals" : "differs from"}] $outline_file]
 }
 
+# A layout on an outline fixed by rows and sites is held to those rows and
+# sites, to the aspect and to the die area goal. Its starting utilization
+# follows from the netlist and is reported only.
+if {$fixed_outline} {
+  set site_dbu    [$site getWidth]
+  set row_dbu     [$site getHeight]
+  set row_ys      {}
+  foreach row $core_rows {
+    lappend row_ys [lindex [$row getOrigin] 1]
+  }
+  set found_rows  [llength [lsort -integer -unique $row_ys]]
+  set found_sites [format %.2f [expr {double([$core dx]) / $site_dbu}]]
+  if {[$core dx] % $site_dbu == 0} {
+    set found_sites [expr {[$core dx] / $site_dbu}]
+  }
+  set rows_kept   [expr {$found_rows == $outline_rows && [$core dy] == $outline_rows * $row_dbu &&
+                         [$core dx] == $outline_sites * $site_dbu}]
+
+  # The rows round the height and the sites the width, so the core may miss
+  # the aspect by one row and one site:
+  # |width - aspect * height| <= site width + aspect * row height
+  set aspect_error [expr {abs($core_width - $outline_aspect * $core_height)}]
+  set aspect_limit [expr {$site_width + $outline_aspect * $row_height}]
+  set aspect_kept  [expr {$aspect_error <= $aspect_limit + 1e-6}]
+
+  set die         [$start_block getDieArea]
+  set die_width   [expr {double([$die dx]) / $dbu}]
+  set die_height  [expr {double([$die dy]) / $dbu}]
+  set die_area    [expr {$die_width * $die_height}]
+  set die_kept    [expr {$die_area <= $die_goal}]
+
+  set misses {}
+  if {!$rows_kept} {
+    lappend misses [format "core of %d rows and %s sites, not %d and %d" \
+      $found_rows $found_sites $outline_rows $outline_sites]
+  }
+  if {!$aspect_kept} {
+    lappend misses [format "core width off %.2f x height by %.3f um, more than %.3f um" \
+      $outline_aspect $aspect_error $aspect_limit]
+  }
+  if {!$die_kept} {
+    lappend misses [format "die %.1f um2 over the %.1f um2 goal" $die_area $die_goal]
+  }
+  set verdict [expr {[llength $misses] == 0 ? "PASS" : "FAIL"}]
+}
+
 set lines {}
 lappend lines "Utilization of [$start_block getName]"
 lappend lines "start  $floorplan_file"
@@ -273,7 +347,15 @@ foreach {key label form} $rows {
 }
 lappend lines ""
 lappend lines [format "core %.3f x %.3f um, row %.3f um, site %.3f um" $core_width $core_height $row_height $site_width]
-if {$outline_file eq ""} {
+if {$fixed_outline} {
+  lappend lines [format "core %d rows x %s sites, set %d x %d" $found_rows $found_sites $outline_rows $outline_sites]
+  lappend lines [format "aspect: width %.3f um against %.2f x height %.3f um, off by %.3f um (up to %.3f um)" \
+    $core_width $outline_aspect $core_height $aspect_error $aspect_limit]
+  lappend lines [format "die %.3f x %.3f um, %.1f um2 (goal %.1f um2)" $die_width $die_height $die_area $die_goal]
+  lappend lines [format "utilization: %s, %s; start %.2f%% on that outline (reported only)" $verdict \
+    [expr {$verdict eq "PASS" ? "outline of $outline_rows rows x $outline_sites sites kept" : [join $misses "; "]}] \
+    [expr {100.0 * $start_figure}]]
+} elseif {$outline_file eq ""} {
   lappend lines [format "utilization: %s, start %.2f%% against %.2f%% +- %.2f%%" $verdict \
     [expr {100.0 * $start_figure}] [expr {100.0 * $target_utilization}] [expr {100.0 * $tolerance}]]
 } else {

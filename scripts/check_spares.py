@@ -1,0 +1,496 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# check_spares.py  Spare cells of the layout against their record
+# ----------------------------------------------------------------------------
+
+import argparse
+import glob
+import math
+import os
+import re
+import sys
+
+SPARE = re.compile(r'^spare_(\d+)_([a-z0-9]+)$')
+RECORD_LINE = re.compile(r'^(spare_\S+)\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(\S+)\s+(\d+)$')
+SUMMARY_LINE = re.compile(r'^summary\s+clusters\s+(\d+)\s+cells\s+(\d+)\b')
+KIT_LEFS = ('asap7sc7p5t_28_R_1x_220121a.lef', 'asap7sc7p5t_28_L_1x_220121a.lef',
+            'asap7sc7p5t_28_SL_1x_220121a.lef')
+SAMPLE_STEP = 0.5
+# A strip narrower than this between an SRAM's halo and the core edge holds
+# only taps and end caps, and is counted with the SRAM (um)
+EDGE_STRIP = 2.0
+
+
+class CheckError(Exception):
+    pass
+
+
+# ============================================================================
+# Readers
+# ============================================================================
+
+def read_lefs(files):
+    """Size, class and pins (direction, use) of every macro."""
+    macros = {}
+    for path in files:
+        macro = None
+        macro_name = None
+        pin = None
+        try:
+            stream = open(path)
+        except OSError as error:
+            raise CheckError(str(error))
+        with stream:
+            for line in stream:
+                fields = line.split()
+                if not fields:
+                    continue
+                key = fields[0]
+                if key == 'MACRO' and len(fields) > 1:
+                    macro = {'size': None, 'class': '', 'pins': {}}
+                    macro_name = fields[1]
+                    macros[macro_name] = macro
+                elif macro is None:
+                    continue
+                elif key == 'CLASS' and pin is None and len(fields) > 1:
+                    macro['class'] = fields[1]
+                elif key == 'SIZE' and len(fields) >= 4:
+                    macro['size'] = (float(fields[1]), float(fields[3]))
+                elif key == 'PIN' and len(fields) > 1:
+                    pin = {'direction': 'INPUT', 'use': 'SIGNAL'}
+                    macro['pins'][fields[1]] = pin
+                elif key == 'DIRECTION' and pin is not None:
+                    pin['direction'] = fields[1]
+                elif key == 'USE' and pin is not None:
+                    pin['use'] = fields[1]
+                elif key == 'END' and len(fields) > 1:
+                    if fields[1] == macro_name:
+                        macro = None
+                    pin = None
+    return macros
+
+
+def def_statements(path, sections):
+    """Statements of the named DEF sections, each joined onto one line."""
+    result = {name: [] for name in sections}
+    units = None
+    rows = []
+    die = None
+    section = None
+    statement = []
+    try:
+        stream = open(path)
+    except OSError as error:
+        raise CheckError(str(error))
+    with stream:
+        for line in stream:
+            fields = line.split()
+            if not fields:
+                continue
+            if section is None:
+                if fields[0] in sections:
+                    section = fields[0]
+                elif fields[0] == 'UNITS' and len(fields) >= 4:
+                    units = int(fields[3])
+                elif fields[0] == 'ROW':
+                    rows.append(fields)
+                elif fields[0] == 'DIEAREA':
+                    die = fields
+                continue
+            if fields[0] == 'END' and len(fields) > 1 and fields[1] == section and not statement:
+                section = None
+                continue
+            statement.extend(fields)
+            if fields[-1] == ';':
+                result[section].append(statement)
+                statement = []
+    if units is None:
+        raise CheckError(f'{path} has no UNITS line')
+    for name in sections:
+        if not result[name]:
+            raise CheckError(f'{path} has no {name} section')
+    return units, rows, die, result
+
+
+def read_def(path):
+    units, rows, die, sections = def_statements(path, ('COMPONENTS', 'PINS', 'NETS'))
+
+    components = {}
+    for fields in sections['COMPONENTS']:
+        if fields[0] != '-':
+            raise CheckError(f'{path}: component not understood: {" ".join(fields[:8])}')
+        entry = {'master': fields[2], 'status': None, 'x': None, 'y': None, 'orient': None, 'halo': None}
+        index = 3
+        while index < len(fields):
+            if fields[index] in ('PLACED', 'FIXED', 'COVER') and fields[index + 1] == '(':
+                entry['status'] = fields[index]
+                entry['x'] = int(fields[index + 2])
+                entry['y'] = int(fields[index + 3])
+                entry['orient'] = fields[index + 5]
+                index += 6
+            elif fields[index] == 'HALO':
+                entry['halo'] = tuple(int(value) for value in fields[index + 1:index + 5])
+                index += 5
+            else:
+                index += 1
+        components[fields[1]] = entry
+
+    ports = {}
+    for fields in sections['PINS']:
+        direction = fields[fields.index('DIRECTION') + 1] if 'DIRECTION' in fields else 'INPUT'
+        ports[fields[1]] = direction
+
+    # Connections only: the part of each net before its first option
+    nets = {}
+    pin_net = {}
+    net_use = {}
+    for fields in sections['NETS']:
+        name = fields[1]
+        pins = []
+        index = 2
+        while index < len(fields) and fields[index] == '(':
+            pins.append((fields[index + 1], fields[index + 2]))
+            index += 4
+        nets[name] = pins
+        if 'USE' in fields[index:]:
+            net_use[name] = fields[index + fields[index:].index('USE') + 1]
+        for pin in pins:
+            pin_net[pin] = name
+
+    if not rows:
+        raise CheckError(f'{path} has no ROW lines')
+    return {'units': units, 'rows': rows, 'die': die, 'components': components, 'ports': ports,
+            'nets': nets, 'pin_net': pin_net, 'net_use': net_use}
+
+
+def read_record(path):
+    spares = {}
+    summary = None
+    try:
+        stream = open(path)
+    except OSError as error:
+        raise CheckError(str(error))
+    with stream:
+        for number, line in enumerate(stream, 1):
+            line = line.strip()
+            if not line or line.startswith('#'):
+                continue
+            spare = RECORD_LINE.match(line)
+            total = SUMMARY_LINE.match(line)
+            if spare:
+                name, master, x, y, orient, cluster = spare.groups()
+                if name in spares:
+                    raise CheckError(f'{path}:{number}: {name} listed twice')
+                spares[name] = {'master': master, 'x': int(x), 'y': int(y), 'orient': orient,
+                                'cluster': int(cluster)}
+            elif total:
+                summary = (int(total.group(1)), int(total.group(2)))
+            else:
+                raise CheckError(f'{path}:{number}: line not understood: {line}')
+    if not spares:
+        raise CheckError(f'{path} lists no spare cell')
+    if summary is None:
+        raise CheckError(f'{path} has no summary line')
+    if summary[1] != len(spares):
+        raise CheckError(f'{path} lists {len(spares)} spares, its summary {summary[1]}')
+    return spares
+
+
+def read_netlist(path):
+    """Master of each instance of a flat netlist."""
+    instance = re.compile(r'^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(')
+    masters = {}
+    try:
+        stream = open(path)
+    except OSError as error:
+        raise CheckError(str(error))
+    with stream:
+        for line in stream:
+            match = instance.match(line)
+            if match and match.group(1) not in ('module', 'input', 'output', 'wire', 'inout'):
+                masters[match.group(2)] = match.group(1)
+    if not masters:
+        raise CheckError(f'{path} holds no cell instance')
+    return masters
+
+
+# ============================================================================
+# Geometry
+# ============================================================================
+
+def placed_box(entry, macro, units):
+    width, height = macro['size']
+    if entry['orient'] in ('E', 'W', 'FE', 'FW'):
+        width, height = height, width
+    x, y = entry['x'], entry['y']
+    return (x, y, x + round(width * units), y + round(height * units))
+
+
+def core_box(rows):
+    """Core as the box of the rows; each row's height is the row pitch."""
+    ys = sorted({int(row[4]) for row in rows})
+    pitch = min((b - a for a, b in zip(ys, ys[1:])), default=0)
+    if pitch <= 0:
+        raise CheckError('rows give no row pitch')
+    llx = min(int(row[3]) for row in rows)
+    urx = max(int(row[3]) + int(row[7]) * int(row[11]) for row in rows)
+    return (llx, ys[0], urx, ys[-1] + pitch)
+
+
+def area_points(core, blocked, step):
+    """Points of the core outside the blocked boxes, on a grid with its edges."""
+    llx, lly, urx, ury = core
+    columns = math.ceil((urx - llx) / step)
+    rows = math.ceil((ury - lly) / step)
+    points = []
+    for column in range(columns + 1):
+        x = llx + (urx - llx) * column / columns
+        for row in range(rows + 1):
+            y = lly + (ury - lly) * row / rows
+            if not any(bx0 <= x <= bx1 and by0 <= y <= by1 for bx0, by0, bx1, by1 in blocked):
+                points.append((x, y))
+    return points
+
+
+def worst_distance(points, centres):
+    worst = (-1.0, None)
+    for x, y in points:
+        nearest = min(math.hypot(x - cx, y - cy) for cx, cy in centres)
+        if nearest > worst[0]:
+            worst = (nearest, (x, y))
+    return worst
+
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+def check(args):
+    lefs = args.lef
+    if not lefs:
+        kit = os.environ.get('FLOW_HOME')
+        if not kit:
+            raise CheckError('FLOW_HOME is not set and no --lef given')
+        lef_dir = os.path.join(kit, 'platforms', 'asap7', 'lef')
+        lefs = [os.path.join(lef_dir, name) for name in KIT_LEFS]
+        lefs += sorted(glob.glob(os.path.join(lef_dir, 'fakeram_*.lef')))
+    macros = read_lefs(lefs)
+    layout = read_def(args.def_file)
+    record = read_record(args.record)
+    units = layout['units']
+    components = layout['components']
+    nets = layout['nets']
+    pin_net = layout['pin_net']
+
+    faults = []
+    lines = [f'Spare cells of {args.def_file}', f'record  {args.record}', '']
+
+    def master_of(name):
+        entry = components.get(name)
+        if entry is None or entry['master'] not in macros:
+            return None
+        return macros[entry['master']]
+
+    def drivers(net):
+        found = []
+        for inst, pin in nets.get(net, []):
+            if inst == 'PIN':
+                if layout['ports'].get(pin) == 'INPUT':
+                    found.append((inst, pin))
+                continue
+            macro = master_of(inst)
+            if macro and macro['pins'].get(pin, {}).get('direction') == 'OUTPUT':
+                found.append((inst, pin))
+        return found
+
+    def loads(net, source):
+        found = []
+        for inst, pin in nets.get(net, []):
+            if (inst, pin) == source:
+                continue
+            if inst == 'PIN':
+                if layout['ports'].get(pin) == 'OUTPUT':
+                    found.append((inst, pin))
+                continue
+            macro = master_of(inst)
+            if macro and macro['pins'].get(pin, {}).get('direction') in ('INPUT', 'INOUT'):
+                found.append((inst, pin))
+        return found
+
+    def is_register_clock(inst, pin):
+        macro = master_of(inst)
+        return (macro is not None and not SPARE.match(inst) and
+                macro['pins'].get(pin, {}).get('use') == 'CLOCK')
+
+    # Presence, master and place
+    in_layout = {name for name in components if name.startswith('spare_')}
+    for name in sorted(in_layout - set(record)):
+        faults.append(f'{name} is in the layout but not in the record')
+    for name, want in sorted(record.items()):
+        entry = components.get(name)
+        if entry is None:
+            faults.append(f'{name} is missing from the layout')
+            continue
+        if entry['master'] != want['master']:
+            faults.append(f'{name} is resized: {entry["master"]}, recorded {want["master"]}')
+        if (entry['x'], entry['y'], entry['orient']) != (want['x'], want['y'], want['orient']):
+            faults.append(f'{name} is moved: ({entry["x"]}, {entry["y"]}) {entry["orient"]}, '
+                          f'recorded ({want["x"]}, {want["y"]}) {want["orient"]}')
+        if entry['status'] != 'FIXED':
+            faults.append(f'{name} is {entry["status"]}, not FIXED')
+
+    # Pins
+    flops = 0
+    for name in sorted(record):
+        macro = master_of(name)
+        if macro is None:
+            continue
+        tie = components[name]['master'].startswith('TIE')
+        for pin, info in sorted(macro['pins'].items()):
+            if info['use'] in ('POWER', 'GROUND'):
+                continue
+            net = pin_net.get((name, pin))
+            if info['direction'] == 'OUTPUT':
+                if net is None:
+                    continue
+                users = loads(net, (name, pin))
+                if tie:
+                    foreign = [user for user in users if not user[0].startswith(
+                        f'spare_{SPARE.match(name).group(1)}_')]
+                    if foreign:
+                        faults.append(f'{name}/{pin} ties {len(foreign)} pin(s) outside its cluster, '
+                                      f'such as {foreign[0][0]}/{foreign[0][1]}')
+                elif users:
+                    faults.append(f'{name}/{pin} is loaded: net {net} drives {users[0][0]}/{users[0][1]}'
+                                  f'{" and more" if len(users) > 1 else ""}')
+                continue
+            if net is None:
+                faults.append(f'{name}/{pin} is a floating input: no net')
+                continue
+            sources = drivers(net)
+            if not sources:
+                faults.append(f'{name}/{pin} is a floating input: net {net} has no driver')
+                continue
+            if info['use'] == 'CLOCK':
+                flops += 1
+                source = sources[0]
+                source_master = components.get(source[0], {}).get('master', '')
+                clocked = (layout['net_use'].get(net) == 'CLOCK' or
+                           any(is_register_clock(inst, other) for inst, other in nets[net]))
+                if source_master.startswith('TIE') or not clocked:
+                    faults.append(f'{name}/{pin} is on net {net}, which is no driven clock net')
+
+    # Netlist
+    if args.netlist:
+        masters = read_netlist(args.netlist)
+        for name, want in sorted(record.items()):
+            if masters.get(name) is None:
+                faults.append(f'{name} is missing from {args.netlist}')
+            elif masters[name] != components.get(name, {}).get('master', want['master']):
+                faults.append(f'{name} is {masters[name]} in {args.netlist}, '
+                              f'{components.get(name, {}).get("master")} in the layout')
+
+    # Clusters
+    clusters = {}
+    for name in sorted(in_layout & set(record)):
+        number, kind = SPARE.match(name).groups()
+        clusters.setdefault(int(number), []).append((kind, name))
+    for name, want in record.items():
+        match = SPARE.match(name)
+        if match is None or int(match.group(1)) != want['cluster']:
+            faults.append(f'{name} is recorded in cluster {want["cluster"]}, which its name does not give')
+    if not clusters:
+        raise CheckError('no spare cell of the record is in the layout')
+    kind_sets = {}
+    for number, members in clusters.items():
+        kind_sets.setdefault(' '.join(sorted(kind for kind, name in members)), []).append(number)
+    recorded_kinds = {}
+    for name in record:
+        number, kind = SPARE.match(name).groups() if SPARE.match(name) else (None, None)
+        if number is not None:
+            recorded_kinds.setdefault(int(number), set()).add(kind)
+    for number, kinds in sorted(recorded_kinds.items()):
+        have = {kind for kind, name in clusters.get(number, [])}
+        if have != kinds:
+            faults.append(f'cluster {number} holds {" ".join(sorted(have)) or "nothing"}, '
+                          f'recorded {" ".join(sorted(kinds))}')
+
+    # Distance from the standard-cell area
+    core = core_box(layout['rows'])
+    blocked = []
+    for name, entry in components.items():
+        macro = macros.get(entry['master'])
+        if macro is None:
+            raise CheckError(f'{entry["master"]} of {name} is in no LEF read')
+        if macro['class'] == 'BLOCK':
+            if entry['x'] is None:
+                faults.append(f'macro {name} is not placed')
+                continue
+            llx, lly, urx, ury = placed_box(entry, macro, units)
+            left, bottom, right, top = entry['halo'] or (0, 0, 0, 0)
+            llx, lly, urx, ury = llx - left, lly - bottom, urx + right, ury + top
+            strip = EDGE_STRIP * units
+            llx = core[0] if llx - core[0] < strip else llx
+            lly = core[1] if lly - core[1] < strip else lly
+            urx = core[2] if core[2] - urx < strip else urx
+            ury = core[3] if core[3] - ury < strip else ury
+            blocked.append((llx, lly, urx, ury))
+    centres = []
+    for number, members in sorted(clusters.items()):
+        xs = []
+        ys = []
+        for kind, name in members:
+            llx, lly, urx, ury = placed_box(components[name], macros[components[name]['master']], units)
+            xs.append((llx + urx) / 2)
+            ys.append((lly + ury) / 2)
+        centres.append((sum(xs) / len(xs), sum(ys) / len(ys)))
+    points = area_points(core, blocked, SAMPLE_STEP * units)
+    worst, where = worst_distance(points, centres)
+    worst /= units
+    if worst > args.max_distance:
+        faults.append(f'the point ({where[0] / units:.2f}, {where[1] / units:.2f}) um of the standard-cell area '
+                      f'is {worst:.2f} um from the nearest cluster, above {args.max_distance} um')
+
+    # Report
+    lines.append(f'{len(clusters)} clusters, {len(in_layout)} spare cells, {flops} spare flops')
+    for kinds, numbers in sorted(kind_sets.items()):
+        lines.append(f'  {len(numbers):3d} cluster(s) of {len(kinds.split())} cells: {kinds}')
+    lines.append(f'core ({core[0] / units:.3f}, {core[1] / units:.3f}) to ({core[2] / units:.3f}, {core[3] / units:.3f}) um, '
+                 f'{len(blocked)} SRAMs with their halos (and strips under {EDGE_STRIP} um to the core edge) left out')
+    lines.append(f'worst distance {worst:.2f} um to the nearest cluster centre at '
+                 f'({where[0] / units:.2f}, {where[1] / units:.2f}) um, bound {args.max_distance} um, '
+                 f'{len(points)} points on a {SAMPLE_STEP} um grid')
+    lines.append('')
+    for fault in faults:
+        lines.append(f'FAIL {fault}')
+    if faults:
+        lines.append(f'spare-check: FAIL, {len(faults)} fault(s)')
+    else:
+        lines.append(f'spare-check: PASS, {len(record)} spares as recorded, inputs driven, outputs unloaded')
+    return lines, not faults
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Spare cells of a layout against their record')
+    parser.add_argument('def_file', metavar='DEF')
+    parser.add_argument('record', metavar='RECORD')
+    parser.add_argument('--netlist')
+    parser.add_argument('--lef', action='append', default=[])
+    parser.add_argument('--max-distance', type=float, default=15.0)
+    parser.add_argument('--report')
+    args = parser.parse_args()
+    try:
+        lines, passed = check(args)
+    except CheckError as error:
+        lines, passed = [f'spare-check: FAIL, {error}'], False
+    text = '\n'.join(lines) + '\n'
+    if args.report:
+        os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
+        with open(args.report, 'w') as stream:
+            stream.write(text)
+    sys.stdout.write(text)
+    sys.exit(0 if passed else 1)
+
+
+if __name__ == '__main__':
+    main()
