@@ -13,14 +13,16 @@ PNR_THREADS   := 4
 FLOW_SETTINGS  ?=
 POWER_ACTIVITY ?=
 PIN_SOURCE_DEF ?=
+PIN_ORDER_DEF  ?=
 
 PNR_TOOL      := laypnr -exit -no_splash -threads $(PNR_THREADS)
 PNR_SHARED    := flow/config.tcl flow/common.tcl $(FLOW_SETTINGS)
 PNR_ENV       := BUILD_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) SHIFT_SDC=$(PNR_SHIFT_SDC) \
-                 FLOW_SETTINGS="$(FLOW_SETTINGS)" POWER_ACTIVITY=$(POWER_ACTIVITY) PIN_SOURCE_DEF=$(PIN_SOURCE_DEF)
+                 FLOW_SETTINGS="$(FLOW_SETTINGS)" POWER_ACTIVITY=$(POWER_ACTIVITY) PIN_SOURCE_DEF=$(PIN_SOURCE_DEF) \
+                 PIN_ORDER_DEF=$(PIN_ORDER_DEF)
 
 # Lines of each stage's log that are shown after it
-PNR_EXCERPT   := ^metric |^(check|floorplan|scan_swap|scan_stitch|cts|route|eco|leakage):|FLOW-FAIL|^\[ERROR
+PNR_EXCERPT   := ^metric |^(check|floorplan|pin_order|scan_swap|scan_stitch|scan_restitch|spares|cts|route|eco|leakage):|FLOW-FAIL|^\[ERROR
 
 CLEAN_DIRS    += $(PNR_DIR)
 
@@ -50,13 +52,25 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).inputs
 	test $$$$status -eq 0 && test -s $$@
 endef
 
-$(eval $(call pnr_stage,1_floorplan,floorplan.tcl,$(PNR_NETLIST) $(PIN_SOURCE_DEF)))
+$(eval $(call pnr_stage,1_floorplan,floorplan.tcl,$(PNR_NETLIST) $(PIN_SOURCE_DEF) flow/pin_order.tcl $(PIN_ORDER_DEF)))
 $(eval $(call pnr_stage,2_scan_swap,scan_swap.tcl,$(PNR_DIR)/1_floorplan.odb))
 $(eval $(call pnr_stage,3_pdn,pdn.tcl,$(PNR_DIR)/2_scan_swap.odb))
 $(eval $(call pnr_stage,4_place,place.tcl,$(PNR_DIR)/3_pdn.odb))
 $(eval $(call pnr_stage,5_scan_stitch,scan_stitch.tcl,$(PNR_DIR)/4_place.odb))
-$(eval $(call pnr_stage,6_detail,detail.tcl,$(PNR_DIR)/5_scan_stitch.odb))
+$(eval $(call pnr_stage,6_detail,detail.tcl,$(PNR_DIR)/5_scan_stitch.odb flow/spares.tcl))
+# A release that stitches the scan chains again after the tree (its settings
+# set scan_restitch 1, and its make call PNR_RESTITCH=1) ends the clock tree
+# stage ahead of hold repair, stitches in a stage of its own and repairs hold
+# in a third
+PNR_RESTITCH  ?= 0
+ifeq ($(PNR_RESTITCH),1)
+$(eval $(call pnr_stage,7_tree,cts.tcl,$(PNR_DIR)/6_detail.odb))
+$(eval $(call pnr_stage,7_restitch,scan_restitch.tcl,$(PNR_DIR)/7_tree.odb flow/spares.tcl))
+$(eval $(call pnr_stage,7_cts,hold.tcl,$(PNR_DIR)/7_restitch.odb))
+$(PNR_DIR)/7_restitch.def $(PNR_DIR)/7_restitch.v: $(PNR_DIR)/7_restitch.odb
+else
 $(eval $(call pnr_stage,7_cts,cts.tcl,$(PNR_DIR)/6_detail.odb))
+endif
 $(eval $(call pnr_stage,8_route,route.tcl,$(PNR_DIR)/7_cts.odb))
 $(eval $(call pnr_stage,9_eco,eco.tcl,$(PNR_DIR)/8_route.odb))
 $(eval $(call pnr_stage,10_leakage,leakage.tcl,$(PNR_DIR)/9_eco.odb $(PNR_DIR)/9_eco.spef))
@@ -168,6 +182,9 @@ endef
 
 VIEWS_CHECKED   := scripts/check_views.tcl scripts/check_common.tcl
 
+# The stitch report of the chains' last stitch
+SCAN_CHAIN_REPORT ?= $(PNR_DIR)/reports/$(if $(filter 1,$(PNR_RESTITCH)),7,5)_scan_chains.rpt
+
 $(VIEWS_CHECK_DIR)/check_abstract.txt: $(VIEWS_CHECKED) $(VIEW_IN)/eqf_top.lef $(VIEW_IN)/eqf_top.v $(VIEWS_SOURCE).def
 	$(call views_check,abstract,abstract,$(VIEWS_RUN),NETLIST=$(VIEW_IN)/eqf_top.v LEF=$(VIEW_IN)/eqf_top.lef DEF=$(VIEWS_SOURCE).def)
 
@@ -192,9 +209,9 @@ $(VIEWS_CHECK_DIR)/check_gds.txt: scripts/check_gds.py $(VIEW_IN)/eqf_top.gds $(
 
 # The chain lengths are held against the stitch report as well
 $(VIEWS_CHECK_DIR)/check_scan.txt: $(VIEWS_CHECKED) scripts/scan_lengths.py $(VIEW_IN)/eqf_top_chains.txt \
-                                   $(VIEW_IN)/eqf_top.v $(PNR_DIR)/reports/5_scan_chains.rpt
+                                   $(VIEW_IN)/eqf_top.v $(SCAN_CHAIN_REPORT)
 	@mkdir -p $(@D)
-	@python3 scripts/scan_lengths.py $(PNR_DIR)/reports/5_scan_chains.rpt $(VIEW_IN)/eqf_top.v $(VIEWS_CHECK_DIR)/chain_lengths.args
+	@python3 scripts/scan_lengths.py $(SCAN_CHAIN_REPORT) $(VIEW_IN)/eqf_top.v $(VIEWS_CHECK_DIR)/chain_lengths.args
 	$(call views_check,scan,scan,$(VIEWS_STA),NETLIST=$(VIEW_IN)/eqf_top.v CHAINS=$(VIEW_IN)/eqf_top_chains.txt \
 	  LENGTHS=$(VIEWS_CHECK_DIR)/chain_lengths.args)
 
