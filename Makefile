@@ -111,19 +111,20 @@ SIGNOFF_OUT := build/signoff/eqf
 SIGNOFF_DEF := $(PNR_DIR)/$(PNR_FINAL_STAGE).def
 
 # The releases are built first in three chains side by side: releases 1.0,
-# 1.1 and 1.2, each of which starts from the one before; release 1.3, whose
-# pins come from the committed pin file; and release 1.4. The sign-offs then
-# run in two chains (three at once ran out of memory), and the project's own
-# checks of all five releases in a third. Within a chain every step runs,
-# and a chain fails if any of its steps failed. The chains of one phase share
-# no build folder, and each writes its log to build/release. The final DEFs
-# of all five are then held against their release records.
+# 1.1, 1.2 and 1.5, each of which starts from the one before (1.5 from 1.2's
+# synthesis); release 1.3, whose pins come from the committed pin file; and
+# release 1.4. The sign-offs then run in two chains (three at once ran out of
+# memory), and the project's own checks of the six releases in two more.
+# Within a chain every step runs, and a chain fails if any of its steps
+# failed. The chains of one phase share no build folder, and each writes its
+# log to build/release. The final DEFs of all six are then held against
+# their release records.
 OWN_CHECKS := scan-sim reset-sim vt-report vt-paths utilization clock-report clock-tree \
               clock-gating check-floorplan overflow-sim
 
 RELEASE_LOGS   := build/release
 RELEASE_BUILDS := release-build-1.0 release-build-1.3 release-build-1.4
-RELEASE_CHAINS := release-signoff-a release-signoff-b release-checks
+RELEASE_CHAINS := release-signoff-a release-signoff-b release-checks release-checks-b
 
 .PHONY: $(RELEASE_BUILDS) $(RELEASE_CHAINS)
 
@@ -131,7 +132,7 @@ signoff:
 	@mkdir -p $(RELEASE_LOGS)
 	@status=0; \
 	$(MAKE) --no-print-directory -j3 -k $(RELEASE_BUILDS) || status=1; \
-	$(MAKE) --no-print-directory -j3 -k $(RELEASE_CHAINS) || status=1; \
+	$(MAKE) --no-print-directory -j4 -k $(RELEASE_CHAINS) || status=1; \
 	for chain in $(RELEASE_BUILDS) $(RELEASE_CHAINS); do \
 	    echo "== $$chain: $$(tail -1 $(RELEASE_LOGS)/$$chain.log)"; \
 	    grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)|^step failed' $(RELEASE_LOGS)/$$chain.log; \
@@ -150,7 +151,7 @@ chain_run = start=$$(date +%s); status=0; \
 
 release-build-1.0:
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
-	@$(call chain_run,$@,final views eco-views power-views)
+	@$(call chain_run,$@,final views eco-views power-views area-views)
 
 release-build-1.3:
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
@@ -166,11 +167,15 @@ release-signoff-a:
 
 release-signoff-b:
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
-	@$(call chain_run,$@,power-signoff ram128-signoff)
+	@$(call chain_run,$@,power-signoff ram128-signoff area-signoff)
 
 release-checks:
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
-	@$(call chain_run,$@,$(addsuffix %FINAL_DEF=$(SIGNOFF_DEF),$(OWN_CHECKS)) eco-checks power-checks fast-pin-check fast-checks ram128-checks)
+	@$(call chain_run,$@,$(addsuffix %FINAL_DEF=$(SIGNOFF_DEF),$(OWN_CHECKS)) eco-checks power-checks fast-pin-check fast-checks)
+
+release-checks-b:
+	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
+	@$(call chain_run,$@,ram128-checks area-checks)
 
 signoff-1.0: final views
 	signoff run signoff/eqf.toml --out $(SIGNOFF_OUT)
