@@ -62,8 +62,10 @@ area-layout: $(AREA_NETLIST) $(AREA_PIN_ORDER)
 area-gds: area-layout
 	$(AREA_MAKE) gds PNR_FINAL_STAGE=$(AREA_FINAL_STAGE)
 
+# The hand-off constraints take their reference registers in the timer
+# alone, as their check does (release 1.4's rule)
 area-views: area-gds
-	$(AREA_MAKE) views PNR_FINAL_STAGE=$(AREA_FINAL_STAGE)
+	$(AREA_MAKE) views PNR_FINAL_STAGE=$(AREA_FINAL_STAGE) REFERENCE_NETLIST=$(AREA_VIEWS_DIR)/eqf_top.v
 
 area-placed-picture: area-place
 	$(AREA_MAKE) picture
@@ -134,9 +136,9 @@ area-hold-split: area-layout
 # Sign-off and own checks
 # ============================================================================
 
-AREA_OUTLINE := OUTLINE_ROWS_SITES="402 2814" OUTLINE_ASPECT=1.4 DIE_GOAL_UM2=17090
+AREA_OUTLINE  = OUTLINE_ROWS_SITES="402 2814" OUTLINE_ASPECT=1.4 DIE_GOAL_UM2=17090
 
-AREA_CHECK_ENV := PNR_DIR=$(AREA_PNR_DIR) CHECK_DIR=$(AREA_CHECK_DIR) \
+AREA_CHECK_ENV  = PNR_DIR=$(AREA_PNR_DIR) CHECK_DIR=$(AREA_CHECK_DIR) \
                   FINAL_DEF=$(AREA_PNR_DIR)/$(AREA_FINAL_STAGE).def \
                   FLOORPLAN_DEF=$(AREA_PNR_DIR)/3_pdn.def SYNTH_NETLIST=$(AREA_NETLIST) \
                   CHAIN_REPORT=$(AREA_PNR_DIR)/reports/7_scan_chains.rpt $(AREA_OUTLINE) \
