@@ -103,6 +103,14 @@ pin-table: doc/pins.rst
 doc/pins.rst: scripts/pin_table.py views/eqf_top.lef
 	python3 scripts/pin_table.py views/eqf_top.lef $@ --source "the abstract LEF in views"
 
+# Release 1.5's pins on its new abstract
+.PHONY: area-pin-table
+
+area-pin-table: doc/pins_1.5.rst
+
+doc/pins_1.5.rst: scripts/pin_table.py area/views/eqf_top.lef
+	python3 scripts/pin_table.py area/views/eqf_top.lef $@ --source "the abstract LEF of release 1.5 in area/views"
+
 # ============================================================================
 # Sign-off
 # ============================================================================

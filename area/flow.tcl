@@ -29,6 +29,10 @@ set sram_row_edge          north
 set sram_row_offset        1.5
 set sram_band_width        151.0
 
+# No SRAM stands against the south edge, so its pins need not lie east of
+# the SRAM row
+set south_pins_east_of_srams 0
+
 # Release 1.2's pins, on their edges and in their order
 if {![info exists ::env(PIN_ORDER_DEF)] || $::env(PIN_ORDER_DEF) eq ""} {
   error "release 1.5 needs the released pins in PIN_ORDER_DEF"

@@ -97,6 +97,9 @@ set tap_distance           25.0
 set pin_layer_horizontal   M4
 set pin_layer_vertical     M5
 set pin_corner_keepout     4.0
+# 1 where SRAMs stand against the south edge: the floorplan check then holds
+# the south pins east of the SRAM group
+set south_pins_east_of_srams 1
 
 # DEF of a released layout whose pin shapes are copied; empty places the
 # pins anew

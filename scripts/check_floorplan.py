@@ -48,7 +48,7 @@ SETTING_NAMES = [
     "target_utilization", "target_aspect", "sram_master", "sram_orientation",
     "sram_band_width", "sram_halo", "signal_layers", "clock_layers", "power_layers",
     "scan_chain_count", "scan_balance_limit", "tech_lef", "cell_lefs", "sram_lef",
-    "sram_layout", "sram_count", "sram_row_edge", "outline_aspect_rule",
+    "sram_layout", "sram_count", "sram_row_edge", "south_pins_east_of_srams", "outline_aspect_rule",
 ]
 
 
@@ -376,6 +376,9 @@ def pin_edge(design, pin):
 def check_pins(design, settings, report):
     core = [micron(design, v) for v in design.core()]
     band_east = core[0] + float(settings["sram_band_width"])
+    # With no SRAM against the south edge the south pins may lie anywhere
+    # along it, and only the order of the two clocks is judged
+    east_of_srams = settings["south_pins_east_of_srams"] == "1"
     misplaced = []
     counted = 0
     for name, pin in sorted(design.pins.items()):
@@ -395,7 +398,7 @@ def check_pins(design, settings, report):
         edge, x = pin_edge(design, pin)
         if edge != expected:
             misplaced.append("%s on %s, not %s" % (name, edge, expected))
-        elif edge == "south" and x <= band_east:
+        elif edge == "south" and east_of_srams and x <= band_east:
             misplaced.append("%s at x %.2f, within the SRAM group" % (name, x))
         counted += 1
     report(not misplaced and counted > 0,
@@ -405,9 +408,14 @@ def check_pins(design, settings, report):
     for name in ("core_clk", "hclk"):
         if name in design.pins and design.pins[name]["x"] is not None:
             clocks[name] = pin_edge(design, design.pins[name])[1]
-    report(len(clocks) == 2 and band_east < clocks["core_clk"] < clocks["hclk"],
-           "core_clk east of the SRAM group and west of hclk (%s)"
-           % ", ".join("%s %.2f" % item for item in sorted(clocks.items())))
+    if east_of_srams:
+        report(len(clocks) == 2 and band_east < clocks["core_clk"] < clocks["hclk"],
+               "core_clk east of the SRAM group and west of hclk (%s)"
+               % ", ".join("%s %.2f" % item for item in sorted(clocks.items())))
+    else:
+        report(len(clocks) == 2 and clocks["core_clk"] < clocks["hclk"],
+               "core_clk west of hclk, no SRAM against the south edge (%s)"
+               % ", ".join("%s %.2f" % item for item in sorted(clocks.items())))
 
 
 def layer_index(name):
