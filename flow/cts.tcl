@@ -48,6 +48,25 @@ detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
 puts "cts: $sram_gates SRAM clock gates moved beside their clock pins"
 
+# Spare flops
+# A spare flop on the tree is a sink of its own, far from the registers of
+# its net, and drew about 70 more clock buffers in a trial; behind the tree
+# the stitch stage hangs each on the leaf of its nearest register. Their
+# clock pins are therefore taken off while the tree is built.
+if {$spare_cells} {
+  if {!$scan_restitch} {
+    flow_fail "spare flops take their leaves in the stitch stage behind the tree (scan_restitch 1)"
+  }
+  set spare_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+      [$inst findITerm CLK] disconnect
+      incr spare_flops
+    }
+  }
+  puts "cts: clock pins of $spare_flops spare flops taken off for the tree"
+}
+
 # Clock slew is held to sign-off's limit at the typical corner, here at the
 # slow one
 set_max_transition $clock_max_slew -clock_path [all_clocks]
