@@ -109,7 +109,8 @@ doc/pins.rst: scripts/pin_table.py views/eqf_top.lef
 area-pin-table: doc/pins_1.5.rst
 
 doc/pins_1.5.rst: scripts/pin_table.py area/views/eqf_top.lef
-	python3 scripts/pin_table.py area/views/eqf_top.lef $@ --source "the abstract LEF of release 1.5 in area/views"
+	python3 scripts/pin_table.py area/views/eqf_top.lef $@ --source "the abstract LEF of release 1.5 in area/views" \
+	    --target area-pin-table
 
 # ============================================================================
 # Sign-off
@@ -118,10 +119,11 @@ doc/pins_1.5.rst: scripts/pin_table.py area/views/eqf_top.lef
 SIGNOFF_OUT := build/signoff/eqf
 SIGNOFF_DEF := $(PNR_DIR)/$(PNR_FINAL_STAGE).def
 
-# The releases are built first in three chains side by side: releases 1.0,
-# 1.1, 1.2 and 1.5, each of which starts from the one before (1.5 from 1.2's
-# synthesis); release 1.3, whose pins come from the committed pin file; and
-# release 1.4. The sign-offs then run in two chains (three at once ran out of
+# The releases are built first in four chains side by side: releases 1.0,
+# 1.1 and 1.2, each of which starts from the one before; release 1.3, whose
+# pins come from the committed pin file; release 1.4; and release 1.5. The
+# chains of 1.0 and 1.5 start once release 1.2's patched copy is synthesized,
+# which both read. The sign-offs then run in two chains (three at once ran out of
 # memory), and the project's own checks of the six releases in two more.
 # Within a chain every step runs, and a chain fails if any of its steps
 # failed. The chains of one phase share no build folder, and each writes its
@@ -131,15 +133,15 @@ OWN_CHECKS := scan-sim reset-sim vt-report vt-paths utilization clock-report clo
               clock-gating check-floorplan overflow-sim
 
 RELEASE_LOGS   := build/release
-RELEASE_BUILDS := release-build-1.0 release-build-1.3 release-build-1.4
+RELEASE_BUILDS := release-build-1.0 release-build-1.3 release-build-1.4 release-build-1.5
 RELEASE_CHAINS := release-signoff-a release-signoff-b release-checks release-checks-b
 
-.PHONY: $(RELEASE_BUILDS) $(RELEASE_CHAINS)
+.PHONY: $(RELEASE_BUILDS) $(RELEASE_CHAINS) release-power-synth
 
 signoff:
 	@mkdir -p $(RELEASE_LOGS)
 	@status=0; \
-	$(MAKE) --no-print-directory -j3 -k $(RELEASE_BUILDS) || status=1; \
+	$(MAKE) --no-print-directory -j4 -k $(RELEASE_BUILDS) || status=1; \
 	$(MAKE) --no-print-directory -j4 -k $(RELEASE_CHAINS) || status=1; \
 	for chain in $(RELEASE_BUILDS) $(RELEASE_CHAINS); do \
 	    echo "== $$chain: $$(tail -1 $(RELEASE_LOGS)/$$chain.log)"; \
@@ -157,9 +159,15 @@ chain_run = start=$$(date +%s); status=0; \
 	echo "$(1): status $$status after $$(( $$(date +%s) - start )) s" >> $(RELEASE_LOGS)/$(1).log; \
 	exit $$status
 
-release-build-1.0:
+# Release 1.2's patched copy and its synthesis, once, ahead of the two
+# chains that read them
+release-power-synth:
+	@mkdir -p $(RELEASE_LOGS)
+	@$(MAKE) --no-print-directory power-synth > $(RELEASE_LOGS)/$@.log 2>&1 || { tail -20 $(RELEASE_LOGS)/$@.log; exit 1; }
+
+release-build-1.0: release-power-synth
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
-	@$(call chain_run,$@,final views eco-views power-views area-views)
+	@$(call chain_run,$@,final views eco-views power-views)
 
 release-build-1.3:
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
@@ -168,6 +176,10 @@ release-build-1.3:
 release-build-1.4:
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
 	@$(call chain_run,$@,ram128-views)
+
+release-build-1.5: release-power-synth
+	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
+	@$(call chain_run,$@,area-views)
 
 release-signoff-a:
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log

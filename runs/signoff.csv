@@ -17,6 +17,24 @@ eqf,setup_slack_ns,0.024449
 eqf,synth_cells,35797
 eqf,timed_endpoints,42662
 eqf,wire_length_um,261237
+eqf-area,bench_coef_latency_cycles,2603
+eqf-area,bench_cycles,19719
+eqf-area,bench_latency_one_cycles,1366
+eqf-area,bench_pixel_pairs_per_cycle,2
+eqf-area,bench_ready_after_core_reset_cycles,11
+eqf-area,cell_area_um2,7052.08
+eqf-area,core_area_um2,16493.3
+eqf-area,die_area_um2,17060.6
+eqf-area,excepted_endpoints,708
+eqf-area,exceptions,14
+eqf-area,hold_slack_ns,0.005602
+eqf-area,max_delays_ns,0.941
+eqf-area,period_ns,0.941
+eqf-area,power_mw,33.5863
+eqf-area,setup_slack_ns,0.022467
+eqf-area,synth_cells,35864
+eqf-area,timed_endpoints,42742
+eqf-area,wire_length_um,255251
 eqf-eco,bench_coef_latency_cycles,2603
 eqf-eco,bench_cycles,19719
 eqf-eco,bench_latency_one_cycles,1366
