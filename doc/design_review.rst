@@ -17,8 +17,11 @@ block at RTL freeze, against its views, documents and reports. DR-26 is the
 change request of release 1.1, and DR-27 and DR-28 come from a reading of
 release 1.0. DR-29 to DR-32 come from a reading of release 1.1 for release
 1.2. DR-33 to DR-37 are faults of the change request of release 1.3, the
-1.2 GHz speed grade, and DR-38 to DR-43 come from a reading of release 1.2. Every fix is part of the Steppe-EQF specification or
-the interface specification. The findings are listed in the next table. Bench
+1.2 GHz speed grade, and DR-38 to DR-43 come from a reading of release 1.2.
+DR-54 to DR-58 are faults of the plan of release 1.5, found in its review,
+and DR-59 to DR-63 come from a reading of release 1.4 for release 1.5.
+Every fix is part of the Steppe-EQF specification or the interface
+specification. The findings are listed in the next table. Bench
 runs are named by their ``test=`` value, and model tests are in
 ``model/test_eqf_model.py``.
 
@@ -552,6 +555,156 @@ runs are named by their ``test=`` value, and model tests are in
      - Run PM1 (``runs/port_models.rst``): with each input timed alone, the
        arcs of both ports agree with the open timer within 0.1 ps in all
        three releases.
+   * - DR-54
+     - The plan asked for a die 15% smaller and kept the specification's
+       56% starting utilization. Release 1.2's cells, taps and SRAMs take
+       66.3% of the largest core whose die stays within 17,090 um^2, so no
+       outline met both, and the utilization check could only judge a
+       start against 56% or a kept outline.
+     - high
+     - For release 1.5 the die goal (at most 17,090 um^2, 85% of the
+       released die) takes the place of the 56% start, which stands for die
+       cost (specification, section 18.1). The utilization check has a mode
+       for an outline fixed by rows and sites: the core has the rows and
+       sites set, its width lies within one site and 1.4 rows of 1.4 times
+       its height, the die meets the goal, and the start is reported.
+     - ``make utilization`` on the final layout of run A1: ``outline of 402
+       rows x 2814 sites kept; start 66.31% on that outline (reported
+       only)``. ``make area-utilization-403`` fails a core of 403 rows:
+       ``core of 403 rows and 2821 sites, not 402 and 2814; die 17144.2 um2
+       over the 17090.0 um2 goal``.
+   * - DR-55
+     - The plan gave the spare flops no connection that the checks accept.
+       A spare flop with an open clock is an unclocked register to the clock
+       gating check and to sign-off's constrained and clocks checks, and a
+       scan flop off the chains fails the floorplan and views checks, which
+       count every scan flop into the eight chains.
+     - medium
+     - Each spare flop's clock pin is on the clock net of its nearest
+       register from insertion. It is taken off while the tree is built, and
+       the second stitch puts it on the leaf of its nearest register. Its
+       data, scan input and scan enable are tied low. The floorplan
+       check, the chain description, the chain lengths and the views check
+       name the spares and leave them out of the chain counts. A check of
+       its own holds every spare to its record (specification, section 13).
+     - On the final layout of run A1: ``make spare-check`` (440 spares as
+       recorded, inputs driven, outputs unloaded, worst distance 13.48 um),
+       the clock gating check (every clock pin reaches ``core_clk`` or
+       ``hclk``, ``spare_06_flop`` on an ungated ``hclk`` leaf), the
+       floorplan check (10,293 of 10,293 scan flops on the chains, 44 spare
+       flops left out) and the views check. In run AS1 sign-off's
+       constrained check found no register clock pin without a clock and no
+       unconstrained endpoint in either mode, and its clocks (16 of 16
+       items) and goals (5 of 5) checks passed. ``make spare-check-bad``
+       fails a copy of the final layout with one spare moved by a site and
+       one input opened: ``FAIL spare_00_inv is moved: (9504, 9990) FS,
+       recorded (9450, 9990) FS``, ``FAIL spare_00_nand2/B is a floating
+       input: no net``, ``spare-check: FAIL, 2 fault(s)``.
+   * - DR-56
+     - The second stitch needs the built tree, and CI stopped at global
+       placement, so CI would never run the stitch that release 1.5 ships,
+       and no run would show scan shift on the final order or the scan
+       class of the hold buffers against the plan.
+     - medium
+     - CI lays release 1.5 out through the tree and the second stitch
+       (``make area-restitch``), holds the floorplan and scan targets and
+       reads setup on that stage, and proves its netlist equal to the RTL
+       (``make area-equiv-restitch``). The own checks of the final layout
+       run the scan shift through every chain and split the hold buffers by
+       class.
+     - Run C5, ``.ci/run`` on a clean clone of the release commit 5c9b153
+       alone on the machine: 26 passed, 0 failed in 1,046 s (area-flow 111
+       s, area-equivalence 19 s, setup at SS after the stitch +26.8 ps). On the final layout of run A1, ``make scan-sim`` passed 8
+       chains in 1,543 cycles, and the hold split counts 36 buffers on scan
+       hops against 30 planned.
+   * - DR-57
+     - A die 1.4 times as wide as it is high cannot have a core of that shape
+       with the released margins, since the margins add 2.16 um to both
+       sides. The plan did not say which of the two it holds to 1.4, nor how
+       closely whole rows and sites can meet it.
+     - medium
+     - The aspect is held on the core, to within one row and one site, and
+       the die to its area goal (specification, section 18.1). The
+       floorplan check judges the core that way (setting
+       ``outline_aspect_rule row_site``). The core of 402 rows is 1.400,
+       its die 1.392.
+     - ``make area-check-floorplan`` on the final layout of run A1: ``core
+       402 rows x 2814 sites, 151.956 x 108.540 um, |width - 1.40 x height|
+       0.000 um (up to 0.432 um)``, all checks passed.
+   * - DR-58
+     - The plan named no release run for release 1.5: nothing built it from
+       a clean checkout beside releases 1.0 to 1.4 and recorded its
+       sign-off.
+     - medium
+     - ``make signoff`` builds and signs off release 1.5 with the five
+       earlier releases, and release 1.5 is signed off with ``--record``
+       (run AS1), against which the release run's record check holds it.
+     - Run R7, the release run of release 1.5 (figure to come from run R7).
+   * - DR-59
+     - The clock slew at the registers of release 1.4 was 57.0 ps at TT,
+       3 ps under its limit of 60 ps, with no margin planned.
+     - low
+     - Release 1.5 plans a margin of 10% on the limit, at most 54 ps at TT
+       (specification, section 16.5).
+     - Run AS1: 52.4 ps at TT, on a register of ``u_solver.g_store[72]``.
+       Its net is driven by the word gate ``u_solver.g_store[72].u_word_gate``
+       (ICGx4) straight to its 32 registers, which are spread over 21 x
+       12 um.
+   * - DR-60
+     - ``s_axis_tready`` left release 1.4 about 99 ps later than release
+       1.2, and the integration notes did not trace it.
+     - low
+     - ``make port-arc-diff`` gives each port group's worst arcs in two
+       timing models and flags every group that moves by more than 30 ps.
+       Each flagged group of release 1.5 against release 1.2 is traced to
+       its route, drivers and loads in the integration notes, section
+       14.3.
+     - Release 1.2 against 1.4 at SS: ``s_axis_tready`` late rise
+       +102.0 ps, pixel hold fall +40.6 ps and setup rise +37.5 ps, AHB
+       inputs setup +32.1 ps, AHB outputs -36.9 ps, ``scan_out`` +34.4 ps,
+       ``hclk`` minimum period +110.4 ps. In release 1.4 the NOR2 that ends
+       the ``s_axis_tready`` path stands at x = 133.8 um, 26 um farther east
+       than in release 1.2, and drives the run to the west pin through a
+       BUFx2 where release 1.2 had a BUFx8 (107 ps later at SS). Release
+       1.2 against 1.5: 6 of 8 groups flagged at SS, each traced.
+   * - DR-61
+     - The top-level class of the hold split grew from 60 buffers in release
+       1.2 to 426 in release 1.4, and no reading said what logic it holds.
+     - low
+     - ``hold_split.py --trace-top`` follows the chains of the class. They
+       end on cells without a hierarchical name, because the flattened
+       logic keeps none: in release 1.2 39 repair buffers, 28 gates and 4
+       input port buffers. In release 1.5 most of the class is the line
+       buffer's write path to the SRAMs, not logic at the top level.
+     - Final layout of run A1: 201 buffers on 56 chains. 47 chains (186
+       buffers) start at ``u_line_buffer.queue_test``, and 54 chains (197
+       buffers) end at the SRAMs' ``wd_in`` through a synthesized inverter
+       (48 of the 58 load gates are INVx2).
+   * - DR-62
+     - The static drop of release 1.4 was lower on VSS (0.37%) than on VDD
+       (0.66%), and the record did not trace why.
+     - low
+     - The worst point of each rail is read from sign-off's IR report of
+       release 1.5 and given in the integration notes, section 14.4.
+     - Run AS1: 0.71% on VDD (4.96 mV) and 0.73% on VSS (5.08 mV), both
+       worst at x = 75.1 um, y = 101.5 to 101.8 um, at the north end of the
+       pin channel between the third and fourth SRAMs. On release 1.5 the
+       rails differ by 0.12 mV. Release 1.4's own IR run was not repeated,
+       so the cause of its difference is not traced.
+   * - DR-63
+     - No plan gave the hold buffers that release 1.5 would need, by class,
+       before it was laid out.
+     - low
+     - The floorplan reading plans them at the 10 ps margin, by class, from
+       release 1.2's split and the second stitch's reading on release 1.2's
+       tree: 563 in all, 30 of them on scan hops (run AC1, section 4).
+     - Final layout of run A1: 923 hold buffers against 563 planned (2,750
+       in release 1.2). The scan class met its plan within 6 buffers (36
+       against 30; 2,217 in release 1.2), and so did ``u_pixel_in`` (93
+       against 92) and the synchronizers and crossings (188 against 174).
+       The plan missed on the SRAM interface (226 against 171), the
+       top-level class, which is the write data to the SRAMs (201 against
+       60, DR-61), and the other units (177 against 34).
 
 2 Minor points
 ==============

@@ -752,3 +752,305 @@ Worst signal slew at SS            208.2 ps
 Static IR drop, VDD and VSS        0.66%, 0.37%
 Placed cells                       42,527
 =================================  ==================
+
+
+14 Release 1.5
+==============
+
+14.1 Views and abstract
+-----------------------
+
+Release 1.5 is release 1.2, with its function, netlist and ``core_clk``
+period of 941 ps, laid out again on a die of 154.116 x 110.700 um
+(17,060.6 um^2, 85% of the released die). It carries a scan stitch that
+follows the clock tree and 44 clusters of spare cells (the Steppe-EQF
+specification, revision 1.5, sections 13, 14.3 and 18.1). The views are in
+``area/views/`` and in ``build/area/views`` after ``make area-views``, with
+the files of section 2. Every budget, clock, reset and mode of sections 5
+and 6.1 is that of release 1.2.
+
+The chip takes a new abstract (``area/views/eqf_top.lef``). The next table
+compares it with the abstract of release 1.2.
+
+====================================  ==================  ==================
+Item                                  Release 1.2         Release 1.5
+====================================  ==================  ==================
+Outline                               167.346 x 120.150   154.116 x 110.700
+                                      um                  um
+Core                                  165.186 x 117.990   151.956 x 108.540
+                                      um                  um
+Pixel pins, west edge                 y = 48.108 to       y = 31.692 to
+                                      53.388 um           36.972 um
+Coefficient pins, east edge           y = 5.484 to        y = 5.052 to
+                                      32.556 um           32.124 um
+South pins                            x = 95.724 to       x = 88.140 to
+                                      153.516 um          141.948 um
+VDD and VSS straps on M9              15 and 16, to       14 and 14, to
+                                      y = 119.079 um      y = 109.629 um
+====================================  ==================  ==================
+
+Every signal pin keeps its edge, its order along the edge, its layer (M4 on
+the west and east edges, M5 on the south edge) and its shape of 0.024 x
+0.084 um. The pins of one edge moved in groups by whole track pitches, so
+the spacing within a group is that of release 1.2. The supply pins keep
+their layer, width (1.6 um), pitch (10.8 um) and the x of the first strap
+of each net, and now end at the top of the smaller core. The port budgets of
+section 6.1 are unchanged, so the chip's floorplan must move the die aligner
+and the coefficient consumer to the new pin heights, and its grid must land
+on the straps of the new outline.
+
+14.2 Pins
+---------
+
+The pins of release 1.5 are given below, generated from its abstract.
+
+.. include:: pins_1.5.rst
+
+The first cell behind five of the west pins stands far from its pin, so these
+ports load the chip's drivers with the wire up to it. The timing model gives
+``s_axis_tlast``, ``s_axis_tuser``, ``s_axis_tvalid`` and
+``s_axis_tdata[8]`` 9.8 to 11.0 fF of pin capacitance at SS (release 1.2: at
+most 1.5 fF), and ``s_axis_tready`` 12.1 fF. Their input buffers stand 57 to
+64 um east of the pins, beside the input registers, and the output buffer of
+``s_axis_tready`` 79 um from its pin. Every other pixel pin has its first
+cell within 7 um.
+
+
+14.3 Port arcs against release 1.2
+----------------------------------
+
+``make port-arc-diff`` compares the port arcs of two timing models, port
+group by port group, each read at a clock and data transition of 20 ps and a
+load of 4 fF, and flags a group whose worst arc moves by more than 30 ps.
+The next table gives the flagged arcs of release 1.5 against release 1.2 in
+the functional models at SS, in ps, where the ``scan_out`` arcs are clock to
+output.
+
+====================  =================================  ======  ======  ======
+Group                 Arc                                1.2     1.5     Change
+====================  =================================  ======  ======  ======
+Clocks                ``hclk`` tree, min, fall           148.7   180.0   +31.3
+Pixel stream          hold, fall (``s_axis_tlast``)      152.0   235.6   +83.6
+``s_axis_tready``     clock to output, late, rise        562.8   632.8   +70.0
+``s_axis_tready``     clock to output, early, rise       465.4   498.3   +32.9
+AHB inputs            hold, rise (``hready``)            87.3    124.0   +36.7
+AHB outputs           clock to output, late, fall        752.7   672.5   -80.1
+Scan, ``core_clk``    ``scan_out``, late, fall           604.5   500.5   -104.0
+Scan, ``hclk``        ``scan_out[7]``, late, fall        404.6   443.4   +38.8
+Scan                  ``scan_in`` hold, fall             185.5   222.5   +37.0
+====================  =================================  ======  ======  ======
+
+The ``core_clk`` tree paths moved by 0 to 9 ps, and the coefficient arcs by
+at most 15 ps. At FF three groups move by more than 30 ps: ``s_axis_tready``
+late (+43.1 ps), the AHB outputs late (-31.4 ps) and the ``core_clk``
+``scan_out`` arcs late (-38.7 ps). The scan shift models move as the
+functional ones and add the arcs of ``scan_en``: at SS its hold at ``hclk``
+rises by 93.3 ps (from -41.6 to +51.6 ps), its setup at ``core_clk`` by
+45.4 ps, and its setup at ``hclk`` falls by 43.2 ps. At FF its hold at
+``hclk`` rises by 44.3 ps.
+
+Each move was traced in the final layouts of both releases, read at SS with
+the sign-off constraints, 5% OCV and the port drivers left out, as the
+models are written. The causes are the following.
+
+* Clock trees. The ``hclk`` tree of release 1.5 has six levels where release
+  1.2's has five, and the ``core_clk`` tree seven in place of six (``make
+  clock-tree``). The mean sink arrival at SS is 27 ps later on ``hclk``
+  (219.4 ps against 192.4 ps) and 10 ps later on ``core_clk`` (286.8 ps
+  against 276.5 ps). The earliest ``hclk`` registers see the clock 26 ps
+  later (152.1 ps against 126.0 ps early), and this later clock enters every
+  ``hclk`` arc below.
+* Pixel hold. The data of ``s_axis_tlast`` reach its register 74 ps sooner,
+  and the register sees the clock 15 ps later. Its input buffer, now a
+  BUFx4, drives the register directly, where release 1.2 had three hold
+  buffers between them. Buffer and register stand side by side at x = 63
+  to 64 um, 64 um from the pin, where release 1.2 had them within 10 um.
+  The hold arcs of every pixel input rose by at least 24 ps, and those of
+  the four ports whose first cell stands far from the pin (section 14.2) by
+  42 to 84 ps.
+* ``s_axis_tready``. The late path starts at the core reset synchronizer
+  ``u_cdc.u_core_reset_sync.stage2`` and the early path at
+  ``u_cdc.cfg_configured``, both about 100 um east of the pin, as in release
+  1.2. They meet at a NOR2 at x = 113.5 um. In release 1.5 the synchronizer's
+  output passes three cells with fanouts of 9, 12 and 10 on its way to the
+  NOR2, where release 1.2 had two with fanouts of 2 and 8. From the NOR2 two
+  inverters take the place of a BUFx8, and the output buffer stands at x =
+  77.5 um, 79 um from its pin, and drives 16.1 fF of wire and load, against
+  14 um and 5.8 fF in release 1.2. The late path is 117 ps longer in this
+  reading: 4 ps in the launch clock, 62 ps from the synchronizer to the NOR2
+  and 50 ps from the NOR2 to the pin. It is the worst output path of the
+  block in sign-off, with 63.1 ps of slack at SS (run AS1).
+* AHB inputs. The hold arc of ``hready`` is set by
+  ``u_ahb_regs.response_ready``, whose clock arrives 30 ps later (178.9 ps
+  against 149.3 ps). Its input buffer is a BUFx3 in place of a BUFx2 on the
+  same 16 loads, so the data arrive 10 ps sooner.
+* AHB outputs. The worst ``hrdata`` path runs from
+  ``u_ahb_regs.data_write`` through the decode of the read-data select, in
+  both releases. In release 1.5 the repair at placement and after the clock
+  tree built that decode with an OR4x1 in place of an OR2x2 and an OR3x1,
+  an OR2x6 in place of an OR2x2, and a BUFx6f in place of a BUFx3 on its 23
+  loads. The path from the register to the pin is 87 ps shorter (531.9 ps
+  against 619.0 ps), and the clock at the register arrives 29 ps later.
+* Scan ports. The second stitch chose the first and last flop of each chain
+  anew (section 14.6), so every ``scan_in`` and ``scan_out`` arc belongs to
+  other registers at other distances from the pins. Per pin, the late
+  ``scan_out`` arcs moved by -138 to +64 ps. ``scan_out[6]`` gained most
+  (-137.7 ps), since its last flop now stands 63 um from the pin against
+  126 um, and ``scan_out[2]`` lost most (+63.7 ps), 82 um against 21 um.
+  ``scan_out[7]`` keeps a last flop of ``u_ahb_regs`` about 50 um from its
+  pin and moves with the ``hclk`` tree. The worst ``scan_in`` hold is now on
+  ``scan_in[4]``, whose first flop ``u_accumulators.snapshot[313]`` stands
+  95 um from its pin behind one buffer. In the functional mode this path
+  holds the block's worst hold slack in sign-off, +15.6 ps at SS and
+  +5.6 ps at FF with the specification's driver (run AS1).
+* ``scan_en`` in scan shift. The setup arc at ``core_clk`` is set by the chip
+  enable of an SRAM (buffer 1, half 0), which ``scan_en`` reaches through
+  nine cells in 615 ps at SS, against 551 ps to the farthest SRAM of release
+  1.2. The SRAMs now stand against the north edge, at the far side from the
+  south pins. The hold arc at ``hclk`` is set by the clock gate
+  ``u_ahb_regs.u_load_gate`` on the fifth level of the ``hclk`` tree, whose
+  clock arrives at 130 ps and whose test enable ``scan_en`` reaches in
+  61 ps. In release 1.2 the worst was ``u_ahb_regs.u_shadow_gate`` on the
+  third level, with its clock at 56 ps. The setup arc at ``hclk`` fell
+  because the path to the crossing registers is 15 ps shorter while their
+  clock arrives 29 ps later.
+
+Every port of release 1.5 meets its budget of section 6.1 in sign-off (run
+AS1). The chip must time the block with the models of release 1.5.
+
+14.4 Power
+----------
+
+The power of release 1.5 on the sustained workload at TT is given in the next
+table with that of release 1.2. Each figure is sign-off's power check on the
+final layout of the release, and 18 mW of each is the SRAMs' fixed power
+(section 4.2).
+
+===========  =======  ==================================  ====
+Layout       Clock    Power                               Run
+===========  =======  ==================================  ====
+Release 1.2  941 ps   33.724 mW                           P1
+Release 1.5  941 ps   33.586 mW                           AS1
+===========  =======  ==================================  ====
+
+Release 1.5 stays 0.11 mW below the power goal of 33.70 mW, which release
+1.2 missed by 0.02 mW. Its internal and switching power are 9.73 and
+5.07 mW (9.80 and 5.13 mW in release 1.2), its clock network takes 2.10 mW
+(2.14 mW), and its routed signal wire is 255,251 um (261,578 um).
+
+The supply pins are the M9 straps of section 14.1, fed as in section 4.1.
+The static drop inside the block with each SRAM at 3 mW is 0.71% on VDD
+(4.96 mV) and 0.73% on VSS (5.08 mV) in run AS1, against 0.475% and 0.481%
+in release 1.2. The worst points of both rails lie at x = 75.1 um, y =
+101.5 to 101.8 um, at the north end of the pin channel between the third
+and fourth SRAMs, within 0.3 um of each other. In a hierarchy the chip's
+own drop up to the straps must stay within 3% less the block's drop on each
+rail, as in section 4.3.
+
+14.5 Clock insertion
+--------------------
+
+The mean insertion delay from each clock pin to the registers of release 1.5
+is given in the next table, as sign-off reads it midway between the early
+and late arrivals (run AS1), with release 1.2 from run P1.
+
+==========  ========  ========  ========  ========
+Clock       1.2, SS   1.2, FF   1.5, SS   1.5, FF
+==========  ========  ========  ========  ========
+core_clk    281.8 ps  147.9 ps  287.1 ps  147.9 ps
+hclk        194.7 ps  99.0 ps   219.6 ps  112.1 ps
+==========  ========  ========  ========  ========
+
+A chip that was balanced to release 1.2 sees the block's ``core_clk``
+registers 5.3 ps later at SS and at the same time at FF, and its ``hclk``
+registers 24.9 ps and 13.1 ps later, and its tree must take that up. The
+``hclk`` tree has one level more than release 1.2's (section 14.3). The
+clock slew at the registers is 52.4 ps at TT, and the skew among the port
+registers of ``core_clk`` is 7.7 ps at SS.
+
+
+14.6 Scan chains
+----------------
+
+The chains were stitched again after the clock tree, along its leaves
+(specification, section 13). They hold three of 1,286 flops and five of
+1,287 (10,293 in all), with the lockup latch ``scan_lockup_7`` on chain 7,
+in a new order. The pattern generator needs the chain description of
+release 1.5 (``area/views/eqf_top_chains.txt``). The 44 spare flops are not
+on the chains and are not in the description. The first and last flop of
+each chain are given in the next table, with their distance from the chain's
+pins, measured from the flop's origin to the pin in x plus y.
+
+=====  ========================================  =====  ========================================  =====
+Chain  First flop                                um     Last flop                                 um
+=====  ========================================  =====  ========================================  =====
+0      ``u_solver.u_fma.s3_normalized[12]``      4.5    ``u_swath_update.g_store[11].value[4]``   17.9
+1      ``u_swath_update.g_store[11].value[37]``  60.6   ``u_corr_array.product[15][0][14]``       101.7
+2      ``u_corr_array.product[13][0][4]``        129.6  ``u_accumulators.accumulator[7][39]``     82.0
+3      ``u_accumulators.accumulator[4][39]``     108.0  ``u_accumulators.snapshot[33]``           67.7
+4      ``u_accumulators.snapshot[313]``          94.7   ``u_solver.g_store[51].word_value[7]``    68.1
+5      ``u_solver.g_store[51].word_value[3]``    86.0   ``u_solver.g_store[25].word_value[7]``    111.5
+6      ``u_solver.g_store[25].word_value[0]``    77.5   ``u_solver.g_store[54].word_value[12]``   63.4
+7      ``u_solver.g_store[54].word_value[5]``    74.3   ``u_ahb_regs.ctrl_load[4]``               46.9
+=====  ========================================  =====  ========================================  =====
+
+The shift budget stays 5,000 ps at each scan port. Every chain is simulated
+shifting through its full length on the final layout (``make scan-sim``,
+8 chains, 1,543 cycles, passed).
+
+14.7 Spare cells
+----------------
+
+The block carries 44 clusters of ten spare cells for a metal-only fix, 440
+cells in all (specification, section 13). Each cluster ``NN`` holds
+``spare_NN_tie`` (TIELOx1), ``spare_NN_inv`` (INVx2), ``spare_NN_buf``
+(BUFx2), ``spare_NN_nand2`` (NAND2x1), ``spare_NN_nor2`` (NOR2x1),
+``spare_NN_ao21`` (AO21x1), ``spare_NN_oa21`` (OA21x2), ``spare_NN_ao22``
+(AO22x1), ``spare_NN_xor2`` (XOR2x1) and ``spare_NN_flop`` (SDFHx1), all RVT.
+Clusters 0 to 31 stand in four rows of eight under the SRAM row, at y = 10,
+28, 46 and 63 to 64 um and x = 10, 29, 48, 67, 86, 105, 124 and 143 um, and
+clusters 32 to 43 in the six SRAM pin channels at y = 82 and 100 um. Every
+point of the standard-cell area is within 13.48 um of a cluster centre.
+Their places are listed in ``reports/6_spares.rpt`` of the layout.
+
+A metal-only fix takes a spare as follows:
+
+* Every input of a spare is tied to the cluster's tie net ``spare_NN_low``.
+  The fix cuts an input from that net before it connects it to a signal.
+  The tie cell stays, since the cluster's unused inputs still need it.
+* Every output is open, so a spare drives nothing until the fix connects
+  it.
+* ``spare_NN_ao22`` with ``spare_NN_inv`` on its select forms a two-input
+  multiplexer: the select drives ``A1`` and the inverter, the inverter drives
+  ``B1``, and the two data inputs go to ``A2`` and ``B2``.
+* The spare flop's clock already comes from the clock leaf of its nearest
+  register, 43 of them behind a clock gate and ``spare_06_flop`` from an
+  ungated ``hclk`` leaf (``reports/7_spare_clocks.rpt`` names each leaf and
+  gate). Its data, scan input and scan enable are tied low, and it is not on
+  a scan chain. A fix that uses it as a register of the other domain, or
+  ungated, must move its clock pin to another leaf.
+
+The spare logic cells load no net but their own tie nets, and each spare flop
+adds one clock pin to a clock leaf. Their power is counted in the figures of
+this note.
+
+14.8 Timing and electrical figures
+----------------------------------
+
+Sign-off of release 1.5 (run AS1) gives the figures below, with core_clk at
+941 ps, the uncertainties of section 6.1 and 5% OCV.
+
+=================================  ==================
+Figure                             Release 1.5
+=================================  ==================
+Setup, func SS and FF              +22.5, +274.1 ps
+Setup, shift SS                    +847.6 ps
+Hold, func SS and FF               +15.6, +5.6 ps
+Worst signal slew at SS            278.2 ps
+Static IR drop, VDD and VSS        0.71%, 0.73%
+Placed cells                       39,853
+=================================  ==================
+
+The worst hold path at both corners runs from ``scan_in[4]`` to the first
+flop of chain 4 in the functional mode (section 14.3). The worst setup path
+at SS ends at an accumulator, from a lane sum register.

@@ -710,6 +710,81 @@ a gate of its own, and three SRAM gates take the place of six, so the line
 buffer has 9 clock gates in place of 11. Release 1.4's chains hold one of
 1,342 flops and seven of 1,343.
 
+Release 1.5 stitches the chains a second time, after the clock tree is
+built. The clock tree stage stops after the tree, its setup repair and
+power recovery, and a stitch stage runs before hold repair. It walks the
+tree of each domain depth first from the root and cuts the flops, in that
+order, into eight chains of equal count. Within one leaf the flops follow a
+nearest-neighbour path. The next child of a branch is the one with the
+smallest distance plus a weighted hold skew, where the skew counts only
+above 5 ps. A hop longer than 20 um gets a buffer (``scan_hop_buffer_N``).
+The rules of the first stitch still hold: the ``core_clk`` flops come
+first, the ``hclk`` flops end chain 7 behind the lockup latch, and no chain
+ends on the first stage of a synchronizer. The netlist after the second
+stitch is proved equal to the RTL with ``scan_en`` held at 0. Release 1.5's
+chains hold three of 1,286 flops and five of 1,287 (10,293 in all).
+
+The next table compares the two stitches on the tree of the release 1.5
+layout, before hold repair (run A1). A hop has hold skew when its capture
+clock arrives later than its launch clock, less the pessimism of the shared
+clock path, as hold sees it at FF.
+
+=====================================  ============  ============
+Figure                                 First stitch  Second stitch
+=====================================  ============  ============
+Hops between clock leaves              7,718         515
+Hops with more than 10 ps hold skew    4,953         38
+Wire of the QN to SI hops              32,220 um     27,493 um
+Scan inputs below the 10 ps margin     1,486         14
+=====================================  ============  ============
+
+Release 1.5 also carries spare cells for metal-only fixes. There are 44
+clusters of the ten cells in the next table, 440 cells in all, which is
+1.16% of the cells placed at detailed placement. Every spare is RVT and is
+named ``spare_NN_kind``, where NN is the cluster number.
+
+=========  ==============  ===============================================
+Kind       Cell            Use
+=========  ==============  ===============================================
+``tie``    TIELOx1         Drives the cluster's tie net ``spare_NN_low``
+``inv``    INVx2           Inverter, also the select inverter of ``ao22``
+``buf``    BUFx2           Buffer
+``nand2``  NAND2x1         Two-input NAND
+``nor2``   NOR2x1          Two-input NOR
+``ao21``   AO21x1          AND-OR
+``oa21``   OA21x2          OR-AND
+``ao22``   AO22x1          Two-input multiplexer with ``inv`` on its select,
+                           since the kit has no multiplexer cell
+``xor2``   XOR2x1          Two-input XOR
+``flop``   SDFHx1          Spare register
+=========  ==============  ===============================================
+
+The clusters are placed on a grid of 8 x 6 tiles of 19.0 x 18.1 um over the
+core. A tile centre that falls on an SRAM, its halo or the mouth of a pin
+channel moves to the nearest free point, so 32 clusters stand in four rows
+under the SRAM row and 12 in the six pin channels, two in each. No point of
+the standard-cell area is more than 13.48 um from a cluster centre, against
+a goal of 15 um.
+
+Every input of a spare is tied to its cluster's tie net and every output is
+left open. The logic cells and the tie nets are ``dont_touch`` from
+insertion, and the placement of every spare is fixed after the first
+legalization. The data, scan input and scan enable of a spare flop are tied
+low. Its clock pin is connected at insertion to the clock net of its nearest
+register, so that no flop is left unclocked through placement. The clock
+pins of the spare flops are taken off while the tree is built, because a
+spare flop on the tree is a sink of its own, far from the registers of its
+net. The second stitch then connects each to the leaf of its nearest
+register and makes it ``dont_touch``. On the final layout 43 of the 44
+spare flops are clocked behind a clock gate and one from an ungated
+``hclk`` leaf. The spare flops are not on the chains, and
+the chain description and the chain counts leave them out. Timing repair,
+the ECO stage and leakage recovery leave the spares alone: the ECO stage
+sets ``dont_touch`` on every spare and fails when one changes, and a check
+of the final layout fails when a spare is missing, moved, resized or
+loaded, when an input floats, when a spare flop's clock is not a driven
+clock net, or when a point is more than 15 um from a cluster.
+
 
 14 Floorplan
 ============
@@ -817,6 +892,82 @@ The floorplan reading (run DC1) compares the three at placement with the power
 grid in. The chosen row keeps the pixel wires at a sixth of the west-edge
 row's length and the best setup slack, and no candidate overflowed.
 
+14.3 Release 1.5
+----------------
+
+Release 1.5 lays release 1.2 out on the smaller outline of section 18.1,
+154.116 x 110.700 um. The six SRAMs stand in one row against the north
+edge, and the logic fills the 152 x 65 um below them, as drawn below.
+
+::
+
+          north
+         +-+----+--+----+--+----+--+----+--+----+--+----+--+--+
+         | | S0 |: | S1 |: | S2 |: | S3 |: | S4 |: | S5 |: |  |
+         | |    |: |    |: |    |: |    |: |    |: |    |: |  |
+         | |    |: |    |: |    |: |    |: |    |: |    |: |  |
+         | +----+--+----+--+----+--+----+--+----+--+----+--+  |
+         |  window,                        solver,            |
+    west |  correlation array              FMA, divide and    | east
+  pixels ->                                square root        |
+         |                                                    +-> coef_*
+         |  accumulators,      lag store         AHB-Lite,    |
+         |  snapshot                             crossings,   |
+         |                                       output regs  |
+         +----------------------------------------------------+
+          south            core_clk  scan_*  core_rst_n  hclk  hresetn  h*
+
+          ':' marks the pin side of each SRAM and its channel
+
+The SRAMs hold buffers 0, 1 and 2 from west to east, the two halves of each
+buffer side by side. They stand in orientation MY, so that their pins face
+east, with their lower left corners at x = 2.580, 27.300, 52.020, 76.740,
+101.460 and 126.180 um and y = 67.584 um (die coordinates). Each SRAM is
+moved by less than one M4 track so that its pins lie on tracks, and keeps a
+halo of 1 um. An 8 um channel on the pin side of each SRAM holds its
+registers and the hold buffers of its inputs, and soft placement blockages
+4 um either side of the south end of each channel keep its mouth open. The
+row with its channels is 6 x (16.72 + 8.0) = 148.32 um wide.
+
+Below the row, the window and the correlation array take the west part, the
+accumulators and the snapshot the south-west, the lag store the south, and
+the solver the east. The AHB-Lite block, the crossings and the output
+registers stand in the south-east, between the south and the east pins.
+
+Every signal pin keeps the edge, the order along the edge, the layer and
+the shape that it has in release 1.2. The pins of one edge form groups at
+gaps wider than 1 um, and each group moves as a whole by whole track
+pitches, to the positions in the next table. The chip therefore takes a new
+abstract, whose pins are listed in the integration notes.
+
+=====================================  =====  =====  =============================
+Pins                                   Edge   Layer  Position (um)
+=====================================  =====  =====  =============================
+Pixel stream (36 pins)                 west   M4     y = 31.692 to 36.972, centred
+                                                     on the logic area
+Coefficients and fault (146 pins)      east   M4     y = 5.052 to 32.124, release
+                                                     1.2's heights scaled by
+                                                     110.700 / 120.150
+``core_clk``                           south  M5     x = 88.140
+``scan_out``                           south  M5     x = 89.148 to 89.820
+``scan_en``                            south  M5     x = 103.260
+``scan_in``, ``core_rst_n``            south  M5     x = 115.020 to 116.940
+``hclk``                               south  M5     x = 119.676
+``hresetn``                            south  M5     x = 121.596
+AHB-Lite (86 pins)                     south  M5     x = 122.556 to 141.948
+=====================================  =====  =====  =============================
+
+The south pins keep release 1.2's x scaled by 154.116 / 167.346.
+
+Three floorplans were placed as candidates with the power grid in: release
+1.2's band of SRAMs in the west, the row against the north edge, and the
+band moved 8 um east behind a west channel. The floorplan reading (run AC1)
+chose the row. It halves the wire of the SRAM interface (13,953 um against
+about 26,000 um), needs 4.8% less wire in all (328,207 um against
+344,705 um for release 1.2's band), and no candidate overflowed. Its setup
+slack on the global routes (+25.0 ps) was the lowest of the three, with the
+worst paths in the correlation array and the solver.
+
 
 15 Power grid
 =============
@@ -866,6 +1017,27 @@ north edge instead of two groups. The measured static drop is 0.66% on VDD
 and 0.37% on VSS (run DS2), with the worst point in the channel between the
 second and third SRAM. The sign-off power adds the 6 mW of each SRAM to the clock
 power of its view, as before.
+
+15.3 Release 1.5
+----------------
+
+Release 1.5 lays release 1.2's grid over the new outline, with the layers of
+section 15.1: rails on M1 and M2, straps on M5 and M6 at a pitch of 5.4 um,
+M7 at 10.8 um, and the M8 and M9 straps at release 1.2's pitch of 10.8 um,
+width of 1.6 um and offset of 2.0 um. The M9 straps are the supply pins, 14
+for VDD and 14 for VSS, each running the height of the core, against 15 and
+16 on the released outline. Each SRAM has a macro grid of M5 straps at
+2.16 um over its width, which picks up its M4 supply pins and hands them to
+the M6 straps of the core grid.
+
+Each SRAM is again taken at 3 mW. The six SRAMs now draw their 18 mW along
+the north edge, in one row, so the plan expected the worst point of the VDD
+drop along the row and both rails below 1%. The measured static drop is
+0.71% on VDD (4.96 mV) and 0.73% on VSS (5.08 mV) (run AS1). The worst
+points of both rails lie within 0.3 um of each other at x = 75.1 um, y =
+101.5 to 101.8 um, at the north end of the pin channel between the third
+and fourth SRAMs. There the channel holds the line buffer's pack gate and
+the root buffer of a gated clock tree.
 
 
 16 Clock tree
@@ -944,6 +1116,33 @@ end of their pin sides, and each SRAM gate stands beside its pin. The
 ``core_clk`` tree of release 1.4 has seven levels and a mean insertion of
 296 ps at SS (run DS2).
 
+16.5 Release 1.5
+----------------
+
+Release 1.5 keeps the tree settings of release 1.2 (section 16.2) and its
+hold margin of 10 ps. Each SRAM clock gate is placed beside its SRAM's clock
+pin, at the north end of the pin side, and the tree balances it as a leaf.
+On the final layout every one of the six gates stands within 1.4 um of its
+pin.
+
+The clock slew at the registers is planned with a margin of 10% on its limit
+of 60 ps at TT, so at most 54 ps, against 57.0 ps in release 1.4. The plan
+counted on the shorter wires above the leaves of the smaller die, with the
+clustering of the leaves unchanged.
+
+The trees are stitched into the scan chains after they are built
+(section 13). On the final layout the ``core_clk`` tree has seven levels,
+where release 1.2's has six, and the ``hclk`` tree six in place of five
+(``make clock-tree`` on both final layouts). Most clock gates stand at the
+fifth level, as in release 1.2, and 81 buffers form a seventh level below
+some of them. The mean sink arrival at SS is 286.8 ps on ``core_clk``
+(276.5 ps in release 1.2) and 219.4 ps on ``hclk`` (192.4 ps). Sign-off
+reads a mean insertion of 287.1 ps on ``core_clk`` and 219.6 ps on ``hclk``
+at SS, and a clock slew of 52.4 ps at TT, within the planned 54 ps (run
+AS1). The worst clock pin is a register of ``u_solver.g_store[72]``, on the
+net that the word gate ``u_solver.g_store[72].u_word_gate`` (ICGx4) drives
+to its 32 registers.
+
 
 17 Vt mix
 =========
@@ -963,6 +1162,11 @@ cells, with 31.3 uW of cell leakage at TT.
 
 Release 1.4 follows the first paragraph at 941 ps. Its 42,527 cells are
 1.5% SLVT, 7.4% LVT and 91.1% RVT, with 25.5 uW of cell leakage at TT.
+
+Release 1.5 also follows the first paragraph at 941 ps, on release 1.2's
+netlist. Its 39,853 cells are 1.2% SLVT, 6.5% LVT and 92.3% RVT, with
+22.3 uW of cell leakage at TT (``make vt-report`` on the final layout). The
+440 spare cells are RVT and count among them.
 
 
 18 Sizes and margins
@@ -1007,6 +1211,40 @@ Release 1.4 also keeps this outline and the pins of release 1.2. Its three
 SRAMs take the same 4,213 um^2 as the six of release 1.0, and its line buffer
 adds the registers of section 18.6. Its starting utilization on the kept
 outline is 57.07%.
+
+Release 1.5 is sized by a die goal in place of the 56% start. The 56% stands
+for die cost, since eight fitters share the die, and a smaller die serves
+that cost directly. The die must be at most 17,090 um^2, 85% of the
+released 20,106.6 um^2. The core keeps its aspect of 1.4 and the released
+margins of 1.08 um, and it is fixed by whole rows of 0.270 um and sites of
+0.054 um. Its width must lie within one site plus 1.4 rows of 1.4 times its
+height (0.054 + 1.4 x 0.270 = 0.432 um), and the die within the goal. The
+largest such core is derived in the next table, beside the core one row
+taller.
+
+==================================  ================  ================
+Quantity                            402 rows          403 rows
+==================================  ================  ================
+Sites, 1.4 x rows x 0.270 / 0.054   2,814             2,821
+Core height, rows x 0.270           108.540 um        108.810 um
+Core width, sites x 0.054           151.956 um        152.334 um
+Core area                           16,493.3 um^2     16,575.5 um^2
+Die, core + 2 x 1.08 um             154.116 x         154.494 x
+                                    110.700 um        110.970 um
+Die area                            17,060.6 um^2     17,144.2 um^2
+Against the goal of 17,090 um^2     met               over
+==================================  ================  ================
+
+The core of 402 rows and 2,814 sites is exactly 1.4 times as wide as it is
+high. The die is 1.392 times as wide as it is high, because the margins add
+the same 2.16 um to both sides, so the aspect is held on the core. The
+starting utilization no longer sizes the outline. Release 1.2's netlist,
+its taps and the SRAMs take 66.31% of this core at the floorplan
+(6,622.3 um^2 of cells, 100.8 um^2 of taps and 4,213.4 um^2 of SRAMs), and
+68.91% on the final layout. The utilization check reports the start, and
+the floorplan check holds it to 66% within 2 points, so that a change of
+the netlist or the floorplan shows. The SRAM row takes 42.0 um of the core height
+and leaves about 65 um below its halos for the logic.
 
 18.2 Port budgets
 -----------------
@@ -1173,6 +1411,8 @@ of 1.1. Revision 1.3 describes release 1.3, the function of 1.1 as a 1.2 GHz
 speed grade on the outline and pins of 1.2. Revision 1.4 describes release
 1.4, a derivative with the function of 1.1 at 941 ps whose line buffer is
 held in three 256x128 SRAMs, laid out on the outline and pins of 1.2.
+Revision 1.5 describes release 1.5, release 1.2 laid out again on a smaller
+outline with its pins on their released edges in their released order.
 
 ========  ===========  ======================================================
 Revision  Release      Change
@@ -1194,4 +1434,10 @@ Revision  Release      Change
                        17 and 18), laid out again on the abstract of release
                        1.2. No change of function, port, budget or latency
                        in cycles
+1.5       1.5          Release 1.2 on an outline sized by a die goal
+                       (sections 14.3 and 18.1), with a scan stitch along
+                       the clock tree and spare cells (sections 13, 15.3,
+                       16.5 and 17). New abstract with every pin on its
+                       released edge in its released order. No change of
+                       function, port, budget or latency in cycles
 ========  ===========  ======================================================
