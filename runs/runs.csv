@@ -51,3 +51,12 @@ C3,4c54e20,2026-12-24,ci,2,,,,,,,,.ci/run on a clean clone of the release commit
 R5,4c54e20,2026-12-24,signoff,2,42527,7333.2,0.0,0.0,8.9,0,0,release run of 1.4: make signoff from a clean checkout with the lock beside it in 5768 s exit 0; 1.0 1.1 1.2 1.3 SIGNOFF OPEN (mutants 25 of 30 each; 1.2 also goal power_mw); 1.4 SIGNOFF PASS (31 passed; mutants 26 of 30); five release checksums OK; every own check passes; record check passes in all five; 1.4 DEF equal to D1
 C4,6da8884,2026-12-24,ci,2,,,,,,,,.ci/run on a clean clone of the release commit of 1.4 with an empty home and the machine otherwise idle: 22 passed 0 failed in 980 s; 1.4 setup at SS after placement +38.9 ps; 1.3 +37.5 ps
 R6,6da8884,2026-12-24,signoff,2,42527,7333.2,0.0,0.0,8.9,0,0,release run of 1.4: make signoff from a clean checkout with the lock beside it in 5464 s exit 0; 1.0 1.1 1.2 1.3 SIGNOFF OPEN (mutants 25 of 30 each; 1.2 also goal power_mw); 1.4 SIGNOFF PASS (31 passed; mutants 27 of 30); five release checksums OK; every own check passes; record check passes in all five; 1.4 DEF equal to D1
+AC1,fa8c8e0,2026-12-24,placement,2,37773,,0.0,0.0,,0,,"floorplan reading of release 1.5 at placement with the grid in (working tree whose flow scripts fa8c8e0 committed; candidates in 664d2f0): A band west +41.2 ps on global routes, SRAM interface 25,972 um; B row north +25.0 ps, 13,953 um (chosen); C band with west channel +29.3 ps, 26,698 um; no overflow in any"
+AT0,fa8c8e0,2026-12-24,eco,2,41595,,0.0,0.0,3.7,0,0,"release 1.5 floorplan B with the placement's stitch and no spares: 3,306 hold buffers; leakage recovery stopped at hold 3.7 ps below its 5 ps margin"
+AT1,fa8c8e0,2026-12-24,leakage,2,39584,,0.0,0.0,11.6,0,0,"AT0 with the stitch along the tree: 1,213 hold buffers (scan class 33); setup +20.0 ps; sign-off --only power 33.562 mW, clock network 2.087 mW"
+AF1,664d2f0,2026-12-24,signoff-partial,2,,,,,,,,"frozen alone (pin_order against release 1.2's final DEF) on AT1's placement: pass"
+A0,05821f1,2026-12-24,leakage,2,39971,7058.9,0.0,0.0,10.9,0,0,"release 1.5 with spares whose flops stayed on their registers' clock nets through the tree: 543 clock buffers; 1,145 hold buffers (scan class 39)"
+AS0,05821f1,2026-12-24,signoff,2,39971,7058.9,0.0,0.0,10.7,0,0,"whole sign-off of A0 --record (superseded by AS1): SIGNOFF FAIL on goal power_mw alone (33.710 mW against 33.70; clock network 2.198 mW); mutants open 25 of 30"
+AP1,2e7e98a,2026-12-24,signoff-partial,2,,,,,,,,"sign-off --only power on A1: 33.586 mW, clock network 2.098 mW"
+A1,2e7e98a,2026-12-24,leakage,2,39853,7052.1,0.0,0.0,6.0,0,0,"release 1.5 layout (make area-layout): spare flops off the tree while it is built; 526 clock buffers; 923 hold buffers (scan class 36); flow's setup +20.0 ps SS; DEF 97770432"
+AS1,5c9b153,2026-12-24,signoff,2,39853,7052.1,0.0,0.0,5.6,0,0,"release 1.5 whole sign-off --record of A1: SIGNOFF OPEN, 29 passed, only mutants open on its row (25 of 30); setup +22.5 ps SS; power 33.586 mW (goal 33.70); clock 2.098 mW (2.20); die 17,060.6 um2 (17,090); IR 0.709%/0.725%; clock slew 52.4 ps TT; worst signal slew 278.2 ps SS"
