@@ -688,9 +688,16 @@ runs are named by their ``test=`` value, and model tests are in
        release 1.5 and given in the integration notes, section 14.4.
      - Run AS1: 0.71% on VDD (4.96 mV) and 0.73% on VSS (5.08 mV), both
        worst at x = 75.1 um, y = 101.5 to 101.8 um, at the north end of the
-       pin channel between the third and fourth SRAMs. On release 1.5 the
-       rails differ by 0.12 mV. Release 1.4's own IR run was not repeated,
-       so the cause of its difference is not traced.
+       pin channel between the third and fourth SRAMs. Run AI1
+       (``runs/area_03_ir.rst``) solved both rails of releases 1.2, 1.4 and
+       1.5: the worst point of every rail is a large clock buffer at the far
+       end of an M1/M2 rail segment in an SRAM pin channel, fed through one
+       M2-to-M5 stack, and the rails alternate by row. In release 1.4 the
+       root clock buffer and a 14.2 uA clock gate in the row below shared a
+       VDD segment but no VSS segment (36.4 against 20.2 uA), which gave the
+       higher VDD drop; in release 1.5 the root buffer's neighbours draw
+       about the same on both rails (31.0 against 29.9 uA), and the rails
+       differ by 0.12 mV.
    * - DR-63
      - No plan gave the hold buffers that release 1.5 would need, by class,
        before it was laid out.

@@ -271,8 +271,17 @@ inverter count here, and those after it as SRAM interface.
 Finding 4, the static drop. Both rails' worst points lie together in the
 channel east of SRAM 2 against the north edge: 0.709% (4.96 mV) on VDD at
 (75.1, 101.8) um, at the clock buffer ``clkbuf_0__10825_``, and 0.725%
-(5.08 mV) on VSS at (75.3, 101.5) um, at ``rebuffer833``. The cause of the
-difference between the rails is in the integration notes' IR section.
+(5.08 mV) on VSS at (75.3, 101.5) um, at ``rebuffer833``. Run AI1
+(``runs/area_03_ir.rst``) solved both rails of releases 1.2, 1.4 and 1.5:
+the worst point of every rail is a large clock buffer at the far end of an
+M1/M2 rail segment in an SRAM pin channel, fed through one M2-to-M5 stack,
+and the rails alternate by row, so the cells that share a segment decide
+each rail. Release 1.4's VDD drop was higher because its root clock buffer
+shared a VDD segment with a 14.2 uA clock gate in the row below; release
+1.5's root buffer has neighbours of about the same current on both rails,
+and the grid gives VSS a small edge of 0.10 to 0.14 mV (its M7 straps lie
+under its M9 straps, VDD's 1.93 um beside them), which the rail segments
+outweigh.
 
 Findings 1, 2 and 5 are in sections 6, the integration notes (port arcs
 against release 1.2) and 3.

@@ -60,3 +60,5 @@ AS0,05821f1,2026-12-24,signoff,2,39971,7058.9,0.0,0.0,10.7,0,0,"whole sign-off o
 AP1,2e7e98a,2026-12-24,signoff-partial,2,,,,,,,,"sign-off --only power on A1: 33.586 mW, clock network 2.098 mW"
 A1,2e7e98a,2026-12-24,leakage,2,39853,7052.1,0.0,0.0,6.0,0,0,"release 1.5 layout (make area-layout): spare flops off the tree while it is built; 526 clock buffers; 923 hold buffers (scan class 36); flow's setup +20.0 ps SS; DEF 97770432"
 AS1,5c9b153,2026-12-24,signoff,2,39853,7052.1,0.0,0.0,5.6,0,0,"release 1.5 whole sign-off --record of A1: SIGNOFF OPEN, 29 passed, only mutants open on its row (25 of 30); setup +22.5 ps SS; power 33.586 mW (goal 33.70); clock 2.098 mW (2.20); die 17,060.6 um2 (17,090); IR 0.709%/0.725%; clock slew 52.4 ps TT; worst signal slew 278.2 ps SS"
+AI1,a5c9c7b,2026-12-25,reading,2,,,,,,,,"static drop by rail on the final DEFs of releases 1.2, 1.4 and 1.5 with sign-off's setup: 1.5 reproduces AS1 (4.96/5.08 mV); 1.4 VDD 4.72 mV at the root clock buffer sharing a VDD rail segment with a 14.2 uA clock gate, VSS 2.63 mV; 1.2 3.14/3.31 mV"
+C5,5c9b153,2026-12-25,ci,2,,,,,,,,".ci/run on a clean clone of the release commit of 1.5 with an empty home and the machine otherwise idle: 26 passed 0 failed in 1046 s; 1.5 setup at SS after the stitch +26.8 ps; its 7_restitch.def equal to A1's"
