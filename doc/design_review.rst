@@ -639,7 +639,11 @@ runs are named by their ``test=`` value, and model tests are in
      - ``make signoff`` builds and signs off release 1.5 with the five
        earlier releases, and release 1.5 is signed off with ``--record``
        (run AS1), against which the release run's record check holds it.
-     - Run R7, the release run of release 1.5 (figure to come from run R7).
+     - Run R7, ``make signoff`` from a clean checkout of 5c9b153 (5,648
+       s): release 1.5 SIGNOFF OPEN on its mutants row alone, 30 passed, the
+       record check against AS1 among them; all six final DEFs equal to
+       their checksums; release 1.2's sign-off was stopped by the machine's
+       memory limit and run again alone (run R7b).
    * - DR-59
      - The clock slew at the registers of release 1.4 was 57.0 ps at TT,
        3 ps under its limit of 60 ps, with no margin planned.

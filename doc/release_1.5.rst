@@ -31,8 +31,10 @@ pin order against release 1.2's final layout. Its views are in
 released final layouts of releases 1.0, 1.2 and 1.4 byte for byte (DEF
 db7b9deb..., 9475a234... and 29313526...).
 
-The release commit and its release run R7 are (figure to come from run
-R7).
+The release commit is 5c9b153. Its release run R7 (``make signoff`` from
+a clean checkout, 5,648 s) rebuilt all six releases to their recorded final
+DEFs and gave release 1.5 SIGNOFF OPEN on its mutants row alone, with 30
+checks passed.
 
 
 2 Changes

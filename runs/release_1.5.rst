@@ -9,7 +9,76 @@ Runs R7 and C5: release 1.5, clean checkout
 1 Release run
 =============
 
-@R7@
+The release commit of release 1.5 is 5c9b153. It was cloned into a folder
+with the locked files beside it and an empty build folder, and ``make
+signoff`` was run once (run R7). Its first phase synthesized release 1.2's
+patched copy once, then built releases 1.0, 1.1 and 1.2 in order, release
+1.3 from its pin file, release 1.4 and release 1.5 from synthesis, with
+their views, in four chains side by side. Its second phase signed off 1.0,
+1.1 and 1.3 in one chain and 1.2, 1.4 and 1.5 in another, and ran the own
+checks of 1.0 to 1.3 in a third and of 1.4 and 1.5 in a fourth. It then
+held the six final DEFs against ``runs/release_checksums.txt``.
+
+The run ended after 5,648 s (94 minutes) of wall time on 15 cores with
+47 GB, with exit status 2: one step failed. The first phase took 2,065 s
+(its longest chain, releases 1.0 to 1.2, 2,049 s; 1.3 took 1,208 s, 1.4
+1,171 s and 1.5 1,122 s), and the second 3,583 s (the chain of 1.0, 1.1 and
+1.3 took 3,575 s, that of 1.2, 1.4 and 1.5 2,942 s, the own checks 3,256 s
+and 1,631 s). Every step passed but the sign-off of release 1.2
+(``power-signoff``), which the machine's out-of-memory killer stopped 277 s
+into its run (after its ``frozen`` check had passed), while a reading of
+the static drop (run AI1) ran beside the release run and took several GB;
+readings of the machine after the kill, with two sign-offs and the checks
+running, showed 19 to 24 GB in use. The
+six final DEFs matched ``runs/release_checksums.txt``:
+
+::
+
+  build/pnr/10_leakage.def: OK
+  build/eco/pnr/6_fill.def: OK
+  build/power/pnr/10_leakage.def: OK
+  build/fast/pnr/10_leakage.def: OK
+  build/ram128/pnr/10_leakage.def: OK
+  build/area/pnr/10_leakage.def: OK
+
+The sign-off of release 1.2 was run again alone in the same folder once the
+second chain had ended (``make power-signoff``, run R7b), beside the last
+sign-off of the first chain. It ended with exit status 0 after 920 s:
+``SIGNOFF OPEN eqf-power (not signed off): 29 passed; open: mutants,
+goals``, its lock check passing, its record check passing (20 of 20
+items), and ``power_mw`` at 33.724 mW on its row as released.
+
+Verdicts of the release run:
+
+::
+
+  SIGNOFF OPEN eqf (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, levels, faults
+  SIGNOFF OPEN eqf-eco (not signed off): 30 passed; open: mutants; not applicable: antenna, levels, faults
+  SIGNOFF OPEN eqf-fast (not signed off): 30 passed; open: mutants; not applicable: antenna, levels, faults
+  SIGNOFF PASS eqf-ram128: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF OPEN eqf-power (not signed off): 29 passed; open: mutants, goals (run R7b)
+  SIGNOFF OPEN eqf-area (not signed off): 30 passed; open: mutants; not applicable: antenna, levels, faults
+
+The lock check passed in each configuration, since the locked files stood
+beside the checkout, and the record check passed in each against its
+release's recorded run (release 1.5: 20 of 20 items, against run AS1).
+Release 1.5's draw caught 25 of 30 (bar 26), as in AS1, open on its row;
+every other check of release 1.5 passed, its goals among them. Release
+1.4's draw caught enough to pass (2 of 2 items). Releases 1.0, 1.1 and 1.3
+are open on their mutants rows as released.
+
+The own checks of release 1.5 (``make area-checks``) printed on the rebuilt
+layout, in excerpt:
+
+::
+
+  scan-sim: PASS, 8 chains, 1543 cycles
+  vt-report: PASS
+  utilization: PASS, outline of 402 rows x 2814 sites kept; start 66.31% on that outline (reported only)
+  clock-gating: PASS, every clock pin reaches core_clk or hclk
+  spare-check: PASS, 440 spares as recorded, inputs driven, outputs unloaded
+  check_floorplan: all checks passed
+  hold-split: 923 hold buffers in build/area/pnr/10_leakage.v
 
 2 CI run
 ========

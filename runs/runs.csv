@@ -62,3 +62,5 @@ A1,2e7e98a,2026-12-24,leakage,2,39853,7052.1,0.0,0.0,6.0,0,0,"release 1.5 layout
 AS1,5c9b153,2026-12-24,signoff,2,39853,7052.1,0.0,0.0,5.6,0,0,"release 1.5 whole sign-off --record of A1: SIGNOFF OPEN, 29 passed, only mutants open on its row (25 of 30); setup +22.5 ps SS; power 33.586 mW (goal 33.70); clock 2.098 mW (2.20); die 17,060.6 um2 (17,090); IR 0.709%/0.725%; clock slew 52.4 ps TT; worst signal slew 278.2 ps SS"
 AI1,a5c9c7b,2026-12-25,reading,2,,,,,,,,"static drop by rail on the final DEFs of releases 1.2, 1.4 and 1.5 with sign-off's setup: 1.5 reproduces AS1 (4.96/5.08 mV); 1.4 VDD 4.72 mV at the root clock buffer sharing a VDD rail segment with a 14.2 uA clock gate, VSS 2.63 mV; 1.2 3.14/3.31 mV"
 C5,5c9b153,2026-12-25,ci,2,,,,,,,,".ci/run on a clean clone of the release commit of 1.5 with an empty home and the machine otherwise idle: 26 passed 0 failed in 1046 s; 1.5 setup at SS after the stitch +26.8 ps; its 7_restitch.def equal to A1's"
+R7,5c9b153,2026-12-25,signoff,2,39853,7052.1,0.0,0.0,5.6,0,0,"release run of 1.5: make signoff from a clean checkout with the lock beside it in 5648 s, exit 2: release 1.2's sign-off killed by the out-of-memory killer while run AI1 ran beside it; 1.0 1.1 1.3 OPEN (mutants); 1.4 PASS (31 passed); 1.5 OPEN (mutants alone, 30 passed, record against AS1 passes); six release checksums OK; every own check passes"
+R7b,5c9b153,2026-12-25,signoff,2,,,,,,,,"make power-signoff again alone in R7's folder after its second chain ended: 920 s exit 0; SIGNOFF OPEN eqf-power, 29 passed, open mutants and goal power_mw (33.724 mW) as released; lock and record pass"
