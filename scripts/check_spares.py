@@ -214,6 +214,50 @@ def read_netlist(path):
     return masters
 
 
+def read_used(path):
+    """Spare lines of an ECO patch file, in file order."""
+    used = []
+    try:
+        stream = open(path)
+    except OSError as error:
+        raise CheckError(str(error))
+    with stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.split()
+            if not fields or fields[0] != 'spare':
+                continue
+            if len(fields) != 3:
+                raise CheckError(f'{path}:{number}: spare line not understood: {line.strip()}')
+            used.append((fields[1], fields[2], number))
+    if not used:
+        raise CheckError(f'{path} has no spare line')
+    return used
+
+
+def read_dont_touch(path):
+    """dont_touch state by (kind, name), and the keys listed more than once."""
+    state = {}
+    twice = []
+    try:
+        stream = open(path)
+    except OSError as error:
+        raise CheckError(str(error))
+    with stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith('#'):
+                continue
+            if len(fields) != 3 or fields[0] not in ('inst', 'net') or fields[2] not in ('0', '1'):
+                raise CheckError(f'{path}:{number}: line not understood: {line.strip()}')
+            key = (fields[0], fields[1])
+            if key in state:
+                twice.append(key)
+            state[key] = fields[2] == '1'
+    if not state:
+        raise CheckError(f'{path} lists no cell or net')
+    return state, twice
+
+
 # ============================================================================
 # Geometry
 # ============================================================================
@@ -265,16 +309,19 @@ def worst_distance(points, centres):
 # Checks
 # ============================================================================
 
+def lef_files(given):
+    if given:
+        return given
+    kit = os.environ.get('FLOW_HOME')
+    if not kit:
+        raise CheckError('FLOW_HOME is not set and no --lef given')
+    lef_dir = os.path.join(kit, 'platforms', 'asap7', 'lef')
+    lefs = [os.path.join(lef_dir, name) for name in KIT_LEFS]
+    return lefs + sorted(glob.glob(os.path.join(lef_dir, 'fakeram_*.lef')))
+
+
 def check(args):
-    lefs = args.lef
-    if not lefs:
-        kit = os.environ.get('FLOW_HOME')
-        if not kit:
-            raise CheckError('FLOW_HOME is not set and no --lef given')
-        lef_dir = os.path.join(kit, 'platforms', 'asap7', 'lef')
-        lefs = [os.path.join(lef_dir, name) for name in KIT_LEFS]
-        lefs += sorted(glob.glob(os.path.join(lef_dir, 'fakeram_*.lef')))
-    macros = read_lefs(lefs)
+    macros = read_lefs(lef_files(args.lef))
     layout = read_def(args.def_file)
     record = read_record(args.record)
     units = layout['units']
@@ -283,7 +330,26 @@ def check(args):
     pin_net = layout['pin_net']
 
     faults = []
-    lines = [f'Spare cells of {args.def_file}', f'record  {args.record}', '']
+    lines = [f'Spare cells of {args.def_file}', f'record  {args.record}']
+    if args.used:
+        lines.append(f'used    {args.used}')
+    if args.dont_touch:
+        lines.append(f'dont_touch  {args.dont_touch}')
+    lines.append('')
+
+    # Spares that the ECO names
+    used = {}
+    if args.used:
+        listed = set()
+        for name, master, number in read_used(args.used):
+            if name in listed:
+                faults.append(f'{name} is listed twice in {args.used} (line {number})')
+                continue
+            listed.add(name)
+            if name not in record:
+                faults.append(f'{name} of {args.used} (line {number}) is not in the record')
+                continue
+            used[name] = master
 
     def master_of(name):
         entry = components.get(name)
@@ -322,6 +388,19 @@ def check(args):
         return (macro is not None and not SPARE.match(inst) and
                 macro['pins'].get(pin, {}).get('use') == 'CLOCK')
 
+    # Tie nets of the clusters
+    tie_nets = {}
+    cluster_tie = {}
+    for name, want in record.items():
+        macro = master_of(name)
+        if macro is None or not components[name]['master'].startswith('TIE'):
+            continue
+        for pin, info in macro['pins'].items():
+            net = pin_net.get((name, pin))
+            if info['direction'] == 'OUTPUT' and net is not None:
+                tie_nets[net] = want['cluster']
+                cluster_tie[want['cluster']] = net
+
     # Presence, master and place
     in_layout = {name for name in components if name.startswith('spare_')}
     for name in sorted(in_layout - set(record)):
@@ -343,7 +422,7 @@ def check(args):
     flops = 0
     for name in sorted(record):
         macro = master_of(name)
-        if macro is None:
+        if macro is None or name in used:
             continue
         tie = components[name]['master'].startswith('TIE')
         for pin, info in sorted(macro['pins'].items()):
@@ -371,6 +450,12 @@ def check(args):
             if not sources:
                 faults.append(f'{name}/{pin} is a floating input: net {net} has no driver')
                 continue
+
+            # An ECO must leave the spares that it does not name on their own tie net
+            own_tie = cluster_tie.get(record[name]['cluster'])
+            if used and info['use'] != 'CLOCK' and net != own_tie:
+                faults.append(f'{name}/{pin} is on net {net}, not on the tie net of cluster '
+                              f'{record[name]["cluster"]} ({own_tie or "none"})')
             if info['use'] == 'CLOCK':
                 flops += 1
                 source = sources[0]
@@ -379,6 +464,58 @@ def check(args):
                            any(is_register_clock(inst, other) for inst, other in nets[net]))
                 if source_master.startswith('TIE') or not clocked:
                     faults.append(f'{name}/{pin} is on net {net}, which is no driven clock net')
+
+    # Used spares
+    used_rows = []
+    for name, listed in used.items():
+        entry = components.get(name)
+        macro = master_of(name)
+        if entry is None or macro is None:
+            used_rows.append((name, listed, '', '', 'missing'))
+            continue
+        before = len(faults)
+        if listed != entry['master']:
+            faults.append(f'{name} is {listed} in {args.used}, {entry["master"]} in the layout')
+        registered = any(info['use'] == 'CLOCK' for info in macro['pins'].values())
+        inputs = []
+        outputs = []
+        loaded = 0
+        for pin, info in sorted(macro['pins'].items()):
+            if info['use'] in ('POWER', 'GROUND'):
+                continue
+            net = pin_net.get((name, pin))
+            if info['direction'] == 'OUTPUT':
+                users = loads(net, (name, pin)) if net is not None else []
+                outputs.append(f'{pin} {net or "open"} ({len(users)} load{"" if len(users) == 1 else "s"})')
+                loaded += bool(users)
+                continue
+            inputs.append(f'{pin} {net or "open"}')
+            if net is None:
+                faults.append(f'{name}/{pin} is a floating input: no net')
+                continue
+            sources = drivers(net)
+            if not sources:
+                faults.append(f'{name}/{pin} is a floating input: net {net} has no driver')
+                continue
+            if net in tie_nets:
+                faults.append(f'{name}/{pin} is used but on tie net {net} of cluster {tie_nets[net]}')
+                continue
+            if info['use'] == 'CLOCK':
+                flops += 1
+                source_master = components.get(sources[0][0], {}).get('master', '')
+                clocked = (layout['net_use'].get(net) == 'CLOCK' or
+                           any(is_register_clock(inst, other) for inst, other in nets[net]))
+                if source_master.startswith('TIE') or not clocked:
+                    faults.append(f'{name}/{pin} is on net {net}, which is no driven clock net')
+            elif registered and pin == 'SE':
+                if not any(other == 'SE' and not SPARE.match(inst) for inst, other in nets[net]):
+                    faults.append(f'{name}/SE is on net {net}, which reaches no register scan enable')
+        if not loaded:
+            faults.append(f'{name} is used but drives nothing: '
+                          f'{", ".join(outputs) or "no output"}')
+        count = len(faults) - before
+        used_rows.append((name, listed, ', '.join(inputs), ', '.join(outputs),
+                          'pass' if not count else f'{count} fault(s)'))
 
     # Netlist
     if args.netlist:
@@ -435,21 +572,48 @@ def check(args):
             urx = core[2] if core[2] - urx < strip else urx
             ury = core[3] if core[3] - ury < strip else ury
             blocked.append((llx, lly, urx, ury))
-    centres = []
-    for number, members in sorted(clusters.items()):
+    def centre_of(names):
         xs = []
         ys = []
-        for kind, name in members:
+        for name in names:
             llx, lly, urx, ury = placed_box(components[name], macros[components[name]['master']], units)
             xs.append((llx + urx) / 2)
             ys.append((lly + ury) / 2)
-        centres.append((sum(xs) / len(xs), sum(ys) / len(ys)))
+        return (sum(xs) / len(xs), sum(ys) / len(ys))
+
+    centres = [centre_of([name for kind, name in members]) for number, members in sorted(clusters.items())]
     points = area_points(core, blocked, SAMPLE_STEP * units)
     worst, where = worst_distance(points, centres)
     worst /= units
     if worst > args.max_distance:
         faults.append(f'the point ({where[0] / units:.2f}, {where[1] / units:.2f}) um of the standard-cell area '
                       f'is {worst:.2f} um from the nearest cluster, above {args.max_distance} um')
+
+    # The same over the spares still free, for information only
+    if used:
+        free_centres = []
+        for number, members in sorted(clusters.items()):
+            free = [name for kind, name in members if name not in used]
+            if free:
+                free_centres.append(centre_of(free))
+        worst_free, where_free = worst_distance(points, free_centres)
+        worst_free /= units
+
+    # dont_touch
+    if args.dont_touch:
+        state, twice = read_dont_touch(args.dont_touch)
+        wanted = [('inst', name) for name in sorted(record)] + [('net', net) for net in sorted(tie_nets)]
+        for kind, name in twice:
+            faults.append(f'{kind} {name} is listed more than once in {args.dont_touch}')
+        for kind, name in wanted:
+            role = ', used by the ECO' if name in used else ''
+            if (kind, name) not in state:
+                faults.append(f'{kind} {name} has no dont_touch entry in {args.dont_touch}{role}')
+            elif not state[(kind, name)]:
+                faults.append(f'{kind} {name} is not dont_touch (0 in {args.dont_touch}){role}')
+        for kind, name in sorted(set(state) - set(wanted)):
+            faults.append(f'{kind} {name} of {args.dont_touch} is no spare cell or spare tie net of the layout')
+        kept = sum(1 for key in wanted if state.get(key))
 
     # Report
     lines.append(f'{len(clusters)} clusters, {len(in_layout)} spare cells, {flops} spare flops')
@@ -460,13 +624,30 @@ def check(args):
     lines.append(f'worst distance {worst:.2f} um to the nearest cluster centre at '
                  f'({where[0] / units:.2f}, {where[1] / units:.2f}) um, bound {args.max_distance} um, '
                  f'{len(points)} points on a {SAMPLE_STEP} um grid')
+    if used:
+        lines.append(f'worst distance {worst_free:.2f} um over the unused spares ({len(free_centres)} clusters) at '
+                     f'({where_free[0] / units:.2f}, {where_free[1] / units:.2f}) um, '
+                     f'{"above" if worst_free > args.max_distance else "within"} the bound, for information')
+        lines.append('')
+        lines.append(f'The ECO uses {len(used_rows)} of the {len(record)} spares:')
+        table = [('instance', 'master', 'inputs', 'output', 'result')] + used_rows
+        widths = [max(len(row[column]) for row in table) for column in range(4)]
+        for row in table:
+            lines.append('  ' + '  '.join(f'{row[column]:<{widths[column]}}' for column in range(4)) + f'  {row[4]}')
+    if args.dont_touch:
+        lines.append(f'dont_touch set on {kept} of {len(wanted)}: {len(record)} spare cells and {len(tie_nets)} tie nets')
     lines.append('')
     for fault in faults:
         lines.append(f'FAIL {fault}')
     if faults:
         lines.append(f'spare-check: FAIL, {len(faults)} fault(s)')
+    elif used:
+        lines.append(f'spare-check: PASS, {len(record)} spares as recorded, {len(used)} used and connected, '
+                     f'{len(record) - len(used)} unused with inputs tied and outputs unloaded'
+                     f'{", dont_touch set" if args.dont_touch else ""}')
     else:
-        lines.append(f'spare-check: PASS, {len(record)} spares as recorded, inputs driven, outputs unloaded')
+        lines.append(f'spare-check: PASS, {len(record)} spares as recorded, inputs driven, outputs unloaded'
+                     f'{", dont_touch set" if args.dont_touch else ""}')
     return lines, not faults
 
 
@@ -477,6 +658,8 @@ def main():
     parser.add_argument('--netlist')
     parser.add_argument('--lef', action='append', default=[])
     parser.add_argument('--max-distance', type=float, default=15.0)
+    parser.add_argument('--used', metavar='PATCH')
+    parser.add_argument('--dont-touch', metavar='REPORT')
     parser.add_argument('--report')
     args = parser.parse_args()
     try:

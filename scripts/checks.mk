@@ -165,12 +165,18 @@ $(CELL_MODELS): scripts/cell_models.py
 SPARE_RECORD       ?= $(PNR_DIR)/reports/6_spares.rpt
 SPARE_MAX_DISTANCE ?= 15.0
 
-.PHONY: spare-check spare-check-bad
+# A metal-only ECO names the spares that it uses in its netlist patch, and
+# its stages report the dont_touch state of every spare cell and tie net
+SPARE_USED         ?=
+SPARE_DONT_TOUCH   ?=
+SPARE_ECO_OPTIONS  := $(if $(SPARE_USED),--used $(SPARE_USED)) $(if $(SPARE_DONT_TOUCH),--dont-touch $(SPARE_DONT_TOUCH))
+
+.PHONY: spare-check spare-check-bad spare-check-bad-used
 
 spare-check:
 	@test -n "$(FINAL_DEF)" || { echo "spare-check: no layout DEF in $(PNR_DIR)"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
-	@python3 scripts/check_spares.py $(FINAL_DEF) $(SPARE_RECORD) --netlist $(FINAL_NETLIST) \
+	@python3 scripts/check_spares.py $(FINAL_DEF) $(SPARE_RECORD) --netlist $(FINAL_NETLIST) $(SPARE_ECO_OPTIONS) \
 	  --max-distance $(SPARE_MAX_DISTANCE) --report $(CHECK_DIR)/spares.txt > $(CHECK_DIR)/spares.log 2>&1 \
 	  || { grep -v '^FAIL' $(CHECK_DIR)/spares.log | tail -20; grep -m 20 '^FAIL' $(CHECK_DIR)/spares.log; exit 1; }
 	@cat $(CHECK_DIR)/spares.txt
@@ -193,11 +199,47 @@ spare-check-bad:
 	  sys.exit(0 if opened == moved == 1 else "spare-check-bad: pin or cell not found in " + sys.argv[1])' \
 	  $(FINAL_DEF) $(SPARE_BAD_DEF) "$(SPARE_BAD_PIN)" $(SPARE_BAD_MOVE)
 	@echo "spare-check-bad: $(SPARE_BAD_DEF), $(SPARE_BAD_PIN) open and $(SPARE_BAD_MOVE) moved by one site"
-	@! python3 scripts/check_spares.py $(SPARE_BAD_DEF) $(SPARE_RECORD) --netlist $(FINAL_NETLIST) \
+	@! python3 scripts/check_spares.py $(SPARE_BAD_DEF) $(SPARE_RECORD) --netlist $(FINAL_NETLIST) $(SPARE_ECO_OPTIONS) \
 	  --max-distance $(SPARE_MAX_DISTANCE) --report $(CHECK_DIR)/spares_bad.txt > /dev/null 2>&1 \
 	  || { echo "spare-check-bad: the check passed the broken copy"; exit 1; }
 	@grep -E '^FAIL|^spare-check:' $(CHECK_DIR)/spares_bad.txt
 	@grep -q 'floating input' $(CHECK_DIR)/spares_bad.txt && grep -q ' is moved' $(CHECK_DIR)/spares_bad.txt \
 	  || { echo "spare-check-bad: the check missed a fault"; exit 1; }
+
+# A copy of the final DEF in which the first spare of the ECO's patch has its
+# first signal input back on its cluster's tie net. The check must fail on it
+# and name that pin.
+SPARE_BAD_USED_DEF ?= $(CHECK_DIR)/spares_bad_used.def
+
+spare-check-bad-used:
+	@test -n "$(FINAL_DEF)" || { echo "spare-check-bad-used: no layout DEF in $(PNR_DIR)"; exit 1; }
+	@test -n "$(SPARE_USED)" || { echo "spare-check-bad-used: SPARE_USED names no ECO patch"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	@python3 -c 'import re, sys; \
+	  sys.dont_write_bytecode = True; \
+	  sys.path.insert(0, "scripts"); \
+	  import check_spares; \
+	  spare = check_spares.read_used(sys.argv[3])[0]; \
+	  macros = check_spares.read_lefs(check_spares.lef_files([])); \
+	  pin = sorted(name for name, info in macros[spare[1]]["pins"].items() \
+	               if info["direction"] == "INPUT" and info["use"] == "SIGNAL")[0]; \
+	  text = open(sys.argv[1]).read(); \
+	  tie = "spare_" + check_spares.SPARE.match(spare[0]).group(1) + "_tie"; \
+	  tie_master = re.search(r"\n    - " + tie + r" (\S+) ", text).group(1); \
+	  tie += " " + [name for name, info in macros[tie_master]["pins"].items() if info["direction"] == "OUTPUT"][0]; \
+	  start = text.index("\nNETS "); \
+	  nets, opened = re.subn(r" \( " + re.escape(spare[0]) + " " + pin + r" \)", "", text[start:], count=1); \
+	  nets, tied = re.subn(r"(\( " + tie + r" \))", r"\1 ( " + spare[0] + " " + pin + " )", nets, count=1); \
+	  open(sys.argv[2], "w").write(text[:start] + nets); \
+	  print(spare[0] + "/" + pin); \
+	  sys.exit(0 if tied == 1 and opened <= 1 else "spare-check-bad-used: no tie net found for " + spare[0])' \
+	  $(FINAL_DEF) $(SPARE_BAD_USED_DEF) $(SPARE_USED) > $(CHECK_DIR)/spares_bad_used.pin
+	@echo "spare-check-bad-used: $(SPARE_BAD_USED_DEF), $$(cat $(CHECK_DIR)/spares_bad_used.pin) back on its tie net"
+	@! python3 scripts/check_spares.py $(SPARE_BAD_USED_DEF) $(SPARE_RECORD) --netlist $(FINAL_NETLIST) $(SPARE_ECO_OPTIONS) \
+	  --max-distance $(SPARE_MAX_DISTANCE) --report $(CHECK_DIR)/spares_bad_used.txt > /dev/null 2>&1 \
+	  || { echo "spare-check-bad-used: the check passed the broken copy"; exit 1; }
+	@grep -E '^FAIL|^spare-check:' $(CHECK_DIR)/spares_bad_used.txt
+	@grep -q "^FAIL $$(cat $(CHECK_DIR)/spares_bad_used.pin) is used but on tie net" $(CHECK_DIR)/spares_bad_used.txt \
+	  || { echo "spare-check-bad-used: the check missed the used spare on its tie net"; exit 1; }
 
 endif

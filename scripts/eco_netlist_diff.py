@@ -348,6 +348,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--patch", required=True)
     parser.add_argument("--title", default="ECO netlist patch")
+    parser.add_argument("--support", action="store_true",
+                        help="count as changed an endpoint whose logic reads other registers or ports")
     args = parser.parse_args()
 
     old = Netlist(args.frozen)
@@ -386,6 +388,8 @@ def main():
         elif new_analysis.value(net) == old_analysis.value(old_points[point]):
             same += 1
         elif new_analysis.leaves(net) & new_leaves:
+            changed.append(point)
+        elif args.support and new_analysis.leaves(net) != old_analysis.leaves(old_points[point]):
             changed.append(point)
         else:
             differs.append(point)
