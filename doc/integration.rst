@@ -1054,3 +1054,88 @@ Placed cells                       39,853
 The worst hold path at both corners runs from ``scan_in[4]`` to the first
 flop of chain 4 in the functional mode (section 14.3). The worst setup path
 at SS ends at an accumulator, from a lane sum register.
+
+14.9 Spare flops by clock domain and gate
+-----------------------------------------
+
+Each spare flop is clocked from the leaf of its nearest register, so it loads
+only in the cycles in which the clock gate above that leaf is open. The next
+table gives the domain and clock gate of the 44 spare flops, traced on the
+final layout from each clock pin through the tree to the block's clock pin
+(``make spare-flops``), with the gate's enable as the RTL writes it. The
+gates of one solver word and of one lag store word serve one spare flop each.
+
+========  ==========================================  ====================================  =====  ==========================
+Domain    Clock gate                                  Enable in the RTL                     Flops  Clusters
+========  ==========================================  ====================================  =====  ==========================
+core_clk  ``u_accumulators.u_accumulator_gate``       ``sum_valid | rst``                   4      00, 08, 09, 11
+core_clk  ``u_accumulators.u_snapshot_gate``          ``snapshot_load | rst``               1      01
+core_clk  ``u_cdc.u_status_transfer_gate``            ``status_start | core_rst``           2      07, 15
+core_clk  ``u_corr_array.u_product_gate``             ``window_valid | rst``                8      16 to 19, 25 to 27, 32
+core_clk  ``u_line_buffer.u_current_gate``            ``(beat_valid & (beat_line_start |``  2      33, 36
+                                                      ``beat_word_switch)) | rst``
+core_clk  ``u_line_buffer.u_first_gate``              ``store_first | rst``                 2      39, 42
+core_clk  ``u_line_buffer.u_pack_gate``               ``beat_valid | rst``                  2      40, 41
+core_clk  ``u_line_buffer.u_queue_gate``              ``store_queue | rst``                 1      38
+core_clk  ``u_line_buffer.u_read_gate``               ``read_pending | rst``                1      34
+core_clk  ``u_pixel_in.u_closed_gate``                ``swath_close | rst``                 1      14
+core_clk  ``u_pixel_in.u_state_gate``                 ``input_valid | rst``                 1      35
+core_clk  ``u_solver.g_store[N].u_word_gate``,        ``word_write | rst``                  9      21 to 23, 28 to 31, 37, 43
+          N = 13, 20, 24, 32, 34, 54, 56, 62, 69
+core_clk  ``u_solver.u_divsqrt.u_unit_gate``          ``start | iterating | rounding |``    1      20
+                                                      ``rst``
+core_clk  ``u_solver.u_fma.u_pipe_gate``              ``in_valid | valid_1 | valid_2 |``    3      04, 05, 12
+                                                      ``valid_3 | rst``
+core_clk  ``u_solver.u_operand_a_gate``               ``read_a | (read_c & forward_a) |``   1      13
+                                                      ``rst``
+core_clk  ``u_swath_update.g_store[N].u_store_gate``  ``(writing & (write_step ==``         3      02, 03, 10
+          N = 4, 11, 20                               ``5'(lag))) | rst``
+core_clk  ``u_window.u_window_gate``                  ``beat_valid | rst``                  1      24
+hclk      None, leaf ``clknet_leaf_8_hclk``           Free-running                          1      06
+========  ==========================================  ====================================  =====  ==========================
+
+A metal fix that needs a register on a free-running clock has only
+``spare_06_flop``, on an ``hclk`` leaf at x = 125.4 um, y = 10.1 um. No spare
+flop stands on a free-running ``core_clk`` leaf, so such a fix moves a spare
+flop's clock pin to one, 2.4 to 78.1 um away (the reading names the nearest
+leaf for each flop), and the new load on that leaf must be timed again in
+sign-off. A flop behind a gate suits a fix whose register changes only while
+that gate's enable is true, and every enable includes the domain's reset.
+The spare flops are not on the chains. A fix that needs one on a chain
+places it beside the nearest chain flop of its domain, 0.3 to 2.8 um away,
+takes that flop's scan enable net, and needs a new chain description for the
+pattern generator.
+
+14.10 Pixel port arcs
+---------------------
+
+The first cells of ``s_axis_tlast``, ``s_axis_tuser``, ``s_axis_tvalid`` and
+``s_axis_tdata[8]`` stand 57 to 64 um from their pins, and the output buffer
+of ``s_axis_tready`` 79 um (section 14.2). The next table gives their arcs in
+the functional models of release 1.5 against release 1.2, with the worst
+other ``s_axis_tdata`` bit at SS in release 1.5, read as in section 14.3
+(``make pixel-arcs``). Each figure is the worse of the rise and fall arcs, in
+ps, against ``core_clk``. Release 1.6 keeps the placement of release 1.5, and
+its models are not built yet.
+
+=====================  ======================  ======  ======  ======  ======
+Port                   Arc                     1.2 SS  1.5 SS  1.2 FF  1.5 FF
+=====================  ======================  ======  ======  ======  ======
+``s_axis_tlast``       Setup                   -70.0   -159.7  -46.5   -80.3
+``s_axis_tuser``       Setup                   -59.7   -118.6  -42.8   -63.8
+``s_axis_tvalid``      Setup                   6.1     -19.9   -6.0    -5.2
+``s_axis_tdata[8]``    Setup                   -60.7   -131.7  -43.2   -65.0
+``s_axis_tdata[30]``   Setup                   -62.1   -88.2   -44.0   -51.6
+``s_axis_tlast``       Hold                    151.9   235.6   92.3    119.3
+``s_axis_tuser``       Hold                    141.9   203.7   86.2    104.3
+``s_axis_tvalid``      Hold                    152.0   193.6   77.9    99.4
+``s_axis_tdata[8]``    Hold                    143.1   207.8   88.6    105.0
+``s_axis_tdata[19]``   Hold                    146.8   172.7   91.8    97.4
+``s_axis_tready``      Clock to output, late   568.5   638.0   286.5   329.6
+``s_axis_tready``      Clock to output, early  465.4   487.8   237.1   242.3
+=====================  ======================  ======  ======  ======  ======
+
+The chip must hold every pixel input for 235.6 ps at SS and 119.3 ps at FF
+after the ``core_clk`` edge at the macro pin, against 152.0 and 92.3 ps for
+release 1.2, and must accept ``s_axis_tready`` up to 638.0 ps after that edge
+at SS.

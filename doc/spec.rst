@@ -1275,6 +1275,32 @@ within 20 um of its pin and the output registers stand against the east edge. Ev
 ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF. ``scan_en`` is constant in each
 mode (0 in the functional mode, 1 in scan shift).
 
+The final layouts keep the 20 um rule for the 32 data registers in releases
+1.0 to 1.4 only. The registers of ``s_axis_tuser`` and ``s_axis_tvalid``
+stand beside the framing logic that they feed in every release, and release
+1.5 places the first cells of ``s_axis_tdata[8]``, ``s_axis_tlast``,
+``s_axis_tuser`` and ``s_axis_tvalid`` 57 to 64 um from their pins. The next
+table gives the farthest input register of each kind of pixel input, in um
+from the pin centre to the register centre in x plus y, read on the final
+layout of each release (``make pixel-ports``).
+
+=======  ==================  ================  ================  =================  ==========
+Release  ``s_axis_tdata``    ``s_axis_tlast``  ``s_axis_tuser``  ``s_axis_tvalid``  Rule holds
+=======  ==================  ================  ================  =================  ==========
+1.0      10.0                11.4              60.5              94.7               Data only
+1.1      10.0                11.4              60.5              94.7               Data only
+1.2      7.8                 12.6              89.4              123.6              Data only
+1.3      8.5                 10.7              59.5              86.4               Data only
+1.4      10.1                119.3             97.0              98.0               Data only
+1.5      59.9 (bit 8)        67.0              141.3             102.0              No
+1.6      As 1.5              As 1.5            As 1.5            As 1.5             No
+=======  ==================  ================  ================  =================  ==========
+
+Release 1.1 keeps the pixel input cells of release 1.0, since its ECO
+legalizes the new cells with every cell of release 1.0 fixed. Release 1.6
+is a metal-only change and keeps the placement of release 1.5. The next layout
+must place every input register within 20 um of its pin.
+
 The speed grade keeps every budget in ps, since the neighbours' clock to
 output and wires do not shrink with the faster clock, so less time is left
 inside the block, as the next table shows. In the functional mode the scan
