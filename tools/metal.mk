@@ -1,0 +1,182 @@
+# ----------------------------------------------------------------------------
+# metal.mk  Release 1.6, metal-only ECO on release 1.5
+# ----------------------------------------------------------------------------
+
+# Release 1.6 is release 1.5 with STATUS.LAST_FAULT. Its RTL, bench and any
+# model change are patches in eco/ applied to a copy of the tree after those
+# of release 1.2, and its layout is a metal-only ECO on the final database of
+# release 1.5, made with spare cells alone.
+METAL_DIR          ?= build/metal
+METAL_SRC          := $(METAL_DIR)/src
+METAL_RTL_PATCH    ?= eco/last_fault_rtl.patch
+METAL_BENCH_PATCH  ?= eco/last_fault_bench.patch
+METAL_MODEL_PATCH  ?= $(wildcard eco/last_fault_model.patch)
+METAL_PATCHES       = $(POWER_PATCHES) $(METAL_RTL_PATCH) $(wildcard $(METAL_BENCH_PATCH)) $(METAL_MODEL_PATCH)
+METAL_SYNTH        := $(METAL_SRC)/build/synth/eqf.v
+METAL_FROZEN_SYNTH := $(POWER_SYNTH)
+
+CLEAN_DIRS         += build/metal
+
+.PHONY: metal-src metal-synth
+
+# ============================================================================
+# Patched copy of the tree
+# ============================================================================
+
+# Made anew only when a hashed committed file or a patch changes
+METAL_UNHASHED := ^(doc|runs|views|eco/views|power/views|fast/views|ram128/views|area/views|metal/views|signoff|\.ci)/|^README
+
+$(METAL_SRC)/tree.sha256: FORCE
+	@mkdir -p $(METAL_DIR)
+	@{ $(ECO_FILES) | grep -zEv '$(METAL_UNHASHED)' | xargs -0 sha256sum; echo "patches $(METAL_PATCHES)"; } \
+	    > $(METAL_DIR)/tree.sha256.new.$$$$; \
+	new=$(METAL_DIR)/tree.sha256.new.$$$$; \
+	if cmp -s $$new $@; then rm $$new; else \
+	  rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC) && \
+	  $(ECO_FILES) | rsync -a --from0 --files-from=- ./ $(METAL_SRC)/ && \
+	  for patch in $(METAL_PATCHES); do \
+	    patch -d $(METAL_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	  done && \
+	  (cd $(METAL_SRC) && python3 tests/gen_cases.py > gen_cases.log) && \
+	  echo "metal-src: $(METAL_SRC) patched with $(METAL_PATCHES) and its cases written" && \
+	  mv $$new $@; fi
+
+metal-src: $(METAL_SRC)/tree.sha256
+
+# ============================================================================
+# Synthesis of the patched copy
+# ============================================================================
+
+$(METAL_SYNTH): $(METAL_SRC)/tree.sha256
+	$(MAKE) --no-print-directory -C $(METAL_SRC) synth
+	@touch $@
+
+metal-synth: $(METAL_SYNTH)
+
+# ============================================================================
+# Cone proof of the netlist patch
+# ============================================================================
+
+METAL_START       := build/area/pnr/10_leakage
+METAL_PATCH_FILE  := eco/last_fault_netlist.txt
+METAL_ENDPOINTS   := hrdata[9]
+
+# The patch on the released layout's netlist against the resynthesized
+# patched design, on the cone of each changed endpoint with the registers
+# as cut points
+metal-cone-proof: scripts/eco_cone_proof.py $(METAL_PATCH_FILE) $(METAL_START).v $(METAL_SYNTH)
+	cd scripts && python3 eco_cone_proof.py ../$(METAL_START).v ../$(METAL_PATCH_FILE) ../$(METAL_SYNTH) \
+	    $(addprefix --endpoint ,$(METAL_ENDPOINTS)) --liberty $(ECO_LIBERTY)
+
+# The same proof on the layout without the patch must fail
+metal-cone-proof-bad: scripts/eco_cone_proof.py $(METAL_START).v $(METAL_SYNTH)
+	@mkdir -p $(METAL_DIR)
+	@grep -v '^\(spare\|break\|connect\)' $(METAL_PATCH_FILE) > $(METAL_DIR)/empty_patch.txt
+	@! (cd scripts && python3 eco_cone_proof.py ../$(METAL_START).v ../$(METAL_DIR)/empty_patch.txt ../$(METAL_SYNTH) \
+	    $(addprefix --endpoint ,$(METAL_ENDPOINTS)) --liberty $(ECO_LIBERTY)) \
+	  || { echo "metal-cone-proof-bad: the proof passed the unpatched layout"; exit 1; }
+	@echo "metal-cone-proof-bad: the proof failed on the unpatched layout, as it must"
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+
+METAL_PNR_DIR     ?= $(METAL_DIR)/pnr
+METAL_VIEWS_DIR   := $(METAL_DIR)/views
+METAL_CHECK_DIR   := $(METAL_DIR)/checks
+METAL_FINAL_STAGE := 3_repair
+METAL_SIGNOFF_OUT := build/signoff/eqf-metal
+
+METAL_SHARED := flow/config.tcl flow/common.tcl metal/config.tcl metal/common.tcl
+METAL_ENV     = BUILD_DIR=$(METAL_PNR_DIR) START_ODB=$(METAL_START).odb ECO_PATCH=$(METAL_PATCH_FILE) \
+                SDC=$(PNR_SDC) SHIFT_SDC=$(PNR_SHIFT_SDC) FLOW_SETTINGS="$(AREA_SETTINGS)" \
+                PIN_ORDER_DEF=$(FAST_PIN_FILE)
+
+# $(1) stage, $(2) script, $(3) inputs besides the script and the shared
+# files. Stages rerun on a change of content.
+define metal_stage
+$(METAL_PNR_DIR)/$(1).inputs: metal/$(2) $(METAL_SHARED) $(3) FORCE
+	@mkdir -p $$(@D)
+	@new=$$@.new.$$$$$$$$; sha256sum metal/$(2) $(METAL_SHARED) $(3) > $$$$new; \
+	  cmp -s $$$$new $$@ && rm $$$$new || mv $$$$new $$@
+
+$(METAL_PNR_DIR)/$(1).odb: $(METAL_PNR_DIR)/$(1).inputs
+	@mkdir -p $(METAL_PNR_DIR)/logs
+	@start=$$$$(date +%s); \
+	$$(METAL_ENV) $$(PNR_TOOL) -log $(METAL_PNR_DIR)/logs/$(1).log metal/$(2) > /dev/null 2>&1; \
+	status=$$$$?; \
+	echo "$(1): $$$$(( $$$$(date +%s) - start )) s" | tee -a $(METAL_PNR_DIR)/logs/$(1).log; \
+	grep -E '^eco:|^metric (cells|setup_SS|hold_FF)|FLOW-FAIL|^\[ERROR' $(METAL_PNR_DIR)/logs/$(1).log; \
+	test $$$$status -eq 0 && test -s $$@
+endef
+
+$(eval $(call metal_stage,1_patch,patch.tcl,$(METAL_START).odb $(METAL_PATCH_FILE)))
+$(eval $(call metal_stage,2_route,route.tcl,$(METAL_PNR_DIR)/1_patch.odb))
+$(eval $(call metal_stage,3_repair,repair.tcl,$(METAL_PNR_DIR)/2_route.odb))
+
+$(METAL_PNR_DIR)/3_repair.def $(METAL_PNR_DIR)/3_repair.v $(METAL_PNR_DIR)/3_repair.spef: $(METAL_PNR_DIR)/3_repair.odb
+
+metal-layout: metal-cone-proof $(METAL_PNR_DIR)/$(METAL_FINAL_STAGE).odb
+
+.PHONY: metal-cone-proof metal-cone-proof-bad metal-layout
+
+# ============================================================================
+# GDS, views and picture
+# ============================================================================
+
+# The flow's GDS and view rules serve, pointed at the ECO's folders
+METAL_MAKE := $(MAKE) --no-print-directory PNR_DIR=$(METAL_PNR_DIR) PNR_FINAL_STAGE=$(METAL_FINAL_STAGE) \
+              SCAN_CHAIN_REPORT=$(AREA_PNR_DIR)/reports/7_scan_chains.rpt \
+              VIEWS_DIR=$(METAL_VIEWS_DIR) FLOW_SETTINGS="$(AREA_SETTINGS)" PIN_ORDER_DEF=$(FAST_PIN_FILE)
+
+metal-gds: metal-layout
+	$(METAL_MAKE) gds
+
+metal-views: metal-gds
+	$(METAL_MAKE) views REFERENCE_NETLIST=$(METAL_VIEWS_DIR)/eqf_top.v
+
+# Copies the checked text views into metal/views/, byte for byte
+metal-views-update: metal-views
+	@mkdir -p metal/views
+	@for view in $(VIEWS_COMMITTED); do cp $(METAL_VIEWS_DIR)/$$view metal/views/$$view || exit 1; done
+	@echo "metal-views-update: $(words $(VIEWS_COMMITTED)) views copied into metal/views/"
+
+# ============================================================================
+# Sign-off and own checks
+# ============================================================================
+
+# Release 1.5's final database is the frozen start, so it is built first
+metal-signoff: metal-views area-layout $(METAL_SYNTH)
+	signoff run signoff/eqf_metal.toml --out $(METAL_SIGNOFF_OUT)
+
+.PHONY: metal-gds metal-views metal-views-update metal-signoff
+
+# The own checks of release 1.5 on the ECO layout. The spare check reads the
+# patch's used spares and the dont_touch record of the last stage.
+METAL_CHECK_ENV = PNR_DIR=$(METAL_PNR_DIR) CHECK_DIR=$(METAL_CHECK_DIR) \
+                  FINAL_DEF=$(METAL_PNR_DIR)/$(METAL_FINAL_STAGE).def \
+                  FLOORPLAN_DEF=$(AREA_PNR_DIR)/3_pdn.def SYNTH_NETLIST=$(METAL_SYNTH) \
+                  CHAIN_REPORT=$(AREA_PNR_DIR)/reports/7_scan_chains.rpt $(AREA_OUTLINE) \
+                  SPARE_RECORD=$(AREA_PNR_DIR)/reports/6_spares.rpt SPARE_USED=$(METAL_PATCH_FILE) \
+                  SPARE_DONT_TOUCH=$(METAL_PNR_DIR)/reports/$(METAL_FINAL_STAGE)_dont_touch.rpt \
+                  RESET_RTL="$(addprefix $(METAL_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))"
+
+METAL_OWN_CHECKS := scan-sim reset-sim vt-report vt-paths utilization clock-report clock-tree clock-gating \
+                    spare-check spare-check-bad-used
+
+metal-checks: metal-layout $(METAL_SYNTH)
+	@status=0; \
+	for check in $(METAL_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(METAL_CHECK_ENV) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory metal-check-floorplan || status=1; \
+	python3 scripts/hold_split.py $(METAL_PNR_DIR)/$(METAL_FINAL_STAGE).v > $(METAL_CHECK_DIR)/hold_split.txt || status=1; \
+	cat $(METAL_CHECK_DIR)/hold_split.txt; \
+	exit $$status
+
+metal-check-floorplan: scripts/check_floorplan.py
+	FLOW_SETTINGS=$(AREA_SETTINGS) PIN_ORDER_DEF=$(AREA_PIN_ORDER) \
+	    python3 scripts/check_floorplan.py --start $(AREA_PNR_DIR)/3_pdn.def \
+	    --placed $(METAL_PNR_DIR)/$(METAL_FINAL_STAGE).def
+
+.PHONY: metal-checks metal-check-floorplan
