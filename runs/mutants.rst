@@ -551,3 +551,73 @@ that proof's scope were equal in the copies of 1.1 and 1.4 that R5 built).
 Sign-off set it aside in DS2 and R6 and kept it as a survivor in R5, and the
 proofs of section 5.1 hold for it. Mutant 31 was not drawn in R5, since
 only one mutant was redrawn.
+
+
+7 Release 1.6 draw
+==================
+
+Sign-off draws the mutants of release 1.6 from its patched RTL in the
+configuration of the metal ECO (design ``eqf-metal``), with the bench of
+release 1.6, which checks STATUS.LAST_FAULT. One run with patience 3
+(``--only lock,design,bench,coverage,mutants``) caught 25 of 30 in the
+general draw (bar 26) and 19 of 20 in the control draw (bar 14), where one
+more mutant was proved equivalent and drawn again. The general draw fails
+by one, as in releases 1.1 to 1.5. Coverage passed with 1,035 of 1,039 lines
+(99.6%) and 402 of 406 branches (99.0%).
+
+The draw is that of the release 1.5 sign-off (``eqf-area``) mutant for
+mutant: the same 51 changes at the same lines, with the same verdicts. The
+release 1.6 patch adds one term to the STATUS word in ``eqf_ahb_regs.sv``,
+and no mutant was drawn in that word. The survivors are listed in the next
+table.
+
+==========  ========  ===============================================  ==============
+Mutant      Draw      Change                                           Earlier
+==========  ========  ===============================================  ==============
+5           general   the divider's exponent flop inverted (bit 5)     Sections 2, 4.4
+12          general   the ``rst`` term of the SRAM clock gate enable   Sections 2, 4.3
+                      stuck at 1
+19          general   the FMA's infinity test with its mantissa term   Sections 2, 4.1
+                      stuck at 1
+21          general   bit 41 of the decay term stuck at 1              Sections 2, 3
+23          general   the solver's datapath gate enable stuck at 1     Section 5.1
+110         control   the accumulators' status change pulse stuck      Sections 2, 3
+                      at 0
+==========  ========  ===============================================  ==============
+
+Each survivor is the change of the same number in the release 1.1 draw, in
+a file that the release 1.6 patches leave as it is (``eqf_fp_divsqrt.sv``,
+``eqf_sram_256x64.sv``, ``eqf_fp_fma.sv``, ``eqf_swath_update.sv``,
+``eqf_solver.sv``, ``eqf_accumulators.sv``). The proofs and reasoning of the
+sections given hold for them, and the draw has no new survivor.
+
+The new bit was also checked against two wrong versions of it, built as
+copies of the tree in place of the release 1.6 RTL patch. Each run below
+passes only when the bench fails on LAST_FAULT, and both did with the
+lines that follow.
+
+==============================  ==========================  =================
+Run                             Bit 9 of STATUS             Runs that failed
+==============================  ==========================  =================
+``make metal-bench-unpatched``  0, as in release 1.5        fault,
+                                                            reset_fabric
+``make metal-bench-shadow``     The shadow FAULT            fault,
+                                                            reset_fabric
+==============================  ==========================  =================
+
+::
+
+    unpatched  test=fault t=4357.789 ns: STATUS read after swath 2:
+               STATUS.LAST_FAULT is 0, expected 1
+               test=reset_fabric t=17997.789 ns: STATUS read after the
+               faulted solve of swath 8: STATUS.LAST_FAULT is 0, expected 1
+    shadow     test=fault t=36255.289 ns: STATUS read in a core reset after
+               a faulted solve: STATUS.LAST_FAULT is 1, expected 0
+               test=reset_fabric t=18045.289 ns: STATUS read once the status
+               is sent again after hresetn: STATUS.LAST_FAULT is 0, expected 1
+
+A third copy, whose STATUS read also copied the result set into the shadow
+registers, was run once in the same way with a temporary patch that was not
+kept. The bench of release 1.6 failed its ahb, fault and reset_fabric runs
+on the shadow words read after a STATUS read. The bench of release 1.5,
+run on the same RTL in the simulator outside sign-off, passed every run.
