@@ -13,6 +13,9 @@ include $(sort $(wildcard tools/*.mk))
 include scripts/formal.mk
 include scripts/reading.mk
 include scripts/gate_power.mk
+include scripts/metal_reading.mk
+include scripts/metal_bench.mk
+include scripts/hold_reading.mk
 
 .PHONY: floorplan place scan detail cts route eco gds final picture picture-routed check-floorplan ci signoff signoff-1.0 \
         release-checksums clean
@@ -179,11 +182,11 @@ release-build-1.4:
 
 release-build-1.5: release-power-synth
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
-	@$(call chain_run,$@,area-views)
+	@$(call chain_run,$@,area-views metal-views)
 
 release-signoff-a:
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
-	@$(call chain_run,$@,signoff-1.0 eco-signoff fast-signoff)
+	@$(call chain_run,$@,signoff-1.0 eco-signoff fast-signoff metal-signoff)
 
 release-signoff-b:
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
@@ -195,7 +198,7 @@ release-checks:
 
 release-checks-b:
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
-	@$(call chain_run,$@,ram128-checks area-checks)
+	@$(call chain_run,$@,ram128-checks area-checks metal-checks)
 
 signoff-1.0: final views
 	signoff run signoff/eqf.toml --out $(SIGNOFF_OUT)

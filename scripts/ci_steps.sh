@@ -71,11 +71,15 @@ step vectors       make cases-check
 step bench         signoff_step signoff/eqf.toml build/signoff-ci --only lock,design,bench,coverage,mutants
 
 # ============================================================================
-# Release 1.1: patched copy, its bench, coverage and mutants
+# Release 1.6: patched copy, its bench, coverage and mutants
 # ============================================================================
 
-step eco-copy      make eco-src
-step eco-bench     signoff_step signoff/eqf_eco.toml build/signoff-ci-eco --only lock,design,bench,coverage,mutants
+# Release 1.6's copy holds release 1.1's patches and STATUS.LAST_FAULT on
+# top, so it stands in for release 1.1's copy here. The release run keeps
+# release 1.1's own step, and the ECO layout, which starts from release
+# 1.5's routed database.
+step metal-copy    make metal-src
+step metal-bench   signoff_step signoff/eqf_metal.toml build/signoff-ci-metal --only lock,design,bench,coverage,mutants
 
 # ============================================================================
 # Flow through placement, equivalence, early sign-off, floorplan
