@@ -180,3 +180,30 @@ metal-check-floorplan: scripts/check_floorplan.py
 	    --placed $(METAL_PNR_DIR)/$(METAL_FINAL_STAGE).def
 
 .PHONY: metal-checks metal-check-floorplan
+
+# Routed picture: the whole block with the ECO's region marked, beside that
+# region with the touched nets alone and the used spares circled
+METAL_PICTURE := doc/layout_routed_1.6.png
+
+metal-picture: metal/picture.tcl $(METAL_PNR_DIR)/$(METAL_FINAL_STAGE).def
+	@mkdir -p $(METAL_DIR)/picture
+	DEF=$(METAL_PNR_DIR)/$(METAL_FINAL_STAGE).def IMAGE=$(abspath $(METAL_DIR))/picture/whole.png \
+	    ZOOM_IMAGE=$(abspath $(METAL_DIR))/picture/region.png TOUCHED=$(METAL_PNR_DIR)/reports/1_patch_touched.txt \
+	    CELLS="$$(awk '$$1 == "spare" { print $$2 }' $(METAL_PATCH_FILE))" \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit metal/picture.tcl > $(METAL_DIR)/picture/log.txt 2>&1 \
+	    || { tail -20 $(METAL_DIR)/picture/log.txt; exit 1; }
+	@awk '$$1 == "picture:" && $$2 == "die" { h = $$4 } \
+	      $$1 == "picture:" && $$2 == "region" { x1 = $$3; y1 = $$4; x2 = $$5; y2 = $$6 } \
+	      $$1 == "picture:" && $$2 == "cell" { cells = cells sprintf(" -draw \\\"circle %.0f,%.0f %.0f,%.0f\\\"", \
+	          (($$4 + $$6) / 2 - x1) / 0.025, (y2 - ($$5 + $$7) / 2) / 0.025, (($$4 + $$6) / 2 - x1) / 0.025 + 40, (y2 - ($$5 + $$7) / 2) / 0.025) } \
+	      END { if (h == "" || x1 == "") exit 1; \
+	            printf "whole=\"-draw \\\"rectangle %.0f,%.0f %.0f,%.0f\\\"\"\nregion=\"%s\"\n", x1 / 0.2, (h - y2) / 0.2, x2 / 0.2, (h - y1) / 0.2, cells }' \
+	    $(METAL_DIR)/picture/log.txt > $(METAL_DIR)/picture/marks.sh
+	. $(METAL_DIR)/picture/marks.sh && \
+	  eval magick $(METAL_DIR)/picture/whole.png -fill none -stroke red -strokewidth 3 $$whole $(METAL_DIR)/picture/whole_marked.png && \
+	  eval magick $(METAL_DIR)/picture/region.png -morphology Dilate Disk:3 -fill none -stroke red -strokewidth 6 $$region -resize x553 $(METAL_DIR)/picture/region_marked.png
+	magick $(METAL_DIR)/picture/whole_marked.png $(METAL_DIR)/picture/region_marked.png -background white -splice 8x0 +append \
+	    -colors 128 $(METAL_PICTURE)
+	@test -s $(METAL_PICTURE) && echo "metal-picture: $(METAL_PICTURE)"
+
+.PHONY: metal-picture
