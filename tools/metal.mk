@@ -207,3 +207,17 @@ metal-picture: metal/picture.tcl $(METAL_PNR_DIR)/$(METAL_FINAL_STAGE).def
 	@test -s $(METAL_PICTURE) && echo "metal-picture: $(METAL_PICTURE)"
 
 .PHONY: metal-picture
+
+# Worst hold at FF and setup at SS through every signal net that the patch
+# touched, on sign-off's parasitics of the ECO layout. The tie net carries
+# no timed path.
+metal-hold-touched: $(METAL_PNR_DIR)/$(METAL_FINAL_STAGE).def
+	@mkdir -p $(METAL_DIR)/hold_touched
+	@grep -v '^spare_.*_low$$' $(METAL_PNR_DIR)/reports/1_patch_touched.txt > $(METAL_DIR)/hold_touched/names.txt
+	@$(MAKE) --no-print-directory hold-through HOLD_THROUGH_DIR=$(METAL_DIR)/hold_touched \
+	    HOLD_THROUGH_DEF=$(METAL_PNR_DIR)/$(METAL_FINAL_STAGE).def \
+	    HOLD_THROUGH_SPEF_FF=$(METAL_SIGNOFF_OUT)/parasitics/FF.spef \
+	    HOLD_THROUGH_SPEF_SS=$(METAL_SIGNOFF_OUT)/parasitics/SS.spef \
+	    HOLD_THROUGH_NAMES=$(METAL_DIR)/hold_touched/names.txt
+
+.PHONY: metal-hold-touched
