@@ -124,14 +124,15 @@ SIGNOFF_DEF := $(PNR_DIR)/$(PNR_FINAL_STAGE).def
 
 # The releases are built first in four chains side by side: releases 1.0,
 # 1.1 and 1.2, each of which starts from the one before; release 1.3, whose
-# pins come from the committed pin file; release 1.4; and release 1.5. The
-# chains of 1.0 and 1.5 start once release 1.2's patched copy is synthesized,
-# which both read. The sign-offs then run in two chains (three at once ran out of
-# memory), and the project's own checks of the six releases in two more.
-# Within a chain every step runs, and a chain fails if any of its steps
-# failed. The chains of one phase share no build folder, and each writes its
-# log to build/release. The final DEFs of all six are then held against
-# their release records.
+# pins come from the committed pin file; release 1.4; and release 1.5 with
+# release 1.6, the metal ECO on its database. The chains of 1.0 and 1.5
+# start once release 1.2's patched copy is synthesized, which both read. The
+# sign-offs then run in two chains (three at once ran out of memory), and the
+# project's own checks of the seven releases in two more. Within a chain
+# every step runs, and a chain fails if any of its steps failed. The chains
+# of one phase share no build folder, and each writes its log to
+# build/release. The final DEFs of all seven are then held against their
+# release records.
 OWN_CHECKS := scan-sim reset-sim vt-report vt-paths utilization clock-report clock-tree \
               clock-gating check-floorplan overflow-sim
 

@@ -20,6 +20,9 @@ release 1.0. DR-29 to DR-32 come from a reading of release 1.1 for release
 1.2 GHz speed grade, and DR-38 to DR-43 come from a reading of release 1.2.
 DR-54 to DR-58 are faults of the plan of release 1.5, found in its review,
 and DR-59 to DR-63 come from a reading of release 1.4 for release 1.5.
+DR-64 is the change request of release 1.6, DR-65 to DR-69 come from a
+reading of release 1.5 for release 1.6, and DR-70 to DR-76 are faults of
+that change request, found in its review.
 Every fix is part of the Steppe-EQF specification or the interface
 specification. The findings are listed in the next table. Bench
 runs are named by their ``test=`` value, and model tests are in
@@ -716,6 +719,133 @@ runs are named by their ``test=`` value, and model tests are in
        The plan missed on the SRAM interface (226 against 171), the
        top-level class, which is the write data to the SRAMs (201 against
        60, DR-61), and the other units (177 against 34).
+   * - DR-64
+     - Software that polls STATUS sees SOLVED but must read RESULT_COUNT,
+       which copies the result set into the shadow, to learn whether the
+       newest solve faulted.
+     - medium
+     - STATUS.LAST_FAULT, bit 9, copies ``status_result_fault`` (interface
+       specification, revision 1.6, section 6.2). The frozen RTL of
+       release 1.5 changes, because the field needs a new term in the
+       read data, and the change is made as a metal-only ECO with one spare
+       cell. The RTL and bench changes are patches applied to a copy.
+     - Bench runs ``test=fault`` and ``test=reset_fabric`` with
+       ``eco/last_fault_bench.patch``; ``make metal-bench-unpatched`` and
+       ``make metal-bench-shadow`` fail as they must (runs/mutants.rst,
+       section 7). Cone proof ``make metal-cone-proof``; sign-off ``equiv``
+       and ``rtl`` of run MS1.
+   * - DR-65
+     - Release run R7 ended with exit status 2, because the out-of-memory
+       killer stopped release 1.2's sign-off while a static-drop reading
+       ran beside the release run.
+     - medium
+     - The release run of release 1.6 runs alone on the machine from start
+       to end under ``scripts/memory_peak.sh``, which records the peak
+       memory in use and any out-of-memory kill.
+     - Release run R8 (``runs/release_1.6.rst``).
+   * - DR-66
+     - The reading that found the SRAM write paths repaired to 37.8 to
+       43.4 ps of hold at FF was made on trial AT1, not on the released
+       layout, and 923 hold buffers are 1.6 times the plan.
+     - low
+     - The reading is repeated on release 1.5's final DEF with sign-off's
+       parasitics, and the record states what a later layout changes in
+       hold repair. The ECO's touched paths are read for hold at FF.
+     - Run AH1 (``runs/metal_03_hold_reading.rst``): 398 buffers on the
+       write paths, worst 18.4 ps and median 36.4 ps at FF, 125 buffers
+       removable at a 10 ps margin. ``make metal-hold-touched`` on run MS1
+       (``runs/metal_02_layout.rst``).
+   * - DR-67
+     - The specification says each pixel input register stands within
+       20 um of its pin, while release 1.5 places the first cells behind
+       four pixel inputs 57 to 64 um away.
+     - medium
+     - The specification states per release what holds for those
+       distances (section 18.2), and the integration notes give the
+       Liberty arcs of those ports (section 14.10). The next layout of the
+       block places every input register within the rule.
+     - ``make pixel-ports`` on the six released layouts: the data
+       registers keep the rule in releases 1.0 to 1.4, and the tuser and
+       tvalid registers are 59.5 to 141.3 um away in every release.
+       ``make pixel-arcs``.
+   * - DR-68
+     - 43 of release 1.5's 44 spare flops stand behind a clock gate, and no
+       table said which flop can serve which fix.
+     - low
+     - The integration notes list the spare flops by clock domain and gate
+       enable (section 14.9), and the release notes of release 1.6 list the
+       spares used and those left.
+     - ``make spare-flops``: 43 flops behind 27 gates and ``spare_06_flop``
+       on a free-running ``hclk`` leaf; ``make spare-flops-bad`` fails as it
+       must.
+   * - DR-69
+     - The spare check was written for an untouched set of spares.
+     - medium
+     - ``check_spares.py --used`` reads the patch's used spares and holds
+       them off their tie nets and driving a load, and ``--dont-touch``
+       reads the stages' record of the flag. The other spares keep every
+       earlier rule.
+     - ``make metal-checks`` (spare check on the ECO layout); ``make
+       spare-check-bad-used`` fails on a copy whose used spare is back on
+       its tie net.
+   * - DR-70
+     - The layers that the ECO keeps cannot be chosen before the route,
+       since the router also moves neighbouring nets and clock wiring.
+     - medium
+     - ``[frozen] layers`` lists the layers that trial MT1 of the whole ECO
+       left unchanged, and the layout record gives the reason for each
+       changed layer.
+     - Trial MT1 and run MS1: ``frozen`` passes on M7, M8, M9, V6, V7 and
+       V8, with 5 nets rerouted, all of them touched by the patch.
+   * - DR-71
+     - ``dont_touch`` on every spare and tie net stops the patch and the
+       route.
+     - medium
+     - The patch and route stages lift the flag from the used spare, its
+       tie net and, for the reconnection, its tie cell, and set it again
+       before saving. Each stage writes the state of every spare and tie
+       net.
+     - Logs of stages 1_patch and 2_route; ``make metal-checks``, whose
+       spare check reads the record of the last stage (484 of 484 set).
+   * - DR-72
+     - The first wording of LAST_FAULT gave no single value after a core
+       reset.
+     - medium
+     - After a core reset LAST_FAULT reads 0 until a solve faults, because
+       the core's reset clears its result (interface specification,
+       section 6.2).
+     - Bench run ``test=fault``: a core reset after a faulted solve reads 0
+       during the reset, then 0, 0 and 1 at the first fault of the
+       streamed swaths.
+   * - DR-73
+     - The model is locked, so the bench cannot take LAST_FAULT from a
+       changed model.
+     - low
+     - The bench patch takes LAST_FAULT from the fault that the model
+       gives for each solve, and no model patch is needed.
+     - ``lock`` passing in all seven configurations in release run R8.
+   * - DR-74
+     - A second copy step would take CI past 20 minutes.
+     - medium
+     - CI runs release 1.6's copy (bench, coverage and mutants) in place of
+       release 1.1's, which 1.6's copy contains with one field more. The
+       release run keeps release 1.1's own step.
+     - The timed CI record of release 1.6 (``runs/release_1.6.rst``).
+   * - DR-75
+     - The whole-netlist proof of a patch did not end in release 1.1.
+     - medium
+     - The patch is proved on the cone of ``hrdata[9]`` with the registers
+       as cut points, before the layout, and the whole netlist rests on
+       sign-off's ``equiv`` and ``rtl``.
+     - ``make metal-cone-proof`` (2^18 assignments of 18 cut points) and
+       ``make metal-cone-proof-bad``; ``equiv`` and ``rtl`` of run MS1.
+   * - DR-76
+     - Released documents were said to stay unchanged while findings
+       revise them.
+     - low
+     - The release notes of release 1.6 list every document that changed
+       and why.
+     - ``doc/release_1.6.rst``, section 4.
 
 2 Minor points
 ==============

@@ -1115,8 +1115,8 @@ of ``s_axis_tready`` 79 um (section 14.2). The next table gives their arcs in
 the functional models of release 1.5 against release 1.2, with the worst
 other ``s_axis_tdata`` bit at SS in release 1.5, read as in section 14.3
 (``make pixel-arcs``). Each figure is the worse of the rise and fall arcs, in
-ps, against ``core_clk``. Release 1.6 keeps the placement of release 1.5, and
-its models are not built yet.
+ps, against ``core_clk``. Release 1.6 keeps the placement of release 1.5,
+and its pixel port arcs are within 5 ps of these (section 15.2).
 
 =====================  ======================  ======  ======  ======  ======
 Port                   Arc                     1.2 SS  1.5 SS  1.2 FF  1.5 FF
@@ -1139,3 +1139,81 @@ The chip must hold every pixel input for 235.6 ps at SS and 119.3 ps at FF
 after the ``core_clk`` edge at the macro pin, against 152.0 and 92.3 ps for
 release 1.2, and must accept ``s_axis_tready`` up to 638.0 ps after that edge
 at SS.
+
+
+15 Release 1.6
+==============
+
+15.1 Views and the new field
+----------------------------
+
+Release 1.6 is release 1.5 with one register field more, STATUS.LAST_FAULT
+at bit 9 (interface specification, revision 1.6, section 6.2), made as a
+metal-only change of release 1.5's layout. Every cell of release 1.5 keeps
+its master and its place, so the chip takes the abstract of release 1.5
+unchanged: ``metal/views/eqf_top.lef`` is byte for byte
+``area/views/eqf_top.lef``, and so is the chain description. The views are
+in ``metal/views/`` and in ``build/metal/views`` after ``make metal-views``.
+Every budget, clock, reset, mode and figure of section 14 holds, except
+those given below. Software that reads STATUS bit 9 in release 1.5 gets 0,
+and in release 1.6 the fault of the newest solve that the status transfer
+carried.
+
+15.2 Figures that moved
+-----------------------
+
+The next table gives the figures of release 1.6 (run MS1) that differ from
+those of release 1.5 (run AS1). Setup, power, clock power, clock insertion,
+clock slew, IR drop and the cell count are unchanged.
+
+==================================  ===============  ===============
+Figure                              Release 1.5      Release 1.6
+==================================  ===============  ===============
+Hold, func FF                       +5.6 ps          +6.3 ps
+Hold, func SS                       +15.6 ps         +16.1 ps
+``hrdata[9]`` clock to output,      672.5 ps         706.5 ps
+late, SS
+``hrdata[9]`` clock to output,      338.5 ps         351.9 ps
+late, FF
+Wire length                         255,251 um       255,297 um
+==================================  ===============  ===============
+
+Every other port group of the functional models moves by less than 5 ps
+(``make port-arc-diff`` at a limit of 5 ps). The ``hrdata[9]`` arc now
+passes through one more cell and also reads ``status_result_fault``; its
+budget of section 6.1 still holds at sign-off.
+
+15.3 Changed masks
+------------------
+
+The change is in the wiring of five nets. The masks of M1, V1, M2, V2, M3,
+V3, M4, V4, M5, V5 and M6 change. The masks of M7, V6, M8, V7, M9 and V8,
+which carry the top signal layer and the power grid, and every base layer
+(wells, implants, active, gate and V0) are those of release 1.5. The
+reason for each changed layer is given in the layout record of release 1.6.
+
+15.4 Spare cells used and left
+------------------------------
+
+Release 1.6 uses one spare, ``spare_07_oa21`` of cluster 7, at x =
+143.208 um, y = 9.720 um. It left its tie net and now stands between the
+read data logic of ``hrdata[9]`` and its output inverter. The next table
+gives the spares left for a later fix.
+
+===========  ===========  ====  =====
+Kind         Cell         Used  Left
+===========  ===========  ====  =====
+tie          TIELOx1      0     44
+inv          INVx2        0     44
+buf          BUFx2        0     44
+nand2        NAND2x1      0     44
+nor2         NOR2x1       0     44
+ao21         AO21x1       0     44
+oa21         OA21x2       1     43
+ao22         AO22x1       0     44
+xor2         XOR2x1       0     44
+flop         SDFHx1       0     44
+===========  ===========  ====  =====
+
+Cluster 7 keeps its other nine cells, and its tie net still ties their
+inputs. The spare flops are those of section 14.9.

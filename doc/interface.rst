@@ -408,10 +408,23 @@ Bit    Field           Meaning
 5      OVERFLOW        Sticky, an accumulator overflowed in a swath
 6      CLEAR_PENDING   A captured CLEAR_LAGS waits for a valid swath
 8      SOLVED          A solve has ended since core reset
+9      LAST_FAULT      The newest solve that the status carried faulted
+                       (from revision 1.6)
 =====  ==============  ==================================================
 
-WIDTH holds a meaningful value only for a swath whose first line met the
-framing rules.
+Bits [31:10], 7 and 3 read 0. WIDTH holds a meaningful value only for a
+swath whose first line met the framing rules.
+
+LAST_FAULT is the FAULT of the result set that the status transfer carried
+last, so software that polls STATUS learns whether the newest solve faulted
+without reading RESULT_COUNT. It reads 1 from the status transfer that
+carries a faulted solve until one carries a solve that did not fault. It
+reads 0 before the first solve's status arrives and in a reset of either
+domain. After a fabric reset alone it returns with the next status transfer
+of the core. After a core reset it reads 0 until a solve faults, because the
+core's reset clears its result. A STATUS read copies nothing into the result
+shadow, and RESULT_STATUS keeps describing the solve that the last
+RESULT_COUNT read named.
 
 6.3 RESULT_STATUS
 -----------------
@@ -591,6 +604,7 @@ Revision  Release      Change
 1.0       1.0          First release
 1.1       1.1          RESULT_STATUS.FAULT_COLUMN, bits [7:4] (sections 6.1,
                        6.3 and 7)
+1.6       1.6          STATUS.LAST_FAULT, bit 9 (section 6.2)
 ========  ===========  ======================================================
 
 Release 1.4 keeps revision 1.1. It holds the line buffer in three 256x128
@@ -600,3 +614,9 @@ SRAMs in place of six 256x64 SRAMs, as the specification gives in sections
 and every latency in cycles are those of release 1.1. Lines of 64 to 4,096
 pixels are accepted as before (section 3). The ID register reads as in
 release 1.1, so software cannot tell the two releases apart.
+
+Releases 1.2, 1.3 and 1.5 also keep revision 1.1. Revision 1.6 belongs to
+release 1.6, a metal-only change of release 1.5, and adds STATUS.LAST_FAULT.
+Every port and its timing, every other register and field, every response
+and every latency in cycles are those of revision 1.1, and the ID register
+reads as before.

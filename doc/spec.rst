@@ -393,6 +393,12 @@ set. The fault column travels with the fault flag of the same solve. It does
 not reach the coefficient bus, and ``coef_fault`` and the holding of the
 previous coefficients are unchanged.
 
+From revision 1.6, STATUS.LAST_FAULT gives the fault flag of the newest
+solve that the status transfer has carried into the fabric domain
+(``status_result_fault``), so software that polls STATUS sees whether that
+solve faulted without a RESULT_COUNT read (interface specification, section
+6.2). The bit follows the rules of the other copies of core state in STATUS.
+
 
 7 Latency
 =========
@@ -784,6 +790,12 @@ sets ``dont_touch`` on every spare and fails when one changes, and a check
 of the final layout fails when a spare is missing, moved, resized or
 loaded, when an input floats, when a spare flop's clock is not a driven
 clock net, or when a point is more than 15 um from a cluster.
+
+Release 1.6 uses one spare, ``spare_07_oa21``, which leaves its tie net and
+takes three signal nets and a new output net. Its master, place and
+``dont_touch`` stay as they were. The check of the final layout reads the
+used spares from the patch, fails when a used spare is still on a tie net or
+drives nothing, and holds the 439 others to the rules above.
 
 
 14 Floorplan
@@ -1439,6 +1451,7 @@ speed grade on the outline and pins of 1.2. Revision 1.4 describes release
 held in three 256x128 SRAMs, laid out on the outline and pins of 1.2.
 Revision 1.5 describes release 1.5, release 1.2 laid out again on a smaller
 outline with its pins on their released edges in their released order.
+Revision 1.6 describes release 1.6, a metal-only change of release 1.5.
 
 ========  ===========  ======================================================
 Revision  Release      Change
@@ -1466,4 +1479,17 @@ Revision  Release      Change
                        16.5 and 17). New abstract with every pin on its
                        released edge in its released order. No change of
                        function, port, budget or latency in cycles
+1.6       1.6          STATUS.LAST_FAULT (section 6.4; interface
+                       specification, section 6.2), made in the metal and
+                       via layers of release 1.5 with one spare cell
+                       (section 13). Statement of the pixel input distances
+                       per release (section 18.2). No change of port,
+                       budget, timing target or latency in cycles
 ========  ===========  ======================================================
+
+Release 1.6 keeps every cell of release 1.5 in its place, with its master,
+and changes only the wiring. The patch takes ``spare_07_oa21`` of cluster 7
+between the read data logic of ``hrdata[9]`` and its output inverter, and
+routes the five nets that it touches. The masks of M1 to M6 and V1 to V5
+change, and those of M7 to M9, V6 to V8 and every base layer stay those of
+release 1.5. The 439 spare cells left stand as release 1.5 placed them.

@@ -64,3 +64,7 @@ AI1,a5c9c7b,2026-12-25,reading,2,,,,,,,,"static drop by rail on the final DEFs o
 C5,5c9b153,2026-12-25,ci,2,,,,,,,,".ci/run on a clean clone of the release commit of 1.5 with an empty home and the machine otherwise idle: 26 passed 0 failed in 1046 s; 1.5 setup at SS after the stitch +26.8 ps; its 7_restitch.def equal to A1's"
 R7,5c9b153,2026-12-25,signoff,2,39853,7052.1,0.0,0.0,5.6,0,0,"release run of 1.5: make signoff from a clean checkout with the lock beside it in 5648 s, exit 2: release 1.2's sign-off killed by the out-of-memory killer while run AI1 ran beside it; 1.0 1.1 1.3 OPEN (mutants); 1.4 PASS (31 passed); 1.5 OPEN (mutants alone, 30 passed, record against AS1 passes); six release checksums OK; every own check passes"
 R7b,5c9b153,2026-12-25,signoff,2,,,,,,,,"make power-signoff again alone in R7's folder after its second chain ended: 920 s exit 0; SIGNOFF OPEN eqf-power, 29 passed, open mutants and goal power_mw (33.724 mW) as released; lock and record pass"
+AH1,1482487,2026-12-25,reading,2,,,,,,,,"hold on release 1.5's final DEF with AS1's parasitics: 398 of 923 hold buffers on the SRAM write-data paths, worst 18.4 ps and median 36.4 ps at FF; 125 removable at a 10 ps margin by a what-if in the timer (hold 5.6 ps FF and setup 22.5 ps SS kept)"
+MT1,1482487,2026-12-25,eco,2,39853,7052.1,0.0,0.0,5.9,0,0,"release 1.6 ECO trial on release 1.5's final database: spare_07_oa21 patched, 5 touched nets routed on M2-M7 with 0 router violations; signoff --only frozen: 9 of 9 passed, 0 cells added/removed/resized/moved, nets_rerouted 5; M7 M8 M9 V6 V7 V8 unchanged"
+MT2,1482487,2026-12-25,eco,2,39853,7052.1,,,,,1091,"MT1 with the route held to M2-M5 to keep M6 and V5: 1091 router violations, stage stopped; not used"
+MS1,1482487,2026-12-25,signoff,2,39853,7052.1,0.0,0.0,6.3,0,0,"release 1.6 whole sign-off --record of MT1: SIGNOFF OPEN, 29 passed, only mutants open on its row (25 of 30); frozen base_layers, clock_tree, pins, pin_order, outline and 6 layers pass with 5 nets rerouted; setup +22.5 ps SS; power 33.586 mW; peak memory 18.7 GB"

@@ -71,6 +71,24 @@ eqf-fast,setup_slack_ns,0.025518
 eqf-fast,synth_cells,37732
 eqf-fast,timed_endpoints,42742
 eqf-fast,wire_length_um,265789
+eqf-metal,bench_coef_latency_cycles,2603
+eqf-metal,bench_cycles,19719
+eqf-metal,bench_latency_one_cycles,1366
+eqf-metal,bench_pixel_pairs_per_cycle,2
+eqf-metal,bench_ready_after_core_reset_cycles,11
+eqf-metal,cell_area_um2,7052.08
+eqf-metal,core_area_um2,16493.3
+eqf-metal,die_area_um2,17060.6
+eqf-metal,excepted_endpoints,708
+eqf-metal,exceptions,14
+eqf-metal,hold_slack_ns,0.006303
+eqf-metal,max_delays_ns,0.941
+eqf-metal,period_ns,0.941
+eqf-metal,power_mw,33.5863
+eqf-metal,setup_slack_ns,0.022467
+eqf-metal,synth_cells,35689
+eqf-metal,timed_endpoints,42742
+eqf-metal,wire_length_um,255297
 eqf-power,bench_coef_latency_cycles,2603
 eqf-power,bench_cycles,19719
 eqf-power,bench_latency_one_cycles,1366
