@@ -187,11 +187,11 @@ release-build-1.5: release-power-synth
 
 release-signoff-a:
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
-	@$(call chain_run,$@,signoff-1.0 eco-signoff fast-signoff metal-signoff)
+	@$(call chain_run,$@,signoff-1.0 eco-signoff fast-signoff)
 
 release-signoff-b:
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
-	@$(call chain_run,$@,power-signoff ram128-signoff area-signoff)
+	@$(call chain_run,$@,power-signoff ram128-signoff area-signoff metal-signoff)
 
 release-checks:
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
