@@ -742,7 +742,9 @@ runs are named by their ``test=`` value, and model tests are in
      - The release run of release 1.6 runs alone on the machine from start
        to end under ``scripts/memory_peak.sh``, which records the peak
        memory in use and any out-of-memory kill.
-     - Release run R8 (``runs/release_1.6.rst``).
+     - Release run R8 (``runs/release_1.6.rst``): 7,386 s alone, exit 0,
+       peak memory in use 46.5 of 48.3 GB, no out-of-memory kill, so two
+       sign-offs at once fit for seven releases.
    * - DR-66
      - The reading that found the SRAM write paths repaired to 37.8 to
        43.4 ps of hold at FF was made on trial AT1, not on the released
@@ -830,7 +832,9 @@ runs are named by their ``test=`` value, and model tests are in
      - CI runs release 1.6's copy (bench, coverage and mutants) in place of
        release 1.1's, which 1.6's copy contains with one field more. The
        release run keeps release 1.1's own step.
-     - The timed CI record of release 1.6 (``runs/release_1.6.rst``).
+     - CI run C6 alone on the machine (``runs/release_1.6.rst``): 26 steps
+       passed in 1,004 s; release 1.6's copy and bench took 132 s, against
+       146 s for release 1.1's in run C5.
    * - DR-75
      - The whole-netlist proof of a patch did not end in release 1.1.
      - medium

@@ -28,6 +28,12 @@ are patches in ``eco/`` applied to a copy of the tree after those of release
 ``signoff/eqf_metal.toml`` (design ``eqf-metal``), and its views are in
 ``metal/views/``.
 
+The release commit is 3e7e428. Its release run R8 (``make signoff`` from a
+clean checkout, alone on the machine, 7,386 s) rebuilt all seven releases to
+their recorded final DEFs, release 1.6 as an ECO on the rebuilt release 1.5
+database, and gave release 1.6 SIGNOFF OPEN on its mutants row alone, with
+30 checks passed.
+
 
 2 Changes
 =========

@@ -175,6 +175,10 @@ Placed cells                       39,853           39,853
 Wire length                        255,251 um       255,297 um
 =================================  ===============  ===============
 
+The bench's eleven runs took 8.3 s of simulator wall time together in MS1
+(11.2 s in AS1), within sign-off's 40 s, with the LAST_FAULT checks and the
+added reads of the fault and reset runs.
+
 The project's checks passed on the ECO layout (``make metal-checks``): scan
 shift through all eight chains (1,543 cycles), the four-state reset runs on
 the RTL, the synthesized netlist and the ECO netlist, the Vt mix and the Vt

@@ -68,3 +68,5 @@ AH1,1482487,2026-12-25,reading,2,,,,,,,,"hold on release 1.5's final DEF with AS
 MT1,1482487,2026-12-25,eco,2,39853,7052.1,0.0,0.0,5.9,0,0,"release 1.6 ECO trial on release 1.5's final database: spare_07_oa21 patched, 5 touched nets routed on M2-M7 with 0 router violations; signoff --only frozen: 9 of 9 passed, 0 cells added/removed/resized/moved, nets_rerouted 5; M7 M8 M9 V6 V7 V8 unchanged"
 MT2,1482487,2026-12-25,eco,2,39853,7052.1,,,,,1091,"MT1 with the route held to M2-M5 to keep M6 and V5: 1091 router violations, stage stopped; not used"
 MS1,1482487,2026-12-25,signoff,2,39853,7052.1,0.0,0.0,6.3,0,0,"release 1.6 whole sign-off --record of MT1: SIGNOFF OPEN, 29 passed, only mutants open on its row (25 of 30); frozen base_layers, clock_tree, pins, pin_order, outline and 6 layers pass with 5 nets rerouted; setup +22.5 ps SS; power 33.586 mW; peak memory 18.7 GB"
+C6,3e7e428,2026-12-25,ci,2,,,,,,,,"make ci on a clean clone of the release commit of 1.6 with an empty home and the machine otherwise idle: 26 passed 0 failed in 1004 s; release 1.6's copy 4 s and its bench, coverage and mutants 128 s in place of release 1.1's"
+R8,3e7e428,2026-12-25,signoff,2,39853,7052.1,0.0,0.0,6.3,0,0,"release run of 1.6: make signoff from a clean checkout with the lock beside it, alone on the machine, 7386 s, exit 0; peak memory in use 46.5 of 48.3 GB at 2599 s, no out-of-memory kill; 1.4 PASS; 1.0 1.1 1.3 1.5 1.6 OPEN on mutants, 1.2 on mutants and power; lock and record pass in all seven; seven release checksums OK; every own check passes"
