@@ -183,6 +183,15 @@ set max_slew_margin        10
 set max_cap_margin         10
 set max_displacement       {40 10}
 
+# Ports whose first registers are placed beside their pins ahead of global
+# placement and then held there (glob patterns): the sequential cells that an
+# input reaches through logic, the register behind an output through buffers
+# and inverters, and an output's own driver where no register stands behind
+# it within reach. Each cell stands within port_register_reach um of its
+# pin, in x plus y, from pin centre to cell centre.
+set port_register_ports    {}
+set port_register_reach    10.0
+
 # ============================================================================
 # Spare cells
 # ============================================================================
@@ -230,6 +239,10 @@ set hold_margin            15
 # 1 stitches the scan chains again after the tree, from the built leaves and
 # their arrivals, in a stage of its own ahead of hold repair
 set scan_restitch          0
+# Spare flops on free-running leaves, each entry {DOMAIN UNIT}: the spare
+# flop nearest to an ungated register of that unit in that clock domain takes
+# that register's leaf. The other spare flops take their nearest register's.
+set spare_free_running     {}
 
 # ============================================================================
 # Routing
@@ -240,6 +253,8 @@ set route_signal_layers    M2-M7
 set route_adjustment       0.25
 set route_seed             0
 set route_setup_margin     5
+# Hold margin of the repair on the global routes; empty takes hold_margin
+set route_hold_margin      {}
 set rcx_rules              $platform_dir/rcx_patterns.rules
 
 # Setup slack on the global routes below which the stage ends before the

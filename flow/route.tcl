@@ -30,7 +30,7 @@ report_stage 8_route_global [clocked_scenes]
 global_route -start_incremental
 repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin [expr {$route_hold_margin eq "" ? $hold_margin : $route_hold_margin}]
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental
 

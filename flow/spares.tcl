@@ -447,6 +447,64 @@ proc spare_clock_trace {net} {
   return [list "" $gates]
 }
 
+# Spare flops on free-running leaves (spare_free_running): for each entry
+# {DOMAIN UNIT}, the spare flop nearest to an ungated register of the unit in
+# that domain, with that register's clock pin and distance, as a dict by
+# spare flop. A spare flop serves one entry at most.
+proc spare_free_running_leaves {leaves} {
+  global spare_free_running
+  set block [ord::get_db_block]
+  set chosen [dict create]
+  if {[llength $spare_free_running] == 0} {
+    return $chosen
+  }
+
+  set spare_flops {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      lappend spare_flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+    }
+  }
+
+  foreach entry $spare_free_running {
+    lassign $entry domain unit
+    set registers {}
+    foreach pin $leaves {
+      set iterm [lindex $pin 2]
+      if {![string match "$unit.*" [[$iterm getInst] getName]]} {
+        continue
+      }
+      lassign [spare_clock_trace [$iterm getNet]] port gates
+      if {$port eq $domain && [llength $gates] == 0} {
+        lappend registers $pin
+      }
+    }
+    if {[llength $registers] == 0} {
+      flow_fail "unit $unit has no ungated register on a leaf of $domain"
+    }
+    set best {}
+    foreach flop $spare_flops {
+      lassign $flop x y inst
+      if {[dict exists $chosen [$inst getName]]} {
+        continue
+      }
+      lassign [spare_nearest_clock $x $y $registers] iterm distance
+      if {[llength $best] == 0 || $distance < [lindex $best 1]} {
+        set best [list $iterm $distance $inst]
+      }
+    }
+    if {[llength $best] == 0} {
+      flow_fail "no spare flop is left for the free-running leaf of $unit on $domain"
+    }
+    lassign $best iterm distance inst
+    dict set chosen [$inst getName] [list $iterm $distance]
+    puts [format "spares: %s takes the free-running %s leaf of %s, %.2f um away" \
+      [$inst getName] $domain [[$iterm getInst] getName] [expr {$distance / [$block getDbUnitsPerMicron]}]]
+  }
+  return $chosen
+}
+
 # Each spare flop takes the leaf net of the nearest register, a net of the
 # built tree that clocks registers, and only then becomes dont_touch. Its
 # data, scan input and scan enable stay on the cluster's tie net, so it
@@ -471,6 +529,8 @@ proc connect_spare_clocks {{report_file ""}} {
     flow_fail "no register clock net is driven by a cell of the tree"
   }
 
+  set free_running [spare_free_running_leaves $leaves]
+
   set lines {}
   set flops 0
   set gated 0
@@ -486,8 +546,12 @@ proc connect_spare_clocks {{report_file ""}} {
       }
     }
     set box [$inst getBBox]
-    lassign [spare_nearest_clock [expr {([$box xMin] + [$box xMax]) / 2}] \
-      [expr {([$box yMin] + [$box yMax]) / 2}] $leaves] leaf_iterm distance
+    if {[dict exists $free_running [$inst getName]]} {
+      lassign [dict get $free_running [$inst getName]] leaf_iterm distance
+    } else {
+      lassign [spare_nearest_clock [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}] $leaves] leaf_iterm distance
+    }
     set leaf [$leaf_iterm getNet]
     if {[$clock_iterm getNet] ne $leaf} {
       if {[$clock_iterm getNet] ne "NULL"} {
