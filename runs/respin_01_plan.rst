@@ -134,70 +134,78 @@ adds a buffer for margin alone.
 ---------------------------
 
 Run AH2 read release 1.5's hold buffers outside the write data paths on
-its final layout at FF (one corner a session, the final DEF with sign-off's
-parasitics), with the stage that inserted each buffer taken from the
-netlists of the hold stage and the route stage. For each class it then took
-out buffers, the smallest delay first, as long as every endpoint that a
-buffer serves keeps the scheme's margin, as AH1 did for the write paths.
-The next table gives the result; "needed at 6 ps" is that selection.
+its final layout (the final DEF with sign-off's parasitics, one corner a
+session, the shift mode with its D pins timed as sign-off times them), with
+the stage that inserted each buffer taken from the netlists of the hold
+stage and the route stage. For each class it then took out buffers, the
+smallest delay first, first against the hold stage's placement estimate at
+0 ps and then against the extraction at 6 ps, as long as every endpoint that
+a buffer serves keeps that margin, as AH1 did for the write paths. The
+selection was checked in the timer with the removed buffers at zero delay.
+The next table gives the result; "needed" is that selection.
 
-=============================  =====  =====  =====  =========  ======================================
-Class (``make hold-split``)    1.5    Hold   Route  Needed at  Cause read
-                                      stage  stage  6 ps
-=============================  =====  =====  =====  =========  ======================================
-Write data paths (AH1)         398    256    122    about 240  SRAM clock late against the queue
-                                                               clock by the derate on unshared
-                                                               branches, repaired twice
-Synchronizers and crossings    188    153    33     2          Shift scenes, in which the two clocks
-                                                               are related, at a 10 ps margin on
-                                                               placement estimates
-SRAM interface, other pins     25     10     15     19         Read data and enables, SRAM clock
-                                                               against the line-buffer registers
-Functional, other units        134    34     98     12         Route stage's margin: ``hwdata``,
-                                                               ``pending_lambda``, products
-Functional, top level, other   4      2      2      2          Port buffers in front of the pixel
-                                                               registers
-Functional, ``u_line_buffer``  43     0      43     0          Route stage's margin on read data
-Functional, ``u_pixel_in``     93     80     13     34         Pixel ports against the mean clock
-                                                               arrival, leaf skew 22 to 30 ps
-Scan shift (to SI)             36     21     15     13         Hops between leaves
-No load found                  2      0      2      0          Port buffers
-All                            923    556    343    about 322
-=============================  =====  =====  =====  =========  ======================================
+=============================  =====  =====  =====  ======  ======================================
+Class (``make hold-split``)    1.5    Hold   Route  Needed  Cause read
+                                      stage  stage
+=============================  =====  =====  =====  ======  ======================================
+Write data paths (AH1)         398    256    122    about   SRAM clock late against the queue
+                                                    240     clock by the derate on unshared
+                                                            branches, repaired twice
+Synchronizers and crossings    188    153    33     116     Shift mode, in which the two clocks are
+                                                            related: ``cfg_lambda`` and ``cfg_k``
+                                                            captured 55 ps after launch at FF
+SRAM interface, other pins     25     10     15     19      Addresses and chip enables, SRAM clock
+                                                            29 ps later and its 50 ps hold time
+Functional, other units        134    34     98     12      Route stage's margin on global routes
+                                                            (``store_lambda``, ``snapshot``,
+                                                            ``lane_sum``), and ``hwdata`` ports
+Functional, top level, other   4      2      2      2       SRAM enables from ``queue_select``
+Functional, ``u_line_buffer``  43     0      43     0       Route stage's margin on read data
+Functional, ``u_pixel_in``     93     80     13     34      Pixel data ports against the mean
+                                                            clock arrival, capture 23.6 ps later
+Scan shift (to SI)             36     21     15     13      ``scan_in`` ports and hops between
+                                                            tree branches
+No load found                  2      0      2      0       ``scan_out[7]`` port buffer
+All                            923    556    343    about
+                                                    436
+=============================  =====  =====  =====  ======  ======================================
 
 The selection keeps every buffer at its place and delay, so a new layout
 whose repair works on estimates will insert more than it: each estimate
 reads some paths worse than the extraction, and each buffer adds a whole
-step. The crossings class is taken with caution, since its buffers serve
-the shift scenes of the flow, which free the scan enable, and the
-selection read them with sign-off's shift constraints. The plan's figure
-for each class below is the needed count with room for that, and the
-classes kept above release 1.5's plan are the write data paths, the other
-SRAM pins and the line buffer.
+step. The plan's figure for each class below is the needed count with room
+for that. AH2 did not model the global routes, on which release 1.5 read
+the other units and the line buffer 11 to 17 ps lower than the placement;
+a repair there at 0 ps could add up to about 140 buffers that the plan
+does not hold.
 
-=============================  ==========  =========  =====
-Class                          1.5's plan  Needed at  Plan
-                                           6 ps
-=============================  ==========  =========  =====
-Write data paths, SRAM and     231         about 261  305
+=============================  ==========  ======  =====
+Class                          1.5's plan  Needed  Plan
+=============================  ==========  ======  =====
+Write data paths, SRAM and     231         261     305
 top-level classes
-Synchronizers and crossings    174         2          90
-Functional, other units        34          12         30
-Functional, ``u_line_buffer``  0           0          5
-Functional, ``u_pixel_in``     92          34         45
-Scan shift (to SI)             30          13         25
-No load found                  2           0          2
-All                            563         about 322  502
-=============================  ==========  =========  =====
+Synchronizers and crossings    174         116     140
+Functional, other units        34          12      30
+Functional, ``u_line_buffer``  0           0       5
+Functional, ``u_pixel_in``     92          34      45
+Scan shift (to SI)             30          13      25
+No load found                  2           0       2
+All                            563         436     552
+=============================  ==========  ======  =====
 
 The write data paths, with the SRAM interface and top-level classes that
 hold them, stay above release 1.5's plan because the floorplan and the
 tree keep the SRAM clocks where they are (sections 5 and 7): their need
 comes from the 13 to 24 ps timed skew at the write pins, which release
 1.5's plan had not read. The line buffer's five allow for its read data
-registers, which stand 20 to 27 ps of skew from the window registers that
-they feed. The total of 502 lies below the aim of 563 and below 798, and
-``make hold-split`` on the final netlist must give at most 502.
+registers, which stand 20 to 27 ps of skew from the registers that they
+feed. The total of 552 lies below the aim of 563 and below 798, and ``make
+hold-split`` on the final netlist must give at most 552.
+
+The first version of this table, committed with the plan, took AH2's
+figures before its shift-mode reading was complete (crossings 2, all 322,
+plan 502). The figures above are AH2's final ones and replace it; trial T1
+(section 8 of the layout record) had run by then.
 
 4 Spare cells
 =============
