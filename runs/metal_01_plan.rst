@@ -44,6 +44,14 @@ the two ``convert_result`` endpoints differ only by the choices of two
 synthesis runs, as the 3,529 others do. They keep their frozen logic, and
 sign-off's ``equiv`` and ``rtl`` checks decide them on the whole netlist.
 
+The comparison that made this table evaluated a negated input beside an AND
+wrongly (``!A * !B`` as ``!A ^ B``), so every NOR, AOI and OAI cell gave
+wrong values. With the evaluation corrected, 11,243 endpoints are equal and
+``hrdata[9]`` alone has changed; the two ``convert_result`` rows and the
+3,529 others came from the fault. The cone proof of section 5 passes with
+the corrected evaluation and still fails without the patch (run SR1 in the
+record of release 1.7's findings).
+
 3 Mapping onto the routed database
 ==================================
 

@@ -73,21 +73,47 @@ def compile_function(text):
     """Liberty Boolean function to a Python lambda over a dict of values
     and the all-ones word of their width."""
     tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[!()*+^']", text)
-    out = []
-    for token in tokens:
+    position = 0
+
+    # A negation binds to the operand after it alone, so it is written with
+    # parentheses of its own: Python's & would otherwise take the operand
+    # first and the XOR with ones would invert the product
+    def operand():
+        nonlocal position
+        if position >= len(tokens):
+            raise ValueError("function %r ends early" % text)
+        token = tokens[position]
+        position += 1
         if token == "!":
-            out.append("ones ^ ")
-        elif token == "*":
-            out.append(" & ")
-        elif token == "+":
-            out.append(" | ")
-        elif token == "^":
-            out.append(" ^ ")
-        elif token in "()":
-            out.append(token)
+            return "(ones ^ %s)" % operand()
+        if token == "(":
+            inner = expression()
+            if position >= len(tokens) or tokens[position] != ")":
+                raise ValueError("function %r has an open parenthesis" % text)
+            position += 1
+            result = "(%s)" % inner
+        elif re.match(r"[A-Za-z_]", token):
+            result = "v[%r]" % token
         else:
-            out.append(f"v[{token!r}]")
-    return eval("lambda v, ones: " + "".join(out))
+            raise ValueError("function %r has %r where an operand belongs" % (text, token))
+        while position < len(tokens) and tokens[position] == "'":
+            position += 1
+            result = "(ones ^ %s)" % result
+        return result
+
+    def expression():
+        nonlocal position
+        out = [operand()]
+        while position < len(tokens) and tokens[position] in "*+^":
+            out.append({"*": " & ", "+": " | ", "^": " ^ "}[tokens[position]])
+            position += 1
+            out.append(operand())
+        return "".join(out)
+
+    python = expression()
+    if position != len(tokens):
+        raise ValueError("function %r has %r left over" % (text, tokens[position]))
+    return eval("lambda v, ones: " + python)
 
 
 class Netlist:
