@@ -11,6 +11,7 @@ import re
 import sys
 
 SPARE = re.compile(r'^spare_(\d+)_([a-z0-9]+)$')
+CLOCK_PORTS = ('core_clk', 'hclk')
 RECORD_LINE = re.compile(r'^(spare_\S+)\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(\S+)\s+(\d+)$')
 SUMMARY_LINE = re.compile(r'^summary\s+clusters\s+(\d+)\s+cells\s+(\d+)\b')
 KIT_LEFS = ('asap7sc7p5t_28_R_1x_220121a.lef', 'asap7sc7p5t_28_L_1x_220121a.lef',
@@ -234,6 +235,50 @@ def read_used(path):
     return used
 
 
+def read_tied(path):
+    """Tie lines of an ECO patch file, and the pins that its break lines name."""
+    tied = []
+    broken = set()
+    try:
+        stream = open(path)
+    except OSError as error:
+        raise CheckError(str(error))
+    with stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.split()
+            if len(fields) > 1 and fields[0] == 'break' and '/' in fields[1]:
+                broken.add(tuple(fields[1].rsplit('/', 1)))
+            if not fields or fields[0] != 'tie':
+                continue
+            if len(fields) != 4 or fields[2] != 'net' or '/' not in fields[1]:
+                raise CheckError(f'{path}:{number}: tie line not understood: {line.strip()}')
+            inst, pin = fields[1].rsplit('/', 1)
+            tied.append((inst, pin, fields[3], number))
+    return tied, broken
+
+
+def read_free_running(path):
+    """Spare flops that must sit on an ungated leaf, with their clock port."""
+    flops = []
+    try:
+        stream = open(path)
+    except OSError as error:
+        raise CheckError(str(error))
+    with stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.split('#', 1)[0].split()
+            if not fields:
+                continue
+            if len(fields) != 2:
+                raise CheckError(f'{path}:{number}: line not understood: {line.strip()}')
+            if fields[1] not in CLOCK_PORTS:
+                raise CheckError(f'{path}:{number}: {fields[1]} is no clock domain ({", ".join(CLOCK_PORTS)})')
+            flops.append((fields[0], fields[1], number))
+    if not flops:
+        raise CheckError(f'{path} lists no spare flop')
+    return flops
+
+
 def read_dont_touch(path):
     """dont_touch state by (kind, name), and the keys listed more than once."""
     state = {}
@@ -335,10 +380,13 @@ def check(args):
         lines.append(f'used    {args.used}')
     if args.dont_touch:
         lines.append(f'dont_touch  {args.dont_touch}')
+    if args.free_running:
+        lines.append(f'free-running  {args.free_running}')
     lines.append('')
 
     # Spares that the ECO names
     used = {}
+    tied = {}
     if args.used:
         listed = set()
         for name, master, number in read_used(args.used):
@@ -350,6 +398,18 @@ def check(args):
                 faults.append(f'{name} of {args.used} (line {number}) is not in the record')
                 continue
             used[name] = master
+
+        # A used spare may keep on its tie net only the inputs that a tie line names
+        tie_lines, broken = read_tied(args.used)
+        for name, pin, net, number in tie_lines:
+            if (name, pin) in tied:
+                faults.append(f'{name}/{pin} is tied twice in {args.used} (line {number})')
+            elif name not in used:
+                faults.append(f'{name}/{pin} is tied in {args.used} (line {number}), but {name} is no used spare')
+            elif (name, pin) in broken:
+                faults.append(f'{name}/{pin} is both tied and broken in {args.used} (line {number})')
+            else:
+                tied[(name, pin)] = net
 
     def master_of(name):
         entry = components.get(name)
@@ -497,6 +557,16 @@ def check(args):
             if not sources:
                 faults.append(f'{name}/{pin} is a floating input: net {net} has no driver')
                 continue
+            if (name, pin) in tied:
+                own_tie = cluster_tie.get(record[name]['cluster'])
+                if info['use'] == 'CLOCK':
+                    faults.append(f'{name}/{pin} is a clock pin, tied in {args.used}')
+                elif tied[(name, pin)] != own_tie:
+                    faults.append(f'{name}/{pin} is tied to {tied[(name, pin)]} in {args.used}, not to the tie net '
+                                  f'of cluster {record[name]["cluster"]} ({own_tie or "none"})')
+                elif net != own_tie:
+                    faults.append(f'{name}/{pin} is tied in {args.used}, but on net {net}')
+                continue
             if net in tie_nets:
                 faults.append(f'{name}/{pin} is used but on tie net {net} of cluster {tie_nets[net]}')
                 continue
@@ -513,9 +583,76 @@ def check(args):
         if not loaded:
             faults.append(f'{name} is used but drives nothing: '
                           f'{", ".join(outputs) or "no output"}')
+        for inst, pin in sorted(tied):
+            if inst == name and macro['pins'].get(pin, {}).get('direction') != 'INPUT':
+                faults.append(f'{name}/{pin} is tied in {args.used}, but {entry["master"]} has no input {pin}')
         count = len(faults) - before
         used_rows.append((name, listed, ', '.join(inputs), ', '.join(outputs),
                           'pass' if not count else f'{count} fault(s)'))
+
+    # Free-running spare flops
+    free_rows = []
+    if args.free_running:
+        from layout_nets import LayoutError
+        from spare_flops import TraceError, trace_clock
+
+        class ClockView:
+            def master(self, inst):
+                return components[inst]['master']
+
+            def net_of(self, inst, pin):
+                return pin_net.get((inst, pin))
+
+            def driver(self, net):
+                found = drivers(net)
+                if len(found) != 1:
+                    raise LayoutError(f'net {net} has {len(found)} drivers')
+                return found[0]
+
+        view = ClockView()
+        memo = {}
+        seen = set()
+        for name, domain, number in read_free_running(args.free_running):
+            if name in seen:
+                faults.append(f'{name} is listed twice in {args.free_running} (line {number})')
+                continue
+            seen.add(name)
+            macro = master_of(name)
+            clock_pins = sorted(pin for pin, info in macro['pins'].items() if info['use'] == 'CLOCK') if macro else []
+            if name not in record:
+                faults.append(f'{name} of {args.free_running} (line {number}) is not in the record')
+                free_rows.append((name, domain, '', '', 'not in the record'))
+                continue
+            if name not in components:
+                faults.append(f'{name} of {args.free_running} is missing from the layout')
+                free_rows.append((name, domain, '', '', 'missing'))
+                continue
+            if len(clock_pins) != 1:
+                faults.append(f'{name} of {args.free_running} is {components[name]["master"]}, no flop')
+                free_rows.append((name, domain, '', '', 'no flop'))
+                continue
+            pin = clock_pins[0]
+            net = pin_net.get((name, pin))
+            before = len(faults)
+            port, gates, cells = None, [], 0
+            if net is None:
+                faults.append(f'{name}/{pin} is a floating clock pin: no net')
+            else:
+                try:
+                    port, gates, cells = trace_clock(view, None, net, memo)
+                except TraceError as error:
+                    faults.append(f'{name}/{pin} on net {net} is traced to no clock port: {error}')
+            if port is not None and port != domain:
+                faults.append(f'{name}/{pin} on net {net} is clocked from port {port}, '
+                              f'listed on {domain} in {args.free_running}')
+            if gates:
+                more = f', and {len(gates) - 1} more gate(s)' if len(gates) > 1 else ''
+                faults.append(f'{name}/{pin} on net {net} is behind clock gate {gates[0]} '
+                              f'({components[gates[0]]["master"]}), listed as free-running on {domain}{more}')
+            count = len(faults) - before
+            free_rows.append((name, domain, f'{pin} {net or "open"}',
+                              f'{port or "none"}, {cells} tree cell(s), {len(gates)} gate(s)',
+                              'pass' if not count else f'{count} fault(s)'))
 
     # Netlist
     if args.netlist:
@@ -636,18 +773,28 @@ def check(args):
             lines.append('  ' + '  '.join(f'{row[column]:<{widths[column]}}' for column in range(4)) + f'  {row[4]}')
     if args.dont_touch:
         lines.append(f'dont_touch set on {kept} of {len(wanted)}: {len(record)} spare cells and {len(tie_nets)} tie nets')
+    if args.free_running:
+        lines.append('')
+        lines.append(f'{len(free_rows)} spare flop(s) listed as free-running, each traced from its clock pin '
+                     f'through buffers and inverters to the clock port:')
+        table = [('instance', 'domain', 'clock', 'trace', 'result')] + free_rows
+        widths = [max(len(row[column]) for row in table) for column in range(4)]
+        for row in table:
+            lines.append('  ' + '  '.join(f'{row[column]:<{widths[column]}}' for column in range(4)) + f'  {row[4]}')
     lines.append('')
     for fault in faults:
         lines.append(f'FAIL {fault}')
+    free_note = f', {len(free_rows)} listed flop(s) on ungated leaves of their own clock' if args.free_running else ''
     if faults:
         lines.append(f'spare-check: FAIL, {len(faults)} fault(s)')
     elif used:
-        lines.append(f'spare-check: PASS, {len(record)} spares as recorded, {len(used)} used and connected, '
+        tied_note = f' ({len(tied)} input(s) tied as listed)' if tied else ''
+        lines.append(f'spare-check: PASS, {len(record)} spares as recorded, {len(used)} used and connected{tied_note}, '
                      f'{len(record) - len(used)} unused with inputs tied and outputs unloaded'
-                     f'{", dont_touch set" if args.dont_touch else ""}')
+                     f'{", dont_touch set" if args.dont_touch else ""}{free_note}')
     else:
         lines.append(f'spare-check: PASS, {len(record)} spares as recorded, inputs driven, outputs unloaded'
-                     f'{", dont_touch set" if args.dont_touch else ""}')
+                     f'{", dont_touch set" if args.dont_touch else ""}{free_note}')
     return lines, not faults
 
 
@@ -660,6 +807,7 @@ def main():
     parser.add_argument('--max-distance', type=float, default=15.0)
     parser.add_argument('--used', metavar='PATCH')
     parser.add_argument('--dont-touch', metavar='REPORT')
+    parser.add_argument('--free-running', metavar='LIST')
     parser.add_argument('--report')
     args = parser.parse_args()
     try:

@@ -171,12 +171,17 @@ SPARE_USED         ?=
 SPARE_DONT_TOUCH   ?=
 SPARE_ECO_OPTIONS  := $(if $(SPARE_USED),--used $(SPARE_USED)) $(if $(SPARE_DONT_TOUCH),--dont-touch $(SPARE_DONT_TOUCH))
 
-.PHONY: spare-check spare-check-bad spare-check-bad-used
+# Spare flops that must stay on ungated leaves, one "NAME DOMAIN" a line
+SPARE_FREE_RUNNING ?=
+SPARE_OPTIONS      := $(SPARE_ECO_OPTIONS) $(if $(SPARE_FREE_RUNNING),--free-running $(SPARE_FREE_RUNNING))
+
+.PHONY: spare-check spare-check-bad spare-check-bad-used spare-check-tied spare-check-bad-tied \
+        spare-check-free-running spare-check-bad-gated
 
 spare-check:
 	@test -n "$(FINAL_DEF)" || { echo "spare-check: no layout DEF in $(PNR_DIR)"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
-	@python3 scripts/check_spares.py $(FINAL_DEF) $(SPARE_RECORD) --netlist $(FINAL_NETLIST) $(SPARE_ECO_OPTIONS) \
+	@python3 scripts/check_spares.py $(FINAL_DEF) $(SPARE_RECORD) --netlist $(FINAL_NETLIST) $(SPARE_OPTIONS) \
 	  --max-distance $(SPARE_MAX_DISTANCE) --report $(CHECK_DIR)/spares.txt > $(CHECK_DIR)/spares.log 2>&1 \
 	  || { grep -v '^FAIL' $(CHECK_DIR)/spares.log | tail -20; grep -m 20 '^FAIL' $(CHECK_DIR)/spares.log; exit 1; }
 	@cat $(CHECK_DIR)/spares.txt
@@ -199,7 +204,7 @@ spare-check-bad:
 	  sys.exit(0 if opened == moved == 1 else "spare-check-bad: pin or cell not found in " + sys.argv[1])' \
 	  $(FINAL_DEF) $(SPARE_BAD_DEF) "$(SPARE_BAD_PIN)" $(SPARE_BAD_MOVE)
 	@echo "spare-check-bad: $(SPARE_BAD_DEF), $(SPARE_BAD_PIN) open and $(SPARE_BAD_MOVE) moved by one site"
-	@! python3 scripts/check_spares.py $(SPARE_BAD_DEF) $(SPARE_RECORD) --netlist $(FINAL_NETLIST) $(SPARE_ECO_OPTIONS) \
+	@! python3 scripts/check_spares.py $(SPARE_BAD_DEF) $(SPARE_RECORD) --netlist $(FINAL_NETLIST) $(SPARE_OPTIONS) \
 	  --max-distance $(SPARE_MAX_DISTANCE) --report $(CHECK_DIR)/spares_bad.txt > /dev/null 2>&1 \
 	  || { echo "spare-check-bad: the check passed the broken copy"; exit 1; }
 	@grep -E '^FAIL|^spare-check:' $(CHECK_DIR)/spares_bad.txt
@@ -235,11 +240,111 @@ spare-check-bad-used:
 	  sys.exit(0 if tied == 1 and opened <= 1 else "spare-check-bad-used: no tie net found for " + spare[0])' \
 	  $(FINAL_DEF) $(SPARE_BAD_USED_DEF) $(SPARE_USED) > $(CHECK_DIR)/spares_bad_used.pin
 	@echo "spare-check-bad-used: $(SPARE_BAD_USED_DEF), $$(cat $(CHECK_DIR)/spares_bad_used.pin) back on its tie net"
-	@! python3 scripts/check_spares.py $(SPARE_BAD_USED_DEF) $(SPARE_RECORD) --netlist $(FINAL_NETLIST) $(SPARE_ECO_OPTIONS) \
+	@! python3 scripts/check_spares.py $(SPARE_BAD_USED_DEF) $(SPARE_RECORD) --netlist $(FINAL_NETLIST) $(SPARE_OPTIONS) \
 	  --max-distance $(SPARE_MAX_DISTANCE) --report $(CHECK_DIR)/spares_bad_used.txt > /dev/null 2>&1 \
 	  || { echo "spare-check-bad-used: the check passed the broken copy"; exit 1; }
 	@grep -E '^FAIL|^spare-check:' $(CHECK_DIR)/spares_bad_used.txt
 	@grep -q "^FAIL $$(cat $(CHECK_DIR)/spares_bad_used.pin) is used but on tie net" $(CHECK_DIR)/spares_bad_used.txt \
 	  || { echo "spare-check-bad-used: the check missed the used spare on its tie net"; exit 1; }
+
+# A used spare keeps on its tie net the inputs that a "tie INST/PIN net NAME"
+# line of the patch names. A copy of the final DEF with one input of a used
+# spare back on its tie net passes with a copy of the patch that ties that
+# input in place of its break and connect lines, and fails with the patch
+# itself, which must name the pin.
+SPARE_TIED_PIN   ?= spare_07_oa21/A2
+SPARE_TIED_DEF   ?= $(CHECK_DIR)/spares_tied.def
+SPARE_TIED_PATCH ?= $(CHECK_DIR)/spares_tied_patch.txt
+
+spare-check-tied:
+	@test -n "$(FINAL_DEF)" || { echo "spare-check-tied: no layout DEF in $(PNR_DIR)"; exit 1; }
+	@test -n "$(SPARE_USED)" || { echo "spare-check-tied: SPARE_USED names no ECO patch"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	@python3 -c 'import re, sys; \
+	  sys.dont_write_bytecode = True; \
+	  sys.path.insert(0, "scripts"); \
+	  import check_spares; \
+	  spare, pin = sys.argv[3].rsplit("/", 1); \
+	  macros = check_spares.read_lefs(check_spares.lef_files([])); \
+	  text = open(sys.argv[1]).read(); \
+	  tie = "spare_" + check_spares.SPARE.match(spare).group(1) + "_tie"; \
+	  tie_master = re.search(r"\n    - " + tie + r" (\S+) ", text).group(1); \
+	  tie += " " + [name for name, info in macros[tie_master]["pins"].items() if info["direction"] == "OUTPUT"][0]; \
+	  start = text.index("\nNETS "); \
+	  nets = text[start:]; \
+	  tie_net = re.search(r"\n    - (\S+) [^;]*?\( " + tie + r" \)", nets).group(1); \
+	  nets, opened = re.subn(r" \( " + re.escape(spare) + " " + pin + r" \)", "", nets, count=1); \
+	  nets, tied = re.subn(r"(\( " + tie + r" \))", r"\1 ( " + spare + " " + pin + " )", nets, count=1); \
+	  open(sys.argv[2], "w").write(text[:start] + nets); \
+	  patch = [line for line in open(sys.argv[4]) \
+	           if line.split()[:2] not in (["break", sys.argv[3]], ["connect", sys.argv[3]])]; \
+	  patch.append("tie        " + sys.argv[3].ljust(23) + "net " + tie_net + "\n"); \
+	  open(sys.argv[5], "w").writelines(patch); \
+	  sys.exit(0 if opened == tied == 1 else "spare-check-tied: " + sys.argv[3] + " or its tie net not found")' \
+	  $(FINAL_DEF) $(SPARE_TIED_DEF) $(SPARE_TIED_PIN) $(SPARE_USED) $(SPARE_TIED_PATCH)
+	@echo "spare-check-tied: $(SPARE_TIED_DEF), $(SPARE_TIED_PIN) on its tie net, tied in $(SPARE_TIED_PATCH)"
+	@python3 scripts/check_spares.py $(SPARE_TIED_DEF) $(SPARE_RECORD) --netlist $(FINAL_NETLIST) --used $(SPARE_TIED_PATCH) \
+	  $(if $(SPARE_DONT_TOUCH),--dont-touch $(SPARE_DONT_TOUCH)) $(if $(SPARE_FREE_RUNNING),--free-running $(SPARE_FREE_RUNNING)) \
+	  --max-distance $(SPARE_MAX_DISTANCE) --report $(CHECK_DIR)/spares_tied.txt > /dev/null 2>&1 \
+	  || { grep -E '^FAIL|^spare-check:' $(CHECK_DIR)/spares_tied.txt; echo "spare-check-tied: the check failed the tied input"; exit 1; }
+	@grep -E "^  $$(dirname $(SPARE_TIED_PIN)) |^spare-check:" $(CHECK_DIR)/spares_tied.txt
+
+spare-check-bad-tied: spare-check-tied
+	@echo "spare-check-bad-tied: $(SPARE_TIED_DEF) against $(SPARE_USED), which does not tie $(SPARE_TIED_PIN)"
+	@! python3 scripts/check_spares.py $(SPARE_TIED_DEF) $(SPARE_RECORD) --netlist $(FINAL_NETLIST) $(SPARE_OPTIONS) \
+	  --max-distance $(SPARE_MAX_DISTANCE) --report $(CHECK_DIR)/spares_bad_tied.txt > /dev/null 2>&1 \
+	  || { echo "spare-check-bad-tied: the check passed the input that the patch does not tie"; exit 1; }
+	@grep -E '^FAIL|^spare-check:' $(CHECK_DIR)/spares_bad_tied.txt
+	@grep -q "^FAIL $(SPARE_TIED_PIN) is used but on tie net" $(CHECK_DIR)/spares_bad_tied.txt \
+	  || { echo "spare-check-bad-tied: the check missed the input on its tie net"; exit 1; }
+
+# Free-running spare flops. The list below stands in for a release's own:
+# spare_06_flop is on an ungated hclk leaf of release 1.5. The bad copy of
+# the final DEF moves the first listed flop's clock pin onto the output of
+# an hclk clock gate, and the check must name that gate.
+SPARE_FREE_TEST      ?= spare_06_flop hclk
+SPARE_FREE_TEST_LIST  = $(CHECK_DIR)/free_running_spares.txt
+SPARE_BAD_GATE       ?= u_ahb_regs.u_shadow_gate.u_icg
+SPARE_GATED_DEF      ?= $(CHECK_DIR)/spares_gated.def
+
+define spare_free_test_list
+@mkdir -p $(CHECK_DIR)
+@echo '# Spare flops on free-running leaves, NAME DOMAIN' > $(SPARE_FREE_TEST_LIST)
+@printf '%s %s\n' $(SPARE_FREE_TEST) >> $(SPARE_FREE_TEST_LIST)
+endef
+
+spare-check-free-running:
+	@test -n "$(FINAL_DEF)" || { echo "spare-check-free-running: no layout DEF in $(PNR_DIR)"; exit 1; }
+	$(spare_free_test_list)
+	@python3 scripts/check_spares.py $(FINAL_DEF) $(SPARE_RECORD) --netlist $(FINAL_NETLIST) $(SPARE_ECO_OPTIONS) \
+	  --free-running $(SPARE_FREE_TEST_LIST) --max-distance $(SPARE_MAX_DISTANCE) \
+	  --report $(CHECK_DIR)/spares_free_running.txt > /dev/null 2>&1 \
+	  || { grep -E '^FAIL|^spare-check:' $(CHECK_DIR)/spares_free_running.txt; exit 1; }
+	@sed -n '/listed as free-running/,$$p' $(CHECK_DIR)/spares_free_running.txt | grep -v '^$$'
+
+spare-check-bad-gated:
+	@test -n "$(FINAL_DEF)" || { echo "spare-check-bad-gated: no layout DEF in $(PNR_DIR)"; exit 1; }
+	$(spare_free_test_list)
+	@python3 -c 'import re, sys; \
+	  sys.dont_write_bytecode = True; \
+	  sys.path.insert(0, "scripts"); \
+	  import check_spares; \
+	  flop = check_spares.read_free_running(sys.argv[3])[0][0]; \
+	  text = open(sys.argv[1]).read(); \
+	  start = text.index("\nNETS "); \
+	  nets, taken = re.subn(r" \( " + re.escape(flop) + r" CLK \)", "", text[start:], count=1); \
+	  nets, moved = re.subn(r"(\( " + re.escape(sys.argv[4]) + r" GCLK \))", r"\1 ( " + flop + " CLK )", nets, count=1); \
+	  open(sys.argv[2], "w").write(text[:start] + nets); \
+	  print(flop); \
+	  sys.exit(0 if taken == moved == 1 else "spare-check-bad-gated: " + flop + " or " + sys.argv[4] + " not found")' \
+	  $(FINAL_DEF) $(SPARE_GATED_DEF) $(SPARE_FREE_TEST_LIST) $(SPARE_BAD_GATE) > $(CHECK_DIR)/spares_gated.flop
+	@echo "spare-check-bad-gated: $(SPARE_GATED_DEF), $$(cat $(CHECK_DIR)/spares_gated.flop)/CLK on the output of $(SPARE_BAD_GATE)"
+	@! python3 scripts/check_spares.py $(SPARE_GATED_DEF) $(SPARE_RECORD) --netlist $(FINAL_NETLIST) $(SPARE_ECO_OPTIONS) \
+	  --free-running $(SPARE_FREE_TEST_LIST) --max-distance $(SPARE_MAX_DISTANCE) \
+	  --report $(CHECK_DIR)/spares_gated.txt > /dev/null 2>&1 \
+	  || { echo "spare-check-bad-gated: the check passed the gated flop"; exit 1; }
+	@grep -E '^FAIL|^spare-check:' $(CHECK_DIR)/spares_gated.txt
+	@grep -q "^FAIL $$(cat $(CHECK_DIR)/spares_gated.flop)/CLK .* behind clock gate $(SPARE_BAD_GATE) " $(CHECK_DIR)/spares_gated.txt \
+	  || { echo "spare-check-bad-gated: the check missed $(SPARE_BAD_GATE)"; exit 1; }
 
 endif
