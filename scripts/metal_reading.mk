@@ -4,7 +4,7 @@
 
 METAL_READING_DIR ?= build/metal_reading
 
-.PHONY: spare-flops spare-flops-bad pixel-ports pixel-arcs
+.PHONY: spare-flops spare-flops-bad pixel-ports pixel-ports-bad pixel-arcs
 
 # ============================================================================
 # Spare flops by clock domain and clock gate
@@ -51,18 +51,43 @@ spare-flops-bad:
 # Pixel ports of the released layouts
 # ============================================================================
 
-# Every released final DEF. A layout that is not built fails the reading.
+# Every released final DEF and that of release 1.7. A layout that is not
+# built fails the reading. Release 1.7 is held to the limit, the others are
+# reported only.
 PIXEL_PORT_LAYOUTS ?= 1.0=build/pnr/10_leakage.def 1.1=build/eco/pnr/6_fill.def \
                       1.2=build/power/pnr/10_leakage.def 1.3=build/fast/pnr/10_leakage.def \
-                      1.4=build/ram128/pnr/10_leakage.def 1.5=build/area/pnr/10_leakage.def
+                      1.4=build/ram128/pnr/10_leakage.def 1.5=build/area/pnr/10_leakage.def \
+                      1.6=build/metal/pnr/3_repair.def 1.7=build/respin/pnr/10_leakage.def
 PIXEL_PORT_LIMIT   ?= 20
+PIXEL_PORT_ENFORCE ?= 1.7
 
 pixel-ports:
 	@mkdir -p $(METAL_READING_DIR)
 	@python3 scripts/pixel_ports.py $(PIXEL_PORT_LAYOUTS) --limit $(PIXEL_PORT_LIMIT) \
+	  $(foreach label,$(PIXEL_PORT_ENFORCE),--enforce $(label)) \
 	  --report $(METAL_READING_DIR)/pixel_ports.txt > /dev/null \
 	  || { cat $(METAL_READING_DIR)/pixel_ports.txt; exit 1; }
 	@cat $(METAL_READING_DIR)/pixel_ports.txt
+
+# Release 1.5 held to the limit. The reading must fail on it and name each
+# port and cell below among its misses.
+PIXEL_PORT_BAD_LAYOUT ?= 1.5=build/area/pnr/10_leakage.def
+PIXEL_PORT_BAD_MISSES ?= s_axis_tlast s_axis_tuser s_axis_tvalid u_pixel_in.u_input_gate.u_icg s_axis_tready
+
+pixel-ports-bad:
+	@mkdir -p $(METAL_READING_DIR)
+	@! python3 scripts/pixel_ports.py $(PIXEL_PORT_BAD_LAYOUT) --limit $(PIXEL_PORT_LIMIT) \
+	  --enforce $(firstword $(subst =, ,$(PIXEL_PORT_BAD_LAYOUT))) \
+	  --report $(METAL_READING_DIR)/pixel_ports_bad.txt > /dev/null \
+	  || { cat $(METAL_READING_DIR)/pixel_ports_bad.txt; echo "pixel-ports-bad: the reading passed release 1.5"; exit 1; }
+	@grep '^  miss \|^pixel-ports: FAIL' $(METAL_READING_DIR)/pixel_ports_bad.txt
+	@grep -q '^pixel-ports: FAIL, .* misses against' $(METAL_READING_DIR)/pixel_ports_bad.txt \
+	  || { echo "pixel-ports-bad: the reading failed for another reason"; exit 1; }
+	@for name in $(PIXEL_PORT_BAD_MISSES); do \
+	  grep '^  miss ' $(METAL_READING_DIR)/pixel_ports_bad.txt | grep -qF -- " $$name " \
+	  || { echo "pixel-ports-bad: $$name not named among the misses"; exit 1; }; \
+	done
+	@echo "pixel-ports-bad: the reading fails on release 1.5 and names $(PIXEL_PORT_BAD_MISSES)"
 
 # Arcs of every pixel port in the functional models of release 1.2 and 1.5,
 # read as the port arc comparison reads them
