@@ -45,3 +45,42 @@ hold-through-bad:
 	@grep -q 'u_cdc.no_such_net *not found' $(HOLD_THROUGH_DIR)/hold_through_bad.txt \
 	  && grep -q 'spare_00_low *no hold path' $(HOLD_THROUGH_DIR)/hold_through_bad.txt \
 	  || { echo "hold-through-bad: the reading missed a fault"; exit 1; }
+
+# ============================================================================
+# SRAM write data in scan shift
+# ============================================================================
+
+# Reads the write data pins with the shift constraints as written, then with
+# scan_en's constant taken off the clock gates' SE pins only, one session per
+# corner. Neither session changes the committed constraints.
+SHIFT_WD_DIR      ?= build/shift_wd_trace
+SHIFT_WD_DEF      ?= $(HOLD_THROUGH_DEF)
+SHIFT_WD_SPEF_FF  ?= $(HOLD_THROUGH_SPEF_FF)
+SHIFT_WD_SPEF_SS  ?= $(HOLD_THROUGH_SPEF_SS)
+SHIFT_WD_SDC      ?= constraints/eqf_shift.sdc
+SHIFT_WD_CORNERS  ?= FF SS
+
+.PHONY: shift-wd-trace shift-wd-trace-bad
+
+# $(call shift_wd,CORNER,SDC,STEM) writes STEM.txt and STEM.log
+define shift_wd
+DEF=$(SHIFT_WD_DEF) SPEF=$(SHIFT_WD_SPEF_$1) SDC=$2 CORNER=$1 REPORT=$3.txt \
+  $(HOLD_THROUGH_RUN) scripts/shift_wd_trace.tcl > $3.log 2>&1
+endef
+
+shift-wd-trace:
+	@mkdir -p $(SHIFT_WD_DIR)
+	@$(foreach corner,$(SHIFT_WD_CORNERS), \
+	  $(call shift_wd,$(corner),$(SHIFT_WD_SDC),$(SHIFT_WD_DIR)/shift_wd_$(corner)) \
+	    || { grep -v '^\[INFO' $(SHIFT_WD_DIR)/shift_wd_$(corner).log | tail -25; exit 1; }; \
+	  cat $(SHIFT_WD_DIR)/shift_wd_$(corner).txt; echo;)
+
+# The functional constraints hold scan_en at 0, on which the reading must
+# fail and say so
+shift-wd-trace-bad:
+	@mkdir -p $(SHIFT_WD_DIR)
+	@! $(call shift_wd,FF,constraints/eqf_func.sdc,$(SHIFT_WD_DIR)/shift_wd_bad) \
+	  || { echo "shift-wd-trace-bad: the reading passed the functional constraints"; exit 1; }
+	@grep 'CHECK-FAIL' $(SHIFT_WD_DIR)/shift_wd_bad.log
+	@grep -q 'does not hold scan_en at 1' $(SHIFT_WD_DIR)/shift_wd_bad.log \
+	  || { echo "shift-wd-trace-bad: the reading missed the mode"; exit 1; }
