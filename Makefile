@@ -124,29 +124,40 @@ SIGNOFF_DEF := $(PNR_DIR)/$(PNR_FINAL_STAGE).def
 
 # The releases are built first in four chains side by side: releases 1.0,
 # 1.1 and 1.2, each of which starts from the one before; release 1.3, whose
-# pins come from the committed pin file; release 1.4; and release 1.5 with
-# release 1.6, the metal ECO on its database. The chains of 1.0 and 1.5
-# start once release 1.2's patched copy is synthesized, which both read. The
-# sign-offs then run in two chains (three at once ran out of memory), and the
-# project's own checks of the seven releases in two more. Within a chain
-# every step runs, and a chain fails if any of its steps failed. The chains
-# of one phase share no build folder, and each writes its log to
-# build/release. The final DEFs of all seven are then held against their
-# release records.
+# pins come from the committed pin file; release 1.4; and release 1.5, then
+# release 1.6, the metal ECO on its database, and release 1.7, the respin of
+# release 1.6's synthesis. The chains of 1.0 and 1.5 start once release
+# 1.2's patched copy is synthesized, which both read. The shorter chains then
+# run own checks that read only their own layout or the RTL.
+#
+# The sign-offs then run in two chains, each of which goes on to the own
+# checks of its releases after its last sign-off, so that no check runs
+# beside two sign-offs. In run R8, two sign-offs in their first minutes with
+# two chains of checks beside them took 46.5 of 48.3 GB, and three sign-offs
+# at once had run out of memory before. The sign-offs of 1.5, 1.6 and 1.7
+# each make the layout before them, so they stay in the chain of 1.2. Within
+# a chain every step runs, and a chain fails if any of its steps failed. The
+# chains of one phase share no build folder, and each writes its log to
+# build/release, with the start of each step in seconds of the whole run.
+# The final DEFs of all eight are then held against their release records.
 OWN_CHECKS := scan-sim reset-sim vt-report vt-paths utilization clock-report clock-tree \
               clock-gating check-floorplan overflow-sim
 
+# The overflow run reads the RTL alone, so it runs during the builds
+LAYOUT_CHECKS := $(addsuffix %FINAL_DEF=$(SIGNOFF_DEF),$(filter-out overflow-sim,$(OWN_CHECKS)))
+
 RELEASE_LOGS   := build/release
 RELEASE_BUILDS := release-build-1.0 release-build-1.3 release-build-1.4 release-build-1.5
-RELEASE_CHAINS := release-signoff-a release-signoff-b release-checks release-checks-b
+RELEASE_CHAINS := release-signoff-a release-signoff-b
 
 .PHONY: $(RELEASE_BUILDS) $(RELEASE_CHAINS) release-power-synth
 
 signoff:
 	@mkdir -p $(RELEASE_LOGS)
 	@status=0; \
+	export RELEASE_START=$$(date +%s); \
 	$(MAKE) --no-print-directory -j4 -k $(RELEASE_BUILDS) || status=1; \
-	$(MAKE) --no-print-directory -j4 -k $(RELEASE_CHAINS) || status=1; \
+	$(MAKE) --no-print-directory -j2 -k $(RELEASE_CHAINS) || status=1; \
 	for chain in $(RELEASE_BUILDS) $(RELEASE_CHAINS); do \
 	    echo "== $$chain: $$(tail -1 $(RELEASE_LOGS)/$$chain.log)"; \
 	    grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)|^step failed' $(RELEASE_LOGS)/$$chain.log; \
@@ -157,7 +168,7 @@ signoff:
 # One chain: its steps in order, the log beside the others
 chain_run = start=$$(date +%s); status=0; \
 	for step in $(2); do \
-	    echo "=== $$step" >> $(RELEASE_LOGS)/$(1).log; \
+	    echo "=== $$step at $$(( $$(date +%s) - $${RELEASE_START:-$$start} )) s" >> $(RELEASE_LOGS)/$(1).log; \
 	    $(MAKE) --no-print-directory $$(echo $$step | tr '%' ' ') >> $(RELEASE_LOGS)/$(1).log 2>&1 || { status=1; echo "step failed: $$step" >> $(RELEASE_LOGS)/$(1).log; }; \
 	done; \
 	echo "$(1): status $$status after $$(( $$(date +%s) - start )) s" >> $(RELEASE_LOGS)/$(1).log; \
@@ -171,35 +182,27 @@ release-power-synth:
 
 release-build-1.0: release-power-synth
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
-	@$(call chain_run,$@,final views eco-views power-views)
+	@$(call chain_run,$@,final views eco-views power-views power-checks)
 
 release-build-1.3:
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
-	@$(call chain_run,$@,fast-views)
+	@$(call chain_run,$@,fast-views overflow-sim)
 
 release-build-1.4:
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
-	@$(call chain_run,$@,ram128-views)
+	@$(call chain_run,$@,ram128-views ram128-checks)
 
 release-build-1.5: release-power-synth
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
-	@$(call chain_run,$@,area-views metal-views)
+	@$(call chain_run,$@,area-views metal-views respin-views)
 
 release-signoff-a:
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
-	@$(call chain_run,$@,signoff-1.0 eco-signoff fast-signoff)
+	@$(call chain_run,$@,signoff-1.0 eco-signoff fast-signoff ram128-signoff $(LAYOUT_CHECKS) eco-checks fast-pin-check fast-checks)
 
 release-signoff-b:
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
-	@$(call chain_run,$@,power-signoff ram128-signoff area-signoff metal-signoff)
-
-release-checks:
-	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
-	@$(call chain_run,$@,$(addsuffix %FINAL_DEF=$(SIGNOFF_DEF),$(OWN_CHECKS)) eco-checks power-checks fast-pin-check fast-checks)
-
-release-checks-b:
-	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
-	@$(call chain_run,$@,ram128-checks area-checks metal-checks)
+	@$(call chain_run,$@,power-signoff area-signoff metal-signoff respin-signoff area-checks metal-checks respin-checks)
 
 signoff-1.0: final views
 	signoff run signoff/eqf.toml --out $(SIGNOFF_OUT)
