@@ -48,7 +48,7 @@ The comparison that made this table evaluated a negated input beside an AND
 wrongly (``!A * !B`` as ``!A ^ B``), so every NOR, AOI and OAI cell gave
 wrong values. With the evaluation corrected, 11,243 endpoints are equal and
 ``hrdata[9]`` alone has changed; the two ``convert_result`` rows and the
-3,529 others came from the fault. The cone proof of section 5 passes with
+3,529 others came from the fault. The cone proof of ``hrdata[9]`` passes with
 the corrected evaluation and still fails without the patch (run SR1 in the
 record of release 1.7's findings).
 
