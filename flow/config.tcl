@@ -230,6 +230,9 @@ set clock_tree_options     {}
 set clock_max_slew         60
 set sram_clock_pin         clk
 set sram_gate_offset       0.5
+# Tree levels by which the SRAM clock gates are clocked ahead of their leaf;
+# 0 leaves them on the leaf that the tree builder gave them
+set sram_clock_advance     0
 set cts_setup_margin       10
 # Share of the paths with spare slack that are sized down for power behind
 # the tree, and the setup slack that they keep; 0 leaves them as repaired

@@ -77,6 +77,29 @@ clock_tree_synthesis \
   -max_skew $clock_max_skew \
   {*}$clock_tree_options
 
+# SRAM clocks ahead of the registers
+# Each SRAM clock gate takes its clock from the net sram_clock_advance
+# buffers above its leaf, so that the SRAM clocks arrive that many tree
+# levels before the registers that write them. The hold time of the SRAMs'
+# write pins is then met by the tree rather than by a buffer chain per pin.
+if {$sram_clock_advance > 0} {
+  foreach iterm $sram_clocks {
+    set gate     [[driver_iterm [$iterm getNet]] getInst]
+    set clock_in [$gate findITerm CLK]
+    set net      [$clock_in getNet]
+    for {set level 0} {$level < $sram_clock_advance} {incr level} {
+      set driver [driver_iterm $net]
+      if {$driver eq "NULL" || ![regexp {^BUF} [master_base [[[$driver getInst] getMaster] getName]]]} {
+        flow_fail "the clock of [$gate getName] has no tree buffer $sram_clock_advance levels up"
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    $clock_in disconnect
+    $clock_in connect $net
+    puts "cts: [$gate getName] clocked from [$net getName], $sram_clock_advance levels above its leaf"
+  }
+}
+
 # ============================================================================
 # Timing behind the tree
 # ============================================================================
