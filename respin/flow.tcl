@@ -30,12 +30,18 @@ set spare_free_running {
   {core_clk u_coef_out}
 }
 
+# The SRAM clock gates take their clock two tree levels above their leaf, so
+# that the write pins' hold time is met by the tree (trials T4 and T5)
+set sram_clock_advance     2
+
 # ============================================================================
 # Hold repair
 # ============================================================================
 
 # Hold is repaired to the margin once, on the extracted parasitics behind the
-# route. The earlier repairs stop at zero on their estimates.
+# route. The earlier repairs stop at zero on their estimates; on the global
+# routes the margin stands just under zero, since at zero the repair pads
+# every endpoint that meets hold narrowly (trial T1)
 set hold_margin            0
-set route_hold_margin      0
+set route_hold_margin      -0.1
 set eco_hold_margin        6
