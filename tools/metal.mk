@@ -221,3 +221,89 @@ metal-hold-touched: $(METAL_PNR_DIR)/$(METAL_FINAL_STAGE).def
 	    HOLD_THROUGH_NAMES=$(METAL_DIR)/hold_touched/names.txt
 
 .PHONY: metal-hold-touched
+
+# ============================================================================
+# Route trials that keep the released wiring
+# ============================================================================
+
+# Release 1.6's patch routed by metal/route_keep.tcl, one folder per trial
+# under METAL_KEEP_DIR, each read against release 1.5's final DEF by mask.
+# Release 1.6's folder and stages are not used. The aim trial must route
+# clean and change no mask beyond METAL_KEEP_MASKS.
+METAL_KEEP_DIR    ?= build/metal-keep
+METAL_KEEP_TRIALS ?= MK1 MK2 MK3 MK4 MK5
+METAL_KEEP_AIM    ?= MK5
+METAL_KEEP_MASKS  := M1 V1 M2 V2 M3 V3 M4
+
+MK1_SETTINGS := KEEP_MODE=incremental
+MK2_SETTINGS := KEEP_MODE=incremental KEEP_LAYERS=M2-M4
+MK3_SETTINGS := KEEP_MODE=incremental KEEP_LAYERS=M2-M4 KEEP_OWN_TOP=1
+MK4_SETTINGS := KEEP_MODE=incremental KEEP_ROUTE_LAYERS=M2-M4
+MK5_SETTINGS := KEEP_MODE=branch KEEP_LAYERS=M2-M4
+
+CLEAN_DIRS += $(METAL_KEEP_DIR)
+.PRECIOUS: $(METAL_KEEP_DIR)/%/2_route.inputs $(METAL_KEEP_DIR)/%/2_route.def
+METAL_KEEP_PROCS := tools/metal_keep.tcl
+METAL_KEEP_ENV    = $(filter-out BUILD_DIR=%,$(METAL_ENV)) KEEP_TOOL_PROCS=$(METAL_KEEP_PROCS)
+
+$(METAL_KEEP_DIR)/%/2_route.inputs: metal/route_keep.tcl $(METAL_KEEP_PROCS) $(METAL_SHARED) FORCE
+	@mkdir -p $(@D)
+	@new=$@.new.$$$$; { sha256sum metal/route_keep.tcl $(METAL_KEEP_PROCS) $(METAL_SHARED) $(METAL_KEEP_DIR)/1_patch.odb; \
+	    echo "settings $($*_SETTINGS)"; } > $$new; \
+	  cmp -s $$new $@ && rm $$new || mv $$new $@
+
+# A trial that the router leaves with violations still writes its DEF, which
+# is read like the others. Its status file says whether the stage passed.
+$(METAL_KEEP_DIR)/%/2_route.def: $(METAL_KEEP_DIR)/%/2_route.inputs
+	@mkdir -p $(@D)/logs
+	@rm -f $@ $(@D)/2_route.status
+	@start=$$(date +%s); \
+	$(METAL_KEEP_ENV) BUILD_DIR=$(@D) PATCH_DIR=$(METAL_KEEP_DIR) $($*_SETTINGS) \
+	    $(PNR_TOOL) -log $(@D)/logs/2_route.log metal/route_keep.tcl > /dev/null 2>&1; \
+	status=$$?; \
+	echo "$*: $$(( $$(date +%s) - start )) s" | tee -a $(@D)/logs/2_route.log; \
+	grep -E '^eco:|DRT-9675|FLOW-FAIL|^\[ERROR' $(@D)/logs/2_route.log; \
+	if test $$status -eq 0 && test -s $(@D)/2_route.odb; then echo pass > $(@D)/2_route.status; \
+	else echo fail > $(@D)/2_route.status; fi; \
+	test -s $@
+
+# The reading's limit is the aim. Its status file holds the exit status,
+# since a trial that misses the aim is still a result.
+$(METAL_KEEP_DIR)/%/layers.txt: $(METAL_KEEP_DIR)/%/2_route.def scripts/layer_diff.py
+	@klayout -zz -r scripts/layer_diff.py -rd reference=$(METAL_START).def -rd result=$< -rd top=eqf_top \
+	    -rd tech_file=$(ASAP7_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS)" \
+	    -rd allowed="$(METAL_KEEP_MASKS)" > $@.log 2>&1; \
+	status=$$?; echo $$status > $(@D)/layers.status; \
+	grep -E '^(layers|LAYERS-FAIL):' $@.log > $@; \
+	grep -q '^layers: .* kept:' $@ || { tail -5 $@.log; exit 1; }
+
+# Touched nets' slew and slack, by the release's repair stage on the trial
+metal-keep-repair-%: $(METAL_KEEP_DIR)/%/2_route.def
+	@test "$$(cat $(METAL_KEEP_DIR)/$*/2_route.status)" = pass \
+	  || { echo "metal-keep: $* did not route clean, so its timing is not read"; exit 1; }
+	@$(METAL_KEEP_ENV) BUILD_DIR=$(METAL_KEEP_DIR)/$* \
+	    $(PNR_TOOL) -log $(METAL_KEEP_DIR)/$*/logs/3_repair.log metal/repair.tcl > /dev/null 2>&1; \
+	status=$$?; \
+	grep -E '^eco:|FLOW-FAIL|^\[ERROR' $(METAL_KEEP_DIR)/$*/logs/3_repair.log; \
+	cat $(METAL_KEEP_DIR)/$*/reports/3_repair_touched.rpt; \
+	exit $$status
+
+# The aim trial fails the target when it leaves violations or changes a
+# mask beyond the aim, through the layer reading's own limit
+metal-route-keep-trial: $(METAL_START).def
+	@$(MAKE) --no-print-directory METAL_PNR_DIR=$(METAL_KEEP_DIR) $(METAL_KEEP_DIR)/1_patch.odb
+	@for trial in $(METAL_KEEP_TRIALS); do \
+	  $(MAKE) --no-print-directory $(METAL_KEEP_DIR)/$$trial/layers.txt || exit 1; \
+	done
+	@for trial in $(METAL_KEEP_TRIALS); do \
+	  echo "$$trial: route $$(cat $(METAL_KEEP_DIR)/$$trial/2_route.status), $$(grep -h '^eco: .*router violations' \
+	    $(METAL_KEEP_DIR)/$$trial/logs/2_route.log | sed 's/^eco: //'); $$(grep -h ' changed:' \
+	    $(METAL_KEEP_DIR)/$$trial/layers.txt | sed 's/^layers: //')"; \
+	done
+	@test "$$(cat $(METAL_KEEP_DIR)/$(METAL_KEEP_AIM)/2_route.status)" = pass \
+	  || { echo "metal-route-keep-trial: $(METAL_KEEP_AIM) left router violations"; exit 1; }
+	@tail -1 $(METAL_KEEP_DIR)/$(METAL_KEEP_AIM)/layers.txt; \
+	  test "$$(cat $(METAL_KEEP_DIR)/$(METAL_KEEP_AIM)/layers.status)" = 0
+	@$(MAKE) --no-print-directory metal-keep-repair-$(METAL_KEEP_AIM)
+
+.PHONY: metal-route-keep-trial
