@@ -124,16 +124,20 @@ step ram128-setup        setup_figure build/ram128/pnr/reports/6_detail.metrics
 sed -n 's/^setup at SS/    &/p' "$LOG_DIR/ram128-setup.log"
 
 # ============================================================================
-# Release 1.5: its flow on the smaller outline through the stitch that
-# follows the tree, floorplan and scan targets, setup and equivalence there
+# Release 1.7: synthesis of release 1.6's patched copy, its flow through the
+# stitch that follows the tree, floorplan and scan targets, setup and
+# equivalence there
 # ============================================================================
 
-# The flow takes release 1.2's synthesis, which the power-flow step made
-step area-flow           make area-restitch
-step area-floorplan      make area-check-floorplan AREA_CHECK_STAGE=7_restitch
-step area-setup          setup_figure build/area/pnr/reports/7_restitch.metrics
-sed -n 's/^setup at SS/    &/p' "$LOG_DIR/area-setup.log"
-step area-equivalence    make area-equiv-restitch
+# Release 1.7 lays release 1.6's copy out with release 1.5's scripts and
+# settings and its own after them, so it stands in for release 1.5's flow
+# here. The release run keeps release 1.5's own layout.
+step respin-synth        make metal-synth
+step respin-flow         make respin-restitch
+step respin-floorplan    make respin-check-floorplan RESPIN_CHECK_STAGE=7_restitch
+step respin-setup        setup_figure build/respin/pnr/reports/7_restitch.metrics
+sed -n 's/^setup at SS/    &/p' "$LOG_DIR/respin-setup.log"
+step respin-equivalence  make respin-equiv-restitch
 step ram128-equivalence  make ram128-equiv-placed
 
 echo
