@@ -621,3 +621,12 @@ registers, was run once in the same way with a temporary patch that was not
 kept. The bench of release 1.6 failed its ahb, fault and reset_fabric runs
 on the shadow words read after a STATUS read. The bench of release 1.5,
 run on the same RTL in the simulator outside sign-off, passed every run.
+
+8 Release 1.7 draw
+==================
+
+Release 1.7 has release 1.6's patched RTL and bench, so sign-off draws the
+same mutants. Run RS2 caught 25 of 30 of the general draw, with the
+survivors 5, 12, 19, 21 and 23 of section 7, and 19 of 20 of the control
+draw with one proved equivalent. The proofs and reasoning of the survivors
+stand as given above.

@@ -2,9 +2,9 @@
 .. respin_01_plan.rst  Plan of the release 1.7 layout
 .. ---------------------------------------------------------------------------
 
-=============================================
+==================================================
 Respin plan: release 1.7 on release 1.5's abstract
-=============================================
+==================================================
 
 1 Start
 =======

@@ -70,3 +70,21 @@ MT2,1482487,2026-12-25,eco,2,39853,7052.1,,,,,1091,"MT1 with the route held to M
 MS1,1482487,2026-12-25,signoff,2,39853,7052.1,0.0,0.0,6.3,0,0,"release 1.6 whole sign-off --record of MT1: SIGNOFF OPEN, 29 passed, only mutants open on its row (25 of 30); frozen base_layers, clock_tree, pins, pin_order, outline and 6 layers pass with 5 nets rerouted; setup +22.5 ps SS; power 33.586 mW; peak memory 18.7 GB"
 C6,3e7e428,2026-12-25,ci,2,,,,,,,,"make ci on a clean clone of the release commit of 1.6 with an empty home and the machine otherwise idle: 26 passed 0 failed in 1004 s; release 1.6's copy 4 s and its bench, coverage and mutants 128 s in place of release 1.1's"
 R8,3e7e428,2026-12-25,signoff,2,39853,7052.1,0.0,0.0,6.3,0,0,"release run of 1.6: make signoff from a clean checkout with the lock beside it, alone on the machine, 7386 s, exit 0; peak memory in use 46.5 of 48.3 GB at 2599 s, no out-of-memory kill; 1.4 PASS; 1.0 1.1 1.3 1.5 1.6 OPEN on mutants, 1.2 on mutants and power; lock and record pass in all seven; seven release checksums OK; every own check passes"
+AH2,a88c769,2026-12-25,reading,2,39853,7052.1,,,5.6,,,"hold buffers of release 1.5 outside the write paths by class, stage and endpoint on its final layout with sign-off's parasitics: 525 buffers, 300 from the hold stage and 221 from the route stage; about 196 needed under one repair to 6 ps after the route (selection checked in the timer with removed buffers at zero delay)"
+T1,86515db,2026-12-25,leakage,2,39779,,0.0,0.0,8.3,0,0,"release 1.7 plan settings (hold margins 0, 0 and 6 ps): 1057 hold buffers; the route stage padded 484 endpoints that met hold narrowly at a margin of exactly 0 (438 buffers)"
+T2,86515db,2026-12-25,eco,2,,,0.0,0.0,8.4,0,0,"T1 with the route stage's hold margin at -0.1 ps: 844 hold buffers, the ECO stage 294; write data paths 444"
+T3,86515db,2026-12-25,eco,2,,,0.0,0.0,,0,0,"no hold repair before the ECO stage: 1022 hold buffers, 458 of them one chain per write pin; 1432 nets rerouted by the ECO"
+T4,86515db,2026-12-25,leakage,2,39327,,0.0,0.0,9.6,0,0,"T2 with the SRAM clock gates one tree level above their leaf: 675 hold buffers, SRAM interface 74"
+T5,86515db,2026-12-25,leakage,2,39249,,0.0,0.0,8.4,0,0,"T2 with the SRAM clock gates on the root net, two levels above their leaf: 557 hold buffers, SRAM interface 0; chosen"
+RT5,86515db,2026-12-25,signoff,2,39249,,0.0,0.0,8.1,0,0,"signoff --only timing,clocks,electrical,power on T5: 9 passed; setup +24.8 ps SS, hold +8.1 ps FF; power 33.465 mW, clock 2.086 mW; clock slew 58.06 ps at TT"
+RL1,86515db,2026-12-25,leakage,2,39303,6964.8,0.0,0.0,8.4,0,0,"release 1.7 layout, make respin-layout from the committed settings: DEF equal to T5's (sha256 237a1f025e43...); 557 hold buffers; pixel and coefficient registers within 4.1 um of their pins; make respin-checks pass"
+RS1,86515db,2026-12-25,signoff,2,39303,6964.8,0.0,0.0,8.1,0,0,"release 1.7 whole sign-off --record of RL1: SIGNOFF FAIL on mutants alone (25 of 30), its pending row added after the start; 29 passed"
+RS2,86515db,2026-12-25,signoff,2,39303,6964.8,0.0,0.0,8.1,0,0,"release 1.7 whole sign-off --record of RL1 with the pending row: SIGNOFF OPEN, 29 passed, mutants open on its row; frozen pins, pin_order, outline, M8 M9 V7 V8 pass; power 33.465 mW, IR 0.823/0.663%"
+AH3,86515db,2026-12-25,reading,2,39303,6964.8,,,8.1,,,"hold buffers of release 1.7 by class with sign-off's parasitics of RS2: pixel framing 188 (capture 43.5 ps after launch at FF, 23.6 in 1.5), window 52, 84 ECO buffers on endpoints read above the margin"
+SW1,0b61436,2026-12-25,reading,2,,,,,,,,"SRAM write pins in scan shift: 0 of 384 timed with the shift constraints as written (scan_en at 1 disables the gates' rising arc), all with the gates' SE free; release 1.5 worst hold 18.4 ps, release 1.7 35.1 ps; design shift hold 2.4 and 5.9 ps"
+SR1,c3b391c,2026-12-25,synthesis,2,35695,,,,,,,"release 1.6's patched copy synthesized three times and by make synth-repeat twice: every netlist 1170f522da8e...; the convert_result support difference came from the netlist comparison's faulty negation, fixed"
+MK1,e21eb31,2026-12-25,eco,2,39853,7052.1,,,,,0,"release 1.6's patch with the router's incremental mode, wires left in place, M2-M7: 11 masks changed (M1-M6, V1-V5); not used"
+MK2,e21eb31,2026-12-25,eco,2,39853,7052.1,,,,,0,"touched nets held to M2-M4: the router removes wire outside a net's layer range; 9 masks"
+MK3,e21eb31,2026-12-25,eco,2,39853,7052.1,,,,,0,"M2-M4 with each net keeping its own top layer: 9 masks"
+MK4,e21eb31,2026-12-25,eco,2,39853,7052.1,,,,,1778,"whole route stage limited to M4: every net with wire above M4 rerouted (4959 nets), 1778 router violations; 13 masks"
+MK5,e21eb31,2026-12-25,eco,2,39853,7052.1,0.0,0.0,5.9,,0,"old wiring kept, only the new branches routed on M2-M4: 7 masks (M1-M4, V1-V3), 0 router violations; setup +20.0 ps, hold +5.9 ps; release 1.6 not laid out again"

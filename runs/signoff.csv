@@ -125,3 +125,21 @@ eqf-ram128,setup_slack_ns,0.024518
 eqf-ram128,synth_cells,36564
 eqf-ram128,timed_endpoints,44481
 eqf-ram128,wire_length_um,251289
+eqf-respin,bench_coef_latency_cycles,2603
+eqf-respin,bench_cycles,19719
+eqf-respin,bench_latency_one_cycles,1366
+eqf-respin,bench_pixel_pairs_per_cycle,2
+eqf-respin,bench_ready_after_core_reset_cycles,11
+eqf-respin,cell_area_um2,6964.82
+eqf-respin,core_area_um2,16493.3
+eqf-respin,die_area_um2,17060.6
+eqf-respin,excepted_endpoints,708
+eqf-respin,exceptions,14
+eqf-respin,hold_slack_ns,0.008077
+eqf-respin,max_delays_ns,0.941
+eqf-respin,period_ns,0.941
+eqf-respin,power_mw,33.4653
+eqf-respin,setup_slack_ns,0.024806
+eqf-respin,synth_cells,35689
+eqf-respin,timed_endpoints,42742
+eqf-respin,wire_length_um,246617
