@@ -22,7 +22,9 @@ DR-54 to DR-58 are faults of the plan of release 1.5, found in its review,
 and DR-59 to DR-63 come from a reading of release 1.4 for release 1.5.
 DR-64 is the change request of release 1.6, DR-65 to DR-69 come from a
 reading of release 1.5 for release 1.6, and DR-70 to DR-76 are faults of
-that change request, found in its review.
+that change request, found in its review. DR-77 to DR-81 come from a
+reading of release 1.6 for release 1.7, and DR-82 to DR-86 are faults of
+the request of release 1.7, found in its review.
 Every fix is part of the Steppe-EQF specification or the interface
 specification. The findings are listed in the next table. Bench
 runs are named by their ``test=`` value, and model tests are in
@@ -850,6 +852,141 @@ runs are named by their ``test=`` value, and model tests are in
      - The release notes of release 1.6 list every document that changed
        and why.
      - ``doc/release_1.6.rst``, section 4.
+   * - DR-77
+     - With the shift constraints the timer finds no path into the 384
+       SRAM write data pins, and run AH1 did not trace why. With
+       ``scan_en`` at 1 every clock gate's SE is 1, and the timer takes the
+       gate's rising CLK to GCLK arc as disabled by the constant, so the
+       SRAM clocks and every register behind a gate get no rising clock
+       arrival in shift, and 13,951 endpoints are unconstrained.
+     - medium
+     - No constraint changes. The SRAM clock and ``wd_in`` do toggle in
+       shift, but the wrapper drives ``ce_in`` with ``chip_enable &
+       ~test_enable``, so no SRAM access happens there. ``make
+       shift-wd-trace`` times the shift mode with the gates' SE pins free.
+       Whether sign-off's own shift timing times the gated registers was
+       not traced.
+     - Run SW1 (findings record of release 1.7, section 1) on release
+       1.5 with the SE pins free: 0 unconstrained endpoints, write pins
+       hold 18.4 ps at FF and setup 9,562 ps at SS, worst shift hold of
+       the design 2.4 ps (12.7 ps as written). ``make shift-wd-trace-bad``
+       fails on the functional constraints. The reading of release 1.7
+       is in the layout record of release 1.7.
+   * - DR-78
+     - The netlist comparison of release 1.6's plan gave two changed
+       ``u_solver.convert_result`` endpoints (bits 8 and 12) and 3,529
+       others that differ without a new register, for a change of one
+       STATUS bit.
+     - medium
+     - The comparison read a negation as taking the AND after it (``!A *
+       !B`` as ``!A ^ B``), and each negation now binds to its own
+       operand. The two bits differ in structure only, by a redundant
+       term. Repeated syntheses of the patched copy are compared byte for
+       byte. The netlist patch of release 1.1 rests on its own proof of the
+       whole netlist and is not derived again.
+     - Run SR1 (findings record of release 1.7, section 2): 11,243
+       endpoints equal and ``hrdata[9]`` alone changed; ``make
+       metal-cone-proof`` passes (2^18) and ``make metal-cone-proof-bad``
+       fails; the 32 result bits proved equal to the RTL by SAT; every
+       synthesis of the copy gives 1170f522da8e... (``make
+       synth-repeat``); ``make synth-repeat-bad`` fails on a netlist with
+       one cell changed.
+   * - DR-79
+     - The spare check fails a used spare with any input on its tie net,
+       so a fix that uses a spare with one input left tied cannot pass,
+       and no check holds a spare flop to a free-running leaf.
+     - medium
+     - A patch line ``tie INST/PIN net NAME`` lists the inputs that a
+       used spare keeps on its cluster's tie net, and ``check_spares.py
+       --free-running`` holds each listed spare flop on an ungated leaf of
+       its clock. The ECO scripts do not yet accept a tie line.
+     - ``make spare-check-tied`` passes and ``make spare-check-bad-tied``
+       fails (``spare_07_oa21/A2 is used but on tie net spare_07_low``);
+       ``make spare-check-free-running`` passes on release 1.5 and ``make
+       spare-check-bad-gated`` fails naming
+       ``u_ahb_regs.u_shadow_gate.u_icg``; the reports of releases 1.5
+       and 1.6 are unchanged (findings record of release 1.7, section 3).
+   * - DR-80
+     - Release run R8 peaked at 46.5 of 48.3 GB with seven releases, 296 s
+       into its sign-off phase, with two sign-offs in their first minutes
+       and both chains of checks extracting beside them. Release 1.7 adds
+       a layout, a sign-off and its checks.
+     - medium
+     - ``make signoff`` runs two sign-off chains, each followed by its own
+       checks, so that no check runs beside two sign-offs. The build
+       chains run only checks that read their own layout or the RTL.
+       ``scripts/memory_peak.sh`` writes a trace, and the chain logs give
+       each step's start.
+     - Findings record of release 1.7, section 4: one timing run of a
+       40,000-cell layout took 1.57 GB, and the peak is expected at most
+       about 43.4 GB (4.9 GB spare) in about 10,000 s. The release run of
+       release 1.7 measures the peak (release record of release 1.7).
+   * - DR-81
+     - Release 1.6 changed eleven masks (M1 to M6, V1 to V5) for a patch
+       whose new wiring needs only M1 to M4 and V1 to V3.
+     - low
+     - ``metal/route_keep.tcl`` keeps a touched net's released wire and
+       routes only its new branch, and ``scripts/layer_diff.py`` compares
+       two DEFs mask by mask. Release 1.6 is not laid out again.
+     - Runs MK1 to MK5 (record of runs MK1 to MK5, section 2, and findings
+       record of release 1.7, section 5): MK5 changes seven masks (M1 to
+       M4, V1 to V3) with no router violation, setup +20.0 ps and hold
+       +5.9 ps as in release 1.6; MK4, limited to M4, leaves 1,778
+       violations. Release 1.6's checksum is unchanged.
+   * - DR-82
+     - Spare flops on free-running leaves throughout would cost the clock
+       power that run AS0 measured for a tree that takes every spare flop
+       as a sink (0.10 mW).
+     - low
+     - Six spare flops take existing free-running leaves beside the
+       fabric registers and the four core control units, and the other 38
+       keep their nearest register's leaf (plan of the release 1.7 layout,
+       section 4).
+     - The spare table of that section, and the clock power by group of
+       run RT5 (layout record of release 1.7): clock network 2.086 mW
+       against the goal of 2.20 mW. ``make spare-flops`` on release 1.7
+       finds 7 free-running flops and 37 behind a gate.
+   * - DR-83
+     - A plan of 563 hold buffers leaves 38 for the write data paths if
+       the other classes keep release 1.5's figures, against 398 on those
+       paths in release 1.5.
+     - medium
+     - The plan reads every class of release 1.5 (run AH2) and plans 552
+       buffers by class, and ``make hold-split`` counts them on the final
+       netlist.
+     - Run AH2 (plan of the release 1.7 layout, section 3.3). The hold
+       split of release 1.7's final layout counts 557 hold buffers against
+       552, none in the SRAM interface class (layout record of release
+       1.7).
+   * - DR-84
+     - Hold, the clock tree, the spare flops' clocks and power cannot be
+       judged at placement, since release 1.5's write pins read 11 to 17
+       ps apart between placement, global route and extraction.
+     - medium
+     - Each is judged on routed trials through leakage recovery, with
+       sign-off's timing and power checks on the trial's layout.
+     - Trials T1 to T5 and run RT5 (layout record of release 1.7): 1,057,
+       844, 1,022, 675 and 557 hold buffers; on T5 setup +24.8 ps at SS,
+       hold +8.1 ps at FF, power 33.465 mW, clock slew 58.06 ps at TT
+       (limit 60 ps).
+   * - DR-85
+     - CI through placement would not reach the stitch after the tree
+       that release 1.7 ships, nor prove its netlist.
+     - medium
+     - CI lays release 1.7 out through the stitch after the tree (``make
+       respin-restitch``), holds the floorplan and scan targets on that
+       stage (``make respin-check-floorplan``), reads setup there and
+       proves its netlist equal to the RTL (``make
+       respin-equiv-restitch``).
+     - CI run C7 (release record of 1.7).
+   * - DR-86
+     - The first wording of the ECO route finding gave a cause for
+       release 1.6's eleven masks that no run had shown.
+     - low
+     - The finding gives the cause by the masks that each route trial
+       changed.
+     - Runs MK1 to MK5 (record of runs MK1 to MK5, section 2): 11, 9, 9,
+       13 and 7 masks.
 
 2 Minor points
 ==============

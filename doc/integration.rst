@@ -1217,3 +1217,149 @@ flop         SDFHx1       0     44
 
 Cluster 7 keeps its other nine cells, and its tie net still ties their
 inputs. The spare flops are those of section 14.9.
+
+
+16 Release 1.7
+==============
+
+16.1 Views and abstract
+-----------------------
+
+Release 1.7 is release 1.6, with its function, netlist and ``core_clk``
+period of 941 ps, laid out anew on release 1.6's abstract (the Steppe-EQF
+specification, revision 1.7, sections 13, 14.4, 16.6 and 18.2). Every
+register, budget, clock, reset and mode is that of release 1.6. The views
+are in ``respin/views/`` and in ``build/respin/views`` after ``make
+respin-views``, with the files of section 2.
+
+The abstract ``respin/views/eqf_top.lef`` is byte for byte release 1.6's:
+outline, pins, pin order, pin shapes and the supply straps on M9. Sign-off's
+``frozen`` check holds the pins, their order, the outline and the layers
+M8, M9, V7 and V8 to release 1.6's final DEF. The chip needs no change of
+its floorplan or grid, but it takes new timing models, a new chain
+description and the new insertion delays below.
+
+16.2 Port arcs against release 1.6
+----------------------------------
+
+A new layout moves every port group. The next table gives the largest move
+of each group in the functional models at SS and FF (``make port-arc-diff``
+at a limit of 5 ps, the arc read at a clock and data transition of 20 ps and
+a load of 4 fF), in ps, with its cause.
+
+==========================  ============================  =======  =======  ==========================================
+Group                       Largest move at SS            SS       FF       Cause
+==========================  ============================  =======  =======  ==========================================
+Pixel stream                hold, ``s_axis_tdata[30]``    -55.5    -23.7    Input registers beside their pins, with
+                                                                            the pixel class's hold buffers in front
+                                                                            of them; setup falls 24 ps at SS
+``s_axis_tready``           late clock to output          -65.9    -48.3    Driver at the pin; the long wire now
+                                                                            stands in front of it
+Coefficients ``coef_*``     early clock to output         -15.9    -13.3    Output registers beside their pins
+AHB inputs                  setup, ``haddr[11]``          +38.1    +19.3    Register file placed anew
+AHB outputs                 late clock to output,         +75.8    +24.9    Register file and read data logic placed
+                            ``hrdata[4]``                                   anew
+Scan                        late clock to output          -49.1    +22.8    Chains stitched anew along the new tree
+                            (``hclk``)                                      (FF: hold)
+Resets                      setup, ``core_rst_n``         -45.4    -16.8    Reset synchronizers placed anew
+Clocks                      ``core_clk`` tree, minimum    -105.4   -90.8    SRAM clocks two tree levels early (the
+                                                                            minimum insertion is the SRAMs'); FF:
+                                                                            minimum pulse width
+==========================  ============================  =======  =======  ==========================================
+
+Every budget of section 6.1 still holds at sign-off (run RS2). The causes
+are read from the models and the layout's placement, not traced arc by arc.
+
+16.3 Clock insertion
+--------------------
+
+The next table gives the mean insertion delay from each clock pin to the
+registers, as sign-off reads it midway between the early and late arrivals
+(run RS2), against release 1.6 (run MS1, equal to release 1.5's).
+
+==========  ========  ========  ========  ========
+Clock       1.6, SS   1.6, FF   1.7, SS   1.7, FF
+==========  ========  ========  ========  ========
+core_clk    287.1 ps  147.9 ps  293.3 ps  148.6 ps
+hclk        219.6 ps  112.1 ps  225.8 ps  114.8 ps
+==========  ========  ========  ========  ========
+
+The six SRAM clock pins arrive at 182.9 ps at SS, 110 ps ahead of the
+registers, because their clock gates take the clock at the root of the
+tree. A chip that models the macro's clock tree by its minimum and maximum
+insertion sees the minimum fall by 105 ps at SS. The clock slew at the
+registers is 58.06 ps at TT and the skew among the ``core_clk`` port
+registers 20.6 ps at SS.
+
+16.4 Scan chains
+----------------
+
+The chains were stitched anew along the new tree. They hold three of 1,286
+flops and five of 1,287 (10,293 in all), with the lockup latch on chain 7,
+in a new order, so the pattern generator needs the chain description of
+release 1.7 (``respin/views/eqf_top_chains.txt``). The next table gives
+the first and last flop of each chain.
+
+=====  ========================================  ==================================================
+Chain  First flop                                Last flop
+=====  ========================================  ==================================================
+0      ``u_solver.result_count[31]``             ``u_solver.g_store[44].word_value[5]``
+1      ``u_solver.g_store[44].word_value[12]``   ``u_line_buffer.current_test[63]``
+2      ``u_line_buffer.current_test[54]``        ``u_accumulators.accumulator[21][15]``
+3      ``u_accumulators.accumulator[17][13]``    ``u_swath_update.g_store[2].value[11]``
+4      ``u_swath_update.g_store[2].value[5]``    ``u_accumulators.snapshot[429]``
+5      ``u_accumulators.snapshot[428]``          ``u_line_buffer.read_data[1][14]``
+6      ``u_line_buffer.read_data[1][36]``        ``u_solver.g_store[17].word_value[1]``
+7      ``u_solver.g_store[17].word_value[2]``    ``u_ahb_regs.shadow_fault_column[2]``
+=====  ========================================  ==================================================
+
+Every chain shifts through its full length on the final layout (``make
+scan-sim``, 8 chains, 1,543 cycles, passed).
+
+16.5 Spare cells
+----------------
+
+Release 1.7 carries 44 clusters of the ten spare cells of section 14.7 (440
+cells), every point of the standard-cell area within 13.51 um of a cluster,
+with every input on its cluster's tie net and every output open. No spare is
+used. The spare flops' clocks differ from release 1.5's: six stand on
+free-running leaves, one beside each unit below, so a fix that needs an
+ungated register has one within reach.
+
+=================  ========  ===============================
+Spare flop         Clock     Beside
+=================  ========  ===============================
+``spare_06_flop``  hclk      AHB-Lite register file
+``spare_05_flop``  hclk      Fabric half of the crossings
+``spare_35_flop``  core_clk  Pixel framing (``u_pixel_in``)
+``spare_41_flop``  core_clk  Line-buffer control
+``spare_22_flop``  core_clk  Solver control
+``spare_15_flop``  core_clk  Output stage (``u_coef_out``)
+=================  ========  ===============================
+
+``spare_11_flop`` is also ungated, since its nearest register is. The other
+37 spare flops stand behind the clock gate of their nearest register; ``make
+spare-flops`` on the final layout gives the gate of each. A fix that ties
+inputs of a used spare lists them in its patch (``tie`` lines), and the spare
+check accepts exactly those on the tie net.
+
+16.6 Timing and electrical figures
+----------------------------------
+
+Sign-off of release 1.7 (run RS2) gives the figures below, with core_clk at
+941 ps, the uncertainties of section 6.1 and 5% OCV.
+
+=================================  ==================  ==================
+Figure                             Release 1.6         Release 1.7
+=================================  ==================  ==================
+Setup, func SS and FF              +22.5, +274.1 ps    +24.8, +299.6 ps
+Setup, shift SS                    +847.6 ps           +898.1 ps
+Hold, func SS and FF               +16.1, +6.3 ps      +24.1, +8.1 ps
+Power at TT on the workload        33.586 mW           33.465 mW
+Clock network power                2.098 mW            2.086 mW
+Placed cells                       39,853              39,303
+=================================  ==================  ==================
+
+The worst setup path at SS runs from a window register to a product
+register of the correlation array, and the worst hold path at FF from one
+bit to the next of the divider's root register.

@@ -797,6 +797,34 @@ takes three signal nets and a new output net. Its master, place and
 used spares from the patch, fails when a used spare is still on a tie net or
 drives nothing, and holds the 439 others to the rules above.
 
+Release 1.7 keeps the clusters, cells and grid of release 1.5, and no point
+of the standard-cell area is more than 13.51 um from a cluster centre. Six
+spare flops take free-running leaves, so that a fix that needs a register
+clocked in every cycle finds one beside the fabric registers and beside each
+of the four core control units. The second stitch gives each of the six the
+leaf of the nearest ungated register of its unit in its own domain, and the
+other 38 keep the leaf of their nearest register. The six take existing
+leaves, so the tree gains no leaf. The next table lists them, with the
+distance to the register whose leaf each takes.
+
+=================  ========  ================================  ========
+Spare flop         Clock     Unit                              Distance
+=================  ========  ================================  ========
+``spare_06_flop``  hclk      ``u_ahb_regs``                    0.97 um
+``spare_05_flop``  hclk      ``u_cdc``, fabric half            10.23 um
+``spare_35_flop``  core_clk  ``u_pixel_in``                    1.35 um
+``spare_41_flop``  core_clk  ``u_line_buffer``                 4.27 um
+``spare_22_flop``  core_clk  ``u_solver``                      1.70 um
+``spare_15_flop``  core_clk  ``u_coef_out``                    9.45 um
+=================  ========  ================================  ========
+
+The list of free-running spare flops is kept with the layout settings of
+release 1.7, and the check of the final layout also fails when a listed
+flop is clocked behind a gate. On the final layout 37 of the 44 spare flops
+are clocked behind a clock gate and seven from ungated leaves, since the
+nearest register of ``spare_11_flop`` also stands on one (``make
+spare-flops``).
+
 
 14 Floorplan
 ============
@@ -980,6 +1008,20 @@ about 26,000 um), needs 4.8% less wire in all (328,207 um against
 slack on the global routes (+25.0 ps) was the lowest of the three, with the
 worst paths in the correlation array and the solver.
 
+14.4 Release 1.7
+----------------
+
+Release 1.7 keeps the floorplan of section 14.3 with its outline and pins.
+Before global placement, the first registers of the pixel inputs, the input
+clock gate ``u_pixel_in.u_input_gate``, the driver of ``s_axis_tready`` and
+the coefficient output registers are placed on the free sites nearest their
+pins and fixed (FIRM). Global placement then builds the logic around them,
+and no later legalization moves them. The search for a site stops 10 um
+from the pin, half the 20 um rule of section 18.2, so that the port buffers
+and any repair cell between pin and register keep room. The stage places
+183 cells, the farthest 4.1 um from its pin, and section 18.2 gives their
+distances on the final layout.
+
 
 15 Power grid
 =============
@@ -1155,6 +1197,31 @@ AS1). The worst clock pin is a register of ``u_solver.g_store[72]``, on the
 net that the word gate ``u_solver.g_store[72].u_word_gate`` (ICGx4) drives
 to its 32 registers.
 
+16.6 Release 1.7
+----------------
+
+Release 1.7 keeps the tree settings of release 1.5 (section 16.5). Each of
+the six SRAM clock gates takes its clock from the tree net two buffer
+levels above its leaf, in place of being balanced as a leaf. In release 1.7
+that net is the root net ``clknet_0_core_clk``. The SRAM clocks therefore
+arrive ahead of the queue registers that write them, and the hold time of
+the write pins is met by the tree in place of hold buffers. Hold repair
+aims at 0 ps on the placement estimates, just under 0 ps (-0.1 ps) on the
+global routes and 6 ps on the extracted parasitics of the detailed route.
+
+The final layout holds 557 hold buffers, against 923 in release 1.5 (trial
+T5, whose DEF the final layout repeats). The two classes that hold the write
+data paths (``make hold-split``) hold none in the SRAM interface and 21 at
+the top level, where release 1.5 held 398 on the write data paths alone and
+29 at the other SRAM pins.
+
+The earlier SRAM clocks have a cost. Sign-off reads a clock slew of
+58.06 ps at TT (run RT5), within the limit of 60 ps but above the 54 ps
+that section 16.5 plans, where release 1.5 read 52.4 ps. An earlier SRAM
+clock also leaves less setup at the SRAM address and enables and less hold
+at the read data registers. Both are read in the layout record of release
+1.7.
+
 
 17 Vt mix
 =========
@@ -1287,11 +1354,12 @@ within 20 um of its pin and the output registers stand against the east edge. Ev
 ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF. ``scan_en`` is constant in each
 mode (0 in the functional mode, 1 in scan shift).
 
-The final layouts keep the 20 um rule for the 32 data registers in releases
-1.0 to 1.4 only. The registers of ``s_axis_tuser`` and ``s_axis_tvalid``
-stand beside the framing logic that they feed in every release, and release
-1.5 places the first cells of ``s_axis_tdata[8]``, ``s_axis_tlast``,
-``s_axis_tuser`` and ``s_axis_tvalid`` 57 to 64 um from their pins. The next
+The final layouts of releases 1.0 to 1.4 keep the 20 um rule for the 32
+data registers only. The registers of ``s_axis_tuser`` and ``s_axis_tvalid``
+stand beside the framing logic that they feed in releases 1.0 to 1.6, and
+release 1.5 places the first cells of ``s_axis_tdata[8]``, ``s_axis_tlast``,
+``s_axis_tuser`` and ``s_axis_tvalid`` 57 to 64 um from their pins. Release
+1.7 places every input register beside its pin (section 14.4). The next
 table gives the farthest input register of each kind of pixel input, in um
 from the pin centre to the register centre in x plus y, read on the final
 layout of each release (``make pixel-ports``).
@@ -1306,12 +1374,34 @@ Release  ``s_axis_tdata``    ``s_axis_tlast``  ``s_axis_tuser``  ``s_axis_tvalid
 1.4      10.1                119.3             97.0              98.0               Data only
 1.5      59.9 (bit 8)        67.0              141.3             102.0              No
 1.6      As 1.5              As 1.5            As 1.5            As 1.5             No
+1.7      3.6 (bit 15)        3.0               3.2               3.4                Yes
 =======  ==================  ================  ================  =================  ==========
 
 Release 1.1 keeps the pixel input cells of release 1.0, since its ECO
 legalizes the new cells with every cell of release 1.0 fixed. Release 1.6
-is a metal-only change and keeps the placement of release 1.5. The next layout
-must place every input register within 20 um of its pin.
+is a metal-only change and keeps the placement of release 1.5.
+
+The next table gives, on the same layouts and measured in the same way, the
+input clock gate ``u_pixel_in.u_input_gate``, the driver of
+``s_axis_tready`` and the farthest output register of each kind of
+coefficient output, in um.
+
+=======  ==========  ============  ==================  ==============  ==============
+Release  Input gate  Ready driver  ``coef_data``       ``coef_valid``  ``coef_fault``
+=======  ==========  ============  ==================  ==============  ==============
+1.0      47.7        4.4           15.6                40.5            6.8
+1.1      47.7        4.4           15.6                40.5            6.8
+1.2      25.9        19.0          16.7                25.9            3.6
+1.3      16.4        35.7          23.9                37.2            3.3
+1.4      57.3        10.3          15.9                37.1            2.9
+1.5      58.5        79.3          22.6 (bit 59)       40.4            2.7
+1.6      As 1.5      As 1.5        As 1.5              As 1.5          As 1.5
+1.7      3.2         2.7           4.1 (bit 139)       3.5             2.1
+=======  ==========  ============  ==================  ==============  ==============
+
+Release 1.7 meets the 20 um rule for every cell that ``make pixel-ports``
+judges: each input register, the input gate, the ``s_axis_tready`` driver
+and each coefficient output register.
 
 The speed grade keeps every budget in ps, since the neighbours' clock to
 output and wires do not shrink with the faster clock, so less time is left
@@ -1452,6 +1542,8 @@ held in three 256x128 SRAMs, laid out on the outline and pins of 1.2.
 Revision 1.5 describes release 1.5, release 1.2 laid out again on a smaller
 outline with its pins on their released edges in their released order.
 Revision 1.6 describes release 1.6, a metal-only change of release 1.5.
+Revision 1.7 describes release 1.7, release 1.6's netlist laid out anew on
+the abstract of release 1.6.
 
 ========  ===========  ======================================================
 Revision  Release      Change
@@ -1485,6 +1577,13 @@ Revision  Release      Change
                        (section 13). Statement of the pixel input distances
                        per release (section 18.2). No change of port,
                        budget, timing target or latency in cycles
+1.7       1.7          Release 1.6's netlist laid out anew on the abstract
+                       of release 1.6, with the port registers beside their
+                       pins (sections 14.4 and 18.2), six spare flops on
+                       free-running leaves (section 13) and the SRAM clocks
+                       taken above their leaves (section 16.6). No change
+                       of function, port, register, budget, timing target
+                       or latency in cycles
 ========  ===========  ======================================================
 
 Release 1.6 keeps every cell of release 1.5 in its place, with its master,
@@ -1493,3 +1592,7 @@ between the read data logic of ``hrdata[9]`` and its output inverter, and
 routes the five nets that it touches. The masks of M1 to M6 and V1 to V5
 change, and those of M7 to M9, V6 to V8 and every base layer stay those of
 release 1.5. The 439 spare cells left stand as release 1.5 placed them.
+
+Release 1.7 is laid out again in every base layer and in M1 to M7 and V1
+to V6. It keeps the outline, the pins in their order and the M8, M9, V7 and
+V8 layers of release 1.6, so that the chip places it on the same abstract.

@@ -92,7 +92,9 @@ layer range is therefore not usable.
 
 ::
 
-    eco: 1778 router violations, 1 wiring faults, 0 antenna violations The log of MT2 (route on M2 to M5) is not kept, so whether the same
+    eco: 1778 router violations, 1 wiring faults, 0 antenna violations
+
+The log of MT2 (route on M2 to M5) is not kept, so whether the same
 warning stopped it is not known.
 
 In MK5 the new pins were anchored at ``_38305_/Y`` (14.7 um from
