@@ -128,7 +128,8 @@ SIGNOFF_DEF := $(PNR_DIR)/$(PNR_FINAL_STAGE).def
 # release 1.6, the metal ECO on its database, and release 1.7, the respin of
 # release 1.6's synthesis. The chains of 1.0 and 1.5 start once release
 # 1.2's patched copy is synthesized, which both read. The shorter chains then
-# run own checks that read only their own layout or the RTL.
+# run own checks that read only their own layout or the RTL. Release 1.4's
+# checks read release 1.2's outline too, so they wait for the second phase.
 #
 # The sign-offs then run in two chains, each of which goes on to the own
 # checks of its releases after its last sign-off, so that no check runs
@@ -190,7 +191,7 @@ release-build-1.3:
 
 release-build-1.4:
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
-	@$(call chain_run,$@,ram128-views ram128-checks)
+	@$(call chain_run,$@,ram128-views)
 
 release-build-1.5: release-power-synth
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
@@ -202,7 +203,7 @@ release-signoff-a:
 
 release-signoff-b:
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
-	@$(call chain_run,$@,power-signoff area-signoff metal-signoff respin-signoff area-checks metal-checks respin-checks)
+	@$(call chain_run,$@,power-signoff area-signoff metal-signoff respin-signoff area-checks metal-checks respin-checks ram128-checks)
 
 signoff-1.0: final views
 	signoff run signoff/eqf.toml --out $(SIGNOFF_OUT)
