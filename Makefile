@@ -166,11 +166,21 @@ signoff:
 	$(MAKE) --no-print-directory release-checksums || status=1; \
 	exit $$status
 
-# One chain: its steps in order, the log beside the others
+# One chain: its steps in order, the log beside the others. A sign-off holds
+# a lock through its first SIGNOFF_START_S seconds, so that no two
+# sign-offs start together: in release run R9 the first minutes of two
+# sign-offs side by side took 47.0 of 48.3 GB for about a minute.
+SIGNOFF_START_S ?= 450
+
 chain_run = start=$$(date +%s); status=0; \
 	for step in $(2); do \
+	    case $$step in *signoff*) exec 9>> $(RELEASE_LOGS)/signoff_start.lock; flock 9;; esac; \
 	    echo "=== $$step at $$(( $$(date +%s) - $${RELEASE_START:-$$start} )) s" >> $(RELEASE_LOGS)/$(1).log; \
-	    $(MAKE) --no-print-directory $$(echo $$step | tr '%' ' ') >> $(RELEASE_LOGS)/$(1).log 2>&1 || { status=1; echo "step failed: $$step" >> $(RELEASE_LOGS)/$(1).log; }; \
+	    $(MAKE) --no-print-directory $$(echo $$step | tr '%' ' ') >> $(RELEASE_LOGS)/$(1).log 2>&1 9>&- & pid=$$!; \
+	    case $$step in *signoff*) waited=0; \
+	        while [ $$waited -lt $(SIGNOFF_START_S) ] && kill -0 $$pid 2>/dev/null; do sleep 5; waited=$$((waited + 5)); done; \
+	        flock -u 9; exec 9>&-;; esac; \
+	    wait $$pid || { status=1; echo "step failed: $$step" >> $(RELEASE_LOGS)/$(1).log; }; \
 	done; \
 	echo "$(1): status $$status after $$(( $$(date +%s) - start )) s" >> $(RELEASE_LOGS)/$(1).log; \
 	exit $$status
