@@ -69,9 +69,33 @@ def read_liberty(paths, wanted):
     return cells
 
 
+def compile_released(text):
+    """The evaluation with which release 1.1's patch was derived, in which a
+    negation takes the AND after it (!A * !B reads as !A ^ B). It is kept
+    only so that that patch is written again as released."""
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[!()*+^']", text)
+    out = []
+    for token in tokens:
+        if token == "!":
+            out.append("ones ^ ")
+        elif token == "*":
+            out.append(" & ")
+        elif token == "+":
+            out.append(" | ")
+        elif token == "^":
+            out.append(" ^ ")
+        elif token in "()":
+            out.append(token)
+        else:
+            out.append(f"v[{token!r}]")
+    return eval("lambda v, ones: " + "".join(out))
+
+
 def compile_function(text):
     """Liberty Boolean function to a Python lambda over a dict of values
     and the all-ones word of their width."""
+    if RELEASED_EVALUATION:
+        return compile_released(text)
     tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[!()*+^']", text)
     position = 0
 
@@ -348,6 +372,7 @@ class Analysis:
 
 
 _compiled = {}
+RELEASED_EVALUATION = False
 
 
 def compile_cached(master, pin, text):
@@ -376,7 +401,11 @@ def main():
     parser.add_argument("--title", default="ECO netlist patch")
     parser.add_argument("--support", action="store_true",
                         help="count as changed an endpoint whose logic reads other registers or ports")
+    parser.add_argument("--released-evaluation", action="store_true",
+                        help="evaluate cells as when release 1.1's patch was derived")
     args = parser.parse_args()
+    global RELEASED_EVALUATION
+    RELEASED_EVALUATION = args.released_evaluation
 
     old = Netlist(args.frozen)
     new = Netlist(args.patched)
