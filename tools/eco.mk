@@ -83,7 +83,7 @@ ECO_LIBERTY := $(foreach vt,RVT LVT SLVT,$(ECO_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS
                $(ECO_LIB_DIR)/fakeram_256x64.lib
 
 $(ECO_DIR)/netlist_patch.txt: scripts/eco_netlist_diff.py $(ECO_FROZEN_SYNTH) $(ECO_SYNTH) $(ECO_START).v | eco-netlist-check
-	python3 scripts/eco_netlist_diff.py $(ECO_FROZEN_SYNTH) $(ECO_SYNTH) --layout $(ECO_START).v \
+	python3 scripts/eco_netlist_diff.py $(ECO_FROZEN_SYNTH) $(ECO_SYNTH) --layout $(ECO_START).v --released-evaluation \
 	    --liberty $(ECO_LIBERTY) --title "Release 1.1 netlist patch, the fault column" \
 	    --report $(ECO_DIR)/netlist_diff.txt --patch $@ > $(ECO_DIR)/netlist_diff.log
 	@head -5 $(ECO_DIR)/netlist_diff.txt
