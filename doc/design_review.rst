@@ -919,8 +919,11 @@ runs are named by their ``test=`` value, and model tests are in
        each step's start.
      - Findings record of release 1.7, section 4: one timing run of a
        40,000-cell layout took 1.57 GB, and the peak is expected at most
-       about 43.4 GB (4.9 GB spare) in about 10,000 s. The release run of
-       release 1.7 measures the peak (release record of release 1.7).
+       about 43.4 GB (4.9 GB spare) in about 10,000 s. Release run R9
+       peaked at 47.0 GB (1.3 GB spare), with two sign-offs starting
+       together; each sign-off now holds a lock through its first 450 s,
+       not yet measured in a release run (release record of release 1.7).
+       Open.
    * - DR-81
      - Release 1.6 changed eleven masks (M1 to M6, V1 to V5) for a patch
        whose new wiring needs only M1 to M4 and V1 to V3.

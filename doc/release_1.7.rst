@@ -25,9 +25,13 @@ description and the new clock insertion of the integration notes (release
 1.7). Its sign-off configuration is ``signoff/eqf_respin.toml`` (design
 ``eqf-respin``), and its views are in ``respin/views/``.
 
-The release commit and its release run, ``make signoff`` from a clean
-checkout with all eight releases, are recorded in the release record of
-release 1.7.
+The release commit is 82f0066. Its release run R9 (``make signoff`` from a
+clean checkout, alone on the machine, 8,912 s) rebuilt all eight releases to
+their recorded final DEFs and gave release 1.7 SIGNOFF OPEN on its mutants
+row alone, with 30 checks passed. Two steps failed on faults of the release
+commit (release 1.1's patch check and the place of release 1.4's own
+checks), which the commits after it mend, and run R9b ran them again
+(release record of release 1.7).
 
 
 2 Changes

@@ -164,6 +164,14 @@ netlist, and both netlists of the release 1.2 copy equal release 1.5's.
 The netlist patch of release 1.1 was written with the faulty evaluation. It
 rests on its own proof of the whole netlist and was not derived again.
 
+The corrected evaluation writes release 1.1's netlist patch differently
+from the committed one, which release 1.1's patch check compares, and
+release run R9 stopped release 1.1's sign-off on that check. The comparison
+therefore keeps the evaluation of that patch's derivation behind an option
+(``--released-evaluation``) that the patch check of release 1.1 alone
+takes, and release 1.1's committed patch is written again byte for byte
+with it (run R9b, release record of release 1.7).
+
 3 Spare check with tied inputs and free-running flops
 =====================================================
 
@@ -245,10 +253,17 @@ release-signoff-b      sign-off of 1.2, 1.5, 1.6 and 1.7, then checks of
 =====================  =====================================================
 
 A probe of one timing run on a layout of 40,000 cells took 1.57 GB. From
-it the peak is expected at most about 43.4 GB, 4.9 GB below the machine's
-memory, and the run about 10,000 s. Both are estimates. The release run of
-release 1.7 measures the peak, which the release record of release 1.7
-gives.
+it the peak was expected at most about 43.4 GB, 4.9 GB below the machine's
+memory, and the run about 10,000 s. Both were estimates.
+
+The release run of release 1.7 (run R9) took 8,912 s and peaked at 47.0 GB
+of 48.3 GB, 275 s after the sign-offs of releases 1.0 and 1.2 had started
+together, with no check beside them (release record of release 1.7,
+section 3). The estimate was wrong: the burst comes from two sign-offs in
+their first minutes, not from the checks. ``make signoff`` now makes each
+sign-off hold a lock through its first 450 s, so that no two start
+together. That change came after R9 and was not measured in a release run,
+so the aim of 4 GB to spare is not shown met.
 
 5 ECO route that keeps the released wiring
 ==========================================

@@ -88,3 +88,6 @@ MK2,e21eb31,2026-12-25,eco,2,39853,7052.1,,,,,0,"touched nets held to M2-M4: the
 MK3,e21eb31,2026-12-25,eco,2,39853,7052.1,,,,,0,"M2-M4 with each net keeping its own top layer: 9 masks"
 MK4,e21eb31,2026-12-25,eco,2,39853,7052.1,,,,,1778,"whole route stage limited to M4: every net with wire above M4 rerouted (4959 nets), 1778 router violations; 13 masks"
 MK5,e21eb31,2026-12-25,eco,2,39853,7052.1,0.0,0.0,5.9,,0,"old wiring kept, only the new branches routed on M2-M4: 7 masks (M1-M4, V1-V3), 0 router violations; setup +20.0 ps, hold +5.9 ps; release 1.6 not laid out again"
+C7,82f0066,2026-12-25,ci,2,,,,,,,,"make ci on a clean clone of the release commit of 1.7 with an empty home and the machine otherwise idle: 27 passed 0 failed in 1016 s; release 1.7's synthesis 13 s, flow through the stitch after the tree 102 s (DEF equal to RL1's), floorplan 4 s, equivalence 20 s, in place of release 1.5's flow steps"
+R9,82f0066,2026-12-25,signoff,2,39303,6964.8,0.0,0.0,8.1,0,0,"release run of 1.7: make signoff from a clean checkout with the lock beside it, alone on the machine, 8912 s, exit 2 (eco-signoff stopped by release 1.1's patch check after the comparison's fix; ram128-checks before release 1.2's DEF existed); eight release checksums OK; 1.4 PASS, 1.7 OPEN on mutants (30 passed), the others as released; peak memory 47.0 of 48.3 GB at 3402 s, no out-of-memory kill"
+R9b,f6c322c,2026-12-25,signoff,2,,,,,,,,"the two steps that R9 failed, again in R9's checkout and build at the fix commit, alone on the machine: eco-signoff SIGNOFF OPEN (30 passed, patch check passes), ram128-checks pass; 1294 s, peak memory 18.0 GB"
