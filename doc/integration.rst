@@ -605,7 +605,11 @@ AHB-Lite. The budget of the scan ports in the functional mode is half a
 cycle, 416.5 ps, and it stays 5,000 ps in scan shift. Each reset is bounded
 to 833 ps from its pin to the synchronizers, and ``s_axis_tready`` rises at
 most 10.00 ns (three ``hclk`` cycles and three ``core_clk`` cycles) after the
-later release.
+later release. The other bounds that are derived in ``hclk`` and
+``core_clk`` cycles shrink in the same way: the core captures a
+configuration within 5.0 ns of the write's data phase, the status copies
+show a change within 18.4 ns, and the status after ``hresetn`` arrives
+within 15.9 ns of its release.
 
 12.2 Power
 ----------

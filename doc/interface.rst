@@ -258,7 +258,8 @@ Every other transfer gets the two-cycle ERROR response. This covers any other
 ``hsize``, an unaligned address, an unmapped address (0x040 to 0xFFC) and a
 write to a read-only register. In the first cycle ``hreadyout`` is low and
 ``hresp`` high, and in the second both are high. A refused write changes
-nothing, and the ``hrdata`` of a refused read has no meaning. IDLE and BUSY
+nothing, and the ``hrdata`` of a refused read has no meaning. A refused read
+copies nothing into the result shadow. IDLE and BUSY
 transfers, and cycles with ``hsel`` low, get a zero-wait OKAY and have no
 effect.
 
@@ -329,7 +330,8 @@ them are ignored. The map is given in the next table.
      - WIDTH
      - RO
      - 0x0000_0000
-     - [12:0] W measured on the first line of the latest swath
+     - [12:0] W measured on the first line of the latest swath that started
+       with ENABLE 1, loaded when the second line starts
    * - 0x018
      - SWATH_COUNT
      - RO
@@ -383,7 +385,8 @@ them are ignored. The map is given in the next table.
      - Residual energy of that solve, FP32
 
 CTRL and LOAD read back the values written. A write of 1 to a COMMAND bit
-requests that command, and a write of 0 has no effect. COMMAND reads 1 for each
+requests that command. A write of 0 to a COMMAND bit requests nothing, but the
+write still starts a configuration transfer (section 8). COMMAND reads 1 for each
 command that has not yet been copied into a configuration transfer. The counts
 are 32 bits wide and wrap. The coefficients are 16-bit two's complement.
 After a faulted solve the shadow coefficients and RESIDUAL keep the values of
@@ -401,7 +404,9 @@ status transfer.
 =====  ==============  ==================================================
 Bit    Field           Meaning
 =====  ==============  ==================================================
-0      CORE_RESET      The core domain is in reset
+0      CORE_RESET      The core domain is in reset. Reads 1 from the fall of
+                       ``core_rst_n`` until the second ``hclk`` edge after
+                       it rises
 1      CONFIG_BUSY     A configuration transfer is in flight or pending
 2      CONFIGURED      The core holds a configuration since its reset
 4      FRAMING_ERROR   Sticky, a swath broke the framing rules
@@ -462,7 +467,9 @@ before it returns the set copied at the last RESULT_COUNT read, or 0 after a
 fabric reset.
 
 A solve is visible in RESULT_COUNT at most 19 ns (derived from the handshake as four core cycles and six hclk cycles, not measured) after its
-``coef_valid`` pulse.
+``coef_valid`` pulse. Every copy of core state in STATUS, WIDTH and the counts
+shows a change of the core at most 19 ns after the core edge that makes it.
+For a solve, that edge raises ``coef_valid``.
 
 
 8 Configuration transfers
@@ -470,9 +477,9 @@ A solve is visible in RESULT_COUNT at most 19 ns (derived from the handshake as 
 
 A write to CTRL, LOAD or COMMAND is sent to the core by a configuration
 transfer, which carries ENABLE, K_MINUS_1, LOAD and the pending commands
-together. CONFIG_BUSY is high from the write until the core has captured the
-last transfer, at most 5.32 ns (one hclk cycle and three core cycles) after the write's data phase
-when no other transfer is in flight. The core applies ENABLE, k and the load
+together. The core captures the transfer at most 5.32 ns (one hclk cycle and three
+core cycles) after the write's data phase, and CONFIG_BUSY reads 0 from four
+hclk cycles (10 ns) after it, when no other transfer is in flight. The core applies ENABLE, k and the load
 from the next swath that starts after the capture, and CONFIG_COUNT then names
 the first such swath that is folded. CLEAR_FLAGS acts at the capture, and
 CLEAR_LAGS at the update of the first valid swath that starts after it, as
@@ -565,6 +572,7 @@ order is free and both outcomes are stated.
      - Both halves of the transfer are reset, and the core captures nothing.
        After the release the configuration held in the registers is sent
        again, and so is the status. No partial configuration is ever applied.
+       A command that the cancelled transfer carried is not sent again.
    * - ``core_rst_n`` during a stream beat
      - ``s_axis_tready`` falls with the reset, and a beat is accepted only at
        an edge at which it is still high. The swath in progress is lost.

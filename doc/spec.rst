@@ -440,7 +440,8 @@ carries the enable, k, load and clear that were in force when its first beat
 was accepted, and its update and the solve that covers it use those values.
 
 * A swath that starts while ENABLE is 0 is accepted and dropped. It is not
-  accumulated, sets no flag, is not folded and is not counted.
+  accumulated, sets no flag, leaves WIDTH unchanged, is not folded and is not
+  counted.
 * CLEAR_LAGS sets a core-side CLEAR_PENDING bit when it is captured. A swath
   that starts while CLEAR_PENDING is 1 carries the clear. The update of a valid
   swath that carries the clear computes R = A and clears CLEAR_PENDING, unless
@@ -478,7 +479,8 @@ swath has at least 3 lines.
 
 ``s_axis_tlast`` closes the swath in every case, and the next accepted beat
 starts a new one. The conditions in the next table set the sticky
-FRAMING_ERROR flag and discard the swath.
+FRAMING_ERROR flag at the beat at which they are detected, and discard the
+swath.
 
 ============================  ===================================================
 Condition                     Detected
@@ -626,16 +628,17 @@ A reset of one domain alone has the effects listed in the next table.
      - ``core_rst_n`` low
      - ``hresetn`` low
    * - Core domain
-     - Pipeline, accumulators, snapshot, lag store, counts, sticky flags,
-       CLEAR_PENDING, solver and its queue are cleared. The configuration is
+     - Pipeline, accumulators, snapshot, lag store, counts, width, sticky
+       flags, CLEAR_PENDING, solver and its queue are cleared. The configuration is
        marked absent. ``coef_data``, ``coef_valid`` and ``coef_fault`` are 0.
      - Only the core half of both crossings is reset, and no configuration is
        captured. Pixels are accepted, swaths are folded and solved, and
        coefficients are driven as before.
    * - Fabric domain
-     - The fabric half of both crossings is reset. Registers keep their
-       values and AHB-Lite transfers complete normally, with
-       STATUS.CORE_RESET at 1.
+     - The fabric half of both crossings is reset. STATUS bits 2 to 9,
+       WIDTH and the three counts read 0. CTRL, LOAD, COMMAND and the result
+       shadow keep their values, and AHB-Lite transfers complete normally,
+       with STATUS.CORE_RESET at 1.
      - Every register returns to its reset value, and the copies of status
        read 0. ``hreadyout`` is high.
    * - After release
