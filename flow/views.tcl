@@ -321,10 +321,11 @@ read_spef $stage_spef
 # would carry the driver of the clock port in every arc. The top gives its
 # own drivers, so the model's constraints leave them out.
 #
-# Both modes hold scan_en by case analysis, which leaves it without arcs in
-# the functional model. The shift model frees it, so that it carries the
-# setup and hold of scan_en at every scan flop and clock gate. Its other arcs
-# are those of the mode.
+# The functional mode holds scan_en by case analysis, which leaves it without
+# arcs in the functional model. The shift model frees it, so that it carries
+# the setup and hold of scan_en at every scan flop and clock gate. Its other
+# arcs are those of the mode. The shift constraints hold either scan_en or,
+# from release 1.8, the scan flops' SE pins, and that one line is dropped.
 set mode_sdc [expr {$mode eq "func" ? $sdc_file : $shift_sdc_file}]
 set source [open $mode_sdc]
 set lines [split [read $source] \n]
@@ -337,7 +338,8 @@ foreach line $lines {
     dict incr dropped drivers
     continue
   }
-  if {$mode eq "shift" && [regexp {^\s*set_case_analysis\s+1\s+\[get_ports\s+scan_en\]\s*$} $line]} {
+  if {$mode eq "shift" && ([regexp {^\s*set_case_analysis\s+1\s+\[get_ports\s+scan_en\]\s*$} $line] ||
+      [regexp {^\s*set_case_analysis\s+1\s+\[get_pins\s+-of_objects\s+\$scan_flops\s+-filter\s+"name == SE"\]\s*$} $line])} {
     dict incr dropped scan_enable
     continue
   }
@@ -348,7 +350,7 @@ if {[dict get $dropped drivers] == 0} {
   flow_fail "no set_driving_cell line found in $mode_sdc"
 }
 if {$mode eq "shift" && [dict get $dropped scan_enable] != 1} {
-  flow_fail "expected one case analysis of scan_en in $mode_sdc, found [dict get $dropped scan_enable]"
+  flow_fail "expected one case analysis of scan_en or of the scan flops' SE pins in $mode_sdc, found [dict get $dropped scan_enable]"
 }
 
 # The port budgets count from the mean clock arrival of the routed tree
