@@ -15,6 +15,7 @@ include scripts/reading.mk
 include scripts/gate_power.mk
 include scripts/metal_reading.mk
 include scripts/metal_bench.mk
+include scripts/fix_bench.mk
 include scripts/hold_reading.mk
 
 .PHONY: floorplan place scan detail cts route eco gds final picture picture-routed check-floorplan ci signoff signoff-1.0 \
@@ -122,105 +123,55 @@ doc/pins_1.5.rst: scripts/pin_table.py area/views/eqf_top.lef
 SIGNOFF_OUT := build/signoff/eqf
 SIGNOFF_DEF := $(PNR_DIR)/$(PNR_FINAL_STAGE).def
 
-# The releases are built first in four chains side by side: releases 1.0,
-# 1.1 and 1.2, each of which starts from the one before; release 1.3, whose
-# pins come from the committed pin file; release 1.4; and release 1.5, then
-# release 1.6, the metal ECO on its database, and release 1.7, the respin of
-# release 1.6's synthesis. The chains of 1.0 and 1.5 start once release
-# 1.2's patched copy is synthesized, which both read. The shorter chains then
-# run own checks that read only their own layout or the RTL. Release 1.4's
-# checks read release 1.2's outline too, so they wait for the second phase.
+# make signoff is the release run of release 1.8. It builds release 1.7's
+# layout, the frozen start, then release 1.8's patched copy, synthesis,
+# layout and views, runs release 1.8's sign-off and then its own checks, so
+# that no check runs beside the sign-off. Every step runs, and the run fails
+# if any of them failed. The log is build/release/release-1.8.log, with the
+# start of each step in seconds of the whole run. The final DEFs of both
+# layouts are then held against their release records.
 #
-# The sign-offs then run in two chains, each of which goes on to the own
-# checks of its releases after its last sign-off, so that no check runs
-# beside two sign-offs. In run R8, two sign-offs in their first minutes with
-# two chains of checks beside them took 46.5 of 48.3 GB, and three sign-offs
-# at once had run out of memory before. The sign-offs of 1.5, 1.6 and 1.7
-# each make the layout before them, so they stay in the chain of 1.2. Within
-# a chain every step runs, and a chain fails if any of its steps failed. The
-# chains of one phase share no build folder, and each writes its log to
-# build/release, with the start of each step in seconds of the whole run.
-# The final DEFs of all eight are then held against their release records.
-OWN_CHECKS := scan-sim reset-sim vt-report vt-paths utilization clock-report clock-tree \
-              clock-gating check-floorplan overflow-sim
+# Releases 1.0 to 1.7 are rebuilt and signed off by make signoff at commit
+# 06ba045. Their make rules, scripts and patches stay in the tree, but the
+# ECO layouts of releases 1.1 and 1.6 and the layouts that start from them
+# are not part of this run.
+RELEASE_LOGS  := build/release
+RELEASE_STEPS := respin-layout fix-views fix-signoff fix-checks fix-overflow-sim
+RELEASE_BUILT := build/respin/pnr/10_leakage.def build/fix/pnr/10_leakage.def
 
-# The overflow run reads the RTL alone, so it runs during the builds
-LAYOUT_CHECKS := $(addsuffix %FINAL_DEF=$(SIGNOFF_DEF),$(filter-out overflow-sim,$(OWN_CHECKS)))
-
-RELEASE_LOGS   := build/release
-RELEASE_BUILDS := release-build-1.0 release-build-1.3 release-build-1.4 release-build-1.5
-RELEASE_CHAINS := release-signoff-a release-signoff-b
-
-.PHONY: $(RELEASE_BUILDS) $(RELEASE_CHAINS) release-power-synth
+.PHONY: release-1.8
 
 signoff:
 	@mkdir -p $(RELEASE_LOGS)
 	@status=0; \
 	export RELEASE_START=$$(date +%s); \
-	$(MAKE) --no-print-directory -j4 -k $(RELEASE_BUILDS) || status=1; \
-	$(MAKE) --no-print-directory -j2 -k $(RELEASE_CHAINS) || status=1; \
-	for chain in $(RELEASE_BUILDS) $(RELEASE_CHAINS); do \
-	    echo "== $$chain: $$(tail -1 $(RELEASE_LOGS)/$$chain.log)"; \
-	    grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)|^step failed' $(RELEASE_LOGS)/$$chain.log; \
-	done; \
+	$(MAKE) --no-print-directory release-1.8 || status=1; \
+	echo "== release-1.8: $$(tail -1 $(RELEASE_LOGS)/release-1.8.log)"; \
+	grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)|^step failed' $(RELEASE_LOGS)/release-1.8.log; \
 	$(MAKE) --no-print-directory release-checksums || status=1; \
 	exit $$status
 
-# One chain: its steps in order, the log beside the others. A sign-off holds
-# a lock through its first SIGNOFF_START_S seconds, so that no two
-# sign-offs start together: in release run R9 the first minutes of two
-# sign-offs side by side took 47.0 of 48.3 GB for about a minute.
-SIGNOFF_START_S ?= 450
-
-chain_run = start=$$(date +%s); status=0; \
-	for step in $(2); do \
-	    case $$step in *signoff*) exec 9>> $(RELEASE_LOGS)/signoff_start.lock; flock 9;; esac; \
-	    echo "=== $$step at $$(( $$(date +%s) - $${RELEASE_START:-$$start} )) s" >> $(RELEASE_LOGS)/$(1).log; \
-	    $(MAKE) --no-print-directory $$(echo $$step | tr '%' ' ') >> $(RELEASE_LOGS)/$(1).log 2>&1 9>&- & pid=$$!; \
-	    case $$step in *signoff*) waited=0; \
-	        while [ $$waited -lt $(SIGNOFF_START_S) ] && kill -0 $$pid 2>/dev/null; do sleep 5; waited=$$((waited + 5)); done; \
-	        flock -u 9; exec 9>&-;; esac; \
-	    wait $$pid || { status=1; echo "step failed: $$step" >> $(RELEASE_LOGS)/$(1).log; }; \
+release-1.8:
+	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
+	@start=$$(date +%s); status=0; \
+	for step in $(RELEASE_STEPS); do \
+	    echo "=== $$step at $$(( $$(date +%s) - $${RELEASE_START:-$$start} )) s" >> $(RELEASE_LOGS)/$@.log; \
+	    $(MAKE) --no-print-directory $$step >> $(RELEASE_LOGS)/$@.log 2>&1 \
+	      || { status=1; echo "step failed: $$step" >> $(RELEASE_LOGS)/$@.log; }; \
 	done; \
-	echo "$(1): status $$status after $$(( $$(date +%s) - start )) s" >> $(RELEASE_LOGS)/$(1).log; \
+	echo "$@: status $$status after $$(( $$(date +%s) - start )) s" >> $(RELEASE_LOGS)/$@.log; \
 	exit $$status
-
-# Release 1.2's patched copy and its synthesis, once, ahead of the two
-# chains that read them
-release-power-synth:
-	@mkdir -p $(RELEASE_LOGS)
-	@$(MAKE) --no-print-directory power-synth > $(RELEASE_LOGS)/$@.log 2>&1 || { tail -20 $(RELEASE_LOGS)/$@.log; exit 1; }
-
-release-build-1.0: release-power-synth
-	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
-	@$(call chain_run,$@,final views eco-views power-views power-checks)
-
-release-build-1.3:
-	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
-	@$(call chain_run,$@,fast-views overflow-sim)
-
-release-build-1.4:
-	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
-	@$(call chain_run,$@,ram128-views)
-
-release-build-1.5: release-power-synth
-	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
-	@$(call chain_run,$@,area-views metal-views respin-views)
-
-release-signoff-a:
-	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
-	@$(call chain_run,$@,signoff-1.0 eco-signoff fast-signoff ram128-signoff $(LAYOUT_CHECKS) eco-checks fast-pin-check fast-checks)
-
-release-signoff-b:
-	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
-	@$(call chain_run,$@,power-signoff area-signoff metal-signoff respin-signoff area-checks metal-checks respin-checks ram128-checks)
 
 signoff-1.0: final views
 	signoff run signoff/eqf.toml --out $(SIGNOFF_OUT)
 
-# The released layouts rebuild byte for byte, as their records give them
+# The layouts of this run rebuild byte for byte, as their records give them
 release-checksums: runs/release_checksums.txt
-	@grep -v '^#' runs/release_checksums.txt | sha256sum --check --strict -
+	@grep -v '^#' runs/release_checksums.txt | grep -F -e "$(word 1,$(RELEASE_BUILT))" -e "$(word 2,$(RELEASE_BUILT))" \
+	  > $(RELEASE_LOGS)/checksums.txt
+	@test $$(wc -l < $(RELEASE_LOGS)/checksums.txt) -eq $(words $(RELEASE_BUILT)) \
+	  || { echo "release-checksums: runs/release_checksums.txt lacks a line for $(RELEASE_BUILT)"; exit 1; }
+	@sha256sum --check --strict $(RELEASE_LOGS)/checksums.txt
 
 # ============================================================================
 # Continuous integration

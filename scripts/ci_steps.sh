@@ -71,15 +71,18 @@ step vectors       make cases-check
 step bench         signoff_step signoff/eqf.toml build/signoff-ci --only lock,design,bench,coverage,mutants
 
 # ============================================================================
-# Release 1.6: patched copy, its bench, coverage and mutants
+# Release 1.8: patched copy, its bench, coverage and mutants
 # ============================================================================
 
-# Release 1.6's copy holds release 1.1's patches and STATUS.LAST_FAULT on
-# top, so it stands in for release 1.1's copy here. The release run keeps
-# release 1.1's own step, and the ECO layout, which starts from release
-# 1.5's routed database.
-step metal-copy    make metal-src
-step metal-bench   signoff_step signoff/eqf_metal.toml build/signoff-ci-metal --only lock,design,bench,coverage,mutants
+# Release 1.8's copy holds the patches of releases 1.1 and 1.6 and its own
+# on top, so it stands in for the earlier copies here
+step fix-copy      make fix-src
+step fix-bench     signoff_step signoff/eqf_fix.toml build/signoff-ci-fix --only lock,design,bench,coverage,mutants
+
+# The project's own bench holds the transfer checker, which sign-off's bench
+# cannot, and must fail on release 1.7's RTL
+step fix-sim       make fix-bench
+step fix-unmended  make fix-bench-unmended
 
 # ============================================================================
 # Flow through placement, equivalence, early sign-off, floorplan
@@ -124,20 +127,20 @@ step ram128-setup        setup_figure build/ram128/pnr/reports/6_detail.metrics
 sed -n 's/^setup at SS/    &/p' "$LOG_DIR/ram128-setup.log"
 
 # ============================================================================
-# Release 1.7: synthesis of release 1.6's patched copy, its flow through the
-# stitch that follows the tree, floorplan and scan targets, setup and
-# equivalence there
+# Release 1.8: synthesis of its patched copy, its flow through the stitch
+# that follows the tree, floorplan and scan targets, setup and equivalence
+# there
 # ============================================================================
 
-# Release 1.7 lays release 1.6's copy out with release 1.5's scripts and
-# settings and its own after them, so it stands in for release 1.5's flow
-# here. The release run keeps release 1.5's own layout.
-step respin-synth        make metal-synth
-step respin-flow         make respin-restitch
-step respin-floorplan    make respin-check-floorplan RESPIN_CHECK_STAGE=7_restitch
-step respin-setup        setup_figure build/respin/pnr/reports/7_restitch.metrics
-sed -n 's/^setup at SS/    &/p' "$LOG_DIR/respin-setup.log"
-step respin-equivalence  make respin-equiv-restitch
+# Release 1.8 lays its copy out with release 1.7's scripts and settings, so
+# it stands in for the flows of releases 1.5 and 1.7 here
+step fix-synth           make fix-synth
+step fix-flow            make fix-restitch
+step fix-floorplan       make fix-check-floorplan FIX_CHECK_STAGE=7_restitch
+step fix-setup           setup_figure build/fix/pnr/reports/7_restitch.metrics
+sed -n 's/^setup at SS/    &/p' "$LOG_DIR/fix-setup.log"
+step fix-early           signoff_step signoff/eqf_fix.toml build/signoff-early-fix --early build/fix/pnr/6_detail.def
+step fix-equivalence     make fix-equiv-restitch
 step ram128-equivalence  make ram128-equiv-placed
 
 echo
