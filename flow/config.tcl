@@ -233,6 +233,9 @@ set sram_gate_offset       0.5
 # Tree levels by which the SRAM clock gates are clocked ahead of their leaf;
 # 0 leaves them on the leaf that the tree builder gave them
 set sram_clock_advance     0
+# Sink slew at SS in ps above which the stage after leakage recovery splits a
+# clock gate's sinks with a twin gate; empty leaves every gate as it is
+set gate_split_slew        {}
 set cts_setup_margin       10
 # Share of the paths with spare slack that are sized down for power behind
 # the tree, and the setup slack that they keep; 0 leaves them as repaired

@@ -5,7 +5,9 @@
 source flow/config.tcl
 source flow/common.tcl
 
-open_clocked_stage $build_dir/8_route.odb $build_dir/8_route.spef
+# A release that splits clock gates after the route repairs that layout
+set eco_start [expr {$gate_split_slew eq "" ? "8_route" : "8_gate_split"}]
+open_clocked_stage $build_dir/$eco_start.odb $build_dir/$eco_start.spef
 
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
@@ -156,7 +158,7 @@ if {$mend} {
   write_spef $build_dir/9_eco.spef
   read_spef  $build_dir/9_eco.spef
 } else {
-  file copy -force $build_dir/8_route.spef $build_dir/9_eco.spef
+  file copy -force $build_dir/$eco_start.spef $build_dir/9_eco.spef
 }
 
 check_stage placed
