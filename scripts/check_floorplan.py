@@ -453,7 +453,7 @@ def cell_kind(master):
         return "lockup"
     if master.startswith(("BUF", "HB")):
         return "buffer"
-    if master.startswith("INV"):
+    if master.startswith(("INV", "CKINV")):
         return "inverter"
     if master.startswith("ICG"):
         return "gate"
