@@ -6,8 +6,8 @@
 # transfer registers and the shift constraints mended. Its RTL, constraints,
 # bench and any model change are patches in eco/ applied to a copy of the
 # tree after those of release 1.6. The copy is synthesized anew and laid out
-# through the whole flow with release 1.7's scripts and settings, on release
-# 1.7's outline, pins and upper grid.
+# through the whole flow with release 1.7's scripts and settings and those of
+# fix/flow.tcl, on release 1.7's outline, pins and upper grid.
 FIX_DIR            ?= build/fix
 FIX_SRC            := $(FIX_DIR)/src
 FIX_RTL_PATCH      ?= eco/fix_rtl.patch
@@ -24,7 +24,7 @@ FIX_VIEWS_DIR      := $(FIX_DIR)/views
 FIX_CHECK_DIR      := $(FIX_DIR)/checks
 FIX_FINAL_STAGE    := 10_leakage
 FIX_SIGNOFF_OUT    := build/signoff/eqf-fix
-FIX_SETTINGS        = $(RESPIN_SETTINGS)
+FIX_SETTINGS        = $(RESPIN_SETTINGS) fix/flow.tcl
 
 # A trial may name a settings file read after the release's own
 FIX_TRIAL          ?=
@@ -70,7 +70,7 @@ fix-synth: $(FIX_SYNTH)
 # ============================================================================
 
 FIX_LAYOUT_VARS = PNR_NETLIST=$(FIX_SYNTH) FLOW_SETTINGS="$(FIX_SETTINGS) $(FIX_TRIAL)" \
-                  PIN_ORDER_DEF=$(FAST_PIN_FILE) PNR_RESTITCH=1 PNR_SDC=$(FIX_SDC) PNR_SHIFT_SDC=$(FIX_SHIFT_SDC)
+                  PIN_ORDER_DEF=$(FAST_PIN_FILE) PNR_RESTITCH=1 PNR_GATE_SPLIT=1 PNR_SDC=$(FIX_SDC) PNR_SHIFT_SDC=$(FIX_SHIFT_SDC)
 FIX_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(FIX_PNR_DIR) VIEWS_DIR=$(FIX_VIEWS_DIR) $(FIX_LAYOUT_VARS)
 
 fix-place: $(FIX_SYNTH) $(FAST_PIN_FILE)
@@ -124,11 +124,14 @@ fix-hold-split: fix-layout
 fix-signoff: fix-views respin-layout $(FIX_SYNTH)
 	signoff run signoff/eqf_fix.toml --out $(FIX_SIGNOFF_OUT)
 
+# The spare flops that the stitch stage put on free-running leaves
+FIX_FREE_RUNNING := fix/free_running_spares.txt
+
 FIX_CHECK_ENV = PNR_DIR=$(FIX_PNR_DIR) CHECK_DIR=$(FIX_CHECK_DIR) \
                 FINAL_DEF=$(FIX_PNR_DIR)/$(FIX_FINAL_STAGE).def \
                 FLOORPLAN_DEF=$(FIX_PNR_DIR)/3_pdn.def SYNTH_NETLIST=$(FIX_SYNTH) \
                 CHAIN_REPORT=$(FIX_PNR_DIR)/reports/7_scan_chains.rpt $(AREA_OUTLINE) \
-                SPARE_FREE_RUNNING=$(RESPIN_FREE_RUNNING) \
+                SPARE_FREE_RUNNING=$(FIX_FREE_RUNNING) \
                 RESET_RTL="$(addprefix $(FIX_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))"
 
 FIX_OWN_CHECKS  = $(RESPIN_OWN_CHECKS)

@@ -72,7 +72,17 @@ else
 $(eval $(call pnr_stage,7_cts,cts.tcl,$(PNR_DIR)/6_detail.odb))
 endif
 $(eval $(call pnr_stage,8_route,route.tcl,$(PNR_DIR)/7_cts.odb))
+# A release whose settings give gate_split_slew (and whose make call gives
+# PNR_GATE_SPLIT=1) splits clock gates after the route, and the ECO stage
+# starts from that stage
+PNR_GATE_SPLIT ?= 0
+ifeq ($(PNR_GATE_SPLIT),1)
+$(eval $(call pnr_stage,8_gate_split,gate_split.tcl,$(PNR_DIR)/8_route.odb))
+$(eval $(call pnr_stage,9_eco,eco.tcl,$(PNR_DIR)/8_gate_split.odb))
+$(PNR_DIR)/8_gate_split.def $(PNR_DIR)/8_gate_split.v $(PNR_DIR)/8_gate_split.spef: $(PNR_DIR)/8_gate_split.odb
+else
 $(eval $(call pnr_stage,9_eco,eco.tcl,$(PNR_DIR)/8_route.odb))
+endif
 $(eval $(call pnr_stage,10_leakage,leakage.tcl,$(PNR_DIR)/9_eco.odb $(PNR_DIR)/9_eco.spef))
 
 # DEF and netlist files come with their stage's database
