@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------------
-# fix_bench.mk  Release 1.8 bench on release 1.7's RTL
+# fix_bench.mk  Release 1.8 bench on release 1.7's RTL and a mutant
 # ----------------------------------------------------------------------------
 
-.PHONY: fix-bench fix-bench-unmended
+.PHONY: fix-bench fix-bench-unmended fix-overflow-mutant
 
 # The project's bench of release 1.8 on its copy, with the transfer checker
 # that sign-off's bench cannot hold
@@ -36,3 +36,29 @@ fix-bench-unmended:
 	  || { echo "fix-bench-unmended: the transfer checker did not fire in $$run"; exit 1; }; \
 	done
 	@echo "fix-bench-unmended: the bench failed on all three faults of release 1.7, as it must"
+
+# ============================================================================
+# Overflow run on a mutant of the clear takeover
+# ============================================================================
+
+# A copy of release 1.8 in which the swath in progress takes over a returned
+# clear only when it started with ENABLE 0. The target passes only when the
+# overflow run fails both takeover cases on the coefficients of count 2, the
+# first swath folded after the dropped clearing swath.
+FIX_MUTANT_DIR   := build/fix-mutant
+FIX_MUTANT_PATCH := eco/tests/clear_takeover_mutant.patch
+FIX_MUTANT_CASES := overflow_takeover overflow_disabled
+
+fix-overflow-mutant:
+	rm -f $(FIX_MUTANT_DIR)/src/tree.sha256
+	$(MAKE) --no-print-directory fix-src FIX_DIR=$(FIX_MUTANT_DIR) FIX_RTL_PATCH="$(FIX_RTL_PATCH) $(FIX_MUTANT_PATCH)"
+	@for name in $(FIX_MUTANT_CASES); do \
+	  log=$(FIX_MUTANT_DIR)/overflow.$$name.log; \
+	  if $(MAKE) --no-print-directory -C $(FIX_MUTANT_DIR)/src overflow-sim OVERFLOW_ARGS=+test=$$name > $$log 2>&1; then \
+	    echo "fix-overflow-mutant: $$name passed the mutant"; exit 1; \
+	  fi; \
+	  grep -m 1 'BENCH FAIL' $$log; \
+	  grep -q "BENCH FAIL test=$$name .*coef_data for count 2 " $$log \
+	    || { tail -20 $$log; echo "fix-overflow-mutant: $$name did not fail on the coefficients of count 2"; exit 1; }; \
+	done
+	@echo "fix-overflow-mutant: the overflow run failed the mutant in both takeover cases, as it must"
