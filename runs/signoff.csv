@@ -71,6 +71,24 @@ eqf-fast,setup_slack_ns,0.025518
 eqf-fast,synth_cells,37732
 eqf-fast,timed_endpoints,42742
 eqf-fast,wire_length_um,265789
+eqf-fix,bench_coef_latency_cycles,2603
+eqf-fix,bench_cycles,19719
+eqf-fix,bench_latency_one_cycles,1366
+eqf-fix,bench_pixel_pairs_per_cycle,2
+eqf-fix,bench_ready_after_core_reset_cycles,11
+eqf-fix,cell_area_um2,6939.02
+eqf-fix,core_area_um2,16493.3
+eqf-fix,die_area_um2,17060.6
+eqf-fix,excepted_endpoints,708
+eqf-fix,exceptions,14
+eqf-fix,hold_slack_ns,0.00742
+eqf-fix,max_delays_ns,0.941
+eqf-fix,period_ns,0.941
+eqf-fix,power_mw,33.5238
+eqf-fix,setup_slack_ns,0.02374
+eqf-fix,synth_cells,35706
+eqf-fix,timed_endpoints,42910
+eqf-fix,wire_length_um,249303
 eqf-metal,bench_coef_latency_cycles,2603
 eqf-metal,bench_cycles,19719
 eqf-metal,bench_latency_one_cycles,1366
