@@ -125,7 +125,8 @@ SIGNOFF_DEF := $(PNR_DIR)/$(PNR_FINAL_STAGE).def
 
 # make signoff is the release run of release 1.8. It builds release 1.7's
 # layout, the frozen start, then release 1.8's patched copy, synthesis,
-# layout and views, runs release 1.8's sign-off and then its own checks, so
+# layout and views, runs release 1.8's sign-off and then its own checks, the
+# long overflow run and that run on the mutant of the clear hand-off, so
 # that no check runs beside the sign-off. Every step runs, and the run fails
 # if any of them failed. The log is build/release/release-1.8.log, with the
 # start of each step in seconds of the whole run. The final DEFs of both
@@ -136,7 +137,7 @@ SIGNOFF_DEF := $(PNR_DIR)/$(PNR_FINAL_STAGE).def
 # ECO layouts of releases 1.1 and 1.6 and the layouts that start from them
 # are not part of this run.
 RELEASE_LOGS  := build/release
-RELEASE_STEPS := respin-layout fix-views fix-signoff fix-checks fix-overflow-sim
+RELEASE_STEPS := respin-layout fix-views fix-signoff fix-checks fix-overflow-sim fix-overflow-mutant
 RELEASE_BUILT := build/respin/pnr/10_leakage.def build/fix/pnr/10_leakage.def
 
 .PHONY: release-1.8
