@@ -990,6 +990,75 @@ runs are named by their ``test=`` value, and model tests are in
        changed.
      - Runs MK1 to MK5 (record of runs MK1 to MK5, section 2): 11, 9, 9,
        13 and 7 masks.
+   * - DR-87
+     - After CLEAR_LAGS, swath A (96 beats) and swath B in the next cycle:
+       B starts while CLEAR_PENDING is still 1, because the pending clear
+       ends only at A's update, 31 cycles after A's tlast beat. B folds as
+       R = A_B and A's lags are lost. The same holds up to 29 idle cycles.
+     - high
+     - One valid swath at a time claims the pending clear. A claimer that is
+       dropped hands the clear to the swath in progress or frees it
+       (specification, section 8). The case generator's refusal of a
+       clearing swath without a pause is gone.
+     - Bench run ``clear_chain`` (gaps of 0 and 29 cycles, a clear written
+       in mid-swath, a discarded clearing swath): fails on release 1.7,
+       passes on release 1.8.
+   * - DR-88
+     - hresetn falls in the wait state of a transfer sampled at the first
+       edge after an earlier reset. The held transfer has priority over the
+       reset in the response register, so hresp is 1 after the first hclk
+       edge of the new reset, and at power-up on some start states.
+     - medium
+     - hresp is masked by the fabric reset, and hreadyout is high from the
+       first hclk edge after the fall (interface specification, section
+       5.2). An asynchronous clear of the held transfer by hresetn is not
+       used, since the raw reset may reach only synchronizer chains.
+     - Bench run ``ahb`` (seven cases of a reset in the wait state) and the
+       check in every run from the first edge of each reset: fail on
+       release 1.7, pass on release 1.8.
+   * - DR-89
+     - A fabric reset falls shortly before the core edge that captures a
+       configuration transfer. The fabric register takes its reset values
+       at the next hclk edge, and nothing orders that against the core copy
+       of the reset, so the core can capture reset or torn values. The
+       status direction has the mirror case under core_rst_n.
+     - high
+     - Neither transfer register takes a reset, so a capture that races
+       the reset takes a whole transfer (specification, section 12).
+     - Checker bound into the crossings in every run of the project's
+       bench: a transfer register changes only when a transfer starts. It
+       fires in runs ``reset_core``, ``reset_fabric``, ``reset_sweep`` and
+       ``fault`` on release 1.7 and never on release 1.8.
+   * - DR-90
+     - The shift constraints hold scan_en at 1, which reaches the SE pin of
+       every clock gate. The timer then drops each gate's clock arc, and
+       13,951 endpoints behind the gates, the SRAM clocks and the lockup
+       latch hop are untimed in shift.
+     - high
+     - Shift holds the SE pins of the scan flops on the chains at 1 and
+       leaves scan_en and the gates' SE pins free (specification, section
+       18.2). The hand-off shift SDCs follow.
+     - Runs XT1 and XT2 on release 1.7's layout and sign-off run XS2 on
+       release 1.8 (release 1.8 layout record).
+   * - DR-91
+     - Layout XL1 of release 1.8: the 32 registers of word 34 of the
+       solver store hang on one ICGx5 over a wide box, and sign-off reads
+       63.3 ps of clock slew at TT against the limit of 60 ps. The tree
+       builder's limit of 150 ps at SS passes it.
+     - medium
+     - A stage after the route splits such a gate with a twin for the far
+       half of its registers (specification, section 16.7).
+     - Trials GS1 to GS5 and run XS2: 52.76 ps at TT.
+   * - DR-92
+     - A swath that holds a pending clear is dropped for an overflow while
+       the next swath is in progress. Sign-off's mutant that inverts the
+       ENABLE term of the hand-off survives, because no short run drops a
+       swath after it closed.
+     - medium
+     - None in the design. The long overflow run gets two cases, with the
+       next swath started with ENABLE 1 and with ENABLE 0.
+     - ``make fix-overflow-sim`` passes, and ``make fix-overflow-mutant``
+       sees both cases fail on the mutant.
 
 2 Minor points
 ==============

@@ -1367,3 +1367,101 @@ Placed cells                       39,853              39,303
 The worst setup path at SS runs from a window register to a product
 register of the correlation array, and the worst hold path at FF from one
 bit to the next of the divider's root register.
+
+
+17 Release 1.8
+==============
+
+17.1 Views and abstract
+-----------------------
+
+Release 1.8 is release 1.7 with four faults mended (the Steppe-EQF
+specification, revision 1.8, and the interface specification, revision
+1.8), synthesized and laid out anew on release 1.7's abstract. Every port,
+register address, budget, clock, reset and mode is that of release 1.7. The
+views are in ``fix/views/`` and in ``build/fix/views`` after ``make
+fix-views``.
+
+The abstract ``fix/views/eqf_top.lef`` is byte for byte release 1.7's.
+Sign-off's ``frozen`` check holds the pins, their order, the outline and the
+layers M8, M9, V7 and V8 to release 1.7's final DEF. The chip takes new
+timing models, new hand-off SDCs and a new chain description.
+
+17.2 Scan shift constraints
+---------------------------
+
+The hand-off shift SDCs (``eqf_shift_SS.sdc``, ``eqf_shift_FF.sdc``) no
+longer hold ``scan_en`` at 1. They hold the SE pin of every scan flop on the
+chains at 1 and leave ``scan_en`` and the SE pins of the clock gates free,
+so that each gate passes its clock and every register behind it is timed in
+shift. The scan flops are found by query in the block's netlist (cells
+``SDFH*``, the spare flops aside), so a chip-level timing run that reads the
+block flat must read these files as they are. With ``scan_en`` held at 1
+the timer drops the clock arc of every gate, which left 97.6% of the
+registers and the SRAM clocks untimed in shift in releases 1.0 to 1.7 and in
+their hand-off SDCs. The shift Liberty models are written with ``scan_en``
+free, as before.
+
+17.3 Port arcs against release 1.7
+----------------------------------
+
+A new layout moves every port group. The next table gives the largest move
+of each group in the functional models at SS and FF (``make port-arc-diff``
+at a limit of 5 ps, read as in section 16.2), in ps. The groups were not
+traced path by path, except the clock tree: the tree of release 1.8 has one
+more level, so the net two levels above the SRAM gates' leaf is a branch
+net (``clknet_2_*``) rather than the root, and the minimum insertion, which
+is the SRAMs', rises.
+
+==========================  ============================================  =======  =======
+Group                       Largest move at SS                            SS       FF
+==========================  ============================================  =======  =======
+Pixel stream                hold, ``s_axis_tdata[9]``                     +37.6    +18.4
+``s_axis_tready``           late clock to output                          +72.6    +38.9
+Coefficients ``coef_*``     late clock to output, ``coef_valid``          +49.4    +22.0
+AHB inputs                  setup, ``haddr[11]``                          +25.6    +12.9
+AHB outputs                 late clock to output, ``hrdata[9]``           -44.7    -16.6
+Scan                        hold, ``scan_in[2]``                          +59.2    +29.2
+Resets                      setup, ``core_rst_n``                         +23.7    +8.5
+Clocks                      ``core_clk`` minimum pulse width, fall        -55.5    -89.0
+Clock tree                  ``core_clk`` minimum insertion                +35.5    --
+==========================  ============================================  =======  =======
+
+17.4 Scan chains and spare cells
+--------------------------------
+
+The chains were stitched anew along the new tree. They hold eight of 1,287
+flops (10,296 in all, three more than release 1.7, for the clear claim),
+with the lockup latch on chain 7, in a new order, so the pattern generator
+needs the chain description of release 1.8
+(``fix/views/eqf_top_chains.txt``). Every chain shifts through its full
+length on the final layout (``make scan-sim``, 1,543 cycles, passed).
+
+The 440 spare cells stand in 44 clusters, every point within 13.39 um of a
+cluster. Six spare flops stand on free-running leaves, one beside each unit
+of section 16.5, with ``spare_12_flop`` beside the solver control in place
+of release 1.7's ``spare_22_flop`` (``fix/free_running_spares.txt``).
+
+17.5 Timing and electrical figures
+----------------------------------
+
+Sign-off of release 1.8 (run XS2) gives the figures below, with core_clk at
+941 ps, the uncertainties of section 6.1 and 5% OCV.
+
+=================================  ==================  ==================
+Figure                             Release 1.7         Release 1.8
+=================================  ==================  ==================
+Setup, func SS and FF              +24.8, +299.6 ps    +23.7, +306.5 ps
+Setup, shift SS                    +898.1 ps           +858.6 ps
+Hold, SS and FF, both modes        +24.1, +8.1 ps      +19.4, +7.4 ps
+Mean insertion, core_clk SS, FF    293.3, 148.6 ps     302.0, 155.3 ps
+Mean insertion, hclk SS, FF        225.8, 114.8 ps     220.9, 112.4 ps
+Clock slew at TT                   58.06 ps            52.76 ps
+Port skew, core_clk at SS          20.6 ps             19.3 ps
+Power at TT on the workload        33.465 mW           33.524 mW
+Clock network power                2.086 mW            2.177 mW
+Placed cells                       39,303              38,867
+=================================  ==================  ==================
+
+Release 1.7's hold figures in shift cover only the registers on free-running
+clocks, under its own shift constraints (section 17.2).

@@ -271,7 +271,10 @@ in the first ERROR cycle is not performed.
 5.2 After reset
 ---------------
 
-While ``hresetn`` is low, ``hreadyout`` is high and ``hresp`` low. The address
+While ``hresetn`` is low, ``hresp`` is low, and ``hreadyout`` is high from the
+first ``hclk`` edge after ``hresetn`` falls. It rises at the fall itself unless
+a transfer sampled at the end of an earlier reset is held in its wait state
+(below). The address
 phase is captured at every rising edge with ``hready`` high, including the first
 edge after ``hresetn`` rises. The internal fabric reset ends at the second
 ``hclk`` edge after that rise. A transfer whose address phase is sampled at the
@@ -558,6 +561,11 @@ order is free and both outcomes are stated.
      - The running update and the swath in progress fold normally.
        CLEAR_PENDING is set, and the first valid swath that starts after the
        capture is folded as R = A.
+   * - Valid swaths back to back after CLEAR_LAGS
+     - Only the first swath that starts with ENABLE 1 after the capture is
+       folded as R = A, however soon the next one starts. If that swath is
+       discarded, the clear passes to the swath in progress, or else to the
+       next swath that starts with ENABLE 1.
    * - LOAD change during a solve
      - The running solve keeps the load latched at its start, and a queued
        solve uses the load of the last swath folded before it starts. The
@@ -569,9 +577,12 @@ order is free and both outcomes are stated.
      - The swath uses the old or the new configuration, and the order is
        free. CONFIG_COUNT names the first folded swath that used the new one.
    * - Reset of either domain during a configuration or status transfer
-     - Both halves of the transfer are reset, and the core captures nothing.
-       After the release the configuration held in the registers is sent
-       again, and so is the status. No partial configuration is ever applied.
+     - Both halves of the handshake are reset, and the transfer register
+       keeps its value. The core captures nothing or, where the capture races
+       the reset, the whole transfer in flight, and the fabric likewise
+       captures nothing or a whole status set. After the release the
+       configuration held in the registers is sent again, and so is the
+       status. No partial configuration is ever applied.
        A command that the cancelled transfer carried is not sent again.
    * - ``core_rst_n`` during a stream beat
      - ``s_axis_tready`` falls with the reset, and a beat is accepted only at
@@ -613,6 +624,9 @@ Revision  Release      Change
 1.1       1.1          RESULT_STATUS.FAULT_COLUMN, bits [7:4] (sections 6.1,
                        6.3 and 7)
 1.6       1.6          STATUS.LAST_FAULT, bit 9 (section 6.2)
+1.8       1.8          ``hresp`` low in a fabric reset (section 5.2), the
+                       clear of swaths back to back and captures that race
+                       a reset (section 10)
 ========  ===========  ======================================================
 
 Release 1.4 keeps revision 1.1. It holds the line buffer in three 256x128
@@ -627,4 +641,12 @@ Releases 1.2, 1.3 and 1.5 also keep revision 1.1. Revision 1.6 belongs to
 release 1.6, a metal-only change of release 1.5, and adds STATUS.LAST_FAULT.
 Every port and its timing, every other register and field, every response
 and every latency in cycles are those of revision 1.1, and the ID register
-reads as before.
+reads as before. Release 1.7 keeps revision 1.6.
+
+Revision 1.8 belongs to release 1.8. It states the rules of sections 5.2
+and 10 that releases 1.0 to 1.7 break: ``hresp`` can read 1 after the first
+``hclk`` edge of a fabric reset, valid swaths that follow a clearing swath
+within 29 idle cycles are cleared too, and a capture that races a reset of
+the other domain can take a reset or torn transfer. Releases 1.3 and 1.4
+keep these faults. The ports, their timing, the register map and the ID
+register are those of revision 1.6.

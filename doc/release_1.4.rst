@@ -113,3 +113,23 @@ by 0.73 mW.
 * The clock slew at TT is 3 ps under its limit.
 * Sign-off sets aside mutant 11 (the SRAMs' chip enable in scan mode); only
   the project's lockstep bench covers it (``runs/mutants.rst``, section 6).
+
+
+5 Known faults
+==============
+
+Release 1.4 keeps four faults of its RTL and shift constraints, which
+release 1.8 mends in its own copy. They are not mended in release 1.4.
+
+* A valid swath that starts within 29 idle cycles after the tlast beat of a
+  swath that carries CLEAR_LAGS is cleared too, so the lags of the first
+  swath are lost (interface specification, sections 8 and 10).
+* ``hresp`` can read 1 after the first ``hclk`` edge of a fabric reset, when
+  the reset falls in the wait state of a transfer sampled at the end of an
+  earlier reset, or at power-up (interface specification, section 5.2).
+* A capture that races a reset of the other domain can take a reset or torn
+  configuration or status transfer (interface specification, section 10).
+* The shift constraints hold ``scan_en`` at 1, so the timer drops the clock
+  arc of every clock gate and no register behind a gate is timed in scan
+  shift. The hold figures of its sign-off in scan shift cover only the
+  registers on free-running clocks and the scan ports.

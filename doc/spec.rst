@@ -442,11 +442,16 @@ was accepted, and its update and the solve that covers it use those values.
 * A swath that starts while ENABLE is 0 is accepted and dropped. It is not
   accumulated, sets no flag, leaves WIDTH unchanged, is not folded and is not
   counted.
-* CLEAR_LAGS sets a core-side CLEAR_PENDING bit when it is captured. A swath
-  that starts while CLEAR_PENDING is 1 carries the clear. The update of a valid
+* CLEAR_LAGS sets a core-side CLEAR_PENDING bit when it is captured. The
+  first swath that starts with ENABLE 1 after the capture carries the clear,
+  and no later swath does, however soon it starts. The update of a valid
   swath that carries the clear computes R = A and clears CLEAR_PENDING, unless
-  another CLEAR_LAGS was captured after that swath started. A discarded swath
-  leaves CLEAR_PENDING set.
+  another CLEAR_LAGS was captured after that swath started, in which case the
+  first swath that starts after that capture carries the clear as well. A
+  swath that is discarded after it took the clear leaves CLEAR_PENDING set and
+  passes the clear on: to the swath in progress if that one started with
+  ENABLE 1, or else to the next swath that does. A CLEAR_LAGS captured after
+  a swath started never clears that swath.
 * CLEAR_FLAGS clears the sticky FRAMING_ERROR and OVERFLOW flags when it is
   captured.
 
@@ -616,7 +621,8 @@ and released through an ``eqf_reset_sync`` in its own domain, and also through
 an ``eqf_reset_sync`` in the other domain. The half of each crossing in the
 fabric domain is reset by ``hresetn`` or by the fabric copy of ``core_rst_n``.
 The half in the core domain is reset by ``core_rst_n`` or by the core copy of
-``hresetn``. Every other register has a synchronous reset.
+``hresetn``. The transfer registers of the two handshakes take no reset
+(section 12). Every other register has a synchronous reset.
 
 A reset of one domain alone has the effects listed in the next table.
 
@@ -675,14 +681,17 @@ The configuration handshake carries ENABLE, K_MINUS_1, the load, CLEAR_LAGS
 and CLEAR_FLAGS from the fabric to the core. A write during a transfer sets a
 pending bit, which raises the next request after the acknowledge. The core
 captures the transfer register on the synchronized request, and its capture
-enables are gated by the core copy of ``hresetn``, so it never captures changing
-data. The fabric half leaves reset with a transfer pending, so the
+enables are gated by the core copy of ``hresetn``. The transfer register takes
+no reset and changes only when a transfer starts, so a capture that races a
+fabric reset takes the whole transfer in flight and never a changing one. The fabric half leaves reset with a transfer pending, so the
 configuration is sent again after the release of either reset.
 
 The status handshake carries the configured flag, the sticky flags,
 CLEAR_PENDING, the width, the swath and configuration counts, the result set
 and the solved flag from the core to the fabric. The core sends when any of them has changed and the
-handshake is idle. The core half leaves reset with a send pending.
+handshake is idle. The core half leaves reset with a send pending. Its
+transfer register also takes no reset, so a fabric capture that races a core
+reset takes a whole set.
 
 The timing constraints bound each crossing path with
 ``set_max_delay -ignore_clock_latency`` of one ``core_clk`` period (941 ps,
@@ -1225,6 +1234,22 @@ clock also leaves less setup at the SRAM address and enables and less hold
 at the read data registers. Both are read in the layout record of release
 1.7.
 
+16.7 Release 1.8
+----------------
+
+Release 1.8 keeps the tree of release 1.7 and adds one step after the
+route. A clock gate that drives registers alone, and whose registers see a
+clock slew above 75 ps at SS on the flow's extraction, gets a twin on the
+same clock, enable and scan enable, which takes the half of the registers on
+the far side of the median along the longer side of their box. The ECO
+stage then repairs the layout. By the ratio of the TT and SS readings of the
+worst gate of the first layout (0.80), 75 ps at SS stands for the limit of
+60 ps at TT. In release 1.8 one gate is split, that of word 34 of the
+solver store, whose 32 registers saw 63.3 ps at TT without the split. Gates
+in front of tree buffers are left alone, because a split there moves the
+clock of every register behind the buffers. Sign-off reads 52.76 ps at TT
+(run XS2).
+
 
 17 Vt mix
 =========
@@ -1354,8 +1379,13 @@ as the AHB-Lite ports get half of theirs, so each scan port has an external
 delay of 5,000 ps. The pixel and
 coefficient budgets leave no room for logic, so each input register stands
 within 20 um of its pin and the output registers stand against the east edge. Every port is driven by a
-``BUFx2_ASAP7_75t_R`` and loaded with 4 fF. ``scan_en`` is constant in each
-mode (0 in the functional mode, 1 in scan shift).
+``BUFx2_ASAP7_75t_R`` and loaded with 4 fF. The functional mode holds
+``scan_en`` at 0. Scan shift holds the SE pin of every scan flop on the
+chains at 1 and leaves ``scan_en`` and the SE pins of the clock gates free,
+because a constant SE makes the timer drop a gate's clock arc and leaves the
+registers behind it without a clock. Releases 1.0 to 1.7 hold ``scan_en`` at 1
+in scan shift, so their shift timing leaves out every register behind a
+clock gate and the SRAM clocks.
 
 The final layouts of releases 1.0 to 1.4 keep the 20 um rule for the 32
 data registers only. The registers of ``s_axis_tuser`` and ``s_axis_tvalid``
@@ -1546,7 +1576,9 @@ Revision 1.5 describes release 1.5, release 1.2 laid out again on a smaller
 outline with its pins on their released edges in their released order.
 Revision 1.6 describes release 1.6, a metal-only change of release 1.5.
 Revision 1.7 describes release 1.7, release 1.6's netlist laid out anew on
-the abstract of release 1.6.
+the abstract of release 1.6. Revision 1.8 describes release 1.8, release 1.7
+with four faults mended, synthesized and laid out anew on the abstract of
+release 1.7.
 
 ========  ===========  ======================================================
 Revision  Release      Change
@@ -1587,6 +1619,13 @@ Revision  Release      Change
                        taken above their leaves (section 16.6). No change
                        of function, port, register, budget, timing target
                        or latency in cycles
+1.8       1.8          The clear of swaths back to back (section 8), the
+                       transfer registers without reset (sections 11.2 and
+                       12) and scan shift timed behind the clock gates
+                       (section 18.2), with ``hresp`` low in a fabric reset
+                       (interface specification, section 5.2). No change of
+                       port, register map, budget, timing target or latency
+                       in cycles
 ========  ===========  ======================================================
 
 Release 1.6 keeps every cell of release 1.5 in its place, with its master,
@@ -1599,3 +1638,13 @@ release 1.5. The 439 spare cells left stand as release 1.5 placed them.
 Release 1.7 is laid out again in every base layer and in M1 to M7 and V1
 to V6. It keeps the outline, the pins in their order and the M8, M9, V7 and
 V8 layers of release 1.6, so that the chip places it on the same abstract.
+Release 1.8 is laid out in the same way on the abstract of release 1.7.
+
+Releases 1.0 to 1.7 keep the four faults that release 1.8 mends: a swath
+that starts within 29 idle cycles after the tlast beat of a clearing swath
+is cleared too, ``hresp`` can read 1 after the first ``hclk`` edge of a
+fabric reset, a capture that races a reset of the other domain can take a
+reset or torn transfer, and their shift constraints leave the registers
+behind the clock gates untimed. Release 1.3, the speed grade, and release
+1.4, the derivative with three 256x128 SRAMs, share that RTL and those
+constraint lines and keep the faults.

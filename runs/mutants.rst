@@ -630,3 +630,27 @@ same mutants. Run RS2 caught 25 of 30 of the general draw, with the
 survivors 5, 12, 19, 21 and 23 of section 7, and 19 of 20 of the control
 draw with one proved equivalent. The proofs and reasoning of the survivors
 stand as given above.
+
+9 Release 1.8 draw
+==================
+
+Release 1.8 changes four RTL files (``eqf_pixel_in.sv``,
+``eqf_accumulators.sv``, ``eqf_ahb_regs.sv``, ``eqf_cdc.sv``) and the top,
+and its bench adds the ``clear_chain`` run and the reset cases of the
+``ahb`` run. Sign-off draws its general mutants as for release 1.7: run XB1
+(``--only lock,design,bench,coverage,mutants``) and the whole run XS1 drew
+the same 30 changes, whose survivors in XB1 are mutants 5, 12, 19, 21 and 23
+of section 7, in files that release 1.8 leaves as they are. XB1 caught 25 of
+30 (bar 26). XS1 set mutant 23 aside by rule, without proof, and drew
+another in its place, so its general draw passed and the pending row made
+the check fail. The verdict therefore varies between runs on the same
+inputs, and the row in ``signoff/pending`` is a tool row. The proofs and
+reasoning of section 4 hold for each survivor.
+
+The control draw changed with the RTL. Both runs caught 19 of 20 (bar 14),
+with one mutant proved equivalent. Its survivor is new: mutant 94 inverts
+``swath_enable`` in the clear hand-off (``clear_takeover`` in
+``eqf_pixel_in.sv``), which acts only when a swath that holds a pending
+CLEAR_LAGS is dropped after it closed. That drop comes only from an
+accumulator overflow, which takes a swath of about 8.5 million beats, so no
+run of sign-off's bench reaches it. The long overflow run covers it (below).

@@ -91,3 +91,15 @@ MK5,e21eb31,2026-12-25,eco,2,39853,7052.1,0.0,0.0,5.9,,0,"old wiring kept, only 
 C7,82f0066,2026-12-25,ci,2,,,,,,,,"make ci on a clean clone of the release commit of 1.7 with an empty home and the machine otherwise idle: 27 passed 0 failed in 1016 s; release 1.7's synthesis 13 s, flow through the stitch after the tree 102 s (DEF equal to RL1's), floorplan 4 s, equivalence 20 s, in place of release 1.5's flow steps"
 R9,82f0066,2026-12-25,signoff,2,39303,6964.8,0.0,0.0,8.1,0,0,"release run of 1.7: make signoff from a clean checkout with the lock beside it, alone on the machine, 8912 s, exit 2 (eco-signoff stopped by release 1.1's patch check after the comparison's fix; ram128-checks before release 1.2's DEF existed); eight release checksums OK; 1.4 PASS, 1.7 OPEN on mutants (30 passed), the others as released; peak memory 47.0 of 48.3 GB at 3402 s, no out-of-memory kill"
 R9b,f6c322c,2026-12-25,signoff,2,,,,,,,,"the two steps that R9 failed, again in R9's checkout and build at the fix commit, alone on the machine: eco-signoff SIGNOFF OPEN (30 passed, patch check passes), ram128-checks pass; 1294 s, peak memory 18.0 GB"
+XT1,06ba045,2026-12-25,signoff,2,39303,6964.8,0.0,0.0,8.1,,,"sign-off's timing group on release 1.7's layout RL1 with release 1.8's shift constraints (scan flops' SE held, scan_en and gate SE pins free): timing, corners, parasitics, electrical pass; exceptions failed (the case analysis's reason stood above the query line); shift hold +8.1 ps FF, +24.1 ps SS; 10,293 SI endpoints and 147 gate SE pins timed; lockup hop hold +5.03 ns"
+XT2,06ba045,2026-12-25,signoff,2,39303,6964.8,,,,,,"sdc, constrained, exceptions and clocks on RL1 with the comment moved: all four pass"
+XB1,b969b9d,2026-12-25,signoff,2,,,,,,,,"release 1.8 copy, --only lock,design,bench,coverage,mutants: lock, design, bench, coverage pass; mutants 25 of 30 general (survivors 5 12 19 21 23, release 1.7's), 19 of 20 control (new survivor 94 in the clear hand-off)"
+XL1,aebc511,2026-12-25,layout,2,38812,,0.0,0.0,6.8,0,0,"release 1.8 layout, patches as committed in aebc511, with release 1.7's settings, rerun once with the shift constraints' comment moved (same figures): flow setup +20.1 ps SS, hold +6.8 ps FF, 325 hold buffers; LEF byte for byte release 1.7's"
+XS1,1500ebb,2026-12-25,signoff,2,38812,6938.7,0.0,0.0,6.1,0,0,"whole sign-off of XL1 with --record: FAIL on clocks (slew at TT 63.3 ps at u_solver.g_store[34], limit 60) and mutants (the draw passed with mutant 23 set aside, so the pending row failed); setup +23.7 ps, power 33.52 mW"
+GS1,b207237,2026-12-25,eco,2,38822,,-3.4,,-1.6,,0,"an earlier version of the gate split stage: split after leakage on a copy of XL1, 10 gates above 72 ps at SS, no repair; a spare flop on one gate could not be moved"
+GS2,b207237,2026-12-25,eco,2,39029,,0.0,0.0,10.6,,0,"earlier version: 2 gates above 75 ps, hold repair on the global routes inside the split: 215 hold buffers; setup +16.5 ps"
+GS3,b207237,2026-12-25,eco,2,38814,,0.0,0.0,-1.5,,0,"earlier version: as GS2 without repair: setup +16.5 ps, hold -1.5 ps"
+GS4,b207237,2026-12-25,eco,2,39076,,0.0,0.0,10.6,,0,"earlier version: split after the route, 2 gates (word 34 and the pack gate in front of tree buffers), ECO stage repair: 262 hold buffers"
+GS5,b207237,2026-12-25,eco,2,38813,,0.0,0.0,6.7,,0,"gates that drive registers alone: word 34 only, 40.4 ps at SS after the split, ECO nothing to repair; chosen"
+XL2,01476da,2026-12-25,layout,2,38867,6939.0,0.0,0.0,7.4,0,0,"release 1.8 layout with the gate split (make fix-views-update): final DEF 63ebaf2bd998, 325 hold buffers, LEF byte for byte release 1.7's; own checks pass"
+XS2,e06bc24,2026-12-25,signoff,2,38867,6939.0,0.0,0.0,7.4,0,0,"whole sign-off of XL2 with --record: SIGNOFF PASS, 30 passed; setup +23.7 ps SS, hold +7.4 ps FF and +19.4 ps SS in both modes; clock slew 52.8 ps TT; power 33.524 mW, clock 2.177 mW; IR 0.57%/0.53%; mutants 26 of 30 (23 set aside)"
