@@ -590,8 +590,10 @@ order is free and both outcomes are stated.
    * - ``hresetn`` during a stream beat
      - No effect on the stream.
    * - ``hresetn`` during an AHB-Lite data phase
-     - The transfer is abandoned, and ``hreadyout`` is high while the reset
-       is low. A write in that data phase has no effect beyond the reset.
+     - The transfer is abandoned, and ``hreadyout`` is high and ``hresp``
+       low from the first ``hclk`` edge after ``hresetn`` falls until the
+       release (section 5.2). A write in that data phase has no effect
+       beyond the reset.
    * - ``core_rst_n`` during an AHB-Lite data phase
      - The transfer completes normally. A write is kept and sent after the
        release.

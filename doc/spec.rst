@@ -645,8 +645,9 @@ A reset of one domain alone has the effects listed in the next table.
        WIDTH and the three counts read 0. CTRL, LOAD, COMMAND and the result
        shadow keep their values, and AHB-Lite transfers complete normally,
        with STATUS.CORE_RESET at 1.
-     - Every register returns to its reset value, and the copies of status
-       read 0. ``hreadyout`` is high.
+     - Every register but the configuration transfer register returns to
+       its reset value, and the copies of status read 0. ``hreadyout`` is
+       high and ``hresp`` low from the first ``hclk`` edge.
    * - After release
      - The configuration in the registers is sent again. ``s_axis_tready``
        rises when it has been captured. Status is sent again.
