@@ -436,22 +436,23 @@ cycles as its longest delay.
 ================================
 
 The core applies a new configuration only at the start of a swath. Every swath
-carries the enable, k, load and clear that were in force when its first beat
-was accepted, and its update and the solve that covers it use those values.
+carries the enable, k and load that were in force when its first beat was
+accepted, and its update and the solve that covers it use those values. The
+swath that carries a clear is given below.
 
 * A swath that starts while ENABLE is 0 is accepted and dropped. It is not
   accumulated, sets no flag, leaves WIDTH unchanged, is not folded and is not
   counted.
 * CLEAR_LAGS sets a core-side CLEAR_PENDING bit when it is captured. The
-  first swath that starts with ENABLE 1 after the capture carries the clear,
-  and no later swath does, however soon it starts. The update of a valid
-  swath that carries the clear computes R = A and clears CLEAR_PENDING, unless
-  another CLEAR_LAGS was captured after that swath started, in which case the
-  first swath that starts after that capture carries the clear as well. A
-  swath that is discarded after it took the clear leaves CLEAR_PENDING set and
-  passes the clear on: to the swath in progress if that one started with
-  ENABLE 1, or else to the next swath that does. A CLEAR_LAGS captured after
-  a swath started never clears that swath.
+  first swath that starts with ENABLE 1 after the capture carries the clear.
+  A later swath does not, however soon it starts, unless another CLEAR_LAGS
+  is captured before it starts. The update of a valid swath that carries the
+  clear computes R = A and clears CLEAR_PENDING, unless another CLEAR_LAGS
+  was captured after that swath started. A swath that is discarded after it
+  took the clear leaves CLEAR_PENDING set and passes the clear on: to the
+  swath in progress if that one started with ENABLE 1, or else to the next
+  swath that does. A CLEAR_LAGS captured after a swath started never clears
+  that swath.
 * CLEAR_FLAGS clears the sticky FRAMING_ERROR and OVERFLOW flags when it is
   captured.
 
