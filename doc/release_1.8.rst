@@ -26,7 +26,10 @@ Its sign-off configuration is ``signoff/eqf_fix.toml`` (design
 
 Run XS2, the whole sign-off of layout XL2, gave SIGNOFF PASS with 30 checks
 passed. The layout and its sign-off are recorded in
-``runs/fix_01_layout.rst``.
+``runs/fix_01_layout.rst``. The release commit is 176e424. Its release run
+R10 (``make signoff`` from a clean checkout, 3,537 s) rebuilt release 1.7's
+and release 1.8's layouts to their recorded final DEFs and gave release 1.8
+SIGNOFF PASS again, with 31 checks passed (release record of release 1.8).
 
 
 2 Changes
@@ -113,7 +116,8 @@ Interface specification              Revision 1.8 (sections 5.2, 10 and 11)
 Integration notes                    Release 1.8 (section 17)
 Review table                         DR-87 to DR-92
 Run records                          Layout and sign-off of release 1.8,
-                                     mutant draw of release 1.8, runs table
+                                     its release run, mutant draw of release
+                                     1.8, runs table
 Release notes of 1.3 and 1.4         The faults that they keep (section 5)
 README and tool notes                Release 1.8, its figures and its steps
 ===================================  ==========================================
