@@ -105,3 +105,4 @@ XL2,01476da,2026-12-25,layout,2,38867,6939.0,0.0,0.0,7.4,0,0,"release 1.8 layout
 XS2,e06bc24,2026-12-25,signoff,2,38867,6939.0,0.0,0.0,7.4,0,0,"whole sign-off of XL2 with --record: SIGNOFF PASS, 30 passed; setup +23.7 ps SS, hold +7.4 ps FF and +19.4 ps SS in both modes; clock slew 52.8 ps TT; power 33.524 mW, clock 2.177 mW; IR 0.57%/0.53%; mutants 26 of 30 (23 set aside)"
 R10,176e424,2026-12-25,signoff,2,38867,6939.0,0.0,0.0,7.4,0,0,"release run of 1.8: make signoff from a clean checkout beside the lock, 3537 s, exit 0; release 1.7's and 1.8's final DEFs equal to their checksums; SIGNOFF PASS, 31 passed (record check against XS2 among them); own checks, overflow run and the overflow run on the mutant pass; peak memory 16.3 of 48.3 GB at 1512 s with C8 beside it"
 C8,176e424,2026-12-25,ci,2,,,,,,,,"make ci on a clean clone of the release commit of 1.8 with an empty home, beside R10: 30 passed 0 failed in 1102 s; release 1.8's copy bench 119 s, own bench 89 s, bench on 1.7's RTL 86 s, flow through the stitch after the tree 80 s (setup +24.1 ps), early sign-off 79 s"
+C9,ddc09b7,2026-12-25,ci,2,,,,,,,,"make ci on a clean clone after the records of release 1.8 (documents only since 176e424) with an empty home, alone on the machine: 30 passed 0 failed in 1167 s"
