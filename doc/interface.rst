@@ -481,8 +481,9 @@ For a solve, that edge raises ``coef_valid``.
 A write to CTRL, LOAD or COMMAND is sent to the core by a configuration
 transfer, which carries ENABLE, K_MINUS_1, LOAD and the pending commands
 together. The core captures the transfer at most 5.32 ns (one hclk cycle and three
-core cycles) after the write's data phase, and CONFIG_BUSY reads 0 from four
-hclk cycles (10 ns) after it, when no other transfer is in flight. The core applies ENABLE, k and the load
+core cycles) after the write's data phase, and a STATUS read whose address
+phase is sampled four hclk cycles (10 ns) or more after it returns CONFIG_BUSY
+0, when no other transfer is in flight. The core applies ENABLE, k and the load
 from the next swath that starts after the capture, and CONFIG_COUNT then names
 the first such swath that is folded. CLEAR_FLAGS acts at the capture, and
 CLEAR_LAGS at the update of the first valid swath that starts after it, as

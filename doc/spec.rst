@@ -495,9 +495,10 @@ Missing line start            The first beat of the swath has no ``s_axis_tuser`
 First line too short          The first line ends before 64 pixels
 First line too long           The first line reaches 4,096 pixels without a new
                               ``s_axis_tuser``, and then continues
-Later line of another width   ``s_axis_tuser`` before column W, or none at
-                              column W, or ``s_axis_tlast`` not on the last beat
-                              of a full line
+Later line of another width   ``s_axis_tuser`` at a column other than W,
+                              ``s_axis_tlast`` not on the last beat of a full
+                              line, or 4,096 pixels without ``s_axis_tuser``
+                              and then a further beat
 Too few lines                 The swath ends before its third line is complete
 ============================  ===================================================
 
