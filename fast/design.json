@@ -45,7 +45,8 @@
       "+test=ahb +cases=build/fast/src/tests/cases/",
       "+test=reset_core +cases=build/fast/src/tests/cases/",
       "+test=reset_fabric +cases=build/fast/src/tests/cases/",
-      "+test=reset_sweep +verilator+rand+reset+2 +cases=build/fast/src/tests/cases/"
+      "+test=reset_sweep +verilator+rand+reset+2 +cases=build/fast/src/tests/cases/",
+      "+test=clear_chain +cases=build/fast/src/tests/cases/"
     ]
   },
   "spec": "doc/spec.rst",

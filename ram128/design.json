@@ -45,7 +45,8 @@
       "+test=ahb +cases=build/ram128/src/tests/cases/",
       "+test=reset_core +cases=build/ram128/src/tests/cases/",
       "+test=reset_fabric +cases=build/ram128/src/tests/cases/",
-      "+test=reset_sweep +verilator+rand+reset+2 +cases=build/ram128/src/tests/cases/"
+      "+test=reset_sweep +verilator+rand+reset+2 +cases=build/ram128/src/tests/cases/",
+      "+test=clear_chain +cases=build/ram128/src/tests/cases/"
     ]
   },
   "spec": "doc/spec.rst",
