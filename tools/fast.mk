@@ -5,11 +5,16 @@
 # Release 1.3 is the 1.1 design at an 833 ps core period, synthesized anew
 # and built through the whole flow in a patched copy of the tree of its own,
 # with its own constraints and the settings of fast/flow.tcl. Its RTL
-# patches, where it has any, come after those of 1.1.
-FAST_DIR         := build/fast
+# patches, where it has any, come after those of 1.1, and then release 1.8's
+# RTL mends and its bench, carried to release 1.1's bench. Release 1.4 takes
+# the same two.
+FAST_DIR         ?= build/fast
 FAST_SRC         := $(FAST_DIR)/src
 FAST_RTL_PATCHES := $(sort $(wildcard fast/*.patch))
-FAST_PATCHES     := $(ECO_PATCHES) $(FAST_RTL_PATCHES)
+GRADE_RTL_PATCH  ?= eco/fix_rtl.patch
+GRADE_BENCH_PATCH := eco/fix_bench_grades.patch
+GRADE_PATCHES     = $(GRADE_RTL_PATCH) $(GRADE_BENCH_PATCH)
+FAST_PATCHES      = $(ECO_PATCHES) $(FAST_RTL_PATCHES) $(GRADE_PATCHES)
 FAST_SETTINGS    := fast/flow.tcl
 FAST_SDC         := constraints/eqf_fast_func.sdc
 FAST_SHIFT_SDC   := constraints/eqf_fast_shift.sdc
@@ -35,11 +40,13 @@ CLEAN_DIRS       += $(FAST_DIR)
 # Patched copy of the tree
 # ============================================================================
 
-FAST_UNHASHED := ^(doc|runs|views|eco/views|power/views|fast/views|signoff|\.ci)/|^README
+# Made anew only when a hashed committed file or the list of patches changes
+FAST_UNHASHED  = $(METAL_UNHASHED)|^(respin|fix)/views/
 
 $(FAST_SRC)/tree.sha256: FORCE
 	@mkdir -p $(FAST_DIR)
-	@$(ECO_FILES) | grep -zEv '$(FAST_UNHASHED)' | xargs -0 sha256sum > $(FAST_DIR)/tree.sha256.new.$$$$; \
+	@{ $(ECO_FILES) | grep -zEv '$(FAST_UNHASHED)' | xargs -0 sha256sum; echo "patches $(FAST_PATCHES)"; } \
+	    > $(FAST_DIR)/tree.sha256.new.$$$$; \
 	new=$(FAST_DIR)/tree.sha256.new.$$$$; \
 	if cmp -s $$new $@; then rm $$new; else \
 	  rm -rf $(FAST_SRC) && mkdir -p $(FAST_SRC) && \
@@ -152,3 +159,9 @@ FAST_CHECK_STAGE ?= $(FAST_FINAL_STAGE)
 fast-check-floorplan: scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py --start $(FAST_PNR_DIR)/3_pdn.def \
 	    --placed $(FAST_PNR_DIR)/$(FAST_CHECK_STAGE).def
+
+# The long overflow run on the copy's RTL and bench
+.PHONY: fast-overflow-sim
+
+fast-overflow-sim: fast-src
+	$(MAKE) --no-print-directory -C $(FAST_SRC) overflow-sim

@@ -5,11 +5,12 @@
 # Release 1.4 is the 1.1 design with its line buffer in three 256x128 SRAMs,
 # built through the whole flow from synthesis in a patched copy of the tree
 # of its own, with its own constraints and the settings of ram128/flow.tcl.
-# Its RTL patch comes after those of 1.1.
-RAM128_DIR         := build/ram128
+# Its RTL patch comes after those of 1.1, and then release 1.8's RTL mends
+# and its bench, as release 1.3 takes them.
+RAM128_DIR         ?= build/ram128
 RAM128_SRC         := $(RAM128_DIR)/src
 RAM128_RTL_PATCHES := $(sort $(wildcard ram128/*.patch))
-RAM128_PATCHES     := $(ECO_PATCHES) $(RAM128_RTL_PATCHES)
+RAM128_PATCHES      = $(ECO_PATCHES) $(RAM128_RTL_PATCHES) $(GRADE_PATCHES)
 RAM128_SETTINGS    := ram128/flow.tcl
 RAM128_SDC         := constraints/eqf_ram128_func.sdc
 RAM128_SHIFT_SDC   := constraints/eqf_ram128_shift.sdc
@@ -40,11 +41,13 @@ CLEAN_DIRS         += $(RAM128_DIR)
 # Patched copy of the tree
 # ============================================================================
 
-RAM128_UNHASHED := ^(doc|runs|views|eco/views|power/views|fast/views|ram128/views|signoff|\.ci)/|^README
+# Made anew only when a hashed committed file or the list of patches changes
+RAM128_UNHASHED  = $(METAL_UNHASHED)|^(respin|fix)/views/
 
 $(RAM128_SRC)/tree.sha256: FORCE
 	@mkdir -p $(RAM128_DIR)
-	@$(ECO_FILES) | grep -zEv '$(RAM128_UNHASHED)' | xargs -0 sha256sum > $(RAM128_DIR)/tree.sha256.new.$$$$; \
+	@{ $(ECO_FILES) | grep -zEv '$(RAM128_UNHASHED)' | xargs -0 sha256sum; echo "patches $(RAM128_PATCHES)"; } \
+	    > $(RAM128_DIR)/tree.sha256.new.$$$$; \
 	new=$(RAM128_DIR)/tree.sha256.new.$$$$; \
 	if cmp -s $$new $@; then rm $$new; else \
 	  rm -rf $(RAM128_SRC) && mkdir -p $(RAM128_SRC) && \
@@ -192,3 +195,14 @@ ram128-floorplan-reading: $(RAM128_SYNTH) $(RAM128_PIN_FILE)
 	done
 	magick $(foreach candidate,$(RAM128_CANDIDATES),$(RAM128_DIR)/candidates/$(candidate)/reading.png) \
 	    +append -colors 64 $(RAM128_READING_PICTURE)
+
+# ============================================================================
+# Long overflow run
+# ============================================================================
+
+# The long overflow run on the copy's RTL and bench, with the derivative's
+# SRAM model
+.PHONY: ram128-overflow-sim
+
+ram128-overflow-sim: ram128-src
+	$(MAKE) --no-print-directory -C $(RAM128_SRC) overflow-sim SRAM_MODEL=$(RAM128_SRAM_MODEL)
