@@ -20,9 +20,14 @@ set_clock_uncertainty -hold   8 [get_clocks {core_clk hclk}]
 # Mode
 # ============================================================================
 
-# Scan enable held high: every scan flop loads its scan input and every
-# clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# Scan flops, every one of them on a chain
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+
+# Every scan flop loads its scan input. The constant goes on the scan flops'
+# SE pins rather than on scan_en, because with SE constant a clock gate's
+# clock arc is dropped by the timer, and every register behind the gate
+# would then have no clock. The gates' SE pins stay free and pass the clock.
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
 
 # ============================================================================
 # Derates
