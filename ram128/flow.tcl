@@ -42,5 +42,9 @@ set power_recovery_margin  20
 # ECO and leakage recovery
 # ============================================================================
 
+# Detailed routing can take up to 10 ps of hold from a path that the repair
+# after global routing left at its margin, so the ECO stage repairs hold on
+# the routed layout to the same margin, ahead of leakage recovery.
+set eco_hold_margin        10
 set eco_slew_margin        12
 set leakage_slew_margin    12
