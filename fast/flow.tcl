@@ -34,6 +34,15 @@ set power_recovery_percent 100
 set power_recovery_margin  20
 
 # ============================================================================
+# Clock gate split
+# ============================================================================
+
+# Release 1.8's split of a gate whose registers see a slow clock edge. In
+# run FS3 the 32 registers of solver word 5, behind one gate, read 64.0 ps
+# of clock slew at TT against sign-off's 60 ps.
+set gate_split_slew        75
+
+# ============================================================================
 # ECO and leakage recovery
 # ============================================================================
 
