@@ -123,36 +123,48 @@ doc/pins_1.5.rst: scripts/pin_table.py area/views/eqf_top.lef
 SIGNOFF_OUT := build/signoff/eqf
 SIGNOFF_DEF := $(PNR_DIR)/$(PNR_FINAL_STAGE).def
 
-# make signoff is the release run of release 1.8. It builds release 1.7's
-# layout, the frozen start, then release 1.8's patched copy, synthesis,
-# layout and views, runs release 1.8's sign-off and then its own checks, the
-# long overflow run and that run on the mutant of the clear hand-off, so
-# that no check runs beside the sign-off. Every step runs, and the run fails
-# if any of them failed. The log is build/release/release-1.8.log, with the
-# start of each step in seconds of the whole run. The final DEFs of both
-# layouts are then held against their release records.
+# make signoff is the release run of releases 1.8, 1.3 and 1.4. Its first
+# step builds the layouts side by side: release 1.7's, the frozen start of
+# release 1.8, and release 1.2's with the layouts of 1.0 and 1.1 that it
+# starts from, the frozen start of releases 1.3 and 1.4, and the patched
+# copies, synthesis, layouts and views of releases 1.8, 1.3 and 1.4. The
+# three sign-offs then run one after another, with no other step beside
+# them. The own checks, the benches of releases 1.3 and 1.4 on their RTL
+# with and without the mends, the long overflow runs and the overflow run on
+# the mutant of the clear hand-off follow. Every step runs, and the run
+# fails if any of them failed. The log is build/release/release.log, with
+# the start of each step in seconds of the whole run. The final DEFs are
+# then held against their release records.
 #
-# Releases 1.0 to 1.7 are rebuilt and signed off by make signoff at commit
-# 06ba045. Their make rules, scripts and patches stay in the tree, but the
-# ECO layouts of releases 1.1 and 1.6 and the layouts that start from them
-# are not part of this run.
-RELEASE_LOGS  := build/release
-RELEASE_STEPS := respin-layout fix-views fix-signoff fix-checks fix-overflow-sim fix-overflow-mutant
-RELEASE_BUILT := build/respin/pnr/10_leakage.def build/fix/pnr/10_leakage.def
+# The ECO layouts of releases 1.1 and 1.6 and the layouts that start from
+# them are rebuilt and signed off, with releases 1.0 to 1.7 as they were
+# first released, by make signoff at commit 06ba045. Their make rules,
+# scripts and patches stay in the tree, outside this run and CI.
+RELEASE_LOGS    := build/release
+RELEASE_JOBS    := 4
+RELEASE_LAYOUTS := respin-layout power-layout fix-views fast-views ram128-views
+RELEASE_STEPS   := release-layouts fix-signoff fast-signoff ram128-signoff release-checks \
+                   fast-bench ram128-bench fast-bench-unmended ram128-bench-unmended release-overflow \
+                   fix-overflow-mutant
+RELEASE_CHECKS  := fix-checks fast-checks ram128-checks
+RELEASE_OVERFLOW := fix-overflow-sim fast-overflow-sim ram128-overflow-sim
+RELEASE_BUILT   := build/pnr/10_leakage.def build/eco/pnr/6_fill.def build/power/pnr/10_leakage.def \
+                   build/fast/pnr/10_leakage.def build/ram128/pnr/10_leakage.def \
+                   build/respin/pnr/10_leakage.def build/fix/pnr/10_leakage.def
 
-.PHONY: release-1.8
+.PHONY: release release-layouts release-checks release-overflow
 
 signoff:
 	@mkdir -p $(RELEASE_LOGS)
 	@status=0; \
 	export RELEASE_START=$$(date +%s); \
-	$(MAKE) --no-print-directory release-1.8 || status=1; \
-	echo "== release-1.8: $$(tail -1 $(RELEASE_LOGS)/release-1.8.log)"; \
-	grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)|^step failed' $(RELEASE_LOGS)/release-1.8.log; \
+	$(MAKE) --no-print-directory release || status=1; \
+	echo "== release: $$(tail -1 $(RELEASE_LOGS)/release.log)"; \
+	grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)|^step failed' $(RELEASE_LOGS)/release.log; \
 	$(MAKE) --no-print-directory release-checksums || status=1; \
 	exit $$status
 
-release-1.8:
+release:
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/$@.log
 	@start=$$(date +%s); status=0; \
 	for step in $(RELEASE_STEPS); do \
@@ -163,13 +175,34 @@ release-1.8:
 	echo "$@: status $$status after $$(( $$(date +%s) - start )) s" >> $(RELEASE_LOGS)/$@.log; \
 	exit $$status
 
+# Steps whose parts run side by side, each part with its own log. The
+# layouts pin their thread count, so they repeat byte for byte.
+define release_parallel
+	@mkdir -p $(RELEASE_LOGS)
+	@$(MAKE) --no-print-directory -j $(RELEASE_JOBS) $(addprefix release-part-,$(1))
+endef
+
+release-layouts:
+	$(call release_parallel,$(RELEASE_LAYOUTS))
+
+release-checks:
+	$(call release_parallel,$(RELEASE_CHECKS))
+
+release-overflow:
+	$(call release_parallel,$(RELEASE_OVERFLOW))
+
+release-part-%:
+	@$(MAKE) --no-print-directory -j 1 $* > $(RELEASE_LOGS)/$*.log 2>&1 \
+	  && echo "$*: done, log $(RELEASE_LOGS)/$*.log" \
+	  || { tail -20 $(RELEASE_LOGS)/$*.log; echo "$*: failed, log $(RELEASE_LOGS)/$*.log"; exit 1; }
+
 signoff-1.0: final views
 	signoff run signoff/eqf.toml --out $(SIGNOFF_OUT)
 
 # The layouts of this run rebuild byte for byte, as their records give them
 release-checksums: runs/release_checksums.txt
-	@grep -v '^#' runs/release_checksums.txt | grep -F -e "$(word 1,$(RELEASE_BUILT))" -e "$(word 2,$(RELEASE_BUILT))" \
-	  > $(RELEASE_LOGS)/checksums.txt
+	@mkdir -p $(RELEASE_LOGS)
+	@grep -v '^#' runs/release_checksums.txt | grep -F $(addprefix -e ,$(RELEASE_BUILT)) > $(RELEASE_LOGS)/checksums.txt
 	@test $$(wc -l < $(RELEASE_LOGS)/checksums.txt) -eq $(words $(RELEASE_BUILT)) \
 	  || { echo "release-checksums: runs/release_checksums.txt lacks a line for $(RELEASE_BUILT)"; exit 1; }
 	@sha256sum --check --strict $(RELEASE_LOGS)/checksums.txt

@@ -104,9 +104,14 @@ step power-flow       make power-cts POWER_PIN_SOURCE=fast/released_pins.def
 step power-floorplan  make power-check-floorplan POWER_CHECK_STAGE=7_cts
 
 # ============================================================================
-# Release 1.3: placement at 833 ps, setup, equivalence
+# Release 1.3: patched copy, bench, coverage and mutants, the project's
+# bench with and without the mends, placement at 833 ps, setup, equivalence
 # ============================================================================
 
+step fast-copy         make fast-src
+step fast-bench        signoff_step signoff/eqf_fast.toml build/signoff-ci-fast --only lock,design,bench,coverage,mutants
+step fast-sim          make fast-bench
+step fast-unmended     make fast-bench-unmended
 step fast-flow         make fast-place
 step fast-floorplan    make fast-check-floorplan FAST_CHECK_STAGE=6_detail
 step fast-setup        setup_figure build/fast/pnr/reports/6_detail.metrics
@@ -114,12 +119,15 @@ sed -n 's/^setup at SS/    &/p' "$LOG_DIR/fast-setup.log"
 step fast-equivalence  make fast-equiv-placed
 
 # ============================================================================
-# Release 1.4: patched copy, bench, coverage and mutants, lockstep bench,
-# placement, setup and equivalence
+# Release 1.4: patched copy, bench, coverage and mutants, the project's
+# bench with and without the mends, lockstep bench, placement, setup and
+# equivalence
 # ============================================================================
 
 step ram128-copy         make ram128-src
 step ram128-bench        signoff_step signoff/eqf_ram128.toml build/signoff-ci-ram128 --only lock,design,bench,coverage,mutants
+step ram128-sim          make ram128-bench
+step ram128-unmended     make ram128-bench-unmended
 step ram128-lockstep     make lockstep
 step ram128-flow         make ram128-place
 step ram128-floorplan    make ram128-check-floorplan RAM128_CHECK_STAGE=6_detail
