@@ -58,19 +58,19 @@ eqf-fast,bench_cycles,19724
 eqf-fast,bench_latency_one_cycles,1366
 eqf-fast,bench_pixel_pairs_per_cycle,2
 eqf-fast,bench_ready_after_core_reset_cycles,12
-eqf-fast,cell_area_um2,7432.14
+eqf-fast,cell_area_um2,7376.42
 eqf-fast,core_area_um2,19490.3
 eqf-fast,die_area_um2,20106.6
 eqf-fast,excepted_endpoints,708
 eqf-fast,exceptions,14
-eqf-fast,hold_slack_ns,0.010123
+eqf-fast,hold_slack_ns,0.01001
 eqf-fast,max_delays_ns,0.833
 eqf-fast,period_ns,0.833
-eqf-fast,power_mw,36.3869
-eqf-fast,setup_slack_ns,0.025518
-eqf-fast,synth_cells,37732
-eqf-fast,timed_endpoints,42742
-eqf-fast,wire_length_um,265789
+eqf-fast,power_mw,36.1281
+eqf-fast,setup_slack_ns,0.021378
+eqf-fast,synth_cells,37467
+eqf-fast,timed_endpoints,42910
+eqf-fast,wire_length_um,258404
 eqf-fix,bench_coef_latency_cycles,2603
 eqf-fix,bench_cycles,19719
 eqf-fix,bench_latency_one_cycles,1366
@@ -130,19 +130,19 @@ eqf-ram128,bench_cycles,19719
 eqf-ram128,bench_latency_one_cycles,1366
 eqf-ram128,bench_pixel_pairs_per_cycle,2
 eqf-ram128,bench_ready_after_core_reset_cycles,11
-eqf-ram128,cell_area_um2,7333.16
+eqf-ram128,cell_area_um2,7439.17
 eqf-ram128,core_area_um2,19490.3
 eqf-ram128,die_area_um2,20106.6
 eqf-ram128,excepted_endpoints,708
 eqf-ram128,exceptions,14
-eqf-ram128,hold_slack_ns,0.00888
+eqf-ram128,hold_slack_ns,0.011348
 eqf-ram128,max_delays_ns,0.941
 eqf-ram128,period_ns,0.941
-eqf-ram128,power_mw,31.8664
-eqf-ram128,setup_slack_ns,0.024518
-eqf-ram128,synth_cells,36564
-eqf-ram128,timed_endpoints,44481
-eqf-ram128,wire_length_um,251289
+eqf-ram128,power_mw,32.009
+eqf-ram128,setup_slack_ns,0.023005
+eqf-ram128,synth_cells,36232
+eqf-ram128,timed_endpoints,44641
+eqf-ram128,wire_length_um,250257
 eqf-respin,bench_coef_latency_cycles,2603
 eqf-respin,bench_cycles,19719
 eqf-respin,bench_latency_one_cycles,1366

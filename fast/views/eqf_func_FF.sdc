@@ -50,60 +50,60 @@ set_load 4 [all_outputs]
 # The budgets below hold with the routed tree's own latency
 set_propagated_clock [all_clocks]
 
-# core_clk reaches its registers at a mean of 153.414 ps at FF. The budgets
+# core_clk reaches its registers at a mean of 146.732 ps at FF. The budgets
 # count from the register nearest that mean,
-#   u_accumulators.accumulator[14][23]$_SDFF_PP0_/CLK
-# which the clock reaches at 141.629 ps early and 165.200 ps late. Each input
+#   u_solver.g_coef[8].coef_word[15]$_DFF_P_/CLK
+# which the clock reaches at 133.949 ps early and 159.514 ps late. Each input
 # delay is the budget plus the late arrival (-max) or the early one (-min),
 # and each output delay is the budget less the same arrival.
 
 # Pixel stream
 set pixel_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast}]
 
-set_input_delay  -clock core_clk -max   590.200 $pixel_inputs
-set_input_delay  -clock core_clk -min   141.629 $pixel_inputs
-set_output_delay -clock core_clk -max   259.800 [get_ports s_axis_tready]
-set_output_delay -clock core_clk -min  -141.629 [get_ports s_axis_tready]
+set_input_delay  -clock core_clk -max   584.514 $pixel_inputs
+set_input_delay  -clock core_clk -min   133.949 $pixel_inputs
+set_output_delay -clock core_clk -max   265.486 [get_ports s_axis_tready]
+set_output_delay -clock core_clk -min  -133.949 [get_ports s_axis_tready]
 
 # Coefficients
 set coef_outputs [get_ports {coef_data* coef_valid coef_fault}]
 
-set_output_delay -clock core_clk -max   209.800 $coef_outputs
-set_output_delay -clock core_clk -min  -141.629 $coef_outputs
+set_output_delay -clock core_clk -max   215.486 $coef_outputs
+set_output_delay -clock core_clk -min  -133.949 $coef_outputs
 
 # Scan, idle in this mode and held to half a core cycle
 set scan_inputs [get_ports {scan_en scan_in*}]
 
-set_input_delay  -clock core_clk -max   581.700 $scan_inputs
-set_input_delay  -clock core_clk -min   141.629 $scan_inputs
+set_input_delay  -clock core_clk -max   576.014 $scan_inputs
+set_input_delay  -clock core_clk -min   133.949 $scan_inputs
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
-set_output_delay -clock core_clk -max   251.300 $core_scan_outputs
-set_output_delay -clock core_clk -min  -141.629 $core_scan_outputs
+set_output_delay -clock core_clk -max   256.986 $core_scan_outputs
+set_output_delay -clock core_clk -min  -133.949 $core_scan_outputs
 
 # ============================================================================
 # hclk interfaces
 # ============================================================================
 
-# hclk reaches its registers at a mean of 113.960 ps at FF. The budgets
+# hclk reaches its registers at a mean of 99.141 ps at FF. The budgets
 # count from the register nearest that mean,
-#   u_cdc.status_residual[9]$_DFF_P_/CLK
-# which the clock reaches at 105.260 ps early and 122.655 ps late. Each input
+#   u_cdc.status_residual[5]$_DFF_P_/CLK
+# which the clock reaches at 91.042 ps early and 107.205 ps late. Each input
 # delay is the budget plus the late arrival (-max) or the early one (-min),
 # and each output delay is the budget less the same arrival.
 
 # The last scan chain ends in the fabric domain, behind its lockup latch
-set_output_delay -clock hclk     -max   293.845 [get_ports {scan_out[7]}]
-set_output_delay -clock hclk     -min  -105.260 [get_ports {scan_out[7]}]
+set_output_delay -clock hclk     -max   309.295 [get_ports {scan_out[7]}]
+set_output_delay -clock hclk     -min   -91.042 [get_ports {scan_out[7]}]
 
 # AHB-Lite
 set ahb_inputs  [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]
 set ahb_outputs [get_ports {hreadyout hresp hrdata*}]
 
-set_input_delay  -clock hclk     -max  1372.655 $ahb_inputs
-set_input_delay  -clock hclk     -min   105.260 $ahb_inputs
-set_output_delay -clock hclk     -max  1127.345 $ahb_outputs
-set_output_delay -clock hclk     -min  -105.260 $ahb_outputs
+set_input_delay  -clock hclk     -max  1357.205 $ahb_inputs
+set_input_delay  -clock hclk     -min    91.042 $ahb_inputs
+set_output_delay -clock hclk     -max  1142.795 $ahb_outputs
+set_output_delay -clock hclk     -min   -91.042 $ahb_outputs
 
 # ============================================================================
 # Crossings between core_clk and hclk

@@ -50,60 +50,60 @@ set_load 4 [all_outputs]
 # The budgets below hold with the routed tree's own latency
 set_propagated_clock [all_clocks]
 
-# core_clk reaches its registers at a mean of 297.258 ps at SS. The budgets
+# core_clk reaches its registers at a mean of 280.202 ps at SS. The budgets
 # count from the register nearest that mean,
-#   u_accumulators.snapshot[803]$_DFF_P_/CLK
-# which the clock reaches at 272.741 ps early and 321.775 ps late. Each input
+#   u_cdc.status_transfer_swath_count[31]$_DFF_P_/CLK
+# which the clock reaches at 255.913 ps early and 304.492 ps late. Each input
 # delay is the budget plus the late arrival (-max) or the early one (-min),
 # and each output delay is the budget less the same arrival.
 
 # Pixel stream
 set pixel_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast}]
 
-set_input_delay  -clock core_clk -max   746.775 $pixel_inputs
-set_input_delay  -clock core_clk -min   272.741 $pixel_inputs
-set_output_delay -clock core_clk -max   103.225 [get_ports s_axis_tready]
-set_output_delay -clock core_clk -min  -272.741 [get_ports s_axis_tready]
+set_input_delay  -clock core_clk -max   729.492 $pixel_inputs
+set_input_delay  -clock core_clk -min   255.913 $pixel_inputs
+set_output_delay -clock core_clk -max   120.508 [get_ports s_axis_tready]
+set_output_delay -clock core_clk -min  -255.913 [get_ports s_axis_tready]
 
 # Coefficients
 set coef_outputs [get_ports {coef_data* coef_valid coef_fault}]
 
-set_output_delay -clock core_clk -max    53.225 $coef_outputs
-set_output_delay -clock core_clk -min  -272.741 $coef_outputs
+set_output_delay -clock core_clk -max    70.508 $coef_outputs
+set_output_delay -clock core_clk -min  -255.913 $coef_outputs
 
 # Scan, idle in this mode and held to half a core cycle
 set scan_inputs [get_ports {scan_en scan_in*}]
 
-set_input_delay  -clock core_clk -max   738.275 $scan_inputs
-set_input_delay  -clock core_clk -min   272.741 $scan_inputs
+set_input_delay  -clock core_clk -max   720.992 $scan_inputs
+set_input_delay  -clock core_clk -min   255.913 $scan_inputs
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
-set_output_delay -clock core_clk -max    94.725 $core_scan_outputs
-set_output_delay -clock core_clk -min  -272.741 $core_scan_outputs
+set_output_delay -clock core_clk -max   112.008 $core_scan_outputs
+set_output_delay -clock core_clk -min  -255.913 $core_scan_outputs
 
 # ============================================================================
 # hclk interfaces
 # ============================================================================
 
-# hclk reaches its registers at a mean of 222.506 ps at SS. The budgets
+# hclk reaches its registers at a mean of 195.181 ps at SS. The budgets
 # count from the register nearest that mean,
-#   u_cdc.status_coefs[114]$_DFF_P_/CLK
-# which the clock reaches at 204.295 ps early and 240.719 ps late. Each input
+#   u_cdc.status_result_count[5]$_DFF_P_/CLK
+# which the clock reaches at 178.261 ps early and 212.096 ps late. Each input
 # delay is the budget plus the late arrival (-max) or the early one (-min),
 # and each output delay is the budget less the same arrival.
 
 # The last scan chain ends in the fabric domain, behind its lockup latch
-set_output_delay -clock hclk     -max   175.781 [get_ports {scan_out[7]}]
-set_output_delay -clock hclk     -min  -204.295 [get_ports {scan_out[7]}]
+set_output_delay -clock hclk     -max   204.404 [get_ports {scan_out[7]}]
+set_output_delay -clock hclk     -min  -178.261 [get_ports {scan_out[7]}]
 
 # AHB-Lite
 set ahb_inputs  [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]
 set ahb_outputs [get_ports {hreadyout hresp hrdata*}]
 
-set_input_delay  -clock hclk     -max  1490.719 $ahb_inputs
-set_input_delay  -clock hclk     -min   204.295 $ahb_inputs
-set_output_delay -clock hclk     -max  1009.281 $ahb_outputs
-set_output_delay -clock hclk     -min  -204.295 $ahb_outputs
+set_input_delay  -clock hclk     -max  1462.096 $ahb_inputs
+set_input_delay  -clock hclk     -min   178.261 $ahb_inputs
+set_output_delay -clock hclk     -max  1037.904 $ahb_outputs
+set_output_delay -clock hclk     -min  -178.261 $ahb_outputs
 
 # ============================================================================
 # Crossings between core_clk and hclk

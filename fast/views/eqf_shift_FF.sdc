@@ -20,9 +20,14 @@ set_clock_uncertainty -hold   8 [get_clocks {core_clk hclk}]
 # Mode
 # ============================================================================
 
-# Scan enable held high: every scan flop loads its scan input and every
-# clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# Scan flops, every one of them on a chain
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+
+# Every scan flop loads its scan input. The constant goes on the scan flops'
+# SE pins rather than on scan_en, because with SE constant a clock gate's
+# clock arc is dropped by the timer, and every register behind the gate
+# would then have no clock. The gates' SE pins stay free and pass the clock.
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
 
 # ============================================================================
 # Derates
@@ -52,43 +57,43 @@ set_load 4 [all_outputs]
 # The budgets below hold with the routed tree's own latency
 set_propagated_clock [all_clocks]
 
-# core_clk reaches its registers at a mean of 149.868 ps at FF. The budgets
+# core_clk reaches its registers at a mean of 146.732 ps at FF. The budgets
 # count from the register nearest that mean,
-#   u_solver.phase[1]$_SDFFE_PP0P_/CLK
-# which the clock reaches at 138.039 ps early and 161.058 ps late. Each input
+#   u_solver.g_coef[8].coef_word[15]$_DFF_P_/CLK
+# which the clock reaches at 133.949 ps early and 159.514 ps late. Each input
 # delay is the budget plus the late arrival (-max) or the early one (-min),
 # and each output delay is the budget less the same arrival.
 
 # Scan, half the shift period outside the block
 set scan_inputs [get_ports {scan_en scan_in*}]
 
-set_input_delay  -clock core_clk -max  5161.058 $scan_inputs
-set_input_delay  -clock core_clk -min   138.039 $scan_inputs
-set_output_delay -clock core_clk -max  4838.942 [get_ports scan_out*]
-set_output_delay -clock core_clk -min  -138.039 [get_ports scan_out*]
+set_input_delay  -clock core_clk -max  5159.514 $scan_inputs
+set_input_delay  -clock core_clk -min   133.949 $scan_inputs
+set_output_delay -clock core_clk -max  4840.486 [get_ports scan_out*]
+set_output_delay -clock core_clk -min  -133.949 [get_ports scan_out*]
 
 # Pixel stream, with the functional budgets
 set pixel_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast}]
 
-set_input_delay  -clock core_clk -max   586.058 $pixel_inputs
-set_input_delay  -clock core_clk -min   138.039 $pixel_inputs
-set_output_delay -clock core_clk -max   263.942 [get_ports s_axis_tready]
-set_output_delay -clock core_clk -min  -138.039 [get_ports s_axis_tready]
+set_input_delay  -clock core_clk -max   584.514 $pixel_inputs
+set_input_delay  -clock core_clk -min   133.949 $pixel_inputs
+set_output_delay -clock core_clk -max   265.486 [get_ports s_axis_tready]
+set_output_delay -clock core_clk -min  -133.949 [get_ports s_axis_tready]
 
 # Coefficients
 set coef_outputs [get_ports {coef_data* coef_valid coef_fault}]
 
-set_output_delay -clock core_clk -max   213.942 $coef_outputs
-set_output_delay -clock core_clk -min  -138.039 $coef_outputs
+set_output_delay -clock core_clk -max   215.486 $coef_outputs
+set_output_delay -clock core_clk -min  -133.949 $coef_outputs
 
 # ============================================================================
 # hclk interfaces
 # ============================================================================
 
-# hclk reaches its registers at a mean of 110.810 ps at FF. The budgets
+# hclk reaches its registers at a mean of 99.141 ps at FF. The budgets
 # count from the register nearest that mean,
-#   u_cdc.config_request$_DFF_P_/CLK
-# which the clock reaches at 103.185 ps early and 118.471 ps late. Each input
+#   u_cdc.status_residual[5]$_DFF_P_/CLK
+# which the clock reaches at 91.042 ps early and 107.205 ps late. Each input
 # delay is the budget plus the late arrival (-max) or the early one (-min),
 # and each output delay is the budget less the same arrival.
 
@@ -96,10 +101,10 @@ set_output_delay -clock core_clk -min  -138.039 $coef_outputs
 set ahb_inputs  [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]
 set ahb_outputs [get_ports {hreadyout hresp hrdata*}]
 
-set_input_delay  -clock hclk     -max  1368.471 $ahb_inputs
-set_input_delay  -clock hclk     -min   103.185 $ahb_inputs
-set_output_delay -clock hclk     -max  1131.529 $ahb_outputs
-set_output_delay -clock hclk     -min  -103.185 $ahb_outputs
+set_input_delay  -clock hclk     -max  1357.205 $ahb_inputs
+set_input_delay  -clock hclk     -min    91.042 $ahb_inputs
+set_output_delay -clock hclk     -max  1142.795 $ahb_outputs
+set_output_delay -clock hclk     -min   -91.042 $ahb_outputs
 
 # ============================================================================
 # Resets

@@ -20,9 +20,14 @@ set_clock_uncertainty -hold   8 [get_clocks {core_clk hclk}]
 # Mode
 # ============================================================================
 
-# Scan enable held high: every scan flop loads its scan input and every
-# clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# Scan flops, every one of them on a chain
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+
+# Every scan flop loads its scan input. The constant goes on the scan flops'
+# SE pins rather than on scan_en, because with SE constant a clock gate's
+# clock arc is dropped by the timer, and every register behind the gate
+# would then have no clock. The gates' SE pins stay free and pass the clock.
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
 
 # ============================================================================
 # Derates
@@ -52,43 +57,43 @@ set_load 4 [all_outputs]
 # The budgets below hold with the routed tree's own latency
 set_propagated_clock [all_clocks]
 
-# core_clk reaches its registers at a mean of 298.729 ps at SS. The budgets
+# core_clk reaches its registers at a mean of 280.202 ps at SS. The budgets
 # count from the register nearest that mean,
-#   u_solver.value_index[3]$_SDFF_PP0_/CLK
-# which the clock reaches at 275.417 ps early and 322.011 ps late. Each input
+#   u_cdc.status_transfer_swath_count[31]$_DFF_P_/CLK
+# which the clock reaches at 255.913 ps early and 304.492 ps late. Each input
 # delay is the budget plus the late arrival (-max) or the early one (-min),
 # and each output delay is the budget less the same arrival.
 
 # Scan, half the shift period outside the block
 set scan_inputs [get_ports {scan_en scan_in*}]
 
-set_input_delay  -clock core_clk -max  5322.011 $scan_inputs
-set_input_delay  -clock core_clk -min   275.417 $scan_inputs
-set_output_delay -clock core_clk -max  4677.989 [get_ports scan_out*]
-set_output_delay -clock core_clk -min  -275.417 [get_ports scan_out*]
+set_input_delay  -clock core_clk -max  5304.492 $scan_inputs
+set_input_delay  -clock core_clk -min   255.913 $scan_inputs
+set_output_delay -clock core_clk -max  4695.508 [get_ports scan_out*]
+set_output_delay -clock core_clk -min  -255.913 [get_ports scan_out*]
 
 # Pixel stream, with the functional budgets
 set pixel_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast}]
 
-set_input_delay  -clock core_clk -max   747.011 $pixel_inputs
-set_input_delay  -clock core_clk -min   275.417 $pixel_inputs
-set_output_delay -clock core_clk -max   102.989 [get_ports s_axis_tready]
-set_output_delay -clock core_clk -min  -275.417 [get_ports s_axis_tready]
+set_input_delay  -clock core_clk -max   729.492 $pixel_inputs
+set_input_delay  -clock core_clk -min   255.913 $pixel_inputs
+set_output_delay -clock core_clk -max   120.508 [get_ports s_axis_tready]
+set_output_delay -clock core_clk -min  -255.913 [get_ports s_axis_tready]
 
 # Coefficients
 set coef_outputs [get_ports {coef_data* coef_valid coef_fault}]
 
-set_output_delay -clock core_clk -max    52.989 $coef_outputs
-set_output_delay -clock core_clk -min  -275.417 $coef_outputs
+set_output_delay -clock core_clk -max    70.508 $coef_outputs
+set_output_delay -clock core_clk -min  -255.913 $coef_outputs
 
 # ============================================================================
 # hclk interfaces
 # ============================================================================
 
-# hclk reaches its registers at a mean of 223.354 ps at SS. The budgets
+# hclk reaches its registers at a mean of 195.181 ps at SS. The budgets
 # count from the register nearest that mean,
-#   u_cdc.config_request$_DFF_P_/CLK
-# which the clock reaches at 207.156 ps early and 239.739 ps late. Each input
+#   u_cdc.status_result_count[5]$_DFF_P_/CLK
+# which the clock reaches at 178.261 ps early and 212.096 ps late. Each input
 # delay is the budget plus the late arrival (-max) or the early one (-min),
 # and each output delay is the budget less the same arrival.
 
@@ -96,10 +101,10 @@ set_output_delay -clock core_clk -min  -275.417 $coef_outputs
 set ahb_inputs  [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]
 set ahb_outputs [get_ports {hreadyout hresp hrdata*}]
 
-set_input_delay  -clock hclk     -max  1489.739 $ahb_inputs
-set_input_delay  -clock hclk     -min   207.156 $ahb_inputs
-set_output_delay -clock hclk     -max  1010.261 $ahb_outputs
-set_output_delay -clock hclk     -min  -207.156 $ahb_outputs
+set_input_delay  -clock hclk     -max  1462.096 $ahb_inputs
+set_input_delay  -clock hclk     -min   178.261 $ahb_inputs
+set_output_delay -clock hclk     -max  1037.904 $ahb_outputs
+set_output_delay -clock hclk     -min  -178.261 $ahb_outputs
 
 # ============================================================================
 # Resets

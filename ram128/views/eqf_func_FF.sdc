@@ -50,60 +50,60 @@ set_load 4 [all_outputs]
 # The budgets below hold with the routed tree's own latency
 set_propagated_clock [all_clocks]
 
-# core_clk reaches its registers at a mean of 152.808 ps at FF. The budgets
+# core_clk reaches its registers at a mean of 154.681 ps at FF. The budgets
 # count from the register nearest that mean,
-#   u_accumulators.accumulator[8][12]$_SDFF_PP0_/CLK
-# which the clock reaches at 141.809 ps early and 163.807 ps late. Each input
+#   u_cdc.status_transfer_coefs[72]$_DFF_P_/CLK
+# which the clock reaches at 143.053 ps early and 166.309 ps late. Each input
 # delay is the budget plus the late arrival (-max) or the early one (-min),
 # and each output delay is the budget less the same arrival.
 
 # Pixel stream
 set pixel_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast}]
 
-set_input_delay  -clock core_clk -max   588.807 $pixel_inputs
-set_input_delay  -clock core_clk -min   141.809 $pixel_inputs
-set_output_delay -clock core_clk -max   261.193 [get_ports s_axis_tready]
-set_output_delay -clock core_clk -min  -141.809 [get_ports s_axis_tready]
+set_input_delay  -clock core_clk -max   591.309 $pixel_inputs
+set_input_delay  -clock core_clk -min   143.053 $pixel_inputs
+set_output_delay -clock core_clk -max   258.691 [get_ports s_axis_tready]
+set_output_delay -clock core_clk -min  -143.053 [get_ports s_axis_tready]
 
 # Coefficients
 set coef_outputs [get_ports {coef_data* coef_valid coef_fault}]
 
-set_output_delay -clock core_clk -max   211.193 $coef_outputs
-set_output_delay -clock core_clk -min  -141.809 $coef_outputs
+set_output_delay -clock core_clk -max   208.691 $coef_outputs
+set_output_delay -clock core_clk -min  -143.053 $coef_outputs
 
 # Scan, idle in this mode and held to half a core cycle
 set scan_inputs [get_ports {scan_en scan_in*}]
 
-set_input_delay  -clock core_clk -max   633.807 $scan_inputs
-set_input_delay  -clock core_clk -min   141.809 $scan_inputs
+set_input_delay  -clock core_clk -max   636.309 $scan_inputs
+set_input_delay  -clock core_clk -min   143.053 $scan_inputs
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
-set_output_delay -clock core_clk -max   306.193 $core_scan_outputs
-set_output_delay -clock core_clk -min  -141.809 $core_scan_outputs
+set_output_delay -clock core_clk -max   303.691 $core_scan_outputs
+set_output_delay -clock core_clk -min  -143.053 $core_scan_outputs
 
 # ============================================================================
 # hclk interfaces
 # ============================================================================
 
-# hclk reaches its registers at a mean of 105.878 ps at FF. The budgets
+# hclk reaches its registers at a mean of 100.916 ps at FF. The budgets
 # count from the register nearest that mean,
-#   u_cdc.status_coefs[105]$_DFF_P_/CLK
-# which the clock reaches at 97.962 ps early and 113.797 ps late. Each input
+#   u_cdc.status_swath_count[28]$_DFF_P_/CLK
+# which the clock reaches at 92.923 ps early and 108.909 ps late. Each input
 # delay is the budget plus the late arrival (-max) or the early one (-min),
 # and each output delay is the budget less the same arrival.
 
 # The last scan chain ends in the fabric domain, behind its lockup latch
-set_output_delay -clock hclk     -max   356.203 [get_ports {scan_out[7]}]
-set_output_delay -clock hclk     -min   -97.962 [get_ports {scan_out[7]}]
+set_output_delay -clock hclk     -max   361.091 [get_ports {scan_out[7]}]
+set_output_delay -clock hclk     -min   -92.923 [get_ports {scan_out[7]}]
 
 # AHB-Lite
 set ahb_inputs  [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]
 set ahb_outputs [get_ports {hreadyout hresp hrdata*}]
 
-set_input_delay  -clock hclk     -max  1363.797 $ahb_inputs
-set_input_delay  -clock hclk     -min    97.962 $ahb_inputs
-set_output_delay -clock hclk     -max  1136.203 $ahb_outputs
-set_output_delay -clock hclk     -min   -97.962 $ahb_outputs
+set_input_delay  -clock hclk     -max  1358.909 $ahb_inputs
+set_input_delay  -clock hclk     -min    92.923 $ahb_inputs
+set_output_delay -clock hclk     -max  1141.091 $ahb_outputs
+set_output_delay -clock hclk     -min   -92.923 $ahb_outputs
 
 # ============================================================================
 # Crossings between core_clk and hclk

@@ -50,60 +50,60 @@ set_load 4 [all_outputs]
 # The budgets below hold with the routed tree's own latency
 set_propagated_clock [all_clocks]
 
-# core_clk reaches its registers at a mean of 295.767 ps at SS. The budgets
+# core_clk reaches its registers at a mean of 302.108 ps at SS. The budgets
 # count from the register nearest that mean,
-#   u_solver.g_store[70].word_value[22]$_DFF_P_/CLK
-# which the clock reaches at 269.102 ps early and 322.432 ps late. Each input
+#   u_corr_array.lane_sum[214]$_DFF_P_/CLK
+# which the clock reaches at 277.868 ps early and 326.347 ps late. Each input
 # delay is the budget plus the late arrival (-max) or the early one (-min),
 # and each output delay is the budget less the same arrival.
 
 # Pixel stream
 set pixel_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast}]
 
-set_input_delay  -clock core_clk -max   747.432 $pixel_inputs
-set_input_delay  -clock core_clk -min   269.102 $pixel_inputs
-set_output_delay -clock core_clk -max   102.568 [get_ports s_axis_tready]
-set_output_delay -clock core_clk -min  -269.102 [get_ports s_axis_tready]
+set_input_delay  -clock core_clk -max   751.347 $pixel_inputs
+set_input_delay  -clock core_clk -min   277.868 $pixel_inputs
+set_output_delay -clock core_clk -max    98.653 [get_ports s_axis_tready]
+set_output_delay -clock core_clk -min  -277.868 [get_ports s_axis_tready]
 
 # Coefficients
 set coef_outputs [get_ports {coef_data* coef_valid coef_fault}]
 
-set_output_delay -clock core_clk -max    52.568 $coef_outputs
-set_output_delay -clock core_clk -min  -269.102 $coef_outputs
+set_output_delay -clock core_clk -max    48.653 $coef_outputs
+set_output_delay -clock core_clk -min  -277.868 $coef_outputs
 
 # Scan, idle in this mode and held to half a core cycle
 set scan_inputs [get_ports {scan_en scan_in*}]
 
-set_input_delay  -clock core_clk -max   792.432 $scan_inputs
-set_input_delay  -clock core_clk -min   269.102 $scan_inputs
+set_input_delay  -clock core_clk -max   796.347 $scan_inputs
+set_input_delay  -clock core_clk -min   277.868 $scan_inputs
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
-set_output_delay -clock core_clk -max   147.568 $core_scan_outputs
-set_output_delay -clock core_clk -min  -269.102 $core_scan_outputs
+set_output_delay -clock core_clk -max   143.653 $core_scan_outputs
+set_output_delay -clock core_clk -min  -277.868 $core_scan_outputs
 
 # ============================================================================
 # hclk interfaces
 # ============================================================================
 
-# hclk reaches its registers at a mean of 208.384 ps at SS. The budgets
+# hclk reaches its registers at a mean of 199.114 ps at SS. The budgets
 # count from the register nearest that mean,
-#   u_cdc.status_residual[3]$_DFF_P_/CLK
-# which the clock reaches at 191.827 ps early and 224.942 ps late. Each input
+#   u_cdc.status_result_count[30]$_DFF_P_/CLK
+# which the clock reaches at 182.131 ps early and 216.097 ps late. Each input
 # delay is the budget plus the late arrival (-max) or the early one (-min),
 # and each output delay is the budget less the same arrival.
 
 # The last scan chain ends in the fabric domain, behind its lockup latch
-set_output_delay -clock hclk     -max   245.058 [get_ports {scan_out[7]}]
-set_output_delay -clock hclk     -min  -191.827 [get_ports {scan_out[7]}]
+set_output_delay -clock hclk     -max   253.903 [get_ports {scan_out[7]}]
+set_output_delay -clock hclk     -min  -182.131 [get_ports {scan_out[7]}]
 
 # AHB-Lite
 set ahb_inputs  [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]
 set ahb_outputs [get_ports {hreadyout hresp hrdata*}]
 
-set_input_delay  -clock hclk     -max  1474.942 $ahb_inputs
-set_input_delay  -clock hclk     -min   191.827 $ahb_inputs
-set_output_delay -clock hclk     -max  1025.058 $ahb_outputs
-set_output_delay -clock hclk     -min  -191.827 $ahb_outputs
+set_input_delay  -clock hclk     -max  1466.097 $ahb_inputs
+set_input_delay  -clock hclk     -min   182.131 $ahb_inputs
+set_output_delay -clock hclk     -max  1033.903 $ahb_outputs
+set_output_delay -clock hclk     -min  -182.131 $ahb_outputs
 
 # ============================================================================
 # Crossings between core_clk and hclk

@@ -20,9 +20,14 @@ set_clock_uncertainty -hold   8 [get_clocks {core_clk hclk}]
 # Mode
 # ============================================================================
 
-# Scan enable held high: every scan flop loads its scan input and every
-# clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# Scan flops, every one of them on a chain
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+
+# Every scan flop loads its scan input. The constant goes on the scan flops'
+# SE pins rather than on scan_en, because with SE constant a clock gate's
+# clock arc is dropped by the timer, and every register behind the gate
+# would then have no clock. The gates' SE pins stay free and pass the clock.
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
 
 # ============================================================================
 # Derates
@@ -52,43 +57,43 @@ set_load 4 [all_outputs]
 # The budgets below hold with the routed tree's own latency
 set_propagated_clock [all_clocks]
 
-# core_clk reaches its registers at a mean of 152.134 ps at FF. The budgets
+# core_clk reaches its registers at a mean of 154.681 ps at FF. The budgets
 # count from the register nearest that mean,
-#   u_pixel_in.beat_read$_SDFF_PP0_/CLK
-# which the clock reaches at 140.195 ps early and 164.274 ps late. Each input
+#   u_cdc.status_transfer_coefs[72]$_DFF_P_/CLK
+# which the clock reaches at 143.053 ps early and 166.309 ps late. Each input
 # delay is the budget plus the late arrival (-max) or the early one (-min),
 # and each output delay is the budget less the same arrival.
 
 # Scan, half the shift period outside the block
 set scan_inputs [get_ports {scan_en scan_in*}]
 
-set_input_delay  -clock core_clk -max  5164.274 $scan_inputs
-set_input_delay  -clock core_clk -min   140.195 $scan_inputs
-set_output_delay -clock core_clk -max  4835.726 [get_ports scan_out*]
-set_output_delay -clock core_clk -min  -140.195 [get_ports scan_out*]
+set_input_delay  -clock core_clk -max  5166.309 $scan_inputs
+set_input_delay  -clock core_clk -min   143.053 $scan_inputs
+set_output_delay -clock core_clk -max  4833.691 [get_ports scan_out*]
+set_output_delay -clock core_clk -min  -143.053 [get_ports scan_out*]
 
 # Pixel stream, with the functional budgets
 set pixel_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast}]
 
-set_input_delay  -clock core_clk -max   589.274 $pixel_inputs
-set_input_delay  -clock core_clk -min   140.195 $pixel_inputs
-set_output_delay -clock core_clk -max   260.726 [get_ports s_axis_tready]
-set_output_delay -clock core_clk -min  -140.195 [get_ports s_axis_tready]
+set_input_delay  -clock core_clk -max   591.309 $pixel_inputs
+set_input_delay  -clock core_clk -min   143.053 $pixel_inputs
+set_output_delay -clock core_clk -max   258.691 [get_ports s_axis_tready]
+set_output_delay -clock core_clk -min  -143.053 [get_ports s_axis_tready]
 
 # Coefficients
 set coef_outputs [get_ports {coef_data* coef_valid coef_fault}]
 
-set_output_delay -clock core_clk -max   210.726 $coef_outputs
-set_output_delay -clock core_clk -min  -140.195 $coef_outputs
+set_output_delay -clock core_clk -max   208.691 $coef_outputs
+set_output_delay -clock core_clk -min  -143.053 $coef_outputs
 
 # ============================================================================
 # hclk interfaces
 # ============================================================================
 
-# hclk reaches its registers at a mean of 98.957 ps at FF. The budgets
+# hclk reaches its registers at a mean of 100.916 ps at FF. The budgets
 # count from the register nearest that mean,
-#   u_cdc.u_config_acknowledge_sync.stage2$_SDFF_PP0_/CLK
-# which the clock reaches at 91.964 ps early and 105.949 ps late. Each input
+#   u_cdc.status_swath_count[28]$_DFF_P_/CLK
+# which the clock reaches at 92.923 ps early and 108.909 ps late. Each input
 # delay is the budget plus the late arrival (-max) or the early one (-min),
 # and each output delay is the budget less the same arrival.
 
@@ -96,10 +101,10 @@ set_output_delay -clock core_clk -min  -140.195 $coef_outputs
 set ahb_inputs  [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]
 set ahb_outputs [get_ports {hreadyout hresp hrdata*}]
 
-set_input_delay  -clock hclk     -max  1355.949 $ahb_inputs
-set_input_delay  -clock hclk     -min    91.964 $ahb_inputs
-set_output_delay -clock hclk     -max  1144.051 $ahb_outputs
-set_output_delay -clock hclk     -min   -91.964 $ahb_outputs
+set_input_delay  -clock hclk     -max  1358.909 $ahb_inputs
+set_input_delay  -clock hclk     -min    92.923 $ahb_inputs
+set_output_delay -clock hclk     -max  1141.091 $ahb_outputs
+set_output_delay -clock hclk     -min   -92.923 $ahb_outputs
 
 # ============================================================================
 # Resets

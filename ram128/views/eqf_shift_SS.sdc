@@ -20,9 +20,14 @@ set_clock_uncertainty -hold   8 [get_clocks {core_clk hclk}]
 # Mode
 # ============================================================================
 
-# Scan enable held high: every scan flop loads its scan input and every
-# clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# Scan flops, every one of them on a chain
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+
+# Every scan flop loads its scan input. The constant goes on the scan flops'
+# SE pins rather than on scan_en, because with SE constant a clock gate's
+# clock arc is dropped by the timer, and every register behind the gate
+# would then have no clock. The gates' SE pins stay free and pass the clock.
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
 
 # ============================================================================
 # Derates
@@ -52,43 +57,43 @@ set_load 4 [all_outputs]
 # The budgets below hold with the routed tree's own latency
 set_propagated_clock [all_clocks]
 
-# core_clk reaches its registers at a mean of 299.764 ps at SS. The budgets
+# core_clk reaches its registers at a mean of 302.108 ps at SS. The budgets
 # count from the register nearest that mean,
-#   u_line_buffer.even_pending$_SDFFE_PP0P_/CLK
-# which the clock reaches at 276.518 ps early and 326.563 ps late. Each input
+#   u_corr_array.lane_sum[214]$_DFF_P_/CLK
+# which the clock reaches at 277.868 ps early and 326.347 ps late. Each input
 # delay is the budget plus the late arrival (-max) or the early one (-min),
 # and each output delay is the budget less the same arrival.
 
 # Scan, half the shift period outside the block
 set scan_inputs [get_ports {scan_en scan_in*}]
 
-set_input_delay  -clock core_clk -max  5326.563 $scan_inputs
-set_input_delay  -clock core_clk -min   276.518 $scan_inputs
-set_output_delay -clock core_clk -max  4673.437 [get_ports scan_out*]
-set_output_delay -clock core_clk -min  -276.518 [get_ports scan_out*]
+set_input_delay  -clock core_clk -max  5326.347 $scan_inputs
+set_input_delay  -clock core_clk -min   277.868 $scan_inputs
+set_output_delay -clock core_clk -max  4673.653 [get_ports scan_out*]
+set_output_delay -clock core_clk -min  -277.868 [get_ports scan_out*]
 
 # Pixel stream, with the functional budgets
 set pixel_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast}]
 
-set_input_delay  -clock core_clk -max   751.563 $pixel_inputs
-set_input_delay  -clock core_clk -min   276.518 $pixel_inputs
-set_output_delay -clock core_clk -max    98.437 [get_ports s_axis_tready]
-set_output_delay -clock core_clk -min  -276.518 [get_ports s_axis_tready]
+set_input_delay  -clock core_clk -max   751.347 $pixel_inputs
+set_input_delay  -clock core_clk -min   277.868 $pixel_inputs
+set_output_delay -clock core_clk -max    98.653 [get_ports s_axis_tready]
+set_output_delay -clock core_clk -min  -277.868 [get_ports s_axis_tready]
 
 # Coefficients
 set coef_outputs [get_ports {coef_data* coef_valid coef_fault}]
 
-set_output_delay -clock core_clk -max    48.437 $coef_outputs
-set_output_delay -clock core_clk -min  -276.518 $coef_outputs
+set_output_delay -clock core_clk -max    48.653 $coef_outputs
+set_output_delay -clock core_clk -min  -277.868 $coef_outputs
 
 # ============================================================================
 # hclk interfaces
 # ============================================================================
 
-# hclk reaches its registers at a mean of 201.596 ps at SS. The budgets
+# hclk reaches its registers at a mean of 199.114 ps at SS. The budgets
 # count from the register nearest that mean,
-#   u_cdc.u_core_reset_fabric_sync.stage2$_DFF_PN0_/CLK
-# which the clock reaches at 186.555 ps early and 216.639 ps late. Each input
+#   u_cdc.status_result_count[30]$_DFF_P_/CLK
+# which the clock reaches at 182.131 ps early and 216.097 ps late. Each input
 # delay is the budget plus the late arrival (-max) or the early one (-min),
 # and each output delay is the budget less the same arrival.
 
@@ -96,10 +101,10 @@ set_output_delay -clock core_clk -min  -276.518 $coef_outputs
 set ahb_inputs  [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]
 set ahb_outputs [get_ports {hreadyout hresp hrdata*}]
 
-set_input_delay  -clock hclk     -max  1466.639 $ahb_inputs
-set_input_delay  -clock hclk     -min   186.555 $ahb_inputs
-set_output_delay -clock hclk     -max  1033.361 $ahb_outputs
-set_output_delay -clock hclk     -min  -186.555 $ahb_outputs
+set_input_delay  -clock hclk     -max  1466.097 $ahb_inputs
+set_input_delay  -clock hclk     -min   182.131 $ahb_inputs
+set_output_delay -clock hclk     -max  1033.903 $ahb_outputs
+set_output_delay -clock hclk     -min  -182.131 $ahb_outputs
 
 # ============================================================================
 # Resets
