@@ -1001,8 +1001,9 @@ runs are named by their ``test=`` value, and model tests are in
        (specification, section 8). The case generator's refusal of a
        clearing swath without a pause is gone.
      - Bench run ``clear_chain`` (gaps of 0 and 29 cycles, a clear written
-       in mid-swath, a discarded clearing swath): fails on release 1.7,
-       passes on release 1.8.
+       in mid-swath, a discarded clearing swath): fails on release 1.7 and
+       on the RTL of releases 1.3 and 1.4 without the mends, passes on
+       releases 1.3, 1.4 and 1.8.
    * - DR-88
      - hresetn falls in the wait state of a transfer sampled at the first
        edge after an earlier reset. The held transfer has priority over the
@@ -1015,7 +1016,8 @@ runs are named by their ``test=`` value, and model tests are in
        used, since the raw reset may reach only synchronizer chains.
      - Bench run ``ahb`` (seven cases of a reset in the wait state) and the
        check in every run from the first edge of each reset: fail on
-       release 1.7, pass on release 1.8.
+       release 1.7 and on the RTL of releases 1.3 and 1.4 without the
+       mends, pass on releases 1.3, 1.4 and 1.8.
    * - DR-89
      - A fabric reset falls shortly before the core edge that captures a
        configuration transfer. The fabric register takes its reset values
@@ -1028,7 +1030,9 @@ runs are named by their ``test=`` value, and model tests are in
      - Checker bound into the crossings in every run of the project's
        bench: a transfer register changes only when a transfer starts. It
        fires in runs ``reset_core``, ``reset_fabric``, ``reset_sweep`` and
-       ``fault`` on release 1.7 and never on release 1.8.
+       ``fault`` on release 1.7, in ``reset_core``, ``reset_fabric`` and
+       ``reset_sweep`` on the RTL of releases 1.3 and 1.4 without the
+       mends, and never on releases 1.3, 1.4 and 1.8.
    * - DR-90
      - The shift constraints hold scan_en at 1, which reaches the SE pin of
        every clock gate. The timer then drops each gate's clock arc, and
@@ -1039,7 +1043,8 @@ runs are named by their ``test=`` value, and model tests are in
        leaves scan_en and the gates' SE pins free (specification, section
        18.2). The hand-off shift SDCs follow.
      - Runs XT1 and XT2 on release 1.7's layout and sign-off run XS2 on
-       release 1.8 (release 1.8 layout record).
+       release 1.8 (release 1.8 layout record), and runs FS4 and DS3 on
+       releases 1.3 and 1.4.
    * - DR-91
      - Layout XL1 of release 1.8: the 32 registers of word 34 of the
        solver store hang on one ICGx5 over a wide box, and sign-off reads
@@ -1048,7 +1053,9 @@ runs are named by their ``test=`` value, and model tests are in
      - medium
      - A stage after the route splits such a gate with a twin for the far
        half of its registers (specification, section 16.7).
-     - Trials GS1 to GS5 and run XS2: 52.76 ps at TT.
+     - Trials GS1 to GS5 and run XS2: 52.76 ps at TT. Release 1.3's run
+       FS3 read 64.0 ps at the registers of solver word 5, and run FS4,
+       with the split, 50.5 ps.
    * - DR-92
      - A swath that holds a pending clear is dropped for an overflow while
        the next swath is in progress. Sign-off's mutant that inverts the
@@ -1059,6 +1066,16 @@ runs are named by their ``test=`` value, and model tests are in
        next swath started with ENABLE 1 and with ENABLE 0.
      - ``make fix-overflow-sim`` passes, and ``make fix-overflow-mutant``
        sees both cases fail on the mutant.
+   * - DR-93
+     - Layout D2 of release 1.4 with the mends: hold repair after global
+       routing leaves +11.0 ps at FF, and detailed routing takes one scan
+       input to +1.5 ps. The ECO stage repairs only below 0 ps, and leakage
+       recovery then refuses to start below its 5 ps margin.
+     - medium
+     - Release 1.4's ECO stage repairs hold on the routed layout to the
+       repair's own margin of 10 ps (specification, section 16.4).
+     - Layout D3 ends at +11.5 ps at FF in the flow and run DS3 reads
+       +11.3 ps.
 
 2 Minor points
 ==============

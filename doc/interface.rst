@@ -630,26 +630,31 @@ Revision  Release      Change
 1.8       1.8          ``hresp`` low in a fabric reset (section 5.2), the
                        clear of swaths back to back and captures that race
                        a reset (section 10)
+1.9       1.3, 1.4     Sections 5.2 and 10 as in revision 1.8, with the
+                       register map of revision 1.1
 ========  ===========  ======================================================
 
-Release 1.4 keeps revision 1.1. It holds the line buffer in three 256x128
-SRAMs in place of six 256x64 SRAMs, as the specification gives in sections
-10.2 and 10.3, and changes nothing at the ports. Every port, its timing at a
-``core_clk`` of 941 ps, every register with its reset value, every response
-and every latency in cycles are those of release 1.1. Lines of 64 to 4,096
-pixels are accepted as before (section 3). The ID register reads as in
-release 1.1, so software cannot tell the two releases apart.
-
-Releases 1.2, 1.3 and 1.5 also keep revision 1.1. Revision 1.6 belongs to
-release 1.6, a metal-only change of release 1.5, and adds STATUS.LAST_FAULT.
-Every port and its timing, every other register and field, every response
-and every latency in cycles are those of revision 1.1, and the ID register
+Releases 1.2 and 1.5 keep revision 1.1. Revision 1.6 belongs to release
+1.6, a metal-only change of release 1.5, and adds STATUS.LAST_FAULT. Every
+port and its timing, every other register and field, every response and
+every latency in cycles are those of revision 1.1, and the ID register
 reads as before. Release 1.7 keeps revision 1.6.
 
 Revision 1.8 belongs to release 1.8. It states the rules of sections 5.2
-and 10 that releases 1.0 to 1.7 break: ``hresp`` can read 1 after the first
-``hclk`` edge of a fabric reset, valid swaths that follow a clearing swath
-within 29 idle cycles are cleared too, and a capture that races a reset of
-the other domain can take a reset or torn transfer. Releases 1.3 and 1.4
-keep these faults. The ports, their timing, the register map and the ID
-register are those of revision 1.6.
+and 10 that releases 1.0 to 1.2 and 1.5 to 1.7 break: ``hresp`` can read 1
+after the first ``hclk`` edge of a fabric reset, valid swaths that follow a
+clearing swath within 29 idle cycles are cleared too, and a capture that
+races a reset of the other domain can take a reset or torn transfer. The
+ports, their timing, the register map and the ID register are those of
+revision 1.6.
+
+Revision 1.9 belongs to releases 1.3 and 1.4, which meet sections 5.2 and
+10 as release 1.8 does and keep the register map of revision 1.1, without
+STATUS.LAST_FAULT. Release 1.4 holds the line buffer in three 256x128 SRAMs
+in place of six 256x64 SRAMs, as the specification gives in sections 10.2
+and 10.3, and changes nothing at the ports. Every port, its timing at a
+``core_clk`` of 941 ps (833 ps in release 1.3), every register with its
+reset value and every latency in cycles are those of release 1.1. Lines of
+64 to 4,096 pixels are accepted as before (section 3). The ID register reads
+as in release 1.1, so software cannot tell releases 1.1, 1.3 and 1.4
+apart.

@@ -88,8 +88,6 @@ Scan chains                        8, 1,286-1,287   8 of 1,287
 4 Open items
 ============
 
-* Release 1.3, the speed grade, and release 1.4, the derivative with three
-  256x128 SRAMs, keep the four faults (their release notes, section 5).
 * Sign-off's mutant verdict varies between runs: mutant 23 was set aside by
   rule in runs XS1 and XS2 and survived in run XB1 (25 of 30, bar 26), so
   the mutants row is a tool row.
@@ -118,6 +116,5 @@ Review table                         DR-87 to DR-92
 Run records                          Layout and sign-off of release 1.8,
                                      its release run, mutant draw of release
                                      1.8, runs table
-Release notes of 1.3 and 1.4         The faults that they keep (section 5)
 README and tool notes                Release 1.8, its figures and its steps
 ===================================  ==========================================

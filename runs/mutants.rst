@@ -654,3 +654,33 @@ with one mutant proved equivalent. Its survivor is new: mutant 94 inverts
 CLEAR_LAGS is dropped after it closed. That drop comes only from an
 accumulator overflow, which takes a swath of about 8.5 million beats, so no
 run of sign-off's bench reaches it. The long overflow run covers it (below).
+
+10 Releases 1.3 and 1.4 with the mends
+======================================
+
+Releases 1.3 and 1.4 take release 1.8's RTL patch and bench on release
+1.1's RTL and bench, so their draws change with the RTL as release 1.8's
+did.
+
+Release 1.3's general draw is release 1.8's. Runs FS3 and FS4 set mutant 23
+aside by rule, without proof, drew another in its place and caught 26 of 30,
+with the survivors 5, 12, 19 and 21 of section 7, in files that the mends
+leave as they are. Release 1.8's run XB1 saw mutant 23 survive, and run MR1
+(release 1.8's bench, coverage and mutants again) set it aside once more.
+Release 1.3's row in ``signoff/pending`` is therefore a tool row, as release
+1.8's is. Its control draw caught 19 of 20 with survivor 94, release 1.8's
+mutant of the clear hand-off (section 9).
+
+Release 1.4's general draw set aside mutant 11, the 256x128 wrapper's chip
+enable in scan mode, as in run DS2 (section 6), and caught 27 of 30 in run
+DS3, with the survivors 5, 19 and 21. Its control draw caught 18 of 20.
+Besides mutant 94, mutant 108 survived, which holds the accumulators'
+``status_changed`` at 0, so that a change of OVERFLOW starts no status
+transfer. It is the change of mutant 110 (sections 2 and 3), reached only
+by an accumulator overflow. Run OM1 applied it to a copy of release 1.4 and
+ran the long overflow run, which failed as it did on mutant 110:
+
+::
+
+    mutant 108: BENCH FAIL test=overflow t=23898904.300 ns: status after swath 2:
+                STATUS.OVERFLOW is 0

@@ -106,3 +106,14 @@ XS2,e06bc24,2026-12-25,signoff,2,38867,6939.0,0.0,0.0,7.4,0,0,"whole sign-off of
 R10,176e424,2026-12-25,signoff,2,38867,6939.0,0.0,0.0,7.4,0,0,"release run of 1.8: make signoff from a clean checkout beside the lock, 3537 s, exit 0; release 1.7's and 1.8's final DEFs equal to their checksums; SIGNOFF PASS, 31 passed (record check against XS2 among them); own checks, overflow run and the overflow run on the mutant pass; peak memory 16.3 of 48.3 GB at 1512 s with C8 beside it"
 C8,176e424,2026-12-25,ci,2,,,,,,,,"make ci on a clean clone of the release commit of 1.8 with an empty home, beside R10: 30 passed 0 failed in 1102 s; release 1.8's copy bench 119 s, own bench 89 s, bench on 1.7's RTL 86 s, flow through the stitch after the tree 80 s (setup +24.1 ps), early sign-off 79 s"
 C9,ddc09b7,2026-12-25,ci,2,,,,,,,,"make ci on a clean clone after the records of release 1.8 (documents only since 176e424) with an empty home, alone on the machine: 30 passed 0 failed in 1167 s"
+FB1,75b7a84,2026-12-26,simulation,2,,,,,,,,"release 1.3 copy: make fast-bench 12 of 12 runs passed; make fast-bench-unmended passed (without eco/fix_rtl.patch ahb, clear_chain, reset_core, reset_fabric and reset_sweep fail, 7 of 12 pass)"
+DB1,75b7a84,2026-12-26,simulation,2,,,,,,,,"release 1.4 copy: make ram128-bench 12 of 12 runs passed; make ram128-bench-unmended passed (the same five runs fail without the RTL mends); make fix-bench-unmended still passes"
+F7,9651bde,2026-12-26,layout,2,44418,7376.1,0.0,0.0,7.3,0,0,"release 1.3 with the mends and 1.8's shift constraint lines, settings of fast/flow.tcl: flow setup +20.0 ps SS, hold +7.3 ps FF after leakage recovery; LEF byte for byte release 1.2's"
+FS3,9651bde,2026-12-26,signoff,2,44418,7376.1,0.0,0.0,6.3,0,0,"whole sign-off of F7 with --record: SIGNOFF FAIL, 28 passed; clocks failed (clock slew 64.0 ps TT at the 32 registers of solver word 5 behind one gate, 13 pins over 60 ps); mutants failed on the plain pending row (26 of 30, mutant 23 set aside)"
+F8,c49b070,2026-12-26,layout,2,44419,7376.4,0.0,0.0,9.5,0,0,"release 1.3 with the gate split at 75 ps SS: word 5's gate split (77.8 to 43.3 ps SS), ECO stage nothing to repair; flow setup +20.0 ps SS, hold +9.5 ps FF; 4,824 hold buffers; final DEF c15010dd5c40; own checks pass"
+FS4,c49b070,2026-12-26,signoff,2,44419,7376.4,0.0,0.0,10.0,0,0,"whole sign-off of F8 with --record: SIGNOFF PASS, 30 passed; setup +21.4 ps SS, hold +10.0 ps FF and +33.2 ps SS in both modes; clock slew 50.5 ps TT; power 36.13 mW, clock 2.43 mW; IR 0.56%/0.54%; mutants 26 of 30 (23 set aside), control 19 of 20"
+D2,9651bde,2026-12-26,layout,2,,,0.0,0.0,1.6,0,0,"release 1.4 with the mends and 1.8's shift constraint lines, settings of ram128/flow.tcl: hold +11.0 ps FF after global-route repair, +1.5 ps after detailed routing at one scan input; ECO stage repaired nothing; leakage recovery stopped (FLOW-FAIL hold below its 5 ps margin)"
+D3,9c12b65,2026-12-26,layout,2,43732,7439.2,0.0,0.0,11.5,0,0,"release 1.4 with the ECO stage's hold margin at 10 ps: 2,079 nets rerouted, 0 router violations; flow setup +20.0 ps SS, hold +11.5 ps FF; 5,068 hold buffers; final DEF e7ca05ba3d49; own checks and lockstep pass"
+DS3,9c12b65,2026-12-26,signoff,2,43732,7439.2,0.0,0.0,11.3,0,0,"whole sign-off of D3 with --record: SIGNOFF PASS, 30 passed; setup +23.0 ps SS, hold +11.3 ps FF and +25.9 ps SS in both modes; clock slew 53.6 ps TT; power 32.01 mW, clock 2.11 mW; IR 0.45%/0.44%; mutants 27 of 30 (11 set aside), control 18 of 20 (survivors 94 and 108)"
+MR1,c0039f5,2026-12-26,signoff,2,,,,,,,,"release 1.8 copy again, --only lock,design,bench,coverage,mutants: all passed; mutant 23 set aside by rule and redrawn (26 of 30), control 19 of 20; the tool row stays since XB1 saw 23 survive"
+OM1,9c12b65,2026-12-26,simulation,2,,,,,,,,"long overflow run on a copy of release 1.4 with DS3's control survivor 108 (u_accumulators.status_changed held at 0): failed, STATUS.OVERFLOW is 0 after swath 2"
