@@ -285,59 +285,61 @@ table gives the largest value of each kind of arc in the functional models of
 releases 1.1 to 1.4 (``eqf_top_SS.lib`` and ``eqf_top_FF.lib`` of
 ``eco/views``, ``power/views``, ``fast/views`` and ``ram128/views``), over
 every bit of the port and every slew and load of its table, in ps
-(``scripts/port_arcs.py``, whose output equals the columns of releases 1.2
-and 1.3 as first written here). The arcs of ``core_rst_n`` and
+(``scripts/port_arcs.py``). The columns of releases 1.3 and 1.4 are those of
+their final layouts (runs FS4 and DS3). The arcs of ``core_rst_n`` and
 ``hresetn`` are left out, as their release is not timed at the chip (section
 5.2).
 
 =============  ===============  ======  ======  ======  ======  ======  ======  ======  ======
 Port           Arc              SS 1.1  SS 1.2  SS 1.3  FF 1.1  FF 1.2  FF 1.3  SS 1.4  FF 1.4
 =============  ===============  ======  ======  ======  ======  ======  ======  ======  ======
-core_clk       clock tree, max  341.1   326.7   347.0   194.9   189.6   191.1   346.5   194.2
-core_clk       clock tree, min  301.7   279.7   298.9   172.8   157.2   165.9   287.6   160.9
-hclk           clock tree, max  259.0   224.8   262.2   137.2   123.9   140.3   229.2   128.0
-hclk           clock tree, min  225.8   198.9   235.2   125.6   114.0   131.2   210.4   115.9
-s_axis_tdata   setup            -6.2    19.6    10.2    -7.5    8.1     5.5     20.4    8.8
-s_axis_tdata   hold             244.6   206.6   224.8   138.7   120.3   123.1   241.1   133.7
-s_axis_tvalid  setup            46.2    69.5    34.0    24.9    35.1    26.9    105.8   53.6
-s_axis_tvalid  hold             223.1   211.4   231.6   119.5   106.3   120.8   253.4   132.4
-s_axis_tuser   setup            -52.3   2.8     -32.8   -24.7   0.7     -13.9   -47.4   -20.7
-s_axis_tuser   hold             253.4   201.3   234.0   140.8   114.6   128.9   248.4   133.8
-s_axis_tlast   setup            -34.3   -4.4    -16.3   -23.4   -6.6    -10.3   -28.3   -15.8
-s_axis_tlast   hold             241.9   211.2   225.9   137.1   120.9   124.1   242.2   126.9
-hsel           setup            108.8   111.4   100.3   49.0    50.7    46.1    132.4   60.6
-hsel           hold             172.7   167.0   188.5   87.7    86.0    97.2    160.5   82.4
-haddr          setup            291.9   282.0   290.3   136.3   133.7   136.3   314.0   147.5
-haddr          hold             182.4   159.5   173.1   96.1    82.2    91.1    156.8   81.8
-htrans         setup            111.2   112.8   102.3   50.4    51.5    47.2    134.6   62.0
-htrans         hold             174.2   168.3   190.5   88.6    86.7    98.3    161.1   82.8
-hwrite         setup            134.9   140.7   128.6   64.0    63.8    62.0    158.1   75.4
-hwrite         hold             158.9   162.2   172.7   85.8    83.4    91.0    158.1   82.6
-hsize          setup            177.6   174.2   176.5   85.2    91.8    85.1    200.2   96.3
-hsize          hold             134.2   105.8   139.9   70.0    56.0    73.3    110.3   58.0
-hwdata         setup            61.6    110.0   48.8    34.5    63.6    28.4    108.0   61.4
-hwdata         hold             180.1   157.9   188.7   95.8    87.7    98.0    164.0   90.6
-hready         setup            190.8   206.7   164.4   102.8   107.7   90.7    198.9   103.7
-hready         hold             174.2   149.8   186.5   89.3    77.0    95.8    149.6   76.9
-scan_in        setup            13.4    26.8    7.5     2.7     11.5    7.1     44.6    16.6
-scan_in        hold             252.6   244.9   250.2   140.0   129.3   131.0   257.4   134.4
-s_axis_tready  clock to output  1023.3  910.1   857.2   496.9   430.0   412.9   1008.6  482.4
-coef_data      clock to output  808.3   797.0   827.5   381.8   371.0   382.4   809.2   376.5
-coef_valid     clock to output  799.9   787.6   813.8   380.2   367.7   380.4   799.1   374.2
-coef_fault     clock to output  766.6   758.2   772.5   364.9   355.0   360.2   773.7   361.5
-hreadyout      clock to output  687.8   673.2   696.9   318.7   309.4   322.6   677.1   312.1
-hresp          clock to output  682.1   661.4   683.5   312.3   301.3   313.2   652.8   298.6
-hrdata         clock to output  1097.0  1087.0  1115.7  524.1   523.7   530.1   1050.6  495.9
-scan_out[0:6]  clock to output  900.2   937.4   910.3   427.2   443.9   429.0   964.6   451.6
-scan_out[7]    clock to output  802.9   732.9   770.9   381.6   343.2   365.6   744.6   349.5
+core_clk       clock tree, max  341.1   326.7   319.6   194.9   189.6   186.9   338.4   189.5
+core_clk       clock tree, min  301.7   279.7   281.0   172.8   157.2   160.0   290.7   161.9
+hclk           clock tree, max  259.0   224.8   220.2   137.2   123.9   122.7   219.2   123.5
+hclk           clock tree, min  225.8   198.9   197.6   125.6   114.0   113.1   199.9   113.3
+s_axis_tdata   setup            -6.2    19.6    50.0    -7.5    8.1     21.2    -9.0    -5.5
+s_axis_tdata   hold             244.6   206.6   196.3   138.7   120.3   108.5   241.5   133.3
+s_axis_tvalid  setup            46.2    69.5    52.8    24.9    35.1    33.1    121.6   65.6
+s_axis_tvalid  hold             223.1   211.4   201.7   119.5   106.3   107.4   208.8   105.2
+s_axis_tuser   setup            -52.3   2.8     33.8    -24.7   0.7     15.7    -43.6   -19.7
+s_axis_tuser   hold             253.4   201.3   176.1   140.8   114.6   101.6   240.4   129.9
+s_axis_tlast   setup            -34.3   -4.4    48.0    -23.4   -6.6    20.2    -31.5   -16.4
+s_axis_tlast   hold             241.9   211.2   193.8   137.1   120.9   107.2   237.5   130.8
+hsel           setup            108.8   111.4   153.8   49.0    50.7    71.9    119.4   54.0
+hsel           hold             172.7   167.0   150.5   87.7    86.0    78.6    143.7   73.8
+haddr          setup            291.9   282.0   289.5   136.3   133.7   139.9   285.6   135.1
+haddr          hold             182.4   159.5   159.7   96.1    82.2    83.7    156.8   81.0
+htrans         setup            111.2   112.8   155.1   50.4    51.5    72.7    120.5   54.7
+htrans         hold             174.2   168.3   152.9   88.6    86.7    79.9    146.3   75.0
+hwrite         setup            134.9   140.7   180.7   64.0    63.8    87.0    147.9   66.7
+hwrite         hold             158.9   162.2   138.3   85.8    83.4    74.2    156.5   80.6
+hsize          setup            177.6   174.2   239.5   85.2    91.8    116.7   176.5   92.7
+hsize          hold             134.2   105.8   98.1    70.0    56.0    52.1    101.5   53.8
+hwdata         setup            61.6    110.0   74.2    34.5    63.6    41.8    119.7   66.6
+hwdata         hold             180.1   157.9   149.7   95.8    87.7    83.4    152.8   85.5
+hready         setup            190.8   206.7   228.1   102.8   107.7   118.6   229.6   109.0
+hready         hold             174.2   149.8   153.8   89.3    77.0    79.7    156.3   79.4
+scan_in        setup            13.4    26.8    100.2   2.7     11.5    53.6    -2.5    -0.9
+scan_in        hold             252.6   244.9   233.9   140.0   129.3   125.6   250.3   132.4
+s_axis_tready  clock to output  1023.3  910.1   910.5   496.9   430.0   433.7   1023.3  487.7
+coef_data      clock to output  808.3   797.0   805.8   381.8   371.0   374.5   816.1   379.7
+coef_valid     clock to output  799.9   787.6   779.5   380.2   367.7   366.6   800.7   374.0
+coef_fault     clock to output  766.6   758.2   774.2   364.9   355.0   361.0   784.6   366.4
+hreadyout      clock to output  687.8   673.2   721.1   318.7   309.4   332.8   664.9   307.4
+hresp          clock to output  682.1   661.4   711.9   312.3   301.3   327.1   656.4   300.6
+hrdata         clock to output  1097.0  1087.0  1086.1  524.1   523.7   521.4   1009.7  490.6
+scan_out[0:6]  clock to output  900.2   937.4   904.6   427.2   443.9   431.5   852.7   411.4
+scan_out[7]    clock to output  802.9   732.9   760.4   381.6   343.2   357.3   748.8   350.9
 =============  ===============  ======  ======  ======  ======  ======  ======  ======  ======
 
-Against release 1.2, the clock tree paths of release 1.3 are 19 to 20 ps
-longer on ``core_clk`` and 36 to 37 ps longer on ``hclk`` at SS. Every input
-hold arc rose, and every setup arc fell except those of ``haddr`` and
-``hsize``. The clock-to-output arcs rose by 14 to 38 ps, except those of
-``s_axis_tready`` (53 ps lower) and of the ``core_clk`` scan outputs (27 ps
-lower). The chip must time the block with the models of the release that it
+Against release 1.2 at SS, the clock tree paths of release 1.3 moved by at
+most 7 ps. Every setup arc rose, by up to 73 ps (``scan_in``), except those
+of ``s_axis_tvalid`` (17 ps lower) and ``hwdata`` (36 ps lower). Every hold
+arc fell, except those of ``haddr`` and ``hready``, which rose by at most
+4 ps. The clock-to-output arcs of ``hreadyout`` and ``hresp`` rose by 48 and
+51 ps and those of the ``core_clk`` scan outputs fell by 33 ps, while the
+others moved by at most 28 ps. Section 13.1 compares release 1.4 in the same
+way. The chip must time the block with the models of the release that it
 takes.
 
 6.3 Input setup across releases
@@ -352,8 +354,8 @@ than in release 1.1. ``core_clk`` reaches the pixel input registers through
 through 4 buffers instead of 6. About 11 ps of this on ``core_clk`` and 21 ps
 on ``hclk`` is the lower insertion of the whole tree, which the chip's clock
 tree balances out. The reference registers of the budgets see ``core_clk``
-at 273.0, 262.3 and 281.2 ps and ``hclk`` at 176.9, 155.4 and 187.7 ps in
-releases 1.1, 1.2 and 1.3.
+at 273.0 and 262.3 ps and ``hclk`` at 176.9 and 155.4 ps in releases 1.1 and
+1.2.
 
 The pixel data paths of release 1.2 also grew. Every ``s_axis_tdata`` bit
 and ``s_axis_tlast`` carries a third hold buffer (16 to 32 ps), which the
@@ -362,7 +364,7 @@ not need. At FF, with the drivers of the constraints, the pixel inputs keep
 29.5 ps of hold slack in release 1.2 against 19.5 ps in release 1.1. The
 ``s_axis_tuser`` register was placed at x = 72.7 um instead of 47.6 um, which
 adds 42 ps. Vt changes play no part, because each cell on these paths has
-the same Vt class in all three releases. Over the full slew table the
+the same Vt class in both releases. Over the full slew table the
 ``hwdata`` arc of release 1.2 rose 18 ps more than at zero slew, because the
 port buffer of ``hwdata[0]`` was upsized to a ``BUFx4`` at the clock tree
 stage, and its delay grows faster with input slew than that of a ``BUFx2``.
@@ -379,46 +381,31 @@ Group              Release  Port to          Clock to           Setup    Arc
 =================  =======  ===============  =================  =======  ======
 ``s_axis_tdata``   1.1      119.0            231.7              23.0     -89.6
 ``s_axis_tdata``   1.2      138.1            217.2              19.4     -59.7
-``s_axis_tdata``   1.3      148.3            240.7              21.5     -70.8
 ``s_axis_tvalid``  1.1      116.2            173.0              39.6     -17.3
 ``s_axis_tvalid``  1.2      108.0            151.1              48.6     5.5
-``s_axis_tvalid``  1.3      103.1            174.6              41.8     -29.7
 ``s_axis_tuser``   1.1      90.0             233.4              25.8     -117.6
 ``s_axis_tuser``   1.2      132.1            215.9              23.6     -60.2
-``s_axis_tuser``   1.3      122.7            240.5              17.8     -100.0
 ``s_axis_tlast``   1.1      110.1            232.5              22.3     -100.2
 ``s_axis_tlast``   1.2      127.9            217.2              19.2     -70.1
-``s_axis_tlast``   1.3      137.2            240.7              21.5     -82.0
 ``hwdata``         1.1      127.4            156.3              25.3     -3.6
 ``hwdata``         1.2      137.0            133.5              23.5     27.0
-``hwdata``         1.3      116.2            161.4              23.1     -22.1
 =================  =======  ===============  =================  =======  ======
 
-The ``s_axis_tvalid`` path ends at the enable of the input clock gate. The
-worst ``hwdata`` path ends at ``u_cdc.command_clear_lags`` in releases 1.1
-and 1.2 and at ``u_ahb_regs.ctrl_enable`` in release 1.3. In release 1.3
-``core_clk`` reaches the pixel input registers through 7 cells, 23.5 ps later
-than in release 1.2, so the ``s_axis_tdata``, ``s_axis_tuser`` and
-``s_axis_tlast`` arcs lie between those of releases 1.1 and 1.2 although the
-third hold buffer remains. The ``s_axis_tvalid`` and ``hwdata`` arcs are
-lower than in either earlier release, since their clocks arrive later and
-their paths are shorter. The port buffer of ``hwdata[0]`` is a ``BUFx2``
-again, as in release 1.1.
+The ``s_axis_tvalid`` path ends at the enable of the input clock gate, and
+the worst ``hwdata`` path at ``u_cdc.command_clear_lags``. The parts of the
+arcs of releases 1.3 and 1.4 were not measured, and their arcs are given in
+section 6.2.
 
 The arcs agree with the SS models at zero slew within 0.4 ps, except where
 a path passes a gate with two inputs on one net. The layout tool, which
 writes the models, times such inputs as switching together, while ``make
 input-paths``, like any timer that takes one input at a time, times each
-alone. In every release ``hready`` drives inputs A2 and A3 of the
+alone. In releases 1.1 and 1.2 ``hready`` drives inputs A2 and A3 of the
 ``AO32x1`` in front of ``u_ahb_regs.data_error``. The two falling together
-reach the register sooner (17.5 ps in release 1.3), so the models give the
-``hready`` hold 17.2, 4.3 and 15.3 ps above the reading in releases 1.1, 1.2
-and 1.3 (9.2, 1.2 and 7.8 ps at FF). In release 1.3 ``hwdata[0]`` reaches
-such a gate through an ``AND2x2``. Rising together, its inputs arrive 5.0 ps
-later, which makes the rising input the worst and gives the model's
--18.4 ps against the reading's -22.1 ps. For these two ports both
-differences make the models the more demanding, so a chip that meets the
-models also meets a flat run in a timer that takes one input at a time
+reach the register sooner, so the models give the ``hready`` hold 17.2 and
+4.3 ps above the reading in releases 1.1 and 1.2 (9.2 and 1.2 ps at FF).
+The difference makes the models the more demanding, so a chip that meets
+the models also meets a flat run in a timer that takes one input at a time
 (``runs/port_models.rst``).
 
 
@@ -586,16 +573,24 @@ registers 8 to 13 ps earlier at SS and FF. Placed cells fell from 43,961 to
 12.1 Clocks and budgets
 -----------------------
 
-Release 1.3 is the 1.2 GHz speed grade of release 1.2. It has the same
-function, synthesized and laid out again for a ``core_clk`` period of 833 ps
-in the functional mode. Its abstract LEF (``fast/views/eqf_top.lef``) is byte
-for byte that of release 1.2, so the chip's floorplan, pins and grid stand as
-they are. The Liberty models, the hand-off SDCs and the scan chain
-description change. The chains keep the lengths of release 1.2 (three of
-1,286 flops and five of 1,287, with the lockup latch on chain 7) in a new
-order. The views are in ``fast/views/`` and in ``build/fast/views`` after
-``make fast-views``. The port arcs of release 1.3 are given in section 6.2
-and the parts of its input setup arcs in section 6.3.
+Release 1.3 is the 1.2 GHz speed grade of release 1.2. It has the function
+of release 1.2 with the four mends of release 1.8 (the Steppe-EQF
+specification and the interface specification, revision 1.9), synthesized
+and laid out again for a ``core_clk`` period of 833 ps in the functional
+mode. Its final layout is F8. Its abstract LEF (``fast/views/eqf_top.lef``)
+is byte for byte that of release 1.2, so the chip's floorplan, pins and grid
+stand as they are. Sign-off's ``frozen`` check holds the pins, their order
+and the outline to release 1.2's final DEF (run FS4). The Liberty models,
+the hand-off SDCs and the scan chain description change. The hand-off shift
+SDCs hold the scan flops' SE pins, as section 17.2 gives. The views are in
+``fast/views/`` and in ``build/fast/views`` after ``make fast-views``. The
+port arcs of release 1.3 are given in section 6.2.
+
+The chains hold eight of 1,287 flops (10,296 in all, three more than
+release 1.2, for the clear claim), with the lockup latch on chain 7, in a
+new order, so the pattern generator needs the chain description of release
+1.3 (``fast/views/eqf_top_chains.txt``). Every chain shifts through its full
+length on the final layout (``make scan-sim``, 1,543 cycles, passed).
 
 ``hclk`` (2.5 ns) and the 10 ns shift clocks are those of release 1.2. Every
 budget that section 6.1 gives in ps is unchanged, since the delays of the
@@ -624,50 +619,56 @@ Layout       Clock    Power      Run
 ===========  =======  =========  ====
 Release 1.2  941 ps   33.724 mW  P1
 Release 1.2  833 ps   35.653 mW  FR2
-Release 1.3  833 ps   36.387 mW  FS2
+Release 1.3  833 ps   36.128 mW  FS4
 ===========  =======  =========  ====
 
-Release 1.3 stays 0.61 mW below the speed grade's power goal of 37.0 mW.
-Above the SRAMs' fixed power it takes 18.39 mW, 0.73 mW more than release
-1.2 at the same clock.
+Release 1.3 stays 0.87 mW below the speed grade's power goal of 37.0 mW.
+Above the SRAMs' fixed power it takes 18.13 mW, 0.48 mW more than release
+1.2 at the same clock. Its clock network takes 2.433 mW.
 
 12.3 Clock insertion
 --------------------
 
 The mean insertion delay from each clock pin to the registers of release 1.3
 is given in the next table, as sign-off reads it midway between the early
-and late arrivals (run FS2), with release 1.2 from run P1.
+and late arrivals (run FS4), with release 1.2 from run P1.
 
 ==========  ========  ========  ========  ========
 Clock       1.2, SS   1.2, FF   1.3, SS   1.3, FF
 ==========  ========  ========  ========  ========
-core_clk    281.8 ps  147.9 ps  296.7 ps  153.4 ps
-hclk        194.7 ps  99.0 ps   221.8 ps  113.7 ps
+core_clk    281.8 ps  147.9 ps  280.6 ps  147.3 ps
+hclk        194.7 ps  99.0 ps   194.0 ps  98.6 ps
 ==========  ========  ========  ========  ========
 
 The chip's clock tree must balance the block's clock pins to the new
 insertion. A chip that was balanced to release 1.2 sees the block's
-``core_clk`` registers 14.9 ps later at SS and 5.5 ps later at FF, and its
-``hclk`` registers 27.1 ps and 14.7 ps later. The clock slew at the
-registers is 50.4 ps at TT, and the skew among the port registers of
-``core_clk`` is 6.0 ps at SS.
+``core_clk`` registers 1.2 ps earlier at SS and 0.6 ps earlier at FF, and
+its ``hclk`` registers 0.7 ps and 0.4 ps earlier. The clock slew at the
+registers is 50.5 ps at TT, with the clock gate of solver word 5 split in
+two as in release 1.8 (the Steppe-EQF specification, section 16.3). The
+skew among the port registers of ``core_clk`` is 6.0 ps at SS.
 
 12.4 Timing and electrical figures
 ----------------------------------
 
-Sign-off of release 1.3 (run FS2) gives the figures below, with core_clk at
+Sign-off of release 1.3 (run FS4) gives the figures below, with core_clk at
 833 ps, the uncertainties of section 6.1 and 5% OCV.
 
 =================================  ==================
 Figure                             Release 1.3
 =================================  ==================
-Setup, func SS and FF              +25.5, +228.0 ps
-Setup, shift SS                    +672.9 ps
-Hold, func SS and FF               +30.1, +10.1 ps
-Worst signal slew at SS            277.9 ps
-Static IR drop, VDD and VSS        0.54%, 0.56%
-Placed cells                       44,696
+Setup, func SS and FF              +21.4, +219.9 ps
+Setup, shift SS                    +770.0 ps
+Hold, SS and FF, both modes        +33.2, +10.0 ps
+Worst signal slew at SS            279.8 ps
+Static IR drop, VDD and VSS        0.56%, 0.54%
+Placed cells                       44,419
 =================================  ==================
+
+Hold in scan shift is timed behind the clock gates, under the shift
+constraints of section 17.2, and its worst paths at SS and FF are those of
+the functional mode. The final layout holds 1.5% SLVT, 10.6% LVT and 87.9%
+RVT cells, with 29.8 uW of cell leakage at TT (``make vt-report``).
 
 
 13 Release 1.4
@@ -677,26 +678,36 @@ Placed cells                       44,696
 -----------------------
 
 Release 1.4 is the derivative with three 256x128 SRAMs in place of six
-256x64, with the function of release 1.1 at a ``core_clk`` period of 941 ps.
-Its abstract LEF (``ram128/views/eqf_top.lef``) is byte for byte that of
-release 1.2, so the chip's floorplan, pins and M8 and M9 straps stand as they
-are. The Liberty models, the hand-off SDCs and the scan chain description
-change. The chains hold one of 1,342 flops and seven of 1,343, with the
-lockup latch on chain 7, in a new order. The views are in ``ram128/views/``
+256x64. It has the function of release 1.1 with the four mends of release
+1.8 (the Steppe-EQF specification and the interface specification, revision
+1.9), at a ``core_clk`` period of 941 ps. Its final layout is D3. Its
+abstract LEF (``ram128/views/eqf_top.lef``) is byte for byte that of release
+1.2, so the chip's floorplan, pins and M8 and M9 straps stand as they are.
+Sign-off's ``frozen`` check holds the pins, their order and the outline to
+release 1.2's final DEF (run DS3). The Liberty models, the hand-off SDCs and
+the scan chain description change. The hand-off shift SDCs hold the scan
+flops' SE pins, as section 17.2 gives. The views are in ``ram128/views/``
 and in ``build/ram128/views`` after ``make ram128-views``. Every budget,
 clock and mode of sections 5 and 6.1 is that of release 1.2. The port arcs
 of release 1.4 are given in the last two columns of the table in section
 6.2.
 
-Against release 1.2, the ``core_clk`` tree paths of release 1.4 are 20 ps
-longer (max) and 8 ps longer (min) at SS, and the ``hclk`` paths 4 to 12 ps
-longer. The hold arcs of ``s_axis_tvalid``, ``s_axis_tuser`` and
-``s_axis_tlast`` rose by 31 to 47 ps at SS. The ``s_axis_tready``
-clock-to-output arc rose by 99 ps at SS, to 1,008.6 ps (release 1.1:
-1,023.3 ps). Its output buffer stands in the west channel beside the pin,
-and the path behind it was not traced further. Sign-off's port budgets are met
-(run DS2). The chip must time the block with the models of the release that
-it takes.
+The chains hold six of 1,343 flops and two of 1,344 (10,746 in all), with
+the lockup latch on chain 7, in a new order, so the pattern generator needs
+the chain description of release 1.4 (``ram128/views/eqf_top_chains.txt``).
+Every chain shifts through its full length on the final layout (``make
+scan-sim``, 1,600 cycles, passed).
+
+Against release 1.2 at SS, the ``core_clk`` tree paths of release 1.4 are 11
+to 12 ps longer, and the ``hclk`` paths moved by at most 6 ps. The hold arcs
+of ``s_axis_tdata``, ``s_axis_tuser`` and ``s_axis_tlast`` rose by 26 to
+39 ps, and their setup arcs fell by 27 to 46 ps. The setup arc of
+``s_axis_tvalid`` rose by 52 ps. The ``s_axis_tready`` clock-to-output arc
+rose by 113 ps, to 1,023.3 ps. Its output driver stands 32.7 um from the
+pin (the Steppe-EQF specification, section 18.2), and the path behind it was
+not traced. The ``hrdata`` arc fell by 77 ps and those of the ``core_clk``
+scan outputs by 85 ps. Sign-off's port budgets are met (run DS3). The chip
+must time the block with the models of the release that it takes.
 
 13.2 Power
 ----------
@@ -710,52 +721,61 @@ final layout of the release. Release 1.4's SRAMs are taken at 6 mW each, so
 Layout       Clock    Power      Run
 ===========  =======  =========  ====
 Release 1.2  941 ps   33.724 mW  P1
-Release 1.4  941 ps   31.866 mW  DS2
+Release 1.4  941 ps   32.009 mW  DS3
 ===========  =======  =========  ====
 
-The SRAMs take 0.456 clock pulses per core cycle in all, against 0.892 for
-the six 256x64, and their clock pins and outputs 1.32 mW against 2.58 mW.
-The three SRAMs' leakage is half that of six. Each 256x128 draws the current
-of two 256x64 through its supply pins (6 mW), and the static drop of the
-block is 0.66% on VDD and 0.37% on VSS, with the worst point in the channel
-between the second and third SRAM.
+The clock network takes 2.110 mW of release 1.4's total. On the workload of
+run DS3 the three SRAMs take 0.456 clock pulses per core cycle in all,
+against 0.892 for the six 256x64. Sign-off counts 19.72 mW for the SRAMs, the fixed 18 mW and
+1.72 mW from their own view, where release 1.2 counts 3.40 mW from the view
+(section 11). Of the 1.72 mW, 0.39 mW is the leakage of the three SRAMs,
+half that of six (``make vt-report``). Each 256x128 draws the current of two
+256x64 through its supply pins (6 mW). The static drop of the block is
+0.45% on VDD and 0.44% on VSS (run DS3), with the worst points of both rails
+in the band below the SRAM row, under the channel between the second and
+third SRAM.
 
 13.3 Clock insertion
 --------------------
 
 The mean insertion delay from each clock pin to the registers of release 1.4
 is given in the next table, as sign-off reads it midway between the early
-and late arrivals (run DS2), with release 1.2 from run P1.
+and late arrivals (run DS3), with release 1.2 from run P1.
 
 ==========  ========  ========  ========  ========
 Clock       1.2, SS   1.2, FF   1.4, SS   1.4, FF
 ==========  ========  ========  ========  ========
-core_clk    281.8 ps  147.9 ps  296.1 ps  153.2 ps
-hclk        194.7 ps  99.0 ps   207.7 ps  105.6 ps
+core_clk    281.8 ps  147.9 ps  303.9 ps  155.6 ps
+hclk        194.7 ps  99.0 ps   200.8 ps  101.7 ps
 ==========  ========  ========  ========  ========
 
 A chip that was balanced to release 1.2 sees the block's ``core_clk``
-registers 14.3 ps later at SS and 5.3 ps later at FF, and its ``hclk``
-registers 13.0 ps and 6.6 ps later, and its tree must take that up. The
-clock slew at the registers is 57.0 ps at TT, and the skew among the port
-registers of ``core_clk`` is 11.1 ps at SS.
+registers 22.1 ps later at SS and 7.7 ps later at FF, and its ``hclk``
+registers 6.1 ps and 2.7 ps later, and its tree must take that up. The
+clock slew at the registers is 53.6 ps at TT, and the skew among the port
+registers of ``core_clk`` is 5.8 ps at SS.
 
 13.4 Timing and electrical figures
 ----------------------------------
 
-Sign-off of release 1.4 (run DS2) gives the figures below, with core_clk at
+Sign-off of release 1.4 (run DS3) gives the figures below, with core_clk at
 941 ps, the uncertainties of section 6.1 and 5% OCV.
 
 =================================  ==================
 Figure                             Release 1.4
 =================================  ==================
-Setup, func SS and FF              +24.5, +272.6 ps
-Setup, shift SS                    +852.4 ps
-Hold, func SS and FF               +12.3, +8.9 ps
-Worst signal slew at SS            208.2 ps
-Static IR drop, VDD and VSS        0.66%, 0.37%
-Placed cells                       42,527
+Setup, func SS and FF              +23.0, +289.8 ps
+Setup, shift SS                    +797.0 ps
+Hold, SS and FF, both modes        +25.9, +11.3 ps
+Worst signal slew at SS            226.2 ps
+Static IR drop, VDD and VSS        0.45%, 0.44%
+Placed cells                       43,732
 =================================  ==================
+
+Hold in scan shift is timed behind the clock gates, under the shift
+constraints of section 17.2, and its worst paths at SS and FF are those of
+the functional mode. The final layout holds 1.2% SLVT, 7.4% LVT and 91.4%
+RVT cells, with 24.5 uW of cell leakage at TT (``make vt-report``).
 
 
 14 Release 1.5
@@ -1398,9 +1418,12 @@ shift. The scan flops are found by query in the block's netlist (cells
 ``SDFH*``, the spare flops aside), so a chip-level timing run that reads the
 block flat must read these files as they are. With ``scan_en`` held at 1
 the timer drops the clock arc of every gate, which left 97.6% of the
-registers and the SRAM clocks untimed in shift in releases 1.0 to 1.7 and in
-their hand-off SDCs. The shift Liberty models are written with ``scan_en``
-free, as before.
+registers and the SRAM clocks untimed in shift in releases 1.0 to 1.2 and
+1.5 to 1.7 and in their hand-off SDCs. The shift Liberty models are written
+with ``scan_en`` free, as before. The hand-off shift SDCs of releases 1.3
+and 1.4 (``fast/views/``, ``ram128/views/``) hold the SE pins in the same
+way, so setup and hold in scan shift are timed behind the clock gates in
+those releases too (sections 12.4 and 13.4).
 
 17.3 Port arcs against release 1.7
 ----------------------------------

@@ -569,7 +569,7 @@ is gated off while it is idle, as in release 1.1. For each pair of 8-pixel
 words the SRAM clocks take 5 pulses (one read of three SRAMs and one write of
 two) in place of 10 in release 1.1 (two reads of three SRAMs and two writes of
 two). On the workload the three SRAMs take 0.456 pulses per core cycle in all,
-against 0.892 for the six 256x64, and the block 31.87 mW at TT (run DS2).
+against 0.892 for the six 256x64, and the block 32.01 mW at TT (run DS3).
 
 10.3 SRAMs
 ----------
@@ -728,8 +728,8 @@ cover the following:
 In release 1.4 the line buffer has 450 more flops (section 18.6), and the
 eight chains are balanced to within 10% as before. The even-word register has
 a gate of its own, and three SRAM gates take the place of six, so the line
-buffer has 9 clock gates in place of 11. Release 1.4's chains hold one of
-1,342 flops and seven of 1,343.
+buffer has 9 clock gates in place of 11. Release 1.4's chains hold six of
+1,343 flops and two of 1,344 (10,746 in all).
 
 Release 1.5 stitches the chains a second time, after the clock tree is
 built. The clock tree stage stops after the tree, its setup repair and
@@ -933,8 +933,8 @@ reach 4 um on either side of the south end of each channel and keep its mouth
 open for the wires to the band below. One more channel of 8 um
 (``sram_row_offset``) lies between the west edge of the core and the first
 SRAM. The pixel-stream pins of release 1.2 sit on the west edge at y = 48.1
-to 53.4 um, beside that SRAM, and their input registers stand in this
-channel. The widths of the group and its channels are derived in
+to 53.4 um, beside that SRAM, and the input registers of
+``s_axis_tdata`` stand in this channel (section 18.2). The widths of the group and its channels are derived in
 section 18.6.
 
 A band of about 34 um below the row holds the pixel input stage and the logic
@@ -1082,10 +1082,11 @@ the M9 pins to its M4 pins must stay well below 2 ohm. The SRAM has twice the
 supply stripes of a 256x64 and is crossed by twice as many M6 straps, so every
 via and strap segment below M6 carries about the current that it carried in
 release 1.1. Above M6 the mesh now feeds the 18 mW from one row against the
-north edge instead of two groups. The measured static drop is 0.66% on VDD
-and 0.37% on VSS (run DS2), with the worst point in the channel between the
-second and third SRAM. The sign-off power adds the 6 mW of each SRAM to the clock
-power of its view, as before.
+north edge instead of two groups. The measured static drop is 0.45% on VDD
+and 0.44% on VSS (run DS3). The worst points lie in the band below the SRAM
+row, at x = 53.6 um, y = 24.0 um on VDD and x = 58.2 um, y = 18.4 um on VSS,
+under the channel between the second and third SRAM. The sign-off power adds the 6 mW of each SRAM to the
+clock power of its view, as before.
 
 15.3 Release 1.5
 ----------------
@@ -1162,28 +1163,41 @@ with LVT and some SLVT in the logic (section 17), and any tree with more
 or larger buffers adds to the clock network's 2.4 mW on the workload,
 against a power goal with about 1 mW to spare.
 
-Built on the 833 ps netlist, the ``core_clk`` tree has eight levels in
-place of six, since the leaf gates of the array and the solver sit behind
-one or two more buffers. Its sinks arrive at 288 to 310 ps at SS (mean
-297 ps, 281 ps in release 1.2), which is 36% of the period. The derates
-act on the part of each path that launch and capture do not share. On the
-worst setup path in sign-off, a lane sum into an accumulator, launch and
-capture share the root and the level below it. The launch clock arrives
-46 ps after the capture clock. About 15 ps of that is the derates on the
-shared part, which reconvergence gives back, about 20 ps the derates on
-the two unshared branches of about 200 ps each, and about 12 ps the skew
-between the two gated branches. The registers on port paths stay
+Built on the 833 ps netlist, the ``core_clk`` tree has seven levels in
+place of six, and the seventh holds five buffers in front of 36 registers.
+Its sinks arrive at 272 to 290 ps at SS (mean 280 ps, 281 ps in release
+1.2), which is 34% of the period (``make clock-tree`` on the final layout).
+The derates act on the part of each path that launch and capture do not
+share. The worst setup path in sign-off (run FS4) runs through 22 cells
+from ``u_accumulators.accumulator[22][0]`` to
+``u_accumulators.status_changed``, and launch and capture share the root
+and the level below it. The launch clock then passes the accumulator clock
+gate and two buffers, and the capture clock three buffers with no gate. The
+launch clock arrives 45 ps after the capture clock. About 17 ps of that is
+the derates on the shared part, which reconvergence gives back, about 17 ps
+the derates on the two unshared branches of about 170 and 160 ps, and about
+12 ps the skew between the two branches. The registers on port paths stay
 within 30 ps of the mean arrival. Hold repair aims at 15 ps again, as in
 release 1.0, because the faster cells at FF leave less hold slack.
+
+Release 1.3 also takes the clock gate split of release 1.8 (section 16.7),
+at the same 75 ps of sink slew at SS. On the final layout it splits one
+gate, that of word 5 of the solver store, whose 32 registers saw 77.8 ps at
+SS on the flow's extraction. The twin takes 16 of them, and the worst sink
+slew of the two gates falls to 43.3 ps on the same extraction. Sign-off
+reads a clock slew of 50.5 ps at TT (run FS4).
 
 16.4 Release 1.4
 ----------------
 
 Release 1.4 keeps the tree settings of release 1.2 (section 16.2), and hold
-repair aims at 10 ps as there. The three SRAM clock pins lie at the north
-end of their pin sides, and each SRAM gate stands beside its pin. The
-``core_clk`` tree of release 1.4 has seven levels and a mean insertion of
-296 ps at SS (run DS2).
+repair aims at 10 ps as there. Detailed routing can take up to 10 ps of hold
+from a path that the repair after global routing left at its margin, so the
+ECO stage repairs hold on the routed layout to the same 10 ps, ahead of
+leakage recovery. The three SRAM clock pins lie at the north end of their
+pin sides, and each SRAM gate stands beside its pin. The ``core_clk`` tree
+of release 1.4 has seven levels and a mean insertion of 304 ps at SS (run
+DS3).
 
 16.5 Release 1.5
 ----------------
@@ -1195,9 +1209,9 @@ On the final layout every one of the six gates stands within 1.4 um of its
 pin.
 
 The clock slew at the registers is planned with a margin of 10% on its limit
-of 60 ps at TT, so at most 54 ps, against 57.0 ps in release 1.4. The plan
-counted on the shorter wires above the leaves of the smaller die, with the
-clustering of the leaves unchanged.
+of 60 ps at TT, so at most 54 ps. The plan counted on the shorter wires
+above the leaves of the smaller die, with the clustering of the leaves
+unchanged.
 
 The trees are stitched into the scan chains after they are built
 (section 13). On the final layout the ``core_clk`` tree has seven levels,
@@ -1267,11 +1281,13 @@ on the signed-off database.
 For the speed grade, synthesis maps the logic to RVT and LVT at 833 ps,
 and the repair of placement, clock tree and routing may use SLVT. Leakage
 recovery then swaps cells back towards RVT wherever 20 ps of setup slack
-stays. Release 1.3 ends at 1.8% SLVT, 9.1% LVT and 89.1% RVT of 44,696
-cells, with 31.3 uW of cell leakage at TT.
+stays. Release 1.3 ends at 1.5% SLVT, 10.6% LVT and 87.9% RVT of 44,419
+cells, with 29.8 uW of cell leakage at TT (``make vt-report`` on the final
+layout).
 
-Release 1.4 follows the first paragraph at 941 ps. Its 42,527 cells are
-1.5% SLVT, 7.4% LVT and 91.1% RVT, with 25.5 uW of cell leakage at TT.
+Release 1.4 follows the first paragraph at 941 ps. Its 43,732 cells are
+1.2% SLVT, 7.4% LVT and 91.4% RVT, with 24.5 uW of cell leakage at TT
+(``make vt-report`` on the final layout).
 
 Release 1.5 also follows the first paragraph at 941 ps, on release 1.2's
 netlist. Its 39,853 cells are 1.2% SLVT, 6.5% LVT and 92.3% RVT, with
@@ -1311,8 +1327,8 @@ at 56% utilization (0.5599 as placed) and an aspect ratio of 1.400. The die is
 167.346 x 120.150 um (20,106.6 um^2). A later change of the RTL needs a reason
 from a report, a review or a failing test.
 The speed grade keeps this outline and the pins of release 1.2, so that
-it is a drop-in for the slower part. Its 833 ps netlist is about 3% larger
-in cell area and starts at 56.97% in the same core.
+it is a drop-in for the slower part. Its 833 ps netlist is about 2% larger
+in cell area and starts at 56.81% in the same core.
 The two SRAM groups take 2 x 42.0 = 84 um of its height, which leaves a band of
 about 34 um for the pixel input and the window. Three SRAMs with their 8 um
 channels take 3 x (16.7 + 8) = 74 um of its width.
@@ -1320,7 +1336,7 @@ channels take 3 x (16.7 + 8) = 74 um of its width.
 Release 1.4 also keeps this outline and the pins of release 1.2. Its three
 SRAMs take the same 4,213 um^2 as the six of release 1.0, and its line buffer
 adds the registers of section 18.6. Its starting utilization on the kept
-outline is 57.07%.
+outline is 56.96%.
 
 Release 1.5 is sized by a die goal in place of the 56% start. The 56% stands
 for die cost, since eight fitters share the die, and a smaller die serves
@@ -1386,7 +1402,7 @@ within 20 um of its pin and the output registers stand against the east edge. Ev
 ``scan_en`` at 0. Scan shift holds the SE pin of every scan flop on the
 chains at 1 and leaves ``scan_en`` and the SE pins of the clock gates free,
 because a constant SE makes the timer drop a gate's clock arc and leaves the
-registers behind it without a clock. Releases 1.0 to 1.7 hold ``scan_en`` at 1
+registers behind it without a clock. Releases 1.0 to 1.2 and 1.5 to 1.7 hold ``scan_en`` at 1
 in scan shift, so their shift timing leaves out every register behind a
 clock gate and the SRAM clocks.
 
@@ -1406,8 +1422,8 @@ Release  ``s_axis_tdata``    ``s_axis_tlast``  ``s_axis_tuser``  ``s_axis_tvalid
 1.0      10.0                11.4              60.5              94.7               Data only
 1.1      10.0                11.4              60.5              94.7               Data only
 1.2      7.8                 12.6              89.4              123.6              Data only
-1.3      8.5                 10.7              59.5              86.4               Data only
-1.4      10.1                119.3             97.0              98.0               Data only
+1.3      6.9                 9.4               58.5              76.9               Data only
+1.4      8.7                 77.0              103.4             111.2              Data only
 1.5      59.9 (bit 8)        67.0              141.3             102.0              No
 1.6      As 1.5              As 1.5            As 1.5            As 1.5             No
 1.7      3.6 (bit 15)        3.0               3.2               3.4                Yes
@@ -1428,8 +1444,8 @@ Release  Input gate  Ready driver  ``coef_data``       ``coef_valid``  ``coef_fa
 1.0      47.7        4.4           15.6                40.5            6.8
 1.1      47.7        4.4           15.6                40.5            6.8
 1.2      25.9        19.0          16.7                25.9            3.6
-1.3      16.4        35.7          23.9                37.2            3.3
-1.4      57.3        10.3          15.9                37.1            2.9
+1.3      9.7         43.9          20.9                38.6            3.9
+1.4      32.7        32.7          24.1                35.1            3.6
 1.5      58.5        79.3          22.6 (bit 59)       40.4            2.7
 1.6      As 1.5      As 1.5        As 1.5              As 1.5          As 1.5
 1.7      3.2         2.7           4.1 (bit 139)       3.5             2.1
@@ -1553,7 +1569,7 @@ those of the band, whose top row lies at about y = 34 um, 14 to 19 um below
 those pins. That would leave almost none of the 20 um that section 18.2
 allows between an input register and its pin. The west channel is therefore
 8 um wide, with 7 um of rows outside the halo of the first SRAM, and holds
-the 35 input registers of the stream beside their pins.
+the 32 data input registers of the stream beside their pins.
 
 The SRAM group with its channels is 8.0 + 3 x (16.72 + 8.0) = 82.16 um wide,
 within the 83 um set for it (``sram_band_width``), against 74.16 um in
@@ -1581,7 +1597,9 @@ Revision 1.6 describes release 1.6, a metal-only change of release 1.5.
 Revision 1.7 describes release 1.7, release 1.6's netlist laid out anew on
 the abstract of release 1.6. Revision 1.8 describes release 1.8, release 1.7
 with four faults mended, synthesized and laid out anew on the abstract of
-release 1.7.
+release 1.7. Revision 1.9 describes releases 1.3 and 1.4 with the same four
+faults mended, each synthesized and laid out anew on the abstract of release
+1.2.
 
 ========  ===========  ======================================================
 Revision  Release      Change
@@ -1629,6 +1647,11 @@ Revision  Release      Change
                        (interface specification, section 5.2). No change of
                        port, register map, budget, timing target or latency
                        in cycles
+1.9       1.3, 1.4     The mends of revision 1.8 (sections 8, 11.2, 12 and
+                       18.2) in releases 1.3 and 1.4, laid out anew on the
+                       abstract of release 1.2 (sections 13, 16.3, 16.4
+                       and 17). No change of port, register map, budget,
+                       timing target or latency in cycles
 ========  ===========  ======================================================
 
 Release 1.6 keeps every cell of release 1.5 in its place, with its master,
@@ -1643,11 +1666,9 @@ to V6. It keeps the outline, the pins in their order and the M8, M9, V7 and
 V8 layers of release 1.6, so that the chip places it on the same abstract.
 Release 1.8 is laid out in the same way on the abstract of release 1.7.
 
-Releases 1.0 to 1.7 keep the four faults that release 1.8 mends: a swath
-that starts within 29 idle cycles after the tlast beat of a clearing swath
-is cleared too, ``hresp`` can read 1 after the first ``hclk`` edge of a
-fabric reset, a capture that races a reset of the other domain can take a
-reset or torn transfer, and their shift constraints leave the registers
-behind the clock gates untimed. Release 1.3, the speed grade, and release
-1.4, the derivative with three 256x128 SRAMs, share that RTL and those
-constraint lines and keep the faults.
+Releases 1.0 to 1.2 and 1.5 to 1.7 keep the four faults that releases 1.3,
+1.4 and 1.8 mend: a swath that starts within 29 idle cycles after the tlast
+beat of a clearing swath is cleared too, ``hresp`` can read 1 after the
+first ``hclk`` edge of a fabric reset, a capture that races a reset of the
+other domain can take a reset or torn transfer, and their shift constraints
+leave the registers behind the clock gates untimed.
