@@ -30,6 +30,33 @@ step() {
   fi
 }
 
+# Steps side by side, given as pairs of name and command, each with its own
+# log, counted one by one when all have ended
+steps_side_by_side() {
+  local names=()
+  local pids=()
+  local start=$SECONDS
+  while [ $# -gt 1 ]; do
+    echo "=== $1 (side by side)"
+    bash -c "$2" > "$LOG_DIR/$1.log" 2>&1 &
+    pids+=($!)
+    names+=("$1")
+    shift 2
+  done
+  for index in "${!pids[@]}"; do
+    local name=${names[$index]}
+    if wait "${pids[$index]}"; then
+      passed=$((passed + 1))
+      echo "    $name: pass ($((SECONDS - start)) s for the group)"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "    $name: FAIL, last lines of $LOG_DIR/$name.log:"
+      tail -25 "$LOG_DIR/$name.log" | sed 's/^/    /'
+    fi
+  done
+}
+
 # Sign-off's verdict line must be one that passes
 signoff_step() {
   local config=$1
@@ -79,10 +106,6 @@ step bench         signoff_step signoff/eqf.toml build/signoff-ci --only lock,de
 step fix-copy      make fix-src
 step fix-bench     signoff_step signoff/eqf_fix.toml build/signoff-ci-fix --only lock,design,bench,coverage,mutants
 
-# The project's own bench holds the transfer checker, which sign-off's bench
-# cannot, and must fail on release 1.7's RTL
-step fix-sim       make fix-bench
-step fix-unmended  make fix-bench-unmended
 
 # ============================================================================
 # Flow through placement, equivalence, early sign-off, floorplan
@@ -110,8 +133,6 @@ step power-floorplan  make power-check-floorplan POWER_CHECK_STAGE=7_cts
 
 step fast-copy         make fast-src
 step fast-bench        signoff_step signoff/eqf_fast.toml build/signoff-ci-fast --only lock,design,bench,coverage,mutants
-step fast-sim          make fast-bench
-step fast-unmended     make fast-bench-unmended
 step fast-flow         make fast-place
 step fast-floorplan    make fast-check-floorplan FAST_CHECK_STAGE=6_detail
 step fast-setup        setup_figure build/fast/pnr/reports/6_detail.metrics
@@ -126,8 +147,20 @@ step fast-equivalence  make fast-equiv-placed
 
 step ram128-copy         make ram128-src
 step ram128-bench        signoff_step signoff/eqf_ram128.toml build/signoff-ci-ram128 --only lock,design,bench,coverage,mutants
-step ram128-sim          make ram128-bench
-step ram128-unmended     make ram128-bench-unmended
+
+# ============================================================================
+# The project's own benches of releases 1.8, 1.3 and 1.4
+# ============================================================================
+
+# They hold the transfer checker, which sign-off's bench cannot, and each
+# must fail on its release's RTL without the mends
+steps_side_by_side \
+  fix-sim         "make fix-bench SIM_JOBS=2" \
+  fix-unmended    "make fix-bench-unmended SIM_JOBS=2" \
+  fast-sim        "make fast-bench SIM_JOBS=2" \
+  fast-unmended   "make fast-bench-unmended SIM_JOBS=2" \
+  ram128-sim      "make ram128-bench SIM_JOBS=2" \
+  ram128-unmended "make ram128-bench-unmended SIM_JOBS=2"
 step ram128-lockstep     make lockstep
 step ram128-flow         make ram128-place
 step ram128-floorplan    make ram128-check-floorplan RAM128_CHECK_STAGE=6_detail
