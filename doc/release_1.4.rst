@@ -110,7 +110,7 @@ Static IR drop, VDD                0.48%            0.45%
 Release 1.4's hold figures hold in both modes with every register timed in
 scan shift. Release 1.2's are those of the functional mode. Sign-off gave
 SIGNOFF PASS with 30 checks passed, with 27 of 30 mutants caught in its own
-draw. The power goal of the derivative's limits (32.6 mW) is met by
+draw (26 of 30 in release run R11, where mutant 23 survived). The power goal of the derivative's limits (32.6 mW) is met by
 0.59 mW.
 
 

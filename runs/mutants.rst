@@ -673,7 +673,9 @@ mutant of the clear hand-off (section 9).
 
 Release 1.4's general draw set aside mutant 11, the 256x128 wrapper's chip
 enable in scan mode, as in run DS2 (section 6), and caught 27 of 30 in run
-DS3, with the survivors 5, 19 and 21. Its control draw caught 18 of 20.
+DS3, with the survivors 5, 19 and 21. In release run R11 mutant 23 survived
+as well (26 of 30), as it did in release 1.8's run XB1, and the draw still
+met its bar. Its control draw caught 18 of 20 in both runs.
 Besides mutant 94, mutant 108 survived, which holds the accumulators'
 ``status_changed`` at 0, so that a change of OVERFLOW starts no status
 transfer. It is the change of mutant 110 (sections 2 and 3), reached only

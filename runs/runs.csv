@@ -117,3 +117,5 @@ D3,9c12b65,2026-12-26,layout,2,43732,7439.2,0.0,0.0,11.5,0,0,"release 1.4 with t
 DS3,9c12b65,2026-12-26,signoff,2,43732,7439.2,0.0,0.0,11.3,0,0,"whole sign-off of D3 with --record: SIGNOFF PASS, 30 passed; setup +23.0 ps SS, hold +11.3 ps FF and +25.9 ps SS in both modes; clock slew 53.6 ps TT; power 32.01 mW, clock 2.11 mW; IR 0.45%/0.44%; mutants 27 of 30 (11 set aside), control 18 of 20 (survivors 94 and 108)"
 MR1,c0039f5,2026-12-26,signoff,2,,,,,,,,"release 1.8 copy again, --only lock,design,bench,coverage,mutants: all passed; mutant 23 set aside by rule and redrawn (26 of 30), control 19 of 20; the tool row stays since XB1 saw 23 survive"
 OM1,9c12b65,2026-12-26,simulation,2,,,,,,,,"long overflow run on a copy of release 1.4 with DS3's control survivor 108 (u_accumulators.status_changed held at 0): failed, STATUS.OVERFLOW is 0 after swath 2"
+R11,c602b0e,2026-12-26,signoff,2,,,,,,,,"release run of 1.8, 1.3 and 1.4: make signoff from a clean checkout beside the lock, 7329 s, exit 0; layouts four at a time (2045 s), all seven final DEFs equal to their checksums; SIGNOFF PASS for eqf-fix, eqf-fast and eqf-ram128, 31 passed each (record checks against XS2, FS4, DS3); own checks, benches with and without the mends, three overflow runs and the overflow run on the mutant pass; 1.4's draw 26 of 30 (mutant 23 survived); peak memory 19.0 of 48.3 GB"
+C10,c602b0e,2026-12-26,ci,2,,,,,,,,"make ci on a clean clone of the release commit with an empty home, beside R11: 36 passed 0 failed in 1956 s; new steps: sign-off bench, coverage and mutants of the 1.3 and 1.4 copies 136 s each, own benches with and without the mends 83 to 96 s each"
