@@ -2,9 +2,9 @@
 .. release_1.3_1.4.rst  Release run and CI run of releases 1.3 and 1.4
 .. ---------------------------------------------------------------------------
 
-=================================================================
-Runs R11 and C10: releases 1.8, 1.3 and 1.4, clean checkout
-=================================================================
+================================================================
+Runs R11, C10 and C11: releases 1.8, 1.3 and 1.4, clean checkout
+================================================================
 
 1 Release run R11
 =================
@@ -83,8 +83,8 @@ memory. The layouts took 2,045 s side by side with CI beside them, and the
 three sign-offs 1,031, 1,104 and 1,064 s.
 
 
-2 CI run C10
-============
+2 CI runs C10 and C11
+=====================
 
 Run C10 is ``.ci/run`` on a clean clone of commit c602b0e with an empty
 home, beside release run R11 for its whole length. It passed 36 steps and
@@ -92,8 +92,12 @@ failed none in 1,956 s. The steps of releases 1.3 and 1.4 that are new
 are the sign-off benches, coverage and mutants of both copies (136 s each)
 and the project's benches with and without the mends (84 to 96 s each).
 With release 1.8's two such benches, the six project benches took 591 s one
-after another. They now run side by side in one group (commit 7a0f555),
-which no CI run has timed yet.
+after another. They now run side by side in one group (commit 7a0f555).
+Run C11, on a clean clone of commit 8e6fa47 alone on the machine, passed the
+same 36 steps in 1,500 s, with the group of six benches taking 134 s. CI
+stays above its aim of 20 minutes. The sign-off benches, coverage and
+mutants of the RTL and of the copies of releases 1.8, 1.3 and 1.4 take
+592 s of it.
 
 
 3 Not run

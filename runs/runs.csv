@@ -119,3 +119,4 @@ MR1,c0039f5,2026-12-26,signoff,2,,,,,,,,"release 1.8 copy again, --only lock,des
 OM1,9c12b65,2026-12-26,simulation,2,,,,,,,,"long overflow run on a copy of release 1.4 with DS3's control survivor 108 (u_accumulators.status_changed held at 0): failed, STATUS.OVERFLOW is 0 after swath 2"
 R11,c602b0e,2026-12-26,signoff,2,,,,,,,,"release run of 1.8, 1.3 and 1.4: make signoff from a clean checkout beside the lock, 7329 s, exit 0; layouts four at a time (2045 s), all seven final DEFs equal to their checksums; SIGNOFF PASS for eqf-fix, eqf-fast and eqf-ram128, 31 passed each (record checks against XS2, FS4, DS3); own checks, benches with and without the mends, three overflow runs and the overflow run on the mutant pass; 1.4's draw 26 of 30 (mutant 23 survived); peak memory 19.0 of 48.3 GB"
 C10,c602b0e,2026-12-26,ci,2,,,,,,,,"make ci on a clean clone of the release commit with an empty home, beside R11: 36 passed 0 failed in 1956 s; new steps: sign-off bench, coverage and mutants of the 1.3 and 1.4 copies 136 s each, own benches with and without the mends 83 to 96 s each"
+C11,8e6fa47,2026-12-26,ci,2,,,,,,,,"make ci on a clean clone after the release run's record (the CI group of commit 7a0f555 and documents since c602b0e) with an empty home, alone on the machine: 36 passed 0 failed in 1500 s; the six project benches side by side took 134 s as one group (591 s one after another in C10)"
